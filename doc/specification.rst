@@ -1,0 +1,381 @@
+Naivasha-HTF specification
+==========================
+
+Naivasha-HTF is the Hough track-finding core of the fibre-tracker trigger
+ASIC, one chip per tracker sector, in IHP SG13G2 at 115 MHz. For every
+upstream seed it predicts the track's x position in the six x layers for 16
+curvature hypotheses at most, votes the event's hits into one slope histogram
+per hypothesis, finds the best peak, confirms it with the stereo layers and
+sends one 64-bit record out. The top level ``naivasha_htf`` holds the hit
+buffer, the seed path, the stereo pass, the output queue, the APB registers
+and the memory BIST controller. Four instances ``u_part0`` to ``u_part3`` of
+the hardened partition ``htf_part`` hold the hypothesis lanes.
+
+The ports, data formats and registers seen by the chip are in
+:doc:`interface`. This page defines what the core computes and when.
+
+Layers and banks
+----------------
+
+The twelve layers are numbered 0 to 11 in station order, x-u-v-x in each of
+three stations. Layers 0, 3, 4, 7, 8 and 11 are x layers, with x-layer index
+``j`` = 0 to 5 in that order. Layers 1, 2, 5, 6, 9 and 10 are stereo layers,
+with stereo index ``s`` = 0 to 5 in that order.
+
+The hit buffer has two banks, each a single-port 512x32 macro. The X bank
+holds x-layer hits and the UV bank stereo hits, at most 512 hits each, in
+arrival order. Because hits arrive in ascending layer order and in
+ascending x within a layer, each bank is sorted by (layer, x).
+
+Parameters
+----------
+
+``LANES`` is the number of hypothesis lanes in each partition, 3 as built
+and 2 to 4 accepted. ``N = 4 * LANES`` is the number of hypotheses. Lane
+``h`` of partition ``p`` serves hypothesis ``k = LANES * p + h``.
+
+Event flow
+----------
+
+An event is a run of hit words on the hits-in bus closed by an end-of-event
+word, and a run of seed words on the seeds-in bus closed by an end-of-event
+word. Both end-of-event words carry the same 8-bit event number.
+
+#. The hits load into the banks while the coarse index is built. A hit whose
+   layer is above 11, or that breaks the ascending order, is dropped and sets
+   the ORDER status flag. A hit that finds its bank full is dropped, and the
+   event's overflow flag is set in every record of the event.
+#. Once the hits are loaded and every histogram is scrubbed, the seeds of the
+   event are accepted one at a time under the admission rule below. Each
+   seed gets a tag from 1 to 63, in order.
+#. For each seed the top computes the base predictions and windows, streams
+   the window reads of the X bank to all partitions, merges the four
+   partition reports, runs the stereo pass and queues the record.
+#. After the seeds-in end-of-event word, and once the event's last seed has
+   finished its reads of both banks, the hit buffer is free and the next
+   event's hits load.
+
+An event with more than 63 seeds stops after its 63rd seed until every
+histogram is scrubbed again, and the tags restart at 1.
+
+Coarse index
+------------
+
+Each bank has a coarse index in flip-flops. Region ``r`` of a layer holds the
+hits whose x has ``x[15:12] = r``, 16 regions a layer. The index gives, for
+each layer of the bank and each region, the address of the first hit of the
+region, and for each layer a 10-bit end pointer, so that an empty region
+points at the next region's first address and a full bank of 512 is
+expressed. The index is cleared at the start of every load, after a core
+reset and after a BIST run.
+
+Base prediction and windows
+---------------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+``clamp_n`` saturates to an n-bit signed range. The seed gives ``x_ref``
+(16-bit unsigned), ``slope`` and ``curv`` (16-bit signed). Each layer ``L``
+has the registers DZ, CQ, STEP, SCALE, WIN and DZB of :doc:`interface`.
+
+For every layer ``L`` the base prediction is::
+
+    base_L = clamp_20(x_ref + ((slope * DZ_L) >>> 10) + ((curv * CQ_L) >>> 10))
+
+with 32-bit products and a 24-bit sum. The x window of x layer ``L`` covers
+every hypothesis::
+
+    lo_L = base_L + min(0, (N - 1) * STEP_L) - WIN_L
+    hi_L = base_L + max(0, (N - 1) * STEP_L) + WIN_L
+
+computed without saturation. A hit of layer ``L`` is a window hit when
+``lo_L <= x <= hi_L``. The read range of layer ``L`` is every address of the
+regions from ``max(lo_L, 0) >> 12`` to ``min(hi_L, 65535) >> 12``, and it is
+empty when ``hi_L < 0`` or ``lo_L > 65535``.
+
+The X stream reads the read ranges of x layers 0 to 5 in that order, one hit
+a cycle with no gap between layers. Every hit read is broadcast, flagged as
+a window hit or not.
+
+Hypothesis lanes
+----------------
+
+Each lane keeps a two-port 256x16 histogram. A word holds:
+
+======== ======= ======================================================
+Bits     Field   Meaning
+======== ======= ======================================================
+[3:0]    votes   vote count, saturating at 15
+[9:4]    mask    one bit for each x layer (stereo layers in the stereo
+                 histograms) that has voted into the bin
+[15:10]  tag     tag of the seed that last wrote the word, 0 if scrubbed
+======== ======= ======================================================
+
+A word whose tag differs from the current seed's reads as votes 0 and mask 0.
+The layer count of a word is the number of ones in its mask.
+
+For a hit of x layer ``j`` (layer ``L``), lane ``k`` computes::
+
+    pred = clamp_20(base_L + k * STEP_L)
+    r    = clamp_16(x - pred)
+    bin  = ((r * SCALE_L) >>> 10) + 128
+
+A lane takes every broadcast hit. It votes when the hit is a window hit and
+``0 <= bin <= 255``. A vote reads the bin's word and writes back the votes
+plus one (saturating), the mask with bit ``j`` set, and the seed's tag. Votes
+to one bin in consecutive cycles give the same words as the same votes made
+one at a time.
+
+Candidate slots
+---------------
+
+During a stream each lane keeps four candidate slots. Each holds a bin, its
+votes ``V`` and layer count ``C``. No two slots hold adjacent bins. After
+each vote to bin ``b`` whose new layer count ``C`` reaches the x threshold:
+
+#. If a slot holds ``b``, its ``V`` and ``C`` are updated.
+#. Otherwise let ``A`` be the slots holding ``b - 1`` or ``b + 1``.
+
+   * If ``A`` is empty, ``b`` takes the lowest-numbered free slot. With no
+     free slot the lane's overflow flag is set, and ``b`` replaces the
+     lowest-ranked slot if ``b`` ranks above it.
+   * If ``b``'s ``V`` exceeds every ``V`` in ``A``, ``b`` takes the
+     lowest-numbered slot of ``A`` and the other slot of ``A`` is freed.
+   * Otherwise every slot of ``A`` whose ``V`` is at most ``b``'s is freed,
+     and ``b`` takes no slot. A tie thus frees the slot.
+
+Ranking, here and below, is by layer count, then votes, both higher first,
+then by the lower bin (in a lane or the stereo pass) or the lower hypothesis
+index (between lanes and partitions).
+
+Peaks and reports
+-----------------
+
+After the end-of-stream token each lane reads both neighbours of every
+occupied slot, one slot a cycle, on its two ports at once. A neighbour
+outside 0 to 255 counts as votes 0. A slot is a peak when its ``V`` exceeds
+the votes of both neighbours. The lane's result is its best-ranked peak. The
+partition reports the best-ranked lane result with its hypothesis index, or
+no peak, and the OR of its lanes' overflow flags. The top takes the
+best-ranked of the four reports as the seed's x candidate, hypothesis ``k``
+and bin ``b``.
+
+Stereo pass
+-----------
+
+A seed with an x candidate runs the stereo pass. For each stereo layer
+``L``::
+
+    px_L  = clamp_20(base_L + k * STEP_L + (((b - 128) * DZB_L) >>> 8))
+    lo_L  = px_L - WIN_L
+    hi_L  = px_L + WIN_L
+    r     = clamp_16(x - px_L)
+    sbin  = ((r * SCALE_L) >>> 10) + 128
+
+Window hits and read ranges in the UV bank follow the x rules. The stereo
+stream reads the ranges of stereo layers 0 to 5 in that order and stops after
+24 reads, which sets the record's truncation flag when reads were left. Each
+window hit read with ``0 <= sbin <= 255`` votes into the seed's stereo
+histogram, with mask bit ``s``. The two stereo histograms are used by
+alternate stereo passes. Slots, neighbour reads and peaks follow the lane
+rules with the uv threshold. The best-ranked stereo peak confirms the track.
+
+A seed without an x candidate skips the stereo pass and gives a no-track
+record. A seed with an x candidate and no stereo peak gives a record with the
+x fields and no track.
+
+Admission of seeds
+------------------
+
+Seeds-in accepts a seed (or the end-of-event word) only when all of these
+hold:
+
+* the event's hits are loaded and every histogram that it uses is scrubbed;
+* the current X stream has at most 3 reads left, or no stream runs;
+* the output queue has room for a record of every seed in flight and of
+  this one;
+* the stereo pass is certain to be free when this seed's candidate arrives,
+  taking the seed as if it had no window reads and every seed ahead as if it
+  used 24 stereo reads.
+
+Records leave in seed order.
+
+Pipeline
+--------
+
+The X stream of a seed with 48 reads and up to 24 stereo reads takes, from
+accept to record out:
+
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+Accept to first X-bank read (prediction, index) 8
+X stream                                        48
+Last read to last vote                          9
+Neighbour reads and partition report            7
+Merge and stereo prediction                     6
+Stereo stream, at most                          24
+Stereo vote, neighbour reads, record out        10
+Total                                           112
+=============================================== ======
+
+A hit's path from its X-bank read to its vote write:
+
+==== ====================================================
+Edge Step
+==== ====================================================
+0    X bank samples the read address
+1    read data registered beside the macro
+2    broadcast launch register, centre of the top strip
+3    partition input register
+4-7  prediction, residual, two-stage multiply, bin
+8    histogram read on port B
+9    vote write on port A, from the read data
+==== ====================================================
+
+The vote at edge 9 writes a word computed from port B's read data without a
+register. A vote to the same bin at edge 9 reads a word that port A writes at
+that edge, so the lane takes it instead from a forward register written with
+the edge-9 word. The select is registered a cycle earlier, and the tag check
+follows the select.
+
+Scrub
+-----
+
+Every histogram is scrubbed to tag 0 between events, 128 cycles on both
+ports. A lane histogram's scrub starts after the event's last neighbour read
+in that lane, and a stereo histogram's after its last record. The scrub runs
+while the next event loads. Histograms are also scrubbed after a core reset
+and after a BIST run, before any seed is accepted.
+
+Resets
+------
+
+``rst_n`` clears the whole ``clk`` domain: registers, index, queues, streams,
+counters and BIST results. Histograms and banks keep their contents and are
+scrubbed or overwritten before use. ``presetn`` clears only the APB side of
+the bridge and the synchronizers of the BIST status pins. Each reset is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain.
+
+While ``rst_n`` is low or being released, ``hit_ready``, ``seed_ready`` and
+``cand_valid`` are low, and an APB access waits with ``apb_pready`` low. It
+completes once the core leaves reset. After a core reset each input bus drops
+words until its next end-of-event word, and the two buses resume at the same
+event (see :doc:`interface`).
+
+Both resets must be held low for at least 100 ns with both clocks running.
+That covers two cycles of the slower clock for the synchronizers of the
+other domain, and every pipeline, which a reset clears at once.
+
+Memory BIST
+-----------
+
+A BIST start written over APB is a request. The core stops accepting hits and
+seeds, and waits until every accepted seed has its record in the output
+queue. All march engines then start together: one in each partition for its
+lane histograms and one at the top for the two banks and the two stereo
+histograms. Each two-port macro runs March C- through port A and then port B,
+and each single-port macro runs it once, all through the macros' own BIST
+ports. A comparator at each macro's read data keeps its pass or fail and its
+first failing address. The run takes about 5,200 core cycles, against 12,000
+allowed.
+
+The macros' BIST_EN changes only with every enable low in the cycle before
+and the cycle after. After the run the index is cleared, every histogram is
+scrubbed and the buses resume as after a core reset. The output queue keeps
+delivering records during the run.
+
+Test modes
+----------
+
+Full scan uses 16 chains. Each partition has four balanced segments, the top
+sixteen. Chain ``i`` is top segment ``i`` followed by segment ``i mod 4`` of
+partition ``i div 4``. Clock gates have their test enable on ``scan_en``,
+except the macros' clock gates, which stay off while ``scan_mode`` is high.
+In ``scan_mode`` the reset synchronizers are bypassed from the pins and the
+APB side is clocked from ``clk`` through a clock multiplexer.
+
+Clocks and modes
+----------------
+
+======= ========= ====================== ================================
+Mode    clk       pclk                   Held by case analysis
+======= ========= ====================== ================================
+func    8.695 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST off
+mbist   8.695 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST on
+shift   40 ns     from clk               scan_mode 1, scan_en free
+======= ========= ====================== ================================
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode, with
+5% derates. Every crossing and asynchronous input is bounded by
+``set_max_delay`` of at most 8 ns.
+
+Partition ports
+---------------
+
+Every port of ``htf_part`` is on its south edge. Inputs are registered at the
+partition's edge and outputs come from registers.
+
+==================== ===== ===================================================
+Port                 Dir   Use
+==================== ===== ===================================================
+clk, rst_n           in    core clock and the top's released core reset
+part_id[1:0]         in    partition index p
+bc_valid             in    a hit beat
+bc_start             in    start of a seed's stream (no hit)
+bc_eos               in    end of a seed's stream (no hit)
+bc_x[15:0]           in    hit x
+bc_layer[2:0]        in    x-layer index j of the hit
+bc_vote              in    the hit is a window hit
+prm_valid            in    parameter write
+prm_addr[4:0]        in    parameter address
+prm_data[19:0]       in    parameter value
+prm_cnt_sel[1:0]     in    lane whose hit count pk_cnt shows
+pk_valid             out   one-cycle report after each end-of-stream token
+pk_found             out   some lane has a peak
+pk_hyp[3:0]          out   hypothesis index of the best peak
+pk_bin[7:0]          out   its bin
+pk_layers[2:0]       out   its layer count
+pk_votes[3:0]        out   its votes
+pk_overflow          out   OR of the lanes' overflow flags for the seed
+pk_busy              out   a stream, neighbour reads or a scrub is running
+pk_cnt[31:0]         out   hits taken by lane prm_cnt_sel
+bist_run             in    the march engine owns the lane macros
+bist_done            out   the engine has finished, until bist_run falls
+bist_fail[LANES-1:0] out   fail flag of each lane macro
+bist_addr[10*LANES-1:0] out {port, address[8:0]} of each lane's first failure
+scan_mode            in    test mode; holds the macro clock gates off
+scan_en              in    scan shift enable
+scan_in[3:0]         in    segment inputs
+scan_out[3:0]        out   segment outputs
+==================== ===== ===================================================
+
+At most one of bc_valid, bc_start and bc_eos is high in a cycle. A seed's
+stream is a start beat, its hit beats and an end-of-stream beat. The start
+beat copies the shadow parameters into the active ones. The top writes the
+next seed's shadow parameters after the current seed's start beat and before
+the next start beat.
+
+======== ================== ============================================
+prm_addr Register           Value
+======== ================== ============================================
+0 to 5   base of x layer j  [19:0] base_L, signed (shadow)
+6        tag                [5:0] seed tag (shadow)
+7        x threshold        [2:0]
+8 to 13  STEP of x layer j  [15:0], signed
+16 to 21 SCALE of x layer j [11:0], unsigned
+24       counter clear      clears every lane's hit count
+25       scrub              scrubs every lane histogram to tag 0
+======== ================== ============================================
+
+The report of a seed comes 7 cycles after its end-of-stream beat reaches the
+partition. A scrub takes 128 cycles plus a few of pipeline, and pk_busy
+covers it. The top sends configuration values whenever their registers are
+written and after a core reset, which also resets the partition's copies to
+the register defaults.
+
+The march engine starts when bist_run rises. It waits two cycles with every
+macro enable low, raises BIST_EN, waits two more, runs March C- on port A and
+then on port B of each lane macro, lowers the enables, waits two cycles,
+drops BIST_EN, waits two more and raises bist_done. Results hold until the
+next run.
