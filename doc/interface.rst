@@ -145,8 +145,8 @@ write                             the lane's last vote of the seed, and the
                                   read
 APB write of a configuration      refused with PSLVERR and no effect while
 register while CTRL.RUN is 1      CTRL.RUN is 1
-APB write of CTRL.RUN = 0         no hit or seed is accepted from the next
-                                  cycle; seeds in flight finish
+APB write of CTRL.RUN = 0         no hit or seed is accepted after the access
+                                  completes; seeds in flight finish
 BIST start during traffic         acceptance stops at once; BIST runs when
                                   every accepted seed has its record queued;
                                   the interrupted event is dropped on both
@@ -168,7 +168,7 @@ queue                             once
 APB registers
 -------------
 
-The registers are in the ``clk`` domain. An access takes about four pclk
+The registers are in the ``clk`` domain. An access takes about six pclk
 cycles. An address that is not listed, a write to a read-only register and a
 refused write return PSLVERR with no effect. Reads of a listed register
 return 0 in unused bits.
@@ -207,6 +207,8 @@ Address Name           Type Reset   Fields
 
 RWC registers are configuration: writable only while CTRL.RUN is 0. ``m`` is
 the macro number below, ``k`` runs from 0 to ``N - 1`` and ``L`` from 0 to 11.
+The map holds 16 macros, which serves LANES up to 3. With LANES = 4 the map
+must grow before such a build.
 
 ======= =========================================
 m       Macro

@@ -193,9 +193,13 @@ hold:
 * the current X stream has at most 3 reads left, or no stream runs;
 * the output queue has room for a record of every seed in flight and of
   this one;
-* the stereo pass is certain to be free when this seed's candidate arrives,
-  taking the seed as if it had no window reads and every seed ahead as if it
-  used 24 stereo reads.
+* the stereo pass is certain to take this seed's candidate within 80 cycles
+  of its accept, counting 24 stereo reads for every seed ahead.
+
+The last rule keeps every seed within 120 cycles. A candidate can be ready 30
+cycles after its accept (a seed with no window reads), and the stereo pass of
+one seed takes at most 40 cycles, so a candidate that waits in the stereo
+queue still has its record out in time.
 
 Records leave in seed order.
 
@@ -368,8 +372,8 @@ prm_addr Register           Value
 25       scrub              scrubs every lane histogram to tag 0
 ======== ================== ============================================
 
-The report of a seed comes 7 cycles after its end-of-stream beat reaches the
-partition. A scrub takes 128 cycles plus a few of pipeline, and pk_busy
+The report of a seed comes 12 cycles after its end-of-stream beat reaches the
+partition, 7 cycles after the last vote. A scrub takes 128 cycles plus a few of pipeline, and pk_busy
 covers it. The top sends configuration values whenever their registers are
 written and after a core reset, which also resets the partition's copies to
 the register defaults.

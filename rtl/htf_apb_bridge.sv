@@ -1,0 +1,187 @@
+// APB bridge and BIST status pins
+
+module htf_apb_bridge (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        bist_done,
+  output logic        bist_fail,
+  input  logic        clk,
+  input  logic        core_rst_n,
+  output logic        acc_valid,
+  output logic        acc_write,
+  output logic [11:0] acc_addr,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_done,
+  input  logic [31:0] acc_rdata,
+  input  logic        acc_error,
+  input  logic        core_bist_done,
+  input  logic        core_bist_fail);
+
+  typedef enum logic [1:0] {
+    APB_IDLE,
+    APB_WAIT_ACK,
+    APB_RELEASE
+  } apb_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_BUSY,
+    CORE_ACK
+  } core_state_t;
+
+  apb_state_t  apb_state;
+  core_state_t core_state;
+
+  logic        request;
+  logic        request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        request_sync;
+
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        acknowledge_sync_rst_n;
+  logic [31:0] response_rdata;
+  logic        response_error;
+
+  logic        bist_done_sync;
+
+  // APB side
+
+  // The acknowledge synchronizer is also cleared by the core reset. A core
+  // reset clears the held read data at once, and a stage already holding the
+  // old acknowledge would otherwise let that zero be taken as the answer. The
+  // release is safe because the acknowledge stays low for several clk cycles
+  // after a core reset, so both stages see 0 at their inputs.
+  assign acknowledge_sync_rst_n = apb_rst_n & core_rst_n;
+
+  htf_sync #(.RESET_VALUE(1'b0)) u_acknowledge_sync (
+    .clk   (apb_clk),
+    .rst_n (acknowledge_sync_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_sync));
+
+  // run the request side of the handshake
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_state     <= APB_IDLE;
+      request       <= 1'b0;
+      request_write <= 1'b0;
+      request_addr  <= '0;
+      request_wdata <= '0;
+      apb_pready    <= 1'b0;
+      apb_pslverr   <= 1'b0;
+      apb_prdata    <= '0;
+    end else begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      case (apb_state)
+        APB_IDLE: begin
+          if (apb_psel && !acknowledge_sync) begin
+            request       <= 1'b1;
+            request_write <= apb_pwrite;
+            request_addr  <= apb_paddr;
+            request_wdata <= apb_pwdata;
+            apb_state     <= APB_WAIT_ACK;
+          end
+        end
+        APB_WAIT_ACK: begin
+          if (acknowledge_sync && apb_psel && apb_penable) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= response_error;
+            apb_prdata  <= response_rdata;
+            apb_state   <= APB_RELEASE;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            apb_state <= APB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // core side
+
+  htf_sync #(.RESET_VALUE(1'b0)) u_request_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (request),
+    .q     (request_sync));
+
+  // take the access and hold its answer
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_state     <= CORE_IDLE;
+      acc_valid      <= 1'b0;
+      acc_write      <= 1'b0;
+      acc_addr       <= '0;
+      acc_wdata      <= '0;
+      acknowledge    <= 1'b0;
+      response_rdata <= '0;
+      response_error <= 1'b0;
+    end else begin
+      acc_valid <= 1'b0;
+      case (core_state)
+        CORE_IDLE: begin
+          if (request_sync) begin
+            acc_valid  <= 1'b1;
+            acc_write  <= request_write;
+            acc_addr   <= request_addr;
+            acc_wdata  <= request_wdata;
+            core_state <= CORE_BUSY;
+          end
+        end
+        CORE_BUSY: begin
+          if (acc_done) begin
+            acknowledge    <= 1'b1;
+            response_rdata <= acc_rdata;
+            response_error <= acc_error;
+            core_state     <= CORE_ACK;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            acknowledge <= 1'b0;
+            core_state  <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // BIST status pins
+
+  htf_sync #(.RESET_VALUE(1'b0)) u_bist_done_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (core_bist_done),
+    .q     (bist_done_sync));
+
+  // The fail level is stable while the core's done is high, so it is sampled
+  // directly when the synchronized done rises and both pins move together.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= bist_done_sync;
+      if (!bist_done_sync) begin
+        bist_fail <= 1'b0;
+      end else if (!bist_done) begin
+        bist_fail <= core_bist_fail;
+      end
+    end
+  end
+
+endmodule

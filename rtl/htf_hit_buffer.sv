@@ -1,0 +1,379 @@
+// Hit buffer, hit input and coarse indexes
+
+module htf_hit_buffer (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_mode,
+
+  // hits-in bus
+  input  logic [31:0]       hit_data,
+  input  logic              hit_valid,
+  output logic              hit_ready,
+
+  // bus control from the sequencer
+  input  logic              hit_open_next,
+  input  logic              hit_load_next,
+  input  logic              index_clear,
+  output logic              hit_end,
+  output logic [7:0]        hit_end_number,
+  output logic              load_done,
+  output logic              load_busy,
+  output logic              order_error,
+  output logic              bank_full,
+
+  // X stream reads
+  input  logic              x_read,
+  input  logic [8:0]        x_read_address,
+  output logic [15:0]       x_read_data,
+  input  logic [6*4-1:0]    x_region_low,
+  input  logic [6*4-1:0]    x_region_high,
+  output logic [6*10-1:0]   x_range_first,
+  output logic [6*10-1:0]   x_range_end,
+
+  // stereo reads
+  input  logic              uv_read,
+  input  logic [8:0]        uv_address,
+  output logic              uv_grant,
+  output logic [31:0]       uv_data,
+  output logic              uv_data_valid,
+  input  logic [2:0]        uv_index_layer,
+  input  logic [3:0]        uv_index_region,
+  output logic [9:0]        uv_index_first,
+  output logic [9:0]        uv_index_end,
+
+  // memory BIST
+  input  logic              bist_clock_enable,
+  input  logic              bist_en,
+  input  logic              bist_men,
+  input  logic              bist_wen,
+  input  logic              bist_ren,
+  input  logic [8:0]        bist_addr,
+  input  logic [31:0]       bist_din,
+  output logic [63:0]       bist_dout
+);
+
+  // Take words from the bus
+  logic        hit_ready_q;
+  logic        load_q;
+  logic        take;
+  logic        in_valid;
+  logic        in_end;
+  logic [31:0] in_word;
+
+  assign take = hit_valid && hit_ready_q;
+  assign hit_ready = hit_ready_q;
+  assign hit_end = take && hit_data[31];
+  assign hit_end_number = hit_data[7:0];
+
+  // The mode is registered with ready, so a word always moves under the
+  // mode that raised ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_ready_q <= 1'b0;
+      load_q      <= 1'b0;
+      in_valid    <= 1'b0;
+      in_end      <= 1'b0;
+      in_word     <= '0;
+    end else begin
+      hit_ready_q <= hit_open_next;
+      load_q      <= hit_load_next;
+      in_valid    <= take && load_q && !hit_data[31];
+      in_end      <= take && load_q && hit_data[31];
+      if (take && load_q) begin
+        in_word <= hit_data;
+      end
+    end
+  end
+
+  // Check the order
+  logic [3:0]  in_layer;
+  logic [15:0] in_x;
+  logic        in_x_layer;
+  logic [2:0]  in_bank_layer;
+  logic        in_ordered;
+  logic        have_last;
+  logic [3:0]  last_layer;
+  logic [15:0] last_x;
+  logic [9:0]  x_count;
+  logic [9:0]  uv_count;
+  logic        in_bank_full;
+
+  assign in_layer = in_word[19:16];
+  assign in_x = in_word[15:0];
+
+  // Map the layer to its bank
+  // The x layers are those whose two low bits are equal, and the layer
+  // index inside either bank is the layer number halved.
+  assign in_x_layer    = in_layer[0] == in_layer[1];
+  assign in_bank_layer = in_layer[3:1];
+
+  assign in_ordered = (in_layer <= 4'd11) &&
+                      (!have_last || in_layer > last_layer ||
+                       (in_layer == last_layer && in_x >= last_x));
+  assign in_bank_full = in_x_layer ? x_count[9] : uv_count[9];
+
+  // Write a hit into its bank
+  logic        x_write;
+  logic        uv_write;
+  logic [8:0]  write_address;
+  logic [31:0] write_data;
+  logic        x_update;
+  logic        uv_update;
+  logic        finish;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have_last     <= 1'b0;
+      last_layer    <= '0;
+      last_x        <= '0;
+      x_count       <= '0;
+      uv_count      <= '0;
+      x_write       <= 1'b0;
+      uv_write      <= 1'b0;
+      write_address <= '0;
+      write_data    <= '0;
+      order_error   <= 1'b0;
+      bank_full     <= 1'b0;
+      finish        <= 1'b0;
+      load_done     <= 1'b0;
+    end else begin
+      x_write     <= 1'b0;
+      uv_write    <= 1'b0;
+      order_error <= 1'b0;
+      bank_full   <= 1'b0;
+      finish      <= in_end;
+      load_done   <= finish;
+      if (index_clear) begin
+        have_last <= 1'b0;
+        x_count   <= '0;
+        uv_count  <= '0;
+      end else if (in_valid) begin
+        if (!in_ordered) begin
+          order_error <= 1'b1;
+        end else begin
+          have_last  <= 1'b1;
+          last_layer <= in_layer;
+          last_x     <= in_x;
+          if (in_bank_full) begin
+            bank_full <= 1'b1;
+          end else if (in_x_layer) begin
+            x_write       <= 1'b1;
+            write_address <= x_count[8:0];
+            write_data    <= in_word;
+            x_count       <= x_count + 10'd1;
+          end else begin
+            uv_write      <= 1'b1;
+            write_address <= uv_count[8:0];
+            write_data    <= in_word;
+            uv_count      <= uv_count + 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign x_update  = in_valid && in_ordered && !in_bank_full && in_x_layer;
+  assign uv_update = in_valid && in_ordered && !in_bank_full && !in_x_layer;
+  assign load_busy = in_valid || in_end || finish || x_write || uv_write;
+
+  // Build the coarse indexes
+  logic [96*10-1:0] x_first;
+  logic [6*10-1:0]  x_last;
+  logic [96*10-1:0] uv_first;
+  logic [6*10-1:0]  uv_last;
+
+  htf_coarse_index u_x_index (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (index_clear),
+    .update         (x_update),
+    .update_layer   (in_bank_layer),
+    .update_region  (in_x[15:12]),
+    .update_address (x_count),
+    .finish         (finish),
+    .finish_address (x_count),
+    .first          (x_first),
+    .last           (x_last)
+  );
+
+  htf_coarse_index u_uv_index (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (index_clear),
+    .update         (uv_update),
+    .update_layer   (in_bank_layer),
+    .update_region  (in_x[15:12]),
+    .update_address (uv_count),
+    .finish         (finish),
+    .finish_address (uv_count),
+    .first          (uv_first),
+    .last           (uv_last)
+  );
+
+  // Look up the X read ranges
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      logic [3:0] low;
+      logic [3:0] high;
+      low  = x_region_low[4*j +: 4];
+      high = x_region_high[4*j +: 4];
+      x_range_first[10*j +: 10] = x_first[10*(16*j + 32'(low)) +: 10];
+      if (high == 4'd15) begin
+        x_range_end[10*j +: 10] = x_last[10*j +: 10];
+      end else begin
+        x_range_end[10*j +: 10] = x_first[10*(16*j + 32'(high) + 1) +: 10];
+      end
+    end
+  end
+
+  // Look up the stereo index
+  always_comb begin
+    uv_index_first = '0;
+    uv_index_end   = '0;
+    for (int s = 0; s < 6; s++) begin
+      if (uv_index_layer == 3'(s)) begin
+        uv_index_first = uv_first[10*(16*s + 32'(uv_index_region)) +: 10];
+        uv_index_end   = uv_last[10*s +: 10];
+      end
+    end
+  end
+
+  // Register the read requests
+  // The stereo pass is granted whenever no load runs, because loads and
+  // stereo reads of one event never overlap.
+  logic       x_read_q;
+  logic [8:0] x_read_address_q;
+  logic       uv_read_q;
+  logic [8:0] uv_read_address_q;
+  logic       x_sampled;
+  logic       uv_sampled;
+
+  assign uv_grant = uv_read && !load_q && !load_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_read_q          <= 1'b0;
+      x_read_address_q  <= '0;
+      uv_read_q         <= 1'b0;
+      uv_read_address_q <= '0;
+      x_sampled         <= 1'b0;
+      uv_sampled        <= 1'b0;
+    end else begin
+      x_read_q   <= x_read;
+      uv_read_q  <= uv_grant;
+      x_sampled  <= x_read_q;
+      uv_sampled <= uv_read_q;
+      if (x_read) begin
+        x_read_address_q <= x_read_address;
+      end
+      if (uv_grant) begin
+        uv_read_address_q <= uv_address;
+      end
+    end
+  end
+
+  // Share the bank pins between loads and reads
+  logic       x_men;
+  logic [8:0] x_addr;
+  logic       uv_men;
+  logic [8:0] uv_addr;
+
+  assign x_men   = x_write || x_read_q;
+  assign x_addr  = x_write ? write_address : x_read_address_q;
+  assign uv_men  = uv_write || uv_read_q;
+  assign uv_addr = uv_write ? write_address : uv_read_address_q;
+
+  // Gate the macro clocks
+  // The gates stay off in scan_mode so that no macro is clocked while
+  // shifting flops drive its enables.
+  logic x_clk;
+  logic uv_clk;
+  logic bank_bist_clk;
+
+  htf_clock_gate u_x_clock_gate (
+    .clk         (clk),
+    .enable      (x_men && !scan_mode),
+    .test_enable (1'b0),
+    .gated_clk   (x_clk)
+  );
+
+  htf_clock_gate u_uv_clock_gate (
+    .clk         (clk),
+    .enable      (uv_men && !scan_mode),
+    .test_enable (1'b0),
+    .gated_clk   (uv_clk)
+  );
+
+  htf_clock_gate u_bist_clock_gate (
+    .clk         (clk),
+    .enable      (bist_clock_enable && !scan_mode),
+    .test_enable (1'b0),
+    .gated_clk   (bank_bist_clk)
+  );
+
+  // Place the banks
+  logic [31:0] x_dout;
+  logic [31:0] uv_dout;
+
+  htf_sp_ram u_x_bank (
+    .clk       (x_clk),
+    .men       (x_men),
+    .wen       (x_write),
+    .ren       (x_read_q),
+    .addr      (x_addr),
+    .din       (write_data),
+    .dout      (x_dout),
+    .bist_clk  (bank_bist_clk),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din)
+  );
+
+  htf_sp_ram u_uv_bank (
+    .clk       (uv_clk),
+    .men       (uv_men),
+    .wen       (uv_write),
+    .ren       (uv_read_q),
+    .addr      (uv_addr),
+    .din       (write_data),
+    .dout      (uv_dout),
+    .bist_clk  (bank_bist_clk),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din)
+  );
+
+  assign bist_dout = {uv_dout, x_dout};
+
+  // Register read data beside the macros
+  logic [15:0] x_data_q;
+  logic [31:0] uv_data_q;
+  logic        uv_data_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_data_q        <= '0;
+      uv_data_q       <= '0;
+      uv_data_valid_q <= 1'b0;
+    end else begin
+      uv_data_valid_q <= uv_sampled;
+      if (x_sampled) begin
+        x_data_q <= x_dout[15:0];
+      end
+      if (uv_sampled) begin
+        uv_data_q <= uv_dout;
+      end
+    end
+  end
+
+  assign x_read_data   = x_data_q;
+  assign uv_data       = uv_data_q;
+  assign uv_data_valid = uv_data_valid_q;
+
+endmodule

@@ -1,0 +1,309 @@
+// APB register file
+
+module htf_regs #(
+  parameter int LANES = 3
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               acc_valid,
+  input  logic               acc_write,
+  input  logic [11:0]        acc_addr,
+  input  logic [31:0]        acc_wdata,
+  output logic               acc_done,
+  output logic [31:0]        acc_rdata,
+  output logic               acc_error,
+  output logic               cfg_run,
+  output logic [2:0]         cfg_x_threshold,
+  output logic [2:0]         cfg_uv_threshold,
+  output logic [12*16-1:0]   cfg_dz,
+  output logic [12*16-1:0]   cfg_cq,
+  output logic [12*16-1:0]   cfg_step,
+  output logic [12*16-1:0]   cfg_win,
+  output logic [12*16-1:0]   cfg_dzb,
+  output logic [12*12-1:0]   cfg_scale,
+  output logic               cfg_written,
+  output logic               bist_start,
+  output logic               counter_clear,
+  input  logic               status_order,
+  input  logic               status_bank_full,
+  input  logic               status_mismatch,
+  input  logic               status_running,
+  input  logic               status_bist_busy,
+  input  logic               count_seed,
+  input  logic               count_record,
+  input  logic               count_stream_cycle,
+  input  logic               count_read,
+  input  logic               count_window,
+  output logic [3:0]         lane_select,
+  input  logic [31:0]        lane_count,
+  input  logic               bist_done,
+  input  logic               bist_fail,
+  input  logic               bist_pending,
+  input  logic               bist_running,
+  input  logic [31:0]        bist_cycles,
+  input  logic [16*32-1:0]   bist_result);
+
+  localparam int HYPOTHESES = 4 * LANES;
+  localparam int MACROS     = (4 + HYPOTHESES > 16) ? 16 : 4 + HYPOTHESES;
+  localparam int LAYERS     = 12;
+
+  localparam logic [31:0] ID_VALUE        = 32'h4854_4631;
+  localparam logic [2:0]  X_THRESH_RESET  = 3'd4;
+  localparam logic [2:0]  UV_THRESH_RESET = 3'd3;
+  localparam logic [11:0] SCALE_RESET     = 12'h400;
+
+  // lane_count is valid three cycles after lane_select moves, one spare added
+  localparam logic [2:0]  LANE_WAIT = 3'd4;
+
+  typedef enum logic [3:0] {
+    REG_NONE,
+    REG_ID,
+    REG_CTRL,
+    REG_STATUS,
+    REG_THRESH,
+    REG_BIST_CTRL,
+    REG_BIST_STATUS,
+    REG_BIST_CYCLES,
+    REG_BIST_RESULT,
+    REG_CNT_CTRL,
+    REG_COUNTER,
+    REG_LANE_HITS,
+    REG_GEOM
+  } reg_kind_t;
+
+  // register state
+  logic [2:0]  status_sticky;
+  logic [15:0] geom_dz   [LAYERS];
+  logic [15:0] geom_cq   [LAYERS];
+  logic [15:0] geom_step [LAYERS];
+  logic [11:0] geom_scale[LAYERS];
+  logic [15:0] geom_win  [LAYERS];
+  logic [15:0] geom_dzb  [LAYERS];
+  logic [31:0] count_value[5];
+  logic [2:0]  lane_wait;
+
+  // decode
+  reg_kind_t   kind;
+  logic        writable;
+  logic        configuration;
+  logic [3:0]  index;
+  logic [9:0]  geom_word;
+  logic [3:0]  layer;
+  logic [2:0]  field;
+  logic        access_error;
+  logic        write_ok;
+  logic [31:0] read_value;
+  logic [4:0]  count_increment;
+  logic [15:0] wdata_high_unused;
+
+  assign wdata_high_unused = acc_wdata[31:16];
+
+  assign geom_word = acc_addr[11:2] - 10'h040;
+  assign layer     = geom_word[6:3];
+  assign field     = geom_word[2:0];
+
+  // classify the address
+  always_comb begin
+    kind  = REG_NONE;
+    index = acc_addr[5:2];
+    if (acc_addr[1:0] == 2'b00) begin
+      if (acc_addr[11:5] == 7'h00) begin
+        case (acc_addr[4:2])
+          3'd0: kind = REG_ID;
+          3'd1: kind = REG_CTRL;
+          3'd2: kind = REG_STATUS;
+          3'd3: kind = REG_THRESH;
+          3'd4: kind = REG_BIST_CTRL;
+          3'd5: kind = REG_BIST_STATUS;
+          3'd6: kind = REG_BIST_CYCLES;
+          default: kind = REG_NONE;
+        endcase
+      end else if (acc_addr[11:7] == 5'h00) begin
+        if (acc_addr[6:2] < 5'(8 + MACROS)) begin
+          kind  = REG_BIST_RESULT;
+          index = 4'(acc_addr[6:2] - 5'd8);
+        end else if (acc_addr[6:2] == 5'h18) begin
+          kind = REG_CNT_CTRL;
+        end else if (acc_addr[6:2] >= 5'h19 && acc_addr[6:2] <= 5'h1D) begin
+          kind  = REG_COUNTER;
+          index = 4'(acc_addr[6:2] - 5'h19);
+        end
+      end else if (acc_addr[11:7] == 5'h01) begin
+        if (acc_addr[6:2] < 5'(HYPOTHESES)) begin
+          kind = REG_LANE_HITS;
+        end
+      end else if (acc_addr[11:8] != 4'h0 && geom_word[9:7] == 3'd0) begin
+        if (layer < 4'(LAYERS) && field <= 3'd5) begin
+          kind = REG_GEOM;
+        end
+      end
+    end
+  end
+
+  // mark writable and configuration registers
+  always_comb begin
+    writable      = 1'b0;
+    configuration = 1'b0;
+    case (kind)
+      REG_CTRL, REG_STATUS, REG_BIST_CTRL, REG_CNT_CTRL: begin
+        writable = 1'b1;
+      end
+      REG_THRESH, REG_GEOM: begin
+        writable      = 1'b1;
+        configuration = 1'b1;
+      end
+      default: begin
+        writable = 1'b0;
+      end
+    endcase
+  end
+
+  // refuse unlisted, read-only and locked configuration writes
+  assign access_error = (kind == REG_NONE) || (acc_write && (!writable || (configuration && cfg_run)));
+  assign write_ok     = acc_valid && acc_write && !access_error;
+
+  // select the read value
+  always_comb begin
+    read_value = '0;
+    case (kind)
+      REG_ID:          read_value = ID_VALUE;
+      REG_CTRL:        read_value = {31'd0, cfg_run};
+      REG_STATUS:      read_value = {27'd0, status_bist_busy, status_running, status_sticky};
+      REG_THRESH:      read_value = {25'd0, cfg_uv_threshold, 1'b0, cfg_x_threshold};
+      REG_BIST_STATUS: read_value = {28'd0, bist_running, bist_pending, bist_fail, bist_done};
+      REG_BIST_CYCLES: read_value = bist_cycles;
+      REG_BIST_RESULT: read_value = bist_result[32*index +: 32];
+      REG_COUNTER:     read_value = count_value[index[2:0]];
+      REG_GEOM: begin
+        case (field)
+          3'd0:    read_value = {16'd0, geom_dz[layer]};
+          3'd1:    read_value = {16'd0, geom_cq[layer]};
+          3'd2:    read_value = {16'd0, geom_step[layer]};
+          3'd3:    read_value = {20'd0, geom_scale[layer]};
+          3'd4:    read_value = {16'd0, geom_win[layer]};
+          default: read_value = {16'd0, geom_dzb[layer]};
+        endcase
+      end
+      default:         read_value = '0;
+    endcase
+  end
+
+  // answer the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done    <= 1'b0;
+      acc_rdata   <= '0;
+      acc_error   <= 1'b0;
+      lane_select <= '0;
+      lane_wait   <= '0;
+    end else begin
+      acc_done <= 1'b0;
+      if (acc_valid && kind == REG_LANE_HITS && !acc_write) begin
+        lane_select <= acc_addr[5:2];
+        lane_wait   <= LANE_WAIT;
+      end else if (acc_valid) begin
+        acc_done  <= 1'b1;
+        acc_rdata <= acc_write ? 32'd0 : read_value;
+        acc_error <= access_error;
+      end else if (lane_wait != 3'd0) begin
+        lane_wait <= lane_wait - 3'd1;
+        if (lane_wait == 3'd1) begin
+          acc_done  <= 1'b1;
+          acc_rdata <= lane_count;
+          acc_error <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // control and strobes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_run          <= 1'b0;
+      cfg_x_threshold  <= X_THRESH_RESET;
+      cfg_uv_threshold <= UV_THRESH_RESET;
+      cfg_written      <= 1'b0;
+      bist_start       <= 1'b0;
+      counter_clear    <= 1'b0;
+    end else begin
+      cfg_written   <= write_ok && configuration;
+      bist_start    <= write_ok && kind == REG_BIST_CTRL && acc_wdata[0];
+      counter_clear <= write_ok && kind == REG_CNT_CTRL && acc_wdata[0];
+      if (write_ok && kind == REG_CTRL) begin
+        cfg_run <= acc_wdata[0];
+      end
+      if (write_ok && kind == REG_THRESH) begin
+        cfg_x_threshold  <= acc_wdata[2:0];
+        cfg_uv_threshold <= acc_wdata[6:4];
+      end
+    end
+  end
+
+  // sticky status, set wins over clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_sticky <= '0;
+    end else begin
+      if (write_ok && kind == REG_STATUS) begin
+        status_sticky <= (status_sticky & ~acc_wdata[2:0]) | {status_mismatch, status_bank_full, status_order};
+      end else begin
+        status_sticky <= status_sticky | {status_mismatch, status_bank_full, status_order};
+      end
+    end
+  end
+
+  // layer geometry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LAYERS; l++) begin
+        geom_dz[l]    <= '0;
+        geom_cq[l]    <= '0;
+        geom_step[l]  <= '0;
+        geom_scale[l] <= SCALE_RESET;
+        geom_win[l]   <= '0;
+        geom_dzb[l]   <= '0;
+      end
+    end else if (write_ok && kind == REG_GEOM) begin
+      case (field)
+        3'd0:    geom_dz[layer]    <= acc_wdata[15:0];
+        3'd1:    geom_cq[layer]    <= acc_wdata[15:0];
+        3'd2:    geom_step[layer]  <= acc_wdata[15:0];
+        3'd3:    geom_scale[layer] <= acc_wdata[11:0];
+        3'd4:    geom_win[layer]   <= acc_wdata[15:0];
+        default: geom_dzb[layer]   <= acc_wdata[15:0];
+      endcase
+    end
+  end
+
+  // flatten the geometry for the data path
+  always_comb begin
+    for (int l = 0; l < LAYERS; l++) begin
+      cfg_dz[16*l +: 16]    = geom_dz[l];
+      cfg_cq[16*l +: 16]    = geom_cq[l];
+      cfg_step[16*l +: 16]  = geom_step[l];
+      cfg_scale[12*l +: 12] = geom_scale[l];
+      cfg_win[16*l +: 16]   = geom_win[l];
+      cfg_dzb[16*l +: 16]   = geom_dzb[l];
+    end
+  end
+
+  // count events, a clear wins over an increment in its cycle
+  assign count_increment = {count_window, count_read, count_stream_cycle, count_record, count_seed};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 5; c++) begin
+        count_value[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 5; c++) begin
+        if (write_ok && kind == REG_CNT_CTRL && acc_wdata[0]) begin
+          count_value[c] <= '0;
+        end else if (count_increment[c]) begin
+          count_value[c] <= count_value[c] + 32'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,368 @@
+// Seed input, admission and extrapolation
+
+module htf_seed_path #(parameter int LANES = 3) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // seeds-in bus
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]       seed_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic              seed_valid,
+  output logic              seed_ready,
+
+  // bus control from the sequencer
+  input  logic              seed_drop_next,
+  input  logic              seed_admit_next,
+  input  logic              tag_restart,
+  output logic              seed_end,
+  output logic [7:0]        seed_end_number,
+  output logic              seed_taken,
+  output logic              tags_used,
+  output logic              busy,
+
+  // resources
+  input  logic [10:0]       stream_reads_ahead,
+  input  logic [2:0]        queue_count,
+  input  logic              record_push,
+  output logic              records_pending,
+  input  logic [15:0]       stereo_free_in,
+
+  // configuration
+  input  logic [12*16-1:0]  cfg_dz,
+  input  logic [12*16-1:0]  cfg_cq,
+  input  logic [12*16-1:0]  cfg_step,
+  input  logic [12*16-1:0]  cfg_win,
+
+  // X index lookup
+  output logic [6*4-1:0]    x_region_low,
+  output logic [6*4-1:0]    x_region_high,
+  input  logic [6*10-1:0]   x_range_first,
+  input  logic [6*10-1:0]   x_range_end,
+
+  // to the X stream
+  output logic              launch,
+  output logic [6*10-1:0]   range_first,
+  output logic [6*10-1:0]   range_end,
+  output logic [6*23-1:0]   window_low,
+  output logic [6*23-1:0]   window_high,
+
+  // shadow parameter writes
+  output logic              prm_request,
+  output logic [4:0]        prm_request_addr,
+  output logic [19:0]       prm_request_data,
+
+  // to the stereo pass
+  output logic              stereo_seed_valid,
+  output logic [5:0]        stereo_seed_tag,
+  output logic [7:0]        stereo_seed_id,
+  output logic [6*20-1:0]   stereo_seed_base
+);
+
+  localparam int HYPOTHESES = 4 * LANES;
+
+  // Longest wait for the stereo pass that still lets a seed's record leave
+  // within the 120-cycle limit. Taking every seed as if it had no window
+  // reads would allow only about 20 cycles, which holds the next seed until
+  // the current seed's stereo pass is almost over and stretches the 53-cycle
+  // seed interval to about 90. The bound is the limit less one stereo pass of
+  // 40 cycles instead.
+  localparam int STEREO_WAIT_LIMIT = 80;
+
+  // Layer numbers of the x and stereo layers
+  localparam int X_LAYER  [6] = '{0, 3, 4, 7, 8, 11};
+  localparam int UV_LAYER [6] = '{1, 2, 5, 6, 9, 10};
+
+  // Take seeds from the bus
+  logic        ready_q;
+  logic        admit_q;
+  logic        transfer;
+  logic        accept;
+  logic        resources_free;
+  logic [7:0]  step;
+  logic [5:0]  tag_q;
+  logic [2:0]  in_flight;
+
+  assign seed_ready      = ready_q;
+  assign transfer        = seed_valid && ready_q;
+  assign accept          = transfer && admit_q && !seed_data[63];
+  assign seed_end        = transfer && seed_data[63];
+  assign seed_end_number = seed_data[7:0];
+  assign tags_used       = tag_q == 6'd63;
+  assign busy            = |step;
+  assign records_pending = in_flight != 3'd0;
+
+  // Admit a seed when the stream ahead has at most 3 reads left
+  // Every term only moves towards free until the next accept, so the ready
+  // flop can use this cycle's values for the next edge. The stereo pass
+  // counts a seed one cycle after it is handed over at step 5, so the next
+  // seed waits until step 7.
+  assign resources_free = !(|step[6:0]) &&
+                          stream_reads_ahead <= 11'd3 &&
+                          (4'(queue_count) + 4'(in_flight)) <= 4'd3 &&
+                          32'(stereo_free_in) <= STEREO_WAIT_LIMIT &&
+                          !tags_used;
+
+  // The mode is registered with ready, so a word always moves under the
+  // mode that raised ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      admit_q <= 1'b0;
+    end else begin
+      admit_q <= seed_admit_next;
+      ready_q <= seed_drop_next ||
+                 (seed_admit_next && !transfer && resources_free) ||
+                 (seed_admit_next && !transfer && seed_valid && seed_data[63]);
+    end
+  end
+
+  // Count seeds in flight
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else if (accept && !record_push) begin
+      in_flight <= in_flight + 3'd1;
+    end else if (!accept && record_push) begin
+      in_flight <= in_flight - 3'd1;
+    end
+  end
+
+  // Capture the seed
+  logic [15:0] x_ref;
+  logic [15:0] slope;
+  logic [15:0] curv;
+  logic [7:0]  seed_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step       <= '0;
+      tag_q      <= '0;
+      x_ref      <= '0;
+      slope      <= '0;
+      curv       <= '0;
+      seed_id    <= '0;
+      seed_taken <= 1'b0;
+    end else begin
+      step       <= {step[6:0], accept};
+      seed_taken <= accept;
+      if (tag_restart) begin
+        tag_q <= '0;
+      end else if (accept) begin
+        tag_q <= tag_q + 6'd1;
+      end
+      if (accept) begin
+        x_ref   <= seed_data[15:0];
+        slope   <= seed_data[31:16];
+        curv    <= seed_data[47:32];
+        seed_id <= seed_data[55:48];
+      end
+    end
+  end
+
+  // Multiply, x layers first and stereo layers a cycle later
+  logic signed [31:0] slope_product [6];
+  logic signed [31:0] curv_product  [6];
+
+  for (genvar i = 0; i < 6; i++) begin : g_multiply
+    logic signed [15:0] dz;
+    logic signed [15:0] cq;
+
+    assign dz = step[0] ? cfg_dz[16*X_LAYER[i] +: 16] : cfg_dz[16*UV_LAYER[i] +: 16];
+    assign cq = step[0] ? cfg_cq[16*X_LAYER[i] +: 16] : cfg_cq[16*UV_LAYER[i] +: 16];
+
+    htf_multiply u_slope (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .a       (slope),
+      .b       (dz),
+      .product (slope_product[i])
+    );
+
+    htf_multiply u_curv (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .a       (curv),
+      .b       (cq),
+      .product (curv_product[i])
+    );
+  end
+
+  // Sum and clamp the base predictions
+  logic signed [19:0] base_sum [6];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      logic signed [23:0] sum;
+      sum = $signed({8'd0, x_ref}) +
+            24'(slope_product[i] >>> 10) +
+            24'(curv_product[i] >>> 10);
+      if (sum > 24'sd524287) begin
+        base_sum[i] = 20'sd524287;
+      end else if (sum < -24'sd524288) begin
+        base_sum[i] = -20'sd524288;
+      end else begin
+        base_sum[i] = sum[19:0];
+      end
+    end
+  end
+
+  logic signed [19:0] x_base  [6];
+  logic signed [19:0] uv_base [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 6; i++) begin
+        x_base[i]  <= '0;
+        uv_base[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (step[2]) begin
+          x_base[i] <= base_sum[i];
+        end
+        if (step[3]) begin
+          uv_base[i] <= base_sum[i];
+        end
+      end
+    end
+  end
+
+  // Precompute the window offsets of the x layers
+  // The span over all hypotheses is (N - 1) * STEP on one side of the base.
+  logic signed [22:0] low_offset  [6];
+  logic signed [22:0] high_offset [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 6; i++) begin
+        low_offset[i]  <= '0;
+        high_offset[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        logic signed [22:0] span;
+        logic signed [22:0] win;
+        span = 23'($signed(cfg_step[16*X_LAYER[i] +: 16])) * 23'(HYPOTHESES - 1);
+        win  = $signed({7'd0, cfg_win[16*X_LAYER[i] +: 16]});
+        if (span < 0) begin
+          low_offset[i]  <= span - win;
+          high_offset[i] <= win;
+        end else begin
+          low_offset[i]  <= -win;
+          high_offset[i] <= span + win;
+        end
+      end
+    end
+  end
+
+  // Form the x windows
+  logic signed [22:0] low_q  [6];
+  logic signed [22:0] high_q [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 6; i++) begin
+        low_q[i]  <= '0;
+        high_q[i] <= '0;
+      end
+    end else if (step[3]) begin
+      for (int i = 0; i < 6; i++) begin
+        low_q[i]  <= 23'(x_base[i]) + low_offset[i];
+        high_q[i] <= 23'(x_base[i]) + high_offset[i];
+      end
+    end
+  end
+
+  // Turn the windows into regions
+  logic [5:0] range_empty;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      range_empty[i] = high_q[i] < 0 || low_q[i] > 23'sd65535;
+      if (low_q[i] < 0) begin
+        x_region_low[4*i +: 4] = 4'd0;
+      end else begin
+        x_region_low[4*i +: 4] = low_q[i][15:12];
+      end
+      if (high_q[i] > 23'sd65535) begin
+        x_region_high[4*i +: 4] = 4'd15;
+      end else begin
+        x_region_high[4*i +: 4] = high_q[i][15:12];
+      end
+    end
+  end
+
+  // Register the read ranges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_first <= '0;
+      range_end   <= '0;
+    end else if (step[4]) begin
+      for (int i = 0; i < 6; i++) begin
+        if (range_empty[i]) begin
+          range_first[10*i +: 10] <= '0;
+          range_end[10*i +: 10]   <= '0;
+        end else begin
+          range_first[10*i +: 10] <= x_range_first[10*i +: 10];
+          range_end[10*i +: 10]   <= x_range_end[10*i +: 10];
+        end
+      end
+    end
+  end
+
+  assign launch = step[5];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      window_low[23*i +: 23]  = low_q[i];
+      window_high[23*i +: 23] = high_q[i];
+    end
+  end
+
+  // Request the shadow parameter writes
+  // The tag goes first and base 0 straight from the adder, so that the last
+  // base is launched the cycle before the seed's start beat.
+  always_comb begin
+    prm_request      = 1'b0;
+    prm_request_addr = '0;
+    prm_request_data = '0;
+    if (step[1]) begin
+      prm_request      = 1'b1;
+      prm_request_addr = 5'd6;
+      prm_request_data = {14'd0, tag_q};
+    end else if (step[2]) begin
+      prm_request      = 1'b1;
+      prm_request_addr = 5'd0;
+      prm_request_data = base_sum[0];
+    end else begin
+      for (int i = 1; i < 6; i++) begin
+        if (step[i + 2]) begin
+          prm_request      = 1'b1;
+          prm_request_addr = 5'(i);
+          prm_request_data = x_base[i];
+        end
+      end
+    end
+  end
+
+  // Hand the seed to the stereo pass
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stereo_seed_valid <= 1'b0;
+      stereo_seed_tag   <= '0;
+      stereo_seed_id    <= '0;
+      stereo_seed_base  <= '0;
+    end else begin
+      stereo_seed_valid <= step[4];
+      if (step[4]) begin
+        stereo_seed_tag <= tag_q;
+        stereo_seed_id  <= seed_id;
+        for (int i = 0; i < 6; i++) begin
+          stereo_seed_base[20*i +: 20] <= uv_base[i];
+        end
+      end
+    end
+  end
+
+endmodule
