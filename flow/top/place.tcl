@@ -1,0 +1,118 @@
+# Top placement
+
+read_db $::env(TOP_BUILD)/2_2_pdn.odb
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+read_sdc $::env(TOP_SDC)
+
+# Swap the top's flops for scan flops as the partition does
+source $flow/../part/scan_swap.tcl
+global_connect
+
+# Hold the broadcast launch registers at the centre of the strip
+# The registers that drive the partitions' bc_* and prm_* pins, and the core
+# reset synchronizer whose output the partitions take as rst_n, stay in a box
+# above the hit-buffer banks and under the partition row, about the same
+# distance from the pins of u_part0 and of u_part3.
+set block [ord::get_db_block]
+set launch {}
+foreach iterm [[$block findInst u_part0] getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {![string match bc_* $pin] && ![string match prm_* $pin]} continue
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [[$other getInst] findITerm CLK] ne "NULL"} {
+      lappend launch [$other getInst]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_reset_ctrl.u_core_reset_sync.* [$inst getName]]} {
+    lappend launch $inst
+  }
+}
+set centre [expr {([[$block getDieArea] xMax] + [[$block getDieArea] xMin]) / 2}]
+set row_bottom [[[$block findInst u_part0] getBBox] yMin]
+set micron [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block broadcast_launch]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre - 150 * $micron}] [expr {$row_bottom - 150 * $micron}] \
+  [expr {$centre + 150 * $micron}] [expr {$row_bottom - 5 * $micron}]
+set group [odb::dbGroup_create $region broadcast_launch]
+foreach inst $launch {
+  $group addInst $inst
+}
+puts "place: [llength $launch] broadcast launch and reset registers held at the strip centre"
+
+# Give the partitions' reset a branch of its own
+# The released core reset reaches every flop of the top, and its tree would
+# otherwise put the partitions' rst_n pins at the end of a long chain. The
+# buffer is kept through placement, which would else take it out again.
+set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_part*/rst_n] \
+  -location [list [expr {$centre / double($micron)}] [expr {($row_bottom - 20 * $micron) / double($micron)}]] \
+  -buffer_name partition_reset -net_name partition_reset]
+set_dont_touch $reset_buffer
+
+# Set the routing layers
+# Metal1 holds the rails and the cells' pins, and Metal5 is the highest
+# signal layer, as in the partitions.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Place the cells once
+global_placement -timing_driven -density 0.6
+
+# Stitch the scan chains by location
+source $flow/scan_stitch.tcl
+global_placement -incremental -density 0.6
+
+# Buffer the ports
+# scan_mode and scan_en are held by case analysis in this mode, so the port
+# buffering passes them over and they get their buffer one by one.
+buffer_ports
+foreach name {scan_mode scan_en} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+}
+
+# Repair slew, load and fanout
+# scan_en reaches every flop of the top, and its tree is built here too.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Repair setup
+repair_timing -setup
+detailed_placement
+
+# Pad the SRAM inputs for hold
+# Every address, data and enable pin of the top's macros, functional and
+# BIST, needs 0.85 ns of hold at the slow corner with sharp clock edges and
+# about 1.0 ns behind a gated macro clock. Until the tree exists the clock is
+# ideal, so a clock slew of 0.15 ns stands in for the gated macro clock, and
+# hold is repaired with 0.1 ns to spare. Register-to-register paths meet hold
+# by their clock-to-output delay under ideal clocks, so only the macro inputs
+# take delay cells here.
+estimate_parasitics -placement
+set_clock_transition 0.15 [get_clocks clk]
+repair_timing -hold -hold_margin 0.1
+set_clock_transition 0.0 [get_clocks clk]
+detailed_placement
+check_placement
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 30 -fields {fanout capacitance slew} > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/place_hold.rpt
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "place: slow corner WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns" $wns $tns $hold]
+report_design_area
+
+# Save the placement
+# Join the supply pins of the cells that the repairs added.
+global_connect
+write_db $build/3_place.odb
+write_def $build/3_place.def
+puts "place: written to $build/3_place.odb"

@@ -1,0 +1,126 @@
+# Top scan chain stitching
+
+# Collect the scan flops on the core clock and on the APB clock
+# In scan_mode the APB clock multiplexer passes clk, so the APB side shifts
+# with the core. Flops behind other clock gates would not shift and are left out.
+set block [ord::get_db_block]
+set clock_nets [list [[$block findBTerm clk] getNet]]
+foreach inst [$block getInsts] {
+  if {[string match *apb_clock_mux* [$inst getName]] && [$inst findITerm X] ne "NULL"} {
+    lappend clock_nets [[$inst findITerm X] getNet]
+  }
+}
+set flops {}
+set partners {}
+set other_clock 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[[$inst findITerm CLK] getNet] ni $clock_nets} {
+    incr other_clock
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(.*)\.stage2_q\$} $name -> prefix]} {
+    dict set partners $prefix $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $x $y $name $inst]
+}
+if {$other_clock > 0} {
+  puts "scan stitch: $other_clock scan flops on other clock nets left out"
+}
+
+# Order the flops by location
+# A serpentine over columns of 40 um, south to north in even columns and back
+# in odd ones, runs west to east, so that the first four segments lie nearest
+# u_part0 and the last four nearest u_part3.
+set column [expr {40 * [$block getDbUnitsPerMicron]}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop x y name inst
+  set band [expr {int($x / $column)}]
+  set along [expr {$band % 2 ? -$y : $y}]
+  lappend keyed [list $band $along $name $inst]
+}
+set ordered [lsort -integer -index 1 $keyed]
+set ordered [lsort -integer -index 0 $ordered]
+
+# Put each synchronizer's second stage right after its first
+# A chain that leaves a first stage for any other flop would give the
+# synchronizer a second reader.
+set chain {}
+foreach entry $ordered {
+  set inst [lindex $entry 3]
+  lappend chain $inst
+  if {[regexp {^(.*)\.stage1_q\$} [$inst getName] -> prefix] && [dict exists $partners $prefix]} {
+    lappend chain [dict get $partners $prefix]
+    dict unset partners $prefix
+  }
+}
+dict for {prefix inst} $partners {
+  lappend chain $inst
+}
+
+# Stitch sixteen balanced segments
+# Segment i runs from scan_in[i] into its flops and ends at scan_in[i mod 4]
+# of partition i div 4, whose scan_out[i mod 4] drives scan_out[i] through the
+# buffer that held the port low. A cut never falls after a first stage.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "htf_part"} {
+    lappend partitions [list [$inst getName] $inst]
+  }
+}
+set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
+set segments 16
+set total [llength $chain]
+set report [open $::env(TOP_BUILD)/scan_segments.txt w]
+set start 0
+for {set index 0} {$index < $segments} {incr index} {
+  set end [expr {($index + 1) * $total / $segments}]
+  while {$end < $total && [string match {*.stage1_q$*} [[lindex $chain [expr {$end - 1}]] getName]]} {
+    incr end
+  }
+  set members [lrange $chain $start [expr {$end - 1}]]
+  set start $end
+
+  set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set part [lindex $partitions [expr {$index / 4}]]
+  set part_in [$part findITerm "scan_in\[[expr {$index % 4}]\]"]
+  set part_out [$part findITerm "scan_out\[[expr {$index % 4}]\]"]
+
+  set previous $in_net
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    puts $report "$index [$inst getName]"
+  }
+  $part_in disconnect
+  $part_in connect $previous
+
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    error "scan stitch: scan_out\[$index\] has no buffer to take the partition's output"
+  }
+  set part_out_net [$part_out getNet]
+  if {$part_out_net eq "NULL"} {
+    set part_out_net [odb::dbNet_create $block "[$part getName]_scan_out_$index"]
+    $part_out connect $part_out_net
+  }
+  set tie_net [[[$driver getInst] findITerm A] getNet]
+  [[$driver getInst] findITerm A] connect $part_out_net
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan stitch: segment $index has [llength $members] flops, into [$part getName] scan_in\[[expr {$index % 4}]\]"
+}
+close $report
