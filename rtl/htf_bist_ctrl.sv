@@ -21,7 +21,7 @@ module htf_bist_ctrl #(
   output logic                    bank_ren,
   output logic [8:0]              bank_addr,
   output logic [31:0]             bank_din,
-  input  logic [63:0]             bank_dout,
+  input  logic [63:0]             bank_dout,       // registered beside the macros
   output logic                    stereo_clock_enable,
   output logic                    stereo_bist_en,
   output logic                    stereo_a_men,
@@ -79,12 +79,15 @@ module htf_bist_ctrl #(
   // at most a falling edge when BIST_EN drops.
 
   // top engines
+  // The banks' read data reaches the bank engine through the hit buffer's
+  // read-data registers, a cycle after the macro output.
 
   htf_march #(
-    .ADDR_BITS (9),
-    .DATA_BITS (32),
-    .PORTS     (1),
-    .MACROS    (2)
+    .ADDR_BITS    (9),
+    .DATA_BITS    (32),
+    .PORTS        (1),
+    .MACROS       (2),
+    .READ_LATENCY (1)
   ) u_bank_march (
     .clk          (clk),
     .rst_n        (rst_n),

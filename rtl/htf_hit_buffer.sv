@@ -349,30 +349,34 @@ module htf_hit_buffer (
     .bist_din  (bist_din)
   );
 
-  assign bist_dout = {uv_dout, x_dout};
-
   // Register read data beside the macros
-  logic [15:0] x_data_q;
+  // BIST reads load the same registers, which feed the march comparator, so
+  // the macro outputs go to nothing else.
+  logic [31:0] x_data_q;
   logic [31:0] uv_data_q;
   logic        uv_data_valid_q;
+  logic        bist_sampled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_data_q        <= '0;
       uv_data_q       <= '0;
       uv_data_valid_q <= 1'b0;
+      bist_sampled    <= 1'b0;
     end else begin
       uv_data_valid_q <= uv_sampled;
-      if (x_sampled) begin
-        x_data_q <= x_dout[15:0];
+      bist_sampled    <= bist_ren;
+      if (x_sampled || bist_sampled) begin
+        x_data_q <= x_dout;
       end
-      if (uv_sampled) begin
+      if (uv_sampled || bist_sampled) begin
         uv_data_q <= uv_dout;
       end
     end
   end
 
-  assign x_read_data   = x_data_q;
+  assign bist_dout     = {uv_data_q, x_data_q};
+  assign x_read_data   = x_data_q[15:0];
   assign uv_data       = uv_data_q;
   assign uv_data_valid = uv_data_valid_q;
 

@@ -4,7 +4,8 @@ module htf_march #(
   parameter int ADDR_BITS = 8,
   parameter int DATA_BITS = 16,
   parameter int PORTS     = 2,
-  parameter int MACROS    = 3
+  parameter int MACROS    = 3,
+  parameter int READ_LATENCY = 0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -229,14 +230,59 @@ module htf_march #(
     end
   end
 
+  // Wait for read data registered outside the engine
+  logic                 compare_valid;
+  logic                 compare_port;
+  logic                 compare_data;
+  logic [ADDR_BITS-1:0] compare_addr;
+
+  if (READ_LATENCY == 0) begin : g_direct
+    assign compare_valid = check_valid;
+    assign compare_port  = check_port;
+    assign compare_data  = check_data;
+    assign compare_addr  = check_addr;
+  end else begin : g_delay
+    logic                 delay_valid [READ_LATENCY];
+    logic                 delay_port  [READ_LATENCY];
+    logic                 delay_data  [READ_LATENCY];
+    logic [ADDR_BITS-1:0] delay_addr  [READ_LATENCY];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < READ_LATENCY; i++) begin
+          delay_valid[i] <= 1'b0;
+          delay_port[i]  <= 1'b0;
+          delay_data[i]  <= 1'b0;
+          delay_addr[i]  <= '0;
+        end
+      end else begin
+        delay_valid[0] <= check_valid;
+        delay_port[0]  <= check_port;
+        delay_data[0]  <= check_data;
+        delay_addr[0]  <= check_addr;
+        for (int i = 1; i < READ_LATENCY; i++) begin
+          delay_valid[i] <= delay_valid[i - 1];
+          delay_port[i]  <= delay_port[i - 1];
+          delay_data[i]  <= delay_data[i - 1];
+          delay_addr[i]  <= delay_addr[i - 1];
+        end
+      end
+    end
+
+    assign compare_valid = delay_valid[READ_LATENCY - 1];
+    assign compare_port  = delay_port[READ_LATENCY - 1];
+    assign compare_data  = delay_data[READ_LATENCY - 1];
+    assign compare_addr  = delay_addr[READ_LATENCY - 1];
+  end
+
   // compare each macro
   logic [MACROS-1:0] mismatch;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_compare
     logic [DATA_BITS-1:0] read_data;
 
-    assign read_data   = check_port ? b_dout[m*DATA_BITS +: DATA_BITS] : a_dout[m*DATA_BITS +: DATA_BITS];
-    assign mismatch[m] = check_valid && (read_data != {DATA_BITS{check_data}});
+    assign read_data   = compare_port ? b_dout[m*DATA_BITS +: DATA_BITS] : a_dout[m*DATA_BITS +: DATA_BITS];
+    assign mismatch[m] = compare_valid && (read_data != {DATA_BITS{compare_data}});
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -247,7 +293,7 @@ module htf_march #(
         fail_addr[m*10 +: 10] <= '0;
       end else if (mismatch[m] && !fail[m]) begin
         fail[m]              <= 1'b1;
-        fail_addr[m*10 +: 10] <= {check_port, 9'(check_addr)};
+        fail_addr[m*10 +: 10] <= {compare_port, 9'(compare_addr)};
       end
     end
   end

@@ -47,6 +47,7 @@ module htf_part #(
   logic [19:0] prm_value;
   logic [1:0]  count_select;
   logic        bist_request;
+  logic [1:0]  partition_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,6 +62,7 @@ module htf_part #(
       prm_value    <= '0;
       count_select <= '0;
       bist_request <= 1'b0;
+      partition_index <= '0;
     end else begin
       in_valid     <= bc_valid;
       in_start     <= bc_start;
@@ -73,6 +75,7 @@ module htf_part #(
       prm_value    <= prm_data;
       count_select <= prm_cnt_sel;
       bist_request <= bist_run;
+      partition_index <= part_id;
     end
   end
 
@@ -251,7 +254,7 @@ module htf_part #(
   logic [LANES-1:0] report_overflow;
   logic [LANES-1:0] lane_busy;
 
-  assign first_hypothesis = 4'(LANES) * {2'b00, part_id};
+  assign first_hypothesis = 4'(LANES) * {2'b00, partition_index};
 
   // first lane's k * STEP, shared by the lanes
   logic signed [19:0] step_base;

@@ -44,8 +44,8 @@ module htf_seed_path #(parameter int LANES = 3) (
   output logic              launch,
   output logic [6*10-1:0]   range_first,
   output logic [6*10-1:0]   range_end,
-  output logic [6*23-1:0]   window_low,
-  output logic [6*23-1:0]   window_high,
+  output logic [6*16-1:0]   window_low,
+  output logic [6*16-1:0]   window_high,
 
   // shadow parameter writes
   output logic              prm_request,
@@ -160,43 +160,67 @@ module htf_seed_path #(parameter int LANES = 3) (
     end
   end
 
-  // Multiply, x layers first and stereo layers a cycle later
-  logic signed [31:0] slope_product [6];
-  logic signed [31:0] curv_product  [6];
+  // Multiply three layers a cycle
+  // The x layers take the first two cycles and the stereo layers the next two,
+  // which leaves each group one cycle to sum its bases before they are used.
+  logic signed [21:0] slope_high [3];
+  logic signed [14:0] slope_low  [3];
+  logic               slope_carry[3];
+  logic signed [21:0] curv_high  [3];
+  logic signed [14:0] curv_low   [3];
+  logic               curv_carry [3];
 
-  for (genvar i = 0; i < 6; i++) begin : g_multiply
+  for (genvar i = 0; i < 3; i++) begin : g_multiply
     logic signed [15:0] dz;
     logic signed [15:0] cq;
 
-    assign dz = step[0] ? cfg_dz[16*X_LAYER[i] +: 16] : cfg_dz[16*UV_LAYER[i] +: 16];
-    assign cq = step[0] ? cfg_cq[16*X_LAYER[i] +: 16] : cfg_cq[16*UV_LAYER[i] +: 16];
+    // Pick the layer of this cycle
+    always_comb begin
+      if (step[0]) begin
+        dz = cfg_dz[16*X_LAYER[i] +: 16];
+        cq = cfg_cq[16*X_LAYER[i] +: 16];
+      end else if (step[1]) begin
+        dz = cfg_dz[16*X_LAYER[i + 3] +: 16];
+        cq = cfg_cq[16*X_LAYER[i + 3] +: 16];
+      end else if (step[2]) begin
+        dz = cfg_dz[16*UV_LAYER[i] +: 16];
+        cq = cfg_cq[16*UV_LAYER[i] +: 16];
+      end else begin
+        dz = cfg_dz[16*UV_LAYER[i + 3] +: 16];
+        cq = cfg_cq[16*UV_LAYER[i + 3] +: 16];
+      end
+    end
 
     htf_multiply u_slope (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (slope),
-      .b       (dz),
-      .product (slope_product[i])
+      .clk   (clk),
+      .rst_n (rst_n),
+      .a     (slope),
+      .b     (dz),
+      .high  (slope_high[i]),
+      .low   (slope_low[i]),
+      .carry (slope_carry[i])
     );
 
     htf_multiply u_curv (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .a       (curv),
-      .b       (cq),
-      .product (curv_product[i])
+      .clk   (clk),
+      .rst_n (rst_n),
+      .a     (curv),
+      .b     (cq),
+      .high  (curv_high[i]),
+      .low   (curv_low[i]),
+      .carry (curv_carry[i])
     );
   end
 
   // Sum and clamp the base predictions
-  logic signed [19:0] base_sum [6];
+  logic signed [19:0] base_sum [3];
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       logic signed [23:0] sum;
       sum = $signed({8'd0, x_ref}) +
-            24'(slope_product[i] >>> 10) +
-            24'(curv_product[i] >>> 10);
+            24'(slope_high[i]) + 24'(slope_low[i]) + 24'({23'd0, slope_carry[i]}) +
+            24'(curv_high[i]) + 24'(curv_low[i]) + 24'({23'd0, curv_carry[i]});
       if (sum > 24'sd524287) begin
         base_sum[i] = 20'sd524287;
       end else if (sum < -24'sd524288) begin
@@ -207,31 +231,30 @@ module htf_seed_path #(parameter int LANES = 3) (
     end
   end
 
-  logic signed [19:0] x_base  [6];
-  logic signed [19:0] uv_base [6];
+  logic signed [19:0] x_base [6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 6; i++) begin
-        x_base[i]  <= '0;
-        uv_base[i] <= '0;
+        x_base[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < 6; i++) begin
-        if (step[2]) begin
+      for (int i = 0; i < 3; i++) begin
+        if (step[1]) begin
           x_base[i] <= base_sum[i];
         end
-        if (step[3]) begin
-          uv_base[i] <= base_sum[i];
+        if (step[2]) begin
+          x_base[i + 3] <= base_sum[i];
         end
       end
     end
   end
 
   // Precompute the window offsets of the x layers
-  // The span over all hypotheses is (N - 1) * STEP on one side of the base.
-  logic signed [22:0] low_offset  [6];
-  logic signed [22:0] high_offset [6];
+  // The span over all hypotheses is (N - 1) * STEP on one side of the base,
+  // and with WIN it stays within 21 bits for up to 16 hypotheses.
+  logic signed [20:0] low_offset  [6];
+  logic signed [20:0] high_offset [6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,10 +264,10 @@ module htf_seed_path #(parameter int LANES = 3) (
       end
     end else begin
       for (int i = 0; i < 6; i++) begin
-        logic signed [22:0] span;
-        logic signed [22:0] win;
-        span = 23'($signed(cfg_step[16*X_LAYER[i] +: 16])) * 23'(HYPOTHESES - 1);
-        win  = $signed({7'd0, cfg_win[16*X_LAYER[i] +: 16]});
+        logic signed [20:0] span;
+        logic signed [20:0] win;
+        span = 21'($signed(cfg_step[16*X_LAYER[i] +: 16])) * 21'(HYPOTHESES - 1);
+        win  = $signed({5'd0, cfg_win[16*X_LAYER[i] +: 16]});
         if (span < 0) begin
           low_offset[i]  <= span - win;
           high_offset[i] <= win;
@@ -256,40 +279,46 @@ module htf_seed_path #(parameter int LANES = 3) (
     end
   end
 
-  // Form the x windows
-  logic signed [22:0] low_q  [6];
-  logic signed [22:0] high_q [6];
+  // Form the x windows, clamped to the x range
+  // A layer whose window misses 0 to 65535 has an empty read range, so no hit
+  // of it is ever tested against the clamped bounds.
+  logic [15:0] low_q  [6];
+  logic [15:0] high_q [6];
+  logic [5:0]  range_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      range_empty <= '0;
       for (int i = 0; i < 6; i++) begin
         low_q[i]  <= '0;
         high_q[i] <= '0;
       end
     end else if (step[3]) begin
       for (int i = 0; i < 6; i++) begin
-        low_q[i]  <= 23'(x_base[i]) + low_offset[i];
-        high_q[i] <= 23'(x_base[i]) + high_offset[i];
+        logic signed [21:0] low;
+        logic signed [21:0] high;
+        low  = 22'(x_base[i]) + 22'(low_offset[i]);
+        high = 22'(x_base[i]) + 22'(high_offset[i]);
+        range_empty[i] <= high < 0 || low > 22'sd65535;
+        if (low < 0) begin
+          low_q[i] <= '0;
+        end else begin
+          low_q[i] <= low[15:0];
+        end
+        if (high > 22'sd65535) begin
+          high_q[i] <= 16'hffff;
+        end else begin
+          high_q[i] <= high[15:0];
+        end
       end
     end
   end
 
   // Turn the windows into regions
-  logic [5:0] range_empty;
-
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      range_empty[i] = high_q[i] < 0 || low_q[i] > 23'sd65535;
-      if (low_q[i] < 0) begin
-        x_region_low[4*i +: 4] = 4'd0;
-      end else begin
-        x_region_low[4*i +: 4] = low_q[i][15:12];
-      end
-      if (high_q[i] > 23'sd65535) begin
-        x_region_high[4*i +: 4] = 4'd15;
-      end else begin
-        x_region_high[4*i +: 4] = high_q[i][15:12];
-      end
+      x_region_low[4*i +: 4]  = low_q[i][15:12];
+      x_region_high[4*i +: 4] = high_q[i][15:12];
     end
   end
 
@@ -315,8 +344,8 @@ module htf_seed_path #(parameter int LANES = 3) (
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      window_low[23*i +: 23]  = low_q[i];
-      window_high[23*i +: 23] = high_q[i];
+      window_low[16*i +: 16]  = low_q[i];
+      window_high[16*i +: 16] = high_q[i];
     end
   end
 
@@ -334,7 +363,7 @@ module htf_seed_path #(parameter int LANES = 3) (
     end else if (step[2]) begin
       prm_request      = 1'b1;
       prm_request_addr = 5'd0;
-      prm_request_data = base_sum[0];
+      prm_request_data = x_base[0];
     end else begin
       for (int i = 1; i < 6; i++) begin
         if (step[i + 2]) begin
@@ -347,6 +376,8 @@ module htf_seed_path #(parameter int LANES = 3) (
   end
 
   // Hand the seed to the stereo pass
+  // The first three stereo bases are written a cycle before the handover,
+  // while the stereo pass still holds the previous seed's copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stereo_seed_valid <= 1'b0;
@@ -355,12 +386,17 @@ module htf_seed_path #(parameter int LANES = 3) (
       stereo_seed_base  <= '0;
     end else begin
       stereo_seed_valid <= step[4];
+      for (int i = 0; i < 3; i++) begin
+        if (step[3]) begin
+          stereo_seed_base[20*i +: 20] <= base_sum[i];
+        end
+        if (step[4]) begin
+          stereo_seed_base[20*(i + 3) +: 20] <= base_sum[i];
+        end
+      end
       if (step[4]) begin
         stereo_seed_tag <= tag_q;
         stereo_seed_id  <= seed_id;
-        for (int i = 0; i < 6; i++) begin
-          stereo_seed_base[20*i +: 20] <= uv_base[i];
-        end
       end
     end
   end

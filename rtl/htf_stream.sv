@@ -8,8 +8,8 @@ module htf_stream (
   input  logic              launch,
   input  logic [6*10-1:0]   range_first,
   input  logic [6*10-1:0]   range_end,
-  input  logic [6*23-1:0]   window_low,
-  input  logic [6*23-1:0]   window_high,
+  input  logic [6*16-1:0]   window_low,
+  input  logic [6*16-1:0]   window_high,
   output logic [10:0]       reads_ahead,
   output logic              busy,
 
@@ -85,8 +85,8 @@ module htf_stream (
   // Take over the next seed
   logic [9:0]         active_first [6];
   logic [9:0]         active_end   [6];
-  logic signed [22:0] active_low   [6];
-  logic signed [22:0] active_high  [6];
+  logic [15:0]        active_low   [6];
+  logic [15:0]        active_high  [6];
   logic [5:0]         active_filled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,8 +103,8 @@ module htf_stream (
       for (int j = 0; j < 6; j++) begin
         active_first[j] <= next_first[j];
         active_end[j]   <= next_end[j];
-        active_low[j]   <= window_low[23*j +: 23];
-        active_high[j]  <= window_high[23*j +: 23];
+        active_low[j]   <= window_low[16*j +: 16];
+        active_high[j]  <= window_high[16*j +: 16];
       end
     end
   end
@@ -216,11 +216,9 @@ module htf_stream (
   end
 
   // Check the window
-  logic               in_window;
-  logic signed [22:0] hit_x;
+  logic in_window;
 
-  assign hit_x     = $signed({7'd0, x_read_data});
-  assign in_window = hit_x >= active_low[layer_3] && hit_x <= active_high[layer_3];
+  assign in_window = x_read_data >= active_low[layer_3] && x_read_data <= active_high[layer_3];
 
   // Launch the broadcast
   always_ff @(posedge clk or negedge rst_n) begin

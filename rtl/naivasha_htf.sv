@@ -338,8 +338,8 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              launch;
   logic [6*10-1:0]   range_first;
   logic [6*10-1:0]   range_end;
-  logic [6*23-1:0]   window_low;
-  logic [6*23-1:0]   window_high;
+  logic [6*16-1:0]   window_low;
+  logic [6*16-1:0]   window_high;
   logic              prm_request;
   logic [4:0]        prm_request_addr;
   logic [19:0]       prm_request_data;
@@ -485,38 +485,45 @@ module naivasha_htf #(parameter int LANES = 3) (
   );
 
   // Select the lane whose hit count is read
-  // The partition registers prm_cnt_sel and its pk_cnt, so lane_count is
-  // valid three cycles after lane_select moves.
+  // prm_cnt_sel leaves from a register and the partition registers it and its
+  // pk_cnt, so the count is picked from the partition outputs without a
+  // further register to stay valid three cycles after lane_select moves.
+  logic [1:0] count_lane;
   logic [1:0] count_part;
 
   always_comb begin
-    prm_cnt_sel = '0;
-    count_part  = '0;
+    count_lane = '0;
+    count_part = '0;
     for (int k = 0; k < 4 * LANES; k++) begin
       if (lane_select == 4'(k)) begin
-        prm_cnt_sel = 2'(k % LANES);
-        count_part  = 2'(k / LANES);
+        count_lane = 2'(k % LANES);
+        count_part = 2'(k / LANES);
       end
     end
   end
 
   logic [1:0] count_part_1;
   logic [1:0] count_part_2;
+  logic [1:0] count_part_3;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      prm_cnt_sel  <= '0;
       count_part_1 <= '0;
       count_part_2 <= '0;
-      lane_count   <= '0;
+      count_part_3 <= '0;
     end else begin
+      prm_cnt_sel  <= count_lane;
       count_part_1 <= count_part;
       count_part_2 <= count_part_1;
-      lane_count   <= pk_cnt[32*count_part_2 +: 32];
+      count_part_3 <= count_part_2;
     end
   end
 
+  assign lane_count = pk_cnt[32*count_part_3 +: 32];
+
   // Place the partitions
-  htf_part #(.LANES(LANES)) u_part0 (
+  htf_part u_part0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd0),
@@ -549,7 +556,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[0 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part1 (
+  htf_part u_part1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd1),
@@ -582,7 +589,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[4 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part2 (
+  htf_part u_part2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd2),
@@ -615,7 +622,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[8 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part3 (
+  htf_part u_part3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd3),

@@ -1,0 +1,88 @@
+{
+ "top": "htf_part",
+ "files": [
+  "rtl/htf_clock_gate.sv",
+  "rtl/htf_dp_ram.sv",
+  "rtl/htf_march.sv",
+  "rtl/htf_vote_hist.sv",
+  "rtl/htf_lane.sv",
+  "rtl/htf_part.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 8.695,
+   "target_ns": 8.695
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "htf_tb",
+  "files": [
+   "rtl/htf_apb_bridge.sv",
+   "rtl/htf_bist_ctrl.sv",
+   "rtl/htf_clock_mux.sv",
+   "rtl/htf_coarse_index.sv",
+   "rtl/htf_hit_buffer.sv",
+   "rtl/htf_merge.sv",
+   "rtl/htf_multiply.sv",
+   "rtl/htf_out_queue.sv",
+   "rtl/htf_record.sv",
+   "rtl/htf_regs.sv",
+   "rtl/htf_reset_ctrl.sv",
+   "rtl/htf_reset_sync.sv",
+   "rtl/htf_seed_path.sv",
+   "rtl/htf_sequencer.sv",
+   "rtl/htf_sp_ram.sv",
+   "rtl/htf_stereo.sv",
+   "rtl/htf_stream.sv",
+   "rtl/htf_sync.sv",
+   "rtl/naivasha_htf.sv",
+   "model/htf_model.sv",
+   "tb/htf_stimulus.sv",
+   "tb/htf_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_part0",
+  "plusargs": [
+   "+test=workload",
+   "+test=bist",
+   "+test=bist_fault +fault_macro=u_part2.g_lane[1] +fault_addr=77 +fault_bit=5 +fault_m=11",
+   "+test=bist_fault +fault_macro=u_stereo.g_hist[1] +fault_port=B +fault_addr=200 +fault_bit=12 +fault_m=3",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=registers +seed=4",
+   "+test=resets +seed=3",
+   "+test=review +seed=5",
+   "+test=cases +seed=6",
+   "+test=backpressure +seed=7"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/htf_model.sv",
+ "macros": [
+  "RM_IHPSG13_2P_256x16_c2_bm_bist"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/htf_part.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
