@@ -1,0 +1,1363 @@
+// Naivasha-HTF top-level testbench
+
+`timescale 1ns/1ps
+
+module htf_tb;
+  import htf_model_pkg::*;
+  import htf_tb_pkg::*;
+
+  // clocks and resets
+  real  period_ns;
+  real  pclk_phase_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // APB
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        bist_done;
+  logic        bist_fail;
+
+  // scan
+  logic        scan_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // data buses
+  logic [63:0] cand_data;
+  logic        cand_valid;
+  logic        cand_ready;
+  logic [31:0] hit_data;
+  logic        hit_valid;
+  logic        hit_ready;
+  logic [63:0] seed_data;
+  logic        seed_valid;
+  logic        seed_ready;
+
+  naivasha_htf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cand_data(cand_data),
+    .cand_valid(cand_valid),
+    .cand_ready(cand_ready),
+    .hit_data(hit_data),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .seed_data(seed_data),
+    .seed_valid(seed_valid),
+    .seed_ready(seed_ready)
+  );
+
+  htf_model model;
+  htf_stimulus stim;
+  string test_name;
+  int unsigned seed_value;
+  int errors;
+  longint cycle;
+
+  // checks
+  function automatic void check(bit condition, string message);
+    if (condition) return;
+    errors++;
+    if (errors <= 20) $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  initial begin
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #(pclk_phase_ns);
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // watchdog
+  real watchdog_us;
+  initial begin
+    watchdog_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("[%0t] ERROR watchdog expired in test %s", $time, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ---------------------------------------------------------------- link side
+
+  htf_word_queue hit_q;
+  htf_word_queue seed_q;
+  int  hit_gap_pct;
+  int  seed_gap_pct;
+  int  ready_pct;
+  bit  ready_low;
+  int  release_edges;
+  bit  reset_checks_on;
+  bit  run_low;
+  int  hits_taken;
+  int  seeds_taken;
+  int  records_seen;
+  int  max_outstanding;
+  int  record_flags[8];
+  bit  first_after_resync;
+  int  resume_event;
+
+  // latency log
+  int  log_latency[$];
+  int  log_window[$];
+  int  log_event[$];
+  longint log_accept[$];
+  longint last_record_cycle;
+
+  function automatic string fields(bit [63:0] r);
+    return $sformatf("track %0d x %0d uv %0d xovf %0d uvovf %0d trunc %0d full %0d id %0d ev %0d hyp %0d xbin %0d xl %0d xv %0d uvbin %0d uvl %0d uvv %0d",
+                     r[0], r[1], r[2], r[3], r[4], r[5], r[6], r[15:8], r[23:16], r[27:24], r[35:28],
+                     r[38:36], r[42:39], r[50:43], r[53:51], r[57:54]);
+  endfunction
+
+  bit        hit_moved;
+  bit        seed_moved;
+  bit        next_hit_valid;
+  bit [31:0] next_hit_data;
+  bit        next_seed_valid;
+  bit [63:0] next_seed_data;
+
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+    // Set each transfer flag in one assignment. The simulator's optimizer was seen to keep the
+    // cleared value of a flag that is cleared first and set later in a branch.
+    hit_moved = rst_n && release_edges >= 2 && hit_valid && hit_ready;
+    seed_moved = rst_n && release_edges >= 2 && seed_valid && seed_ready;
+
+    if (!rst_n || release_edges < 2) begin
+      if (reset_checks_on) check(!hit_ready && !seed_ready && !cand_valid,
+            $sformatf("ready or cand_valid high in core reset (rst_n %b, edge %0d after release, hit_ready %b seed_ready %b cand_valid %b)",
+                      rst_n, release_edges, hit_ready, seed_ready, cand_valid));
+      if (rst_n) release_edges++;
+    end else begin
+      // record out
+      if (cand_valid && cand_ready) begin
+        seed_result_t expect_rec;
+        records_seen++;
+        last_record_cycle = cycle;
+        if (model.expected.size() == 0) begin
+          check(0, $sformatf("record with none expected: %h (%s)", cand_data, fields(cand_data)));
+        end else begin
+          expect_rec = model.expected.pop_front();
+          check(cand_data == expect_rec.rec,
+                $sformatf("record mismatch for seed %0d of event %0d\n  expected %h (%s)\n  seen     %h (%s)",
+                          expect_rec.seed_id, expect_rec.event_number, expect_rec.rec, fields(expect_rec.rec),
+                          cand_data, fields(cand_data)));
+          if (first_after_resync) begin
+            check(cand_data[23:16] == resume_event[7:0],
+                  $sformatf("first record after resynchronization from event %0d, expected %0d",
+                            cand_data[23:16], resume_event));
+            first_after_resync = 0;
+          end
+          for (int f = 0; f < 7; f++) record_flags[f] += expect_rec.rec[f];
+        log_latency.push_back(int'(cycle - expect_rec.accepted));
+          log_window.push_back(expect_rec.x_window);
+          log_event.push_back(expect_rec.event_number);
+          log_accept.push_back(expect_rec.accepted);
+        end
+      end
+
+      // hits in
+      if (hit_moved) begin
+        hits_taken++;
+        if (model.verbose) $display("[%0t] hit word %h, %0d queued", $time, hit_data, hit_q.size());
+        hit_q.pop();
+        model.hit_word(hit_data);
+      end
+
+      // seeds in
+      if (seed_moved) begin
+        if (!seed_data[63]) seeds_taken++;
+        if (model.verbose) $display("[%0t] seed word %h", $time, seed_data);
+        seed_q.pop();
+        model.seed_word(seed_data);
+      end
+      check(!(run_low && (hit_moved || seed_moved)), "word taken while CTRL.RUN is 0");
+      if (model.expected.size() > max_outstanding) max_outstanding = model.expected.size();
+      check(model.expected.size() <= 4,
+            $sformatf("%0d seeds accepted without a record, more than the output queue holds", model.expected.size()));
+    end
+
+    // drive the next words
+    next_hit_valid = hit_valid;
+    next_hit_data = hit_data;
+    if (!hit_valid || hit_moved) begin
+      next_hit_valid = hit_q.size() != 0 && $urandom_range(99) >= hit_gap_pct;
+      if (next_hit_valid) next_hit_data = hit_q.front();
+    end
+    next_seed_valid = seed_valid;
+    next_seed_data = seed_data;
+    if (!seed_valid || seed_moved) begin
+      next_seed_valid = seed_q.size() != 0 && $urandom_range(99) >= seed_gap_pct;
+      if (next_seed_valid) next_seed_data = seed_q.front();
+    end
+    hit_valid <= next_hit_valid;
+    hit_data <= next_hit_data;
+    seed_valid <= next_seed_valid;
+    seed_data <= next_seed_data;
+    cand_ready <= !ready_low && ($urandom_range(99) < ready_pct);
+  end
+
+  // ---------------------------------------------------------------- BIST pins
+
+  bit  pin_done_prev;
+  bit  pin_fail_prev;
+  bit  expect_fail_pin;
+  int  done_rises;
+  int  pin_hold;
+
+  always @(negedge pclk) begin
+    if (presetn && reset_checks_on && pin_hold == 0) begin
+      check(!(bist_fail && !bist_done), "bist_fail high with bist_done low");
+      if (bist_done && !pin_done_prev) begin
+        done_rises++;
+        check(bist_fail == expect_fail_pin,
+              $sformatf("bist_fail %b when bist_done rose, expected %b", bist_fail, expect_fail_pin));
+      end
+      if (bist_fail != pin_fail_prev && bist_done == pin_done_prev)
+        check(0, "bist_fail changed without bist_done");
+    end
+    if (pin_hold > 0) pin_hold--;
+    pin_done_prev = bist_done;
+    pin_fail_prev = bist_fail;
+  end
+
+  // ---------------------------------------------------------------- APB
+
+  bit apb_abort;
+
+  task automatic apb_access(input bit write, input int addr, input int data,
+                            output int rdata, output bit err, output bit done);
+    int waited;
+    done = 0;
+    rdata = 0;
+    err = 0;
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr[11:0];
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_abort) break;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        done = 1;
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        check(0, $sformatf("APB access to %h never completed", addr));
+        break;
+      end
+    end
+    if (!apb_abort) @(posedge pclk);
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
+  task automatic reg_write(int addr, int data);
+    int rdata;
+    bit err;
+    bit done;
+    bit refused;
+    if (addr == A_CTRL && data[0]) run_low = 0;
+    apb_access(1, addr, data, rdata, err, done);
+    if (addr == A_CTRL && !data[0] && done) run_low = 1;
+    if (model.verbose) $display("[%0t] APB write %h to %h, done %b, pslverr %b", $time, data, addr, done, err);
+    if (!done) return;
+    refused = model.listed(addr) ? (model.read_only(addr) ? 1 : model.reg_write(addr, data)) : 1;
+    check(err == refused, $sformatf("write %h to %h: pslverr %b, expected %b", data, addr, err, refused));
+  endtask
+
+  task automatic reg_read(int addr, output int value);
+    bit err;
+    bit done;
+    apb_access(0, addr, 0, value, err, done);
+    check(err == !model.listed(addr), $sformatf("read of %h: pslverr %b", addr, err));
+  endtask
+
+  task automatic reg_check(int addr);
+    int value;
+    int expect_value;
+    int mask;
+    bit known;
+    reg_read(addr, value);
+    expect_value = model.reg_expect(addr, known, mask);
+    if (known)
+      check((value & mask) == (expect_value & mask),
+            $sformatf("register %h reads %h, expected %h", addr, value, expect_value));
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // a phase inside the cycle of a clock for an edge that lands clear of that clock's edges, also after length_ns
+  function automatic real clear_phase(real period, real length_ns);
+    real phase;
+    real later;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      phase = 0.3 + $urandom_range(int'((period - 0.6) * 1000.0)) / 1000.0;
+      later = phase + length_ns;
+      later = later - period * $floor(later / period);
+      if (later > 0.3 && later < period - 0.3) break;
+    end
+    return phase;
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    @(posedge clk);
+    #(clear_phase(period_ns, length_ns));
+    rst_n = 0;
+    release_edges = 0;
+    run_low = 1;
+    model.core_reset();
+    apb_hold_after_core_reset();
+    #0.2;
+    check(!cand_valid && !hit_ready && !seed_ready, "cand_valid or a ready still high 0.2 ns into the core reset");
+    #(length_ns - 0.2);
+    rst_n = 1;
+    if (model.verbose) $display("[%0t] core reset released", $time);
+  endtask
+
+  // the pins fall after either reset, a few pclk cycles later for the core's
+  task automatic apb_hold_after_core_reset();
+    pin_hold = 8;
+    expect_fail_pin = 0;
+  endtask
+
+  task automatic apb_reset(real length_ns);
+    @(posedge pclk);
+    #(clear_phase(20.0, length_ns));
+    presetn = 0;
+    apb_abort = 1;
+    pin_hold = 2;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    #(length_ns);
+    presetn = 1;
+    apb_abort = 0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic step(string what);
+    $display("[%0t] %s: %s", $time, test_name, what);
+  endtask
+
+  // ---------------------------------------------------------------- configuration
+
+
+  task automatic program_config(htf_config c);
+    int value;
+    for (int layer = 0; layer < 12; layer++) begin
+      for (int field = 0; field < 6; field++) begin
+        if (field == G_DZB && is_x_layer(layer)) continue;
+        if (c.geom_value(layer, field) != model.cfg.geom_value(layer, field))
+          reg_write(A_GEOM + 'h20 * layer + 4 * field, c.geom_value(layer, field));
+      end
+    end
+    if (c.xthr != model.cfg.xthr || c.uvthr != model.cfg.uvthr) reg_write(A_THRESH, (c.uvthr << 4) | c.xthr);
+  endtask
+
+  task automatic start_run();
+    program_config(stim.target);
+    reg_write(A_CTRL, 1);
+  endtask
+
+  task automatic stop_run();
+    reg_write(A_CTRL, 0);
+  endtask
+
+  // ---------------------------------------------------------------- events
+
+
+
+
+
+
+
+
+
+
+  task automatic push_event(int number, bit [31:0] hits[$], bit [63:0] seeds[$], int seed_number = -1);
+    foreach (hits[i]) hit_q.push(hits[i]);
+    hit_q.push(stim.hit_eoe(number));
+    foreach (seeds[i]) seed_q.push(seeds[i]);
+    seed_q.push(stim.seed_eoe(seed_number < 0 ? number : seed_number));
+  endtask
+
+  task automatic push_sync(int number);
+    hit_q.push(stim.hit_eoe(number));
+    seed_q.push(stim.seed_eoe(number));
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (hit_q.size() != 0 || seed_q.size() != 0 || model.expected.size() != 0 || hit_valid || seed_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        check(0, $sformatf("%s: not idle after %0d cycles (%0d hit words, %0d seed words, %0d records left)",
+                           what, limit, hit_q.size(), seed_q.size(), model.expected.size()));
+        hit_q.clear();
+        seed_q.clear();
+        model.expected.delete();
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+
+  // ---------------------------------------------------------------- workload
+
+
+
+  // one sustained-workload event: 16 seeds of 48 window hits in the odd regions, background in the even ones
+  task automatic workload_event(int number, int seed_count = 16);
+    bit [63:0] seeds[$];
+    bit [31:0] words[$];
+    check(stim.workload_event(number, seed_count, words, seeds), "workload event not built");
+    push_event(number, words, seeds);
+  endtask
+
+  function automatic int max_latency(int window, int first = 0);
+    int worst;
+    worst = 0;
+    for (int i = first; i < log_latency.size(); i++)
+      if ((window < 0 || log_window[i] == window) && log_latency[i] > worst) worst = log_latency[i];
+    return worst;
+  endfunction
+
+  task automatic check_counters(longint records_before);
+    int value;
+    reg_read(A_CNT_SEEDS, value);
+    check(value == model.cnt_seeds, $sformatf("CNT_SEEDS %0d, expected %0d", value, model.cnt_seeds));
+    reg_read(A_CNT_RECORDS, value);
+    check(value == records_seen - records_before, $sformatf("CNT_RECORDS %0d, expected %0d", value, records_seen - records_before));
+    reg_read(A_CNT_READS, value);
+    check(value == model.cnt_reads, $sformatf("CNT_READS %0d, expected %0d", value, model.cnt_reads));
+    reg_read(A_CNT_WINDOW, value);
+    check(value == model.cnt_window, $sformatf("CNT_WINDOW %0d, expected %0d", value, model.cnt_window));
+    reg_read(A_CNT_STREAM, value);
+    check(value == model.cnt_stream, $sformatf("CNT_STREAM %0d, expected %0d", value, model.cnt_stream));
+    for (int k = 0; k < NHYP; k++) begin
+      reg_read(A_LANE_HITS + 4 * k, value);
+      check(value == model.lane_hits[k], $sformatf("LANE_HITS_%0d %0d, expected %0d (CNT_READS), CNT_WINDOW is %0d", k, value, model.lane_hits[k], model.cnt_window));
+    end
+  endtask
+
+  // Both resets start high and fall at 1 ns, so that every asynchronous reset sees a real edge. From
+  // a random start state a flop whose reset was already asserted clears only at the first clock edge,
+  // so the outputs are judged from 20 ns on.
+  task automatic power_up();
+    #1.0;
+    rst_n = 0;
+    presetn = 0;
+    release_edges = 0;
+    #19.0;
+    reset_checks_on = 1;
+    #180.0;
+    rst_n = 1;
+    presetn = 1;
+    wait_cycles(4);
+    push_sync(0);
+  endtask
+
+  task automatic test_workload();
+    int value;
+    int stream;
+    int lane_hits_min;
+    longint start_cycle;
+    int intervals;
+    longint interval_sum;
+    int events;
+    longint window_total;
+    events = 4;
+    void'($value$plusargs("events=%d", events));
+    stim.workload_geometry();
+    program_config(stim.target);
+    reg_write(A_CNT_CTRL, 1);
+    reg_write(A_CTRL, 1);
+    log_latency.delete();
+    records_seen = 0;
+    start_cycle = cycle;
+    for (int e = 1; e <= events; e++) workload_event(e);
+    wait_idle(4000 * events, "workload");
+    $display("[%0t] workload: %0d records in %0d cycles", $time, records_seen, last_record_cycle - start_cycle);
+
+    // figures from the registers and the bench's own count
+    check_counters(0);
+    reg_read(A_CNT_STREAM, stream);
+    lane_hits_min = 0;
+    for (int k = 0; k < NHYP; k++) begin
+      reg_read(A_LANE_HITS + 4 * k, value);
+      if (k == 0 || value < lane_hits_min) lane_hits_min = value;
+    end
+    interval_sum = 0;
+    intervals = 0;
+    window_total = 0;
+    for (int i = 0; i < log_latency.size(); i++) begin
+      window_total += log_window[i];
+      if (i > 0 && log_event[i] == log_event[i - 1] && log_window[i] == 48 && log_window[i - 1] == 48) begin
+        interval_sum += log_accept[i] - log_accept[i - 1];
+        intervals++;
+      end
+    end
+    $display("FIGURE seed_cycles %0d", max_latency(48));
+    $display("FIGURE vote_rate_pct %0d", stream == 0 ? 0 : (100 * longint'(lane_hits_min)) / stream);
+    $display("FIGURE seed_interval_cycles %0d", intervals == 0 ? 0 : (interval_sum + intervals - 1) / intervals);
+    $display("FIGURE workload_hit_rate_pct %0d", (100 * window_total) / (last_record_cycle - start_cycle + 1));
+  endtask
+
+  // ---------------------------------------------------------------- BIST
+
+  int fault_m;
+  int fault_addr;
+  int fault_port;
+  longint bist_measured;
+
+  task automatic bist_run(bit check_results, string what);
+    int value;
+    longint start;
+    int waited;
+    int earlier;
+    earlier = done_rises;
+    reg_write(A_BIST_CTRL, 1);
+    model.bist_run();
+    start = cycle;
+    waited = 0;
+    while (!(bist_done && done_rises > earlier)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        check(0, $sformatf("%s: bist_done never rose", what));
+        return;
+      end
+    end
+    bist_measured = cycle - start;
+    reg_read(A_BIST_STATUS, value);
+    check((value & 'hF) == (expect_fail_pin ? 3 : 1), $sformatf("%s: BIST_STATUS %h", what, value));
+    reg_read(A_BIST_CYCLES, value);
+    $display("[%0t] %s: BIST_CYCLES %0d, %0d cycles from the request to bist_done", $time, what, value, bist_measured);
+    check(value >= 5120 && value <= bist_measured + 20, $sformatf("%s: BIST_CYCLES %0d out of range", what, value));
+    if (!check_results) return;
+    for (int m = 0; m < MACROS; m++) begin
+      int expect_value;
+      reg_read(A_BIST_RESULT + 4 * m, value);
+      expect_value = htf_model::bist_result(m, expect_fail_pin ? fault_m : -1, fault_addr, fault_port);
+      check(value == expect_value, $sformatf("%s: BIST_RESULT_%0d %h, expected %h", what, m, value, expect_value));
+    end
+  endtask
+
+  task automatic small_event(int number, int seed_count);
+    bit [63:0] seeds[$];
+    bit [31:0] words[$];
+    check(stim.small_event(number, seed_count, words, seeds), "small event not built");
+    push_event(number, words, seeds);
+  endtask
+
+  task automatic test_bist(bit faulty);
+    string path;
+    fault_m = -1;
+    fault_addr = 0;
+    fault_port = 0;
+    if (faulty) begin
+      string port;
+      void'($value$plusargs("fault_m=%d", fault_m));
+      void'($value$plusargs("fault_addr=%d", fault_addr));
+      port = "A";
+      void'($value$plusargs("fault_port=%s", port));
+      fault_port = port == "B" ? 1 : 0;
+      check(fault_m >= 0 && $test$plusargs("fault_macro="), "bist_fault needs +fault_macro and +fault_m");
+    end
+    stim.workload_geometry();
+
+    // a short event ahead of the run
+    step("a short event ahead of the run");
+    start_run();
+    small_event(1, 4);
+    wait_idle(5000, "event ahead of BIST");
+
+    // the run
+    step("the run");
+    expect_fail_pin = faulty;
+    bist_run(1, faulty ? "faulty BIST" : "clean BIST");
+    if (!faulty) $display("FIGURE bist_cycles %0d", bist_measured);
+
+    // a start during the run is ignored
+    step("a start during the run is ignored");
+    if (!faulty) begin
+      int earlier;
+      int value;
+      earlier = done_rises;
+      expect_fail_pin = 0;
+      reg_write(A_BIST_CTRL, 1);
+      model.bist_run();
+      wait_cycles(300);
+      reg_write(A_BIST_CTRL, 1);
+      wait_cycles(300);
+      reg_read(A_BIST_STATUS, value);
+      check(value[3] == 1 || value[0] == 1, $sformatf("second BIST run not running, BIST_STATUS %h", value));
+      while (done_rises == earlier) @(posedge clk);
+      wait_cycles(6000);
+      check(done_rises == earlier + 1, "a start during a run began another run");
+    end
+
+    // traffic resumes at a new event
+    step("traffic resumes at a new event");
+    if (!faulty) begin
+      push_sync(1);
+      small_event(2, 4);
+      wait_idle(6000, "event after BIST");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- random traffic
+
+
+  // random hits, tracks on some seeds, the odd bad word
+  task automatic random_event(int number, bit big);
+    bit [63:0] seeds[$];
+    bit [31:0] words[$];
+    check(stim.random_event(number, big, words, seeds), "random event not built");
+    push_event(number, words, seeds);
+  endtask
+
+  task automatic test_random();
+    int number;
+    number = 1;
+    for (int round = 0; round < 6; round++) begin
+      stim.random_geometry();
+      hit_gap_pct = $urandom_range(30);
+      seed_gap_pct = $urandom_range(50);
+      ready_pct = 40 + $urandom_range(60);
+      stop_run();
+      start_run();
+      for (int e = 0; e < 6; e++) begin
+        random_event(number, round == 1 && e == 2);
+        number++;
+      end
+      wait_idle(40000, $sformatf("random round %0d", round));
+      $display("[%0t] random round %0d done, %0d records", $time, round, records_seen);
+    end
+    for (int l = 0; l < 12; l++)
+      for (int f = 0; f < 6; f++)
+        if (!(f == G_DZB && is_x_layer(l))) reg_check(A_GEOM + 'h20 * l + 4 * f);
+    reg_check(A_THRESH);
+    reg_check(A_STATUS);
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------- registers
+
+  task automatic test_registers();
+    int value;
+    int unlisted[$];
+    int readonly[$];
+
+    // reset values
+    step("reset values");
+    reg_check(A_ID);
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    reg_check(A_THRESH);
+    reg_read(A_BIST_STATUS, value);
+    check(value == 0, $sformatf("BIST_STATUS %h after reset", value));
+    reg_read(A_BIST_CYCLES, value);
+    check(value == 0, $sformatf("BIST_CYCLES %h after reset", value));
+    for (int m = 0; m < MACROS; m++) begin
+      reg_read(A_BIST_RESULT + 4 * m, value);
+      check(value == 0, $sformatf("BIST_RESULT_%0d %h after reset", m, value));
+    end
+    for (int a = A_CNT_SEEDS; a <= A_CNT_WINDOW; a += 4) reg_check(a);
+    for (int k = 0; k < NHYP; k++) reg_check(A_LANE_HITS + 4 * k);
+    for (int l = 0; l < 12; l++)
+      for (int f = 0; f < 6; f++)
+        if (!(f == G_DZB && is_x_layer(l))) reg_check(A_GEOM + 'h20 * l + 4 * f);
+
+    // configuration written and read back
+    step("configuration written and read back");
+    for (int l = 0; l < 12; l++)
+      for (int f = 0; f < 6; f++)
+        if (!(f == G_DZB && is_x_layer(l))) begin
+          reg_write(A_GEOM + 'h20 * l + 4 * f, $urandom());
+          reg_check(A_GEOM + 'h20 * l + 4 * f);
+        end
+    reg_write(A_THRESH, $urandom());
+    reg_check(A_THRESH);
+
+    // unlisted addresses and read-only registers
+    step("unlisted addresses and read-only registers");
+    unlisted = '{'h01C, 'h078, 'h07C, A_LANE_HITS + 4 * NHYP, 'h0FC, 'h118, 'h11C, 'h278, 'h27C, 'h280, 'h800, 'hFFC};
+    foreach (unlisted[i]) begin
+      reg_read(unlisted[i], value);
+      reg_write(unlisted[i], 'hFFFFFFFF);
+    end
+    readonly = '{A_ID, A_BIST_STATUS, A_BIST_CYCLES, A_BIST_RESULT, A_BIST_RESULT + 60, A_CNT_SEEDS, A_CNT_RECORDS,
+                 A_CNT_STREAM, A_CNT_READS, A_CNT_WINDOW, A_LANE_HITS, A_LANE_HITS + 4 * (NHYP - 1)};
+    foreach (readonly[i]) reg_write(readonly[i], 'h5A5A5A5A);
+    reg_check(A_ID);
+    reg_read(A_BIST_STATUS, value);
+    check(value == 0, "BIST_STATUS changed by a refused write");
+    reg_read(A_BIST_RESULT, value);
+    check(value == 0, "BIST_RESULT_0 changed by a refused write");
+
+    // refused configuration writes while RUN
+    step("refused configuration writes while RUN");
+    stim.workload_geometry();
+    start_run();
+    reg_write(A_THRESH, 'h12);
+    reg_write(A_GEOM + 'h20 * 3 + 4 * G_STEP, 'h1234);
+    reg_write(A_GEOM + 'h20 * 5 + 4 * G_DZB, 'h4321);
+    reg_check(A_THRESH);
+    reg_check(A_GEOM + 'h20 * 3 + 4 * G_STEP);
+    reg_check(A_GEOM + 'h20 * 5 + 4 * G_DZB);
+    reg_check(A_CTRL);
+
+    // events with a bad order, a full bank and a mismatch, then RW1C
+    step("events with a bad order, a full bank and a mismatch, then RW1C");
+    reg_write(A_CNT_CTRL, 1);
+    records_seen = 0;
+    small_event(1, 3);
+    wait_idle(5000, "event 1");
+    reg_check(A_STATUS);
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      stim.ev_clear();
+      void'(stim.workload_region(3, 10, seeds));
+      stim.ev_words(words);
+      words.insert(10, {12'd0, 4'(words[9][19:16]), words[9][15:0] - 16'd5});
+      push_event(2, words, seeds);
+      wait_idle(5000, "event 2");
+      reg_check(A_STATUS);
+      stim.ev_clear();
+      seeds.delete();
+      void'(stim.workload_region(15, 20, seeds));
+      for (int n = 0; n < 520; n++) stim.ev_add(x_layer(n % 5), 12 * n);
+      stim.ev_words(words);
+      push_event(3, words, seeds);
+      wait_idle(8000, "event 3");
+      reg_check(A_STATUS);
+      stim.ev_clear();
+      seeds.delete();
+      void'(stim.workload_region(5, 30, seeds));
+      stim.ev_words(words);
+      push_event(4, words, seeds, 9);
+      wait_idle(5000, "event 4");
+      reg_check(A_STATUS);
+    end
+    check(model.st_order && model.st_bank_full && model.st_mismatch, "status flags not all raised by the bench");
+    reg_write(A_STATUS, 0);
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 2);
+    reg_check(A_STATUS);
+    reg_write(A_STATUS, 5);
+    reg_check(A_STATUS);
+
+    // counters and their clear
+    step("counters and their clear");
+    check_counters(0);
+    reg_write(A_CNT_CTRL, 1);
+    records_seen = 0;
+    check_counters(0);
+
+    // nothing is taken while RUN is low
+    step("nothing is taken while RUN is low");
+    stop_run();
+    begin
+      int earlier;
+      earlier = hits_taken + seeds_taken;
+      push_sync(10);
+      small_event(11, 2);
+      wait_cycles(300);
+      check(hits_taken + seeds_taken == earlier, "words taken while CTRL.RUN is 0");
+      reg_write(A_CTRL, 1);
+      wait_idle(6000, "event after RUN");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // wait for a number of seeds of the current traffic to be accepted
+  task automatic wait_seeds(int count);
+    int target_count;
+    int waited;
+    target_count = seeds_taken + count;
+    waited = 0;
+    while (seeds_taken < target_count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited < 20000, "seeds not accepted");
+  endtask
+
+  task automatic wait_hits(int count);
+    int target_count;
+    int waited;
+    target_count = hits_taken + count;
+    waited = 0;
+    while (hits_taken < target_count && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited < 20000, "hits not accepted");
+  endtask
+
+  task automatic resume_after_core_reset(int number);
+    int value;
+
+    // an access in the first pclk cycle after the reset
+    step("an access in the first pclk cycle after the reset");
+    reg_read(A_CTRL, value);
+    check(value == 0, $sformatf("CTRL %h after core reset", value));
+    reg_read(A_BIST_STATUS, value);
+    check(value == 0, $sformatf("BIST_STATUS %h after core reset", value));
+    start_run();
+  endtask
+
+  task automatic test_resets();
+    int number;
+    int value;
+    int rdata;
+    bit err;
+    bit done;
+    stim.workload_geometry();
+    start_run();
+    number = 1;
+
+    // core reset alone in mid-traffic, in the load and in the seeds
+    step("core reset alone in mid-traffic, in the load and in the seeds");
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_pct = 70;
+      for (int e = 0; e < 3; e++) workload_event(number + e, 6);
+      number += 3;
+      if (pass == 0) wait_hits(150);
+      else wait_seeds(3);
+      #($urandom_range(8000) / 1000.0);
+      core_reset(100.0);
+      resume_after_core_reset(number);
+      for (int e = 0; e < 2; e++) workload_event(number + e, 4);
+      number += 2;
+      wait_idle(30000, $sformatf("core reset pass %0d", pass));
+    end
+
+    // APB reset alone in mid-traffic, then an access in its first cycle
+    step("APB reset alone in mid-traffic, then an access in its first cycle");
+    for (int e = 0; e < 2; e++) workload_event(number + e, 6);
+    number += 2;
+    wait_seeds(2);
+    #($urandom_range(20000) / 1000.0);
+    apb_reset(100.0);
+    reg_check(A_THRESH);
+    check(!bist_done && !bist_fail, "BIST pins high after the APB reset");
+    reg_check(A_CTRL);
+    wait_idle(30000, "APB reset");
+
+    // both resets together at the minimum length, from traffic
+    step("both resets together at the minimum length, from traffic");
+    for (int e = 0; e < 2; e++) workload_event(number + e, 6);
+    number += 2;
+    wait_seeds(3);
+    fork
+      core_reset(100.0);
+      apb_reset(100.0);
+    join
+    resume_after_core_reset(number);
+    for (int e = 0; e < 2; e++) workload_event(number + e, 4);
+    number += 2;
+    wait_idle(30000, "both resets");
+
+    // an APB reset in each pclk cycle of a write and of a read
+    step("an APB reset in each pclk cycle of a write and of a read");
+    stop_run();
+    for (int at = 0; at < 6; at++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          apb_access(write, A_GEOM + 4 * G_WIN, 'h100 + at, rdata, err, done);
+          begin
+            repeat (at) @(posedge pclk);
+            apb_reset(100.0);
+          end
+        join
+        // a write that reached the core has taken effect
+        reg_read(A_GEOM + 4 * G_WIN, value);
+        check(value == model.cfg.win[0] || (write && value == 'h100 + at),
+              $sformatf("WIN_0 %h after an APB reset in cycle %0d of a %s", value, at, write ? "write" : "read"));
+        if (write && value == 'h100 + at) void'(model.reg_write(A_GEOM + 4 * G_WIN, value));
+        reg_check(A_ID);
+      end
+    end
+
+    // a core reset in each pclk cycle of a read and of a write
+    step("a core reset in each pclk cycle of a read and of a write");
+    for (int at = 0; at < 6; at++) begin
+      for (int write = 0; write < 2; write++) begin
+        int old_value;
+        stop_run();
+        reg_write(A_THRESH, 'h12);
+        old_value = 'h12;
+        fork
+          apb_access(write, A_THRESH, 'h25, rdata, err, done);
+          begin
+            @(posedge pclk);
+            repeat (at) @(posedge pclk);
+            core_reset(100.0);
+          end
+        join
+        check(done && !err, $sformatf("access with a core reset in cycle %0d did not complete", at));
+        if (!write)
+          check(rdata == 'h34 || (at > 0 && rdata == old_value),
+                $sformatf("read of THRESH %h with a core reset in cycle %0d", rdata, at));
+        reg_read(A_THRESH, value);
+        check(value == 'h34 || (write && value == 'h25),
+              $sformatf("THRESH %h after a core reset in cycle %0d of a %s", value, at, write ? "write" : "read"));
+        if (write && value == 'h25) void'(model.reg_write(A_THRESH, value));
+      end
+    end
+
+    // a core reset in mid-BIST, then traffic and a clean run
+    step("a core reset in mid-BIST, then traffic and a clean run");
+    push_sync(number);
+    number++;
+    start_run();
+    reg_write(A_BIST_CTRL, 1);
+    wait_cycles(2000);
+    core_reset(100.0);
+    resume_after_core_reset(number);
+    push_sync(number);
+    number++;
+    for (int e = 0; e < 2; e++) workload_event(number + e, 4);
+    number += 2;
+    wait_idle(30000, "after a core reset in BIST");
+    expect_fail_pin = 0;
+    bist_run(1, "BIST after a core reset in BIST");
+    push_sync(number);
+    number++;
+    workload_event(number, 4);
+    number++;
+    wait_idle(30000, "after BIST");
+    apb_reset(100.0);
+    check(!bist_done && !bist_fail, "BIST pins high after the APB reset");
+  endtask
+
+  // ---------------------------------------------------------------- design review cases
+
+
+  task automatic directed_lane_event(int number, int variant, int id, output bit [63:0] seed);
+    bit [63:0] seeds[$];
+    bit [31:0] words[$];
+    check(stim.directed_lane_event(number, variant, id, seed, words, seeds), "directed lane event not built");
+    push_event(number, words, seeds);
+  endtask
+
+  task automatic test_review();
+    int number;
+    bit [63:0] seed;
+    seed_result_t result;
+    number = 1;
+
+    // R7 split track and lone track, three tracks with noise
+    step("R7 split track and lone track, three tracks with noise");
+    stim.lane_geometry();
+    start_run();
+    directed_lane_event(number, 0, 1, seed);
+    result = htf_model::compute_seed(stim.target, stim.ev_model(number), seed);
+    check(result.x_found && result.hyp == 5 && result.x_bin == 40,
+          $sformatf("R7 case built wrong: hyp %0d bin %0d", result.hyp, result.x_bin));
+    number++;
+    directed_lane_event(number, 1, 2, seed);
+    result = htf_model::compute_seed(stim.target, stim.ev_model(number), seed);
+    check(result.x_found && result.hyp == 5, "R7 three-track case built wrong");
+    $display("[%0t] R7 three tracks: bin %0d, overflow %0d", $time, result.x_bin, result.rec[3]);
+    number++;
+    wait_idle(5000, "R7");
+
+    // R2 back-to-back short events voting into the same bins, then 70 seeds in one event
+    step("R2 back-to-back short events voting into the same bins, then 70 seeds in one event");
+    stim.workload_geometry();
+    stop_run();
+    start_run();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int half = 0; half < 2; half++) begin
+        bit [31:0] words[$];
+        bit [63:0] seeds[$];
+        stim.ev_clear();
+        seed = stim.make_seed(4096 * 5 + 1500, 0, 0, 1);
+        seeds.push_back(seed);
+        for (int j = 0; j < 6; j++) begin
+          longint pred;
+          pred = htf_model::lane_pred(stim.target, x_layer(j), 3, seed);
+          if (half == 0 || j < 4) stim.ev_add(x_layer(j), pred);
+          if (half == 0) stim.ev_add(x_layer(j), pred + 1);
+          stim.ev_add(x_layer(j), pred + 40 + $urandom_range(40));
+          for (int n = 0; n < 5; n++) stim.ev_add(x_layer(j), 4096 * 9 + $urandom_range(4000));
+        end
+        stim.add_stereo(seeds, number, 2, 2);
+        stim.ev_words(words);
+        push_event(number, words, seeds);
+        number++;
+      end
+    end
+    wait_idle(20000, "R2 short events");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      stim.ev_clear();
+      seed = stim.make_seed(4096 * 7 + 1500, 10, -10, 0);
+      for (int j = 0; j < 6; j++) begin
+        stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 7, seed));
+        stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 7, seed) + 2);
+      end
+      for (int i = 0; i < 70; i++) seeds.push_back(stim.make_seed(4096 * 7 + 1500, 10, -10, i));
+      stim.add_stereo(seeds, number, 1, 1);
+      stim.ev_words(words);
+      push_event(number, words, seeds);
+      number++;
+      wait_idle(20000, "R2 70 seeds");
+    end
+
+    // R6 event with no hits, with no seeds, full banks of 512 and 513, a core reset in the load
+    step("R6 event with no hits, with no seeds, full banks of 512 and 513, a core reset in the load");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      seeds.push_back(stim.make_seed(30000, 0, 0, 1));
+      seeds.push_back(stim.make_seed(50000, 0, 0, 2));
+      push_event(number, words, seeds);
+      number++;
+      small_event(number, 0);
+      number++;
+      for (int extra = 0; extra < 2; extra++) begin
+        stim.ev_clear();
+        seeds.delete();
+        for (int n = 0; n < 512 + extra; n++) stim.ev_add(x_layer(n / 86), 4096 * 15 + 4 * (n % 86) + 100);
+        seeds.push_back(stim.make_seed(4096 * 15 + 100, 0, 0, 3));
+        seeds.push_back(stim.make_seed(4096 * 15 + 300, 0, 0, 4));
+        stim.ev_words(words);
+        check(words.size() == 512 + extra, "R6 bank size built wrong");
+        push_event(number, words, seeds);
+        number++;
+      end
+      wait_idle(20000, "R6 empty and full events");
+      small_event(number, 4);
+      number++;
+      small_event(number, 4);
+      number++;
+      wait_hits(100);
+      core_reset(100.0);
+      resume_after_core_reset(number);
+      small_event(number, 4);
+      number++;
+      wait_idle(20000, "R6 core reset in load");
+    end
+
+    // R10 a seed of 48 x-window hits and 40 stereo-window hits
+    step("R10 a seed of 48 x-window hits and 40 stereo-window hits");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      int first;
+      stim.ev_clear();
+      void'(stim.workload_region(9, 1, seeds));
+      void'(seeds.pop_back());
+      stim.add_stereo(seeds, number, 7, 2);
+      stim.ev_words(words);
+      push_event(number, words, seeds);
+      result = htf_model::compute_seed(stim.target, stim.ev_model(number), seeds[0]);
+      check(result.x_window == 48 && result.uv_reads == 24 && result.rec[5], "R10 case built wrong");
+      number++;
+      first = log_latency.size();
+      wait_idle(5000, "R10");
+      $display("[%0t] R10 latency %0d cycles", $time, max_latency(-1, first));
+      check(max_latency(-1, first) <= 120, "R10 record later than 120 cycles");
+    end
+
+    // R4 BIST request in mid-load
+    step("R4 BIST request in mid-load");
+    workload_event(number, 8);
+    number++;
+    workload_event(number, 8);
+    number++;
+    workload_event(number, 8);
+    number++;
+    wait_seeds(8);
+    wait_hits(200);
+    expect_fail_pin = 0;
+    bist_run(1, "R4 BIST in mid-load");
+    resume_event = number - 1;
+    first_after_resync = 1;
+    workload_event(number, 8);
+    number++;
+    wait_idle(20000, "R4");
+    check(!first_after_resync, "no record after the R4 BIST run");
+  endtask
+
+  // ---------------------------------------------------------------- three cases
+
+  task automatic test_cases();
+    int number;
+    int first;
+    number = 1;
+    stim.workload_geometry();
+    start_run();
+
+    // (a) a core reset and a BIST start after half the seeds of an event
+    step("(a) a core reset and a BIST start after half the seeds of an event");
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int e = 0; e < 4; e++) workload_event(number + e, 8);
+      wait_seeds(8 + 4);
+      if (variant == 0) begin
+        #($urandom_range(8000) / 1000.0);
+        core_reset(100.0);
+        resume_after_core_reset(number);
+      end else begin
+        expect_fail_pin = 0;
+        bist_run(1, "case (a) BIST");
+      end
+      resume_event = number + 3;
+      first_after_resync = 1;
+      number += 4;
+      wait_idle(30000, $sformatf("case (a) variant %0d", variant));
+      check(!first_after_resync, "case (a): no record after resynchronization");
+    end
+
+    // (b) seeds of 6 x hits and 24 stereo hits back to back, then a 48-hit seed
+    step("(b) seeds of 6 x hits and 24 stereo hits back to back, then a 48-hit seed");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      bit [63:0] last[$];
+      bit [63:0] seed;
+      stim.ev_clear();
+      seed = stim.make_seed(4096 * 3 + 1500, 0, 0, 0);
+      for (int j = 0; j < 6; j++) stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 4, seed));
+      for (int i = 0; i < 6; i++) seeds.push_back(stim.make_seed(4096 * 3 + 1500, 0, 0, i));
+      stim.add_stereo(seeds, number, 4, 1);
+      void'(stim.workload_region(11, 6, last));
+      void'(last.pop_back());
+      stim.add_stereo(last, number, 2, 3);
+      seeds.push_back(last[0]);
+      stim.ev_words(words);
+      begin
+        htf_event ev;
+        seed_result_t result;
+        ev = stim.ev_model(number);
+        for (int i = 0; i < 6; i++) begin
+          result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+          check(result.x_window == 6 && result.uv_reads == 24, "case (b) built wrong");
+        end
+      end
+      push_event(number, words, seeds);
+      number++;
+      first = log_latency.size();
+      wait_idle(10000, "case (b)");
+      begin
+        string text;
+        text = "";
+        for (int i = first; i < log_latency.size(); i++) text = {text, $sformatf(" %0d", log_latency[i])};
+        $display("[%0t] case (b): latencies%s", $time, text);
+      end
+    end
+
+    // (c) 480 evenly spread x hits and windows 1.6 regions wide
+    step("(c) 480 evenly spread x hits and windows 1.6 regions wide");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      htf_event ev;
+      stop_run();
+      stim.target = new();
+      for (int j = 0; j < 6; j++) begin
+        stim.target.step[x_layer(j)] = 200;
+        stim.target.win[x_layer(j)] = 2177;
+        stim.target.scale[x_layer(j)] = 'h20;
+      end
+      start_run();
+      stim.ev_clear();
+      for (int j = 0; j < 6; j++)
+        for (int i = 0; i < 80; i++) stim.ev_add(x_layer(j), (i * 8192) / 10 + 100 + j);
+      ev = stim.ev_model(number);
+      for (int i = 0; i < 6; i++) begin
+        seed_result_t result;
+        int x_ref;
+        x_ref = 6000 + i * 9000;
+        for (int tries = 0; tries < 820; tries++) begin
+          result = htf_model::compute_seed(stim.target, ev, stim.make_seed(x_ref + tries, 0, 0, i));
+          if (result.x_window == 48) begin
+            x_ref += tries;
+            break;
+          end
+        end
+        check(result.x_window == 48, "case (c) seed not placed");
+        seeds.push_back(stim.make_seed(x_ref, 0, 0, i));
+      end
+      stim.ev_words(words);
+      check(words.size() == 480, "case (c) built wrong");
+      push_event(number, words, seeds);
+      number++;
+      first = log_latency.size();
+      wait_idle(10000, "case (c)");
+      $display("FIGURE wide_region_seed_cycles %0d", max_latency(48, first));
+    end
+  endtask
+
+  // R5: output backpressure over several seed intervals
+  task automatic test_backpressure();
+    int number;
+    number = 1;
+    stim.workload_geometry();
+    start_run();
+    for (int e = 0; e < 2; e++) workload_event(number + e, 16);
+    number += 2;
+    wait_seeds(2);
+    ready_low = 1;
+    wait_cycles(600);
+    check(model.expected.size() <= 4, "seeds accepted beyond the output queue");
+    $display("[%0t] backpressure: %0d records waiting after 600 cycles of cand_ready low", $time, model.expected.size());
+    ready_low = 0;
+    ready_pct = 30;
+    wait_idle(40000, "backpressure");
+    ready_pct = 100;
+    for (int e = 0; e < 2; e++) workload_event(number + e, 16);
+    number += 2;
+    for (int burst = 0; burst < 6; burst++) begin
+      wait_cycles(100 + $urandom_range(200));
+      ready_low = 1;
+      wait_cycles(50 + $urandom_range(200));
+      ready_low = 0;
+    end
+    wait_idle(40000, "backpressure bursts");
+    $display("[%0t] backpressure: at most %0d seeds waited for a record", $time, max_outstanding);
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    hits_taken = 0;
+    seeds_taken = 0;
+    records_seen = 0;
+    max_outstanding = 0;
+    foreach (record_flags[i]) record_flags[i] = 0;
+    reset_checks_on = 0;
+    run_low = 1;
+    done_rises = 0;
+    pin_done_prev = 0;
+    pin_fail_prev = 0;
+    last_record_cycle = 0;
+    resume_event = 0;
+    bist_measured = 0;
+    fault_m = -1;
+    fault_addr = 0;
+    fault_port = 0;
+    seed_value = 1;
+    void'($value$plusargs("seed=%d", seed_value));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($urandom(seed_value));
+    pclk_phase_ns = 0.5 + $urandom_range(18000) / 1000.0;
+    model = new();
+    hit_q = new();
+    seed_q = new();
+    stim = new();
+    model.verbose = $test$plusargs("verbose");
+
+    rst_n = 1;
+    presetn = 1;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    apb_paddr <= 0;
+    apb_pwdata <= 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    cand_ready <= 0;
+    hit_valid <= 0;
+    hit_data <= 0;
+    seed_valid <= 0;
+    seed_data <= 0;
+    hit_gap_pct = 0;
+    seed_gap_pct = 0;
+    ready_pct = 100;
+    ready_low = 0;
+    release_edges = 0;
+    expect_fail_pin = 0;
+    pin_hold = 0;
+    apb_abort = 0;
+    first_after_resync = 0;
+    $display("[%0t] test %s, seed %0d, clk %0.3f ns", $time, test_name, seed_value, period_ns);
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "bist": test_bist(0);
+      "bist_fault": test_bist(1);
+      "random": test_random();
+      "registers": test_registers();
+      "resets": test_resets();
+      "review": test_review();
+      "cases": test_cases();
+      "backpressure": test_backpressure();
+      default: check(0, $sformatf("unknown test %s", test_name));
+    endcase
+
+    errors += model.errors;
+    $display("[%0t] records with track %0d, x found %0d, uv found %0d, x overflow %0d, uv overflow %0d, truncated %0d, bank full %0d",
+             $time, record_flags[0], record_flags[1], record_flags[2], record_flags[3], record_flags[4], record_flags[5], record_flags[6]);
+    $display("[%0t] test %s: %0d records, %0d seeds, %0d hit words, %0d errors",
+             $time, test_name, records_seen, seeds_taken, hits_taken, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
