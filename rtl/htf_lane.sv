@@ -11,6 +11,7 @@ module htf_lane #(
   input  logic [15:0]        pred_x,
   input  logic [11:0]        product_scale,
   input  logic               product_vote,
+  input  logic               product_hit,
   input  logic               vote_start,
   input  logic               vote_eos,
   input  logic [2:0]         vote_mask_bit,
@@ -151,7 +152,7 @@ module htf_lane #(
       hit_count <= '0;
     end else if (count_clear) begin
       hit_count <= '0;
-    end else if (product_vote) begin
+    end else if (product_hit) begin
       hit_count <= hit_count + 32'd1;
     end
   end

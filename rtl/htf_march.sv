@@ -45,6 +45,8 @@ module htf_march #(
   localparam int                   LAST_PORT    = PORTS - 1;
 
   state_t                state;
+  logic                  enable_state;
+  logic [1:0]            enable_hold;
   logic [1:0]            wait_count;
   logic                  run_q;
   logic                  port;
@@ -87,7 +89,7 @@ module htf_march #(
       element      <= '0;
       second_op    <= 1'b0;
       address      <= '0;
-      bist_en      <= 1'b0;
+      enable_state <= 1'b0;
       clock_enable <= 1'b0;
       done         <= 1'b0;
     end else begin
@@ -105,7 +107,7 @@ module htf_march #(
           if (wait_count == 2'd1) begin
             state      <= SETTLE;
             wait_count <= '0;
-            bist_en    <= 1'b1;
+            enable_state <= 1'b1;
           end
         end
         SETTLE: begin
@@ -149,12 +151,12 @@ module htf_march #(
           if (wait_count == 2'd1) begin
             state      <= DISABLE_WAIT;
             wait_count <= '0;
-            bist_en    <= 1'b0;
+            enable_state <= 1'b0;
           end
         end
         DISABLE_WAIT: begin
           wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
+          if (wait_count == 2'd3) begin
             state        <= FINISH;
             clock_enable <= 1'b0;
           end
@@ -178,6 +180,16 @@ module htf_march #(
   logic                 marching;
   logic [ADDR_BITS-1:0] pin_addr;
   logic                 pin_data;
+
+  // Hold BIST_EN for two cycles after the engine drops it. A core reset clears
+  // the engine and every enable at once, so without these unreset flops BIST_EN
+  // would fall in the same instant as the enables, which the macro forbids.
+  always_ff @(posedge clk) begin
+    enable_hold[0] <= enable_state;
+    enable_hold[1] <= enable_hold[0];
+  end
+
+  assign bist_en = enable_state | enable_hold[0] | enable_hold[1];
 
   assign marching = state == MARCH;
 

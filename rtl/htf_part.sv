@@ -139,6 +139,7 @@ module htf_part #(
   logic [2:0]  layer_3;
   logic [2:0]  vote_mask_bit;
   logic [3:0]  vote_pipe;
+  logic [3:0]  hit_pipe;
   logic [3:0]  start_pipe;
   logic [3:0]  eos_pipe;
 
@@ -163,6 +164,7 @@ module htf_part #(
       layer_3       <= '0;
       vote_mask_bit <= '0;
       vote_pipe     <= '0;
+      hit_pipe      <= '0;
       start_pipe    <= '0;
       eos_pipe      <= '0;
     end else begin
@@ -174,6 +176,7 @@ module htf_part #(
       layer_3       <= layer_2;
       vote_mask_bit <= layer_3;
       vote_pipe     <= {vote_pipe[2:0], in_valid && in_vote};
+      hit_pipe      <= {hit_pipe[2:0], in_valid};
       start_pipe    <= {start_pipe[2:0], in_start};
       eos_pipe      <= {eos_pipe[2:0], in_eos};
     end
@@ -273,6 +276,7 @@ module htf_part #(
       .pred_x          (pred_x),
       .product_scale   (product_scale),
       .product_vote    (vote_pipe[2]),
+      .product_hit     (hit_pipe[2]),
       .vote_start      (start_pipe[3]),
       .vote_eos        (eos_pipe[3]),
       .vote_mask_bit   (vote_mask_bit),
