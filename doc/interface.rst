@@ -129,7 +129,7 @@ the next event. An event whose two end-of-event numbers differ in normal
 operation sets STATUS.MISMATCH.
 
 Admission, the output queue and the 24-read stereo limit are described in
-:doc:`specification`. The output queue holds four records.
+the Naivasha-HTF specification. The output queue holds four records.
 
 When requests meet
 ------------------
@@ -173,37 +173,31 @@ cycles. An address that is not listed, a write to a read-only register and a
 refused write return PSLVERR with no effect. Reads of a listed register
 return 0 in unused bits.
 
-======= ============== ==== ======= ===========================================
-Address Name           Type Reset   Fields
-======= ============== ==== ======= ===========================================
-0x000   ID             RO   0x48544631 constant
-0x004   CTRL           RW   0       [0] RUN: accept hits and seeds
-0x008   STATUS         RW1C 0       [0] ORDER, [1] BANK_FULL, [2] MISMATCH
-                                    (sticky, write 1 to clear); [3] RUNNING,
-                                    [4] BIST_BUSY (read-only)
-0x00C   THRESH         RWC  0x34    [2:0] x layer threshold, [6:4] uv layer
-                                    threshold
-0x010   BIST_CTRL      WO   0       [0] START, a request
-0x014   BIST_STATUS    RO   0       [0] DONE, [1] FAIL, [2] PENDING,
-                                    [3] RUNNING
-0x018   BIST_CYCLES    RO   0       core cycles of the last run
-0x020+4m BIST_RESULT_m RO   0       [31] FAIL, [9] PORT (1 for port B),
-                                    [8:0] first failing address
-0x060   CNT_CTRL       WO   0       [0] CLEAR all counters
-0x064   CNT_SEEDS      RO   0       seeds accepted
-0x068   CNT_RECORDS    RO   0       records delivered
-0x06C   CNT_STREAM     RO   0       sum over seeds of the cycles from the
-                                    first to the last X-bank read, inclusive
-0x070   CNT_READS      RO   0       X-bank reads of streams
-0x074   CNT_WINDOW     RO   0       window hits among them
-0x080+4k LANE_HITS_k   RO   0       hits taken by the lane of hypothesis k
-0x100+0x20L GEOM_DZ_L  RWC  0       [15:0] DZ of layer L, signed
-0x104+0x20L GEOM_CQ_L  RWC  0       [15:0] CQ, signed
-0x108+0x20L GEOM_STEP_L RWC 0       [15:0] STEP, signed
-0x10C+0x20L GEOM_SCALE_L RWC 0x400  [11:0] SCALE, unsigned, 0x400 = 1.0
-0x110+0x20L GEOM_WIN_L RWC  0       [15:0] WIN, unsigned
-0x114+0x20L GEOM_DZB_L RWC  0       [15:0] DZB, signed, stereo layers only
-======= ============== ==== ======= ===========================================
+=========== ============= ==== ========== =========================================================================================================
+Address     Name          Type Reset      Fields
+=========== ============= ==== ========== =========================================================================================================
+0x000       ID            RO   0x48544631 constant
+0x004       CTRL          RW   0          [0] RUN: accept hits and seeds
+0x008       STATUS        RW1C 0          [0] ORDER, [1] BANK_FULL, [2] MISMATCH (sticky, write 1 to clear), [3] RUNNING, [4] BIST_BUSY (read-only)
+0x00C       THRESH        RWC  0x34       [2:0] x layer threshold, [6:4] uv layer threshold
+0x010       BIST_CTRL     WO   0          [0] START, a request
+0x014       BIST_STATUS   RO   0          [0] DONE, [1] FAIL, [2] PENDING, [3] RUNNING
+0x018       BIST_CYCLES   RO   0          core cycles of the last run
+0x020+4m    BIST_RESULT_m RO   0          [31] FAIL, [9] PORT (1 for port B), [8:0] first failing address
+0x060       CNT_CTRL      WO   0          [0] CLEAR all counters
+0x064       CNT_SEEDS     RO   0          seeds accepted
+0x068       CNT_RECORDS   RO   0          records delivered
+0x06C       CNT_STREAM    RO   0          sum over seeds of the cycles from the first to the last X-bank read, inclusive
+0x070       CNT_READS     RO   0          X-bank reads of streams
+0x074       CNT_WINDOW    RO   0          window hits among them
+0x080+4k    LANE_HITS_k   RO   0          hits taken by the lane of hypothesis k
+0x100+0x20L GEOM_DZ_L     RWC  0          [15:0] DZ of layer L, signed
+0x104+0x20L GEOM_CQ_L     RWC  0          [15:0] CQ, signed
+0x108+0x20L GEOM_STEP_L   RWC  0          [15:0] STEP, signed
+0x10C+0x20L GEOM_SCALE_L  RWC  0x400      [11:0] SCALE, unsigned, 0x400 = 1.0
+0x110+0x20L GEOM_WIN_L    RWC  0          [15:0] WIN, unsigned
+0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed, stereo layers only
+=========== ============= ==== ========== =========================================================================================================
 
 RWC registers are configuration: writable only while CTRL.RUN is 0. ``m`` is
 the macro number below, ``k`` runs from 0 to ``N - 1`` and ``L`` from 0 to 11.

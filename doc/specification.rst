@@ -12,7 +12,7 @@ and the memory BIST controller. Four instances ``u_part0`` to ``u_part3`` of
 the hardened partition ``htf_part`` hold the hypothesis lanes.
 
 The ports, data formats and registers seen by the chip are in
-:doc:`interface`. This page defines what the core computes and when.
+the Naivasha-HTF interface. This page defines what the core computes and when.
 
 Layers and banks
 ----------------
@@ -75,7 +75,7 @@ Base prediction and windows
 All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
 ``clamp_n`` saturates to an n-bit signed range. The seed gives ``x_ref``
 (16-bit unsigned), ``slope`` and ``curv`` (16-bit signed). Each layer ``L``
-has the registers DZ, CQ, STEP, SCALE, WIN and DZB of :doc:`interface`.
+has the registers DZ, CQ, STEP, SCALE, WIN and DZB of the Naivasha-HTF interface.
 
 For every layer ``L`` the base prediction is::
 
@@ -265,7 +265,7 @@ While ``rst_n`` is low or being released, ``hit_ready``, ``seed_ready`` and
 ``cand_valid`` are low, and an APB access waits with ``apb_pready`` low. It
 completes once the core leaves reset. After a core reset each input bus drops
 words until its next end-of-event word, and the two buses resume at the same
-event (see :doc:`interface`).
+event (see the Naivasha-HTF interface).
 
 Both resets must be held low for at least 100 ns with both clocks running.
 That covers two cycles of the slower clock for the synchronizers of the
@@ -320,39 +320,39 @@ Partition ports
 Every port of ``htf_part`` is on its south edge. Inputs are registered at the
 partition's edge and outputs come from registers.
 
-==================== ===== ===================================================
-Port                 Dir   Use
-==================== ===== ===================================================
-clk, rst_n           in    core clock and the top's released core reset
-part_id[1:0]         in    partition index p
-bc_valid             in    a hit beat
-bc_start             in    start of a seed's stream (no hit)
-bc_eos               in    end of a seed's stream (no hit)
-bc_x[15:0]           in    hit x
-bc_layer[2:0]        in    x-layer index j of the hit
-bc_vote              in    the hit is a window hit
-prm_valid            in    parameter write
-prm_addr[4:0]        in    parameter address
-prm_data[19:0]       in    parameter value
-prm_cnt_sel[1:0]     in    lane whose hit count pk_cnt shows
-pk_valid             out   one-cycle report after each end-of-stream token
-pk_found             out   some lane has a peak
-pk_hyp[3:0]          out   hypothesis index of the best peak
-pk_bin[7:0]          out   its bin
-pk_layers[2:0]       out   its layer count
-pk_votes[3:0]        out   its votes
-pk_overflow          out   OR of the lanes' overflow flags for the seed
-pk_busy              out   a stream, neighbour reads or a scrub is running
-pk_cnt[31:0]         out   hits taken by lane prm_cnt_sel
-bist_run             in    the march engine owns the lane macros
-bist_done            out   the engine has finished, until bist_run falls
-bist_fail[LANES-1:0] out   fail flag of each lane macro
+======================= === =================================================
+Port                    Dir Use
+======================= === =================================================
+clk, rst_n              in  core clock and the top's released core reset
+part_id[1:0]            in  partition index p
+bc_valid                in  a hit beat
+bc_start                in  start of a seed's stream (no hit)
+bc_eos                  in  end of a seed's stream (no hit)
+bc_x[15:0]              in  hit x
+bc_layer[2:0]           in  x-layer index j of the hit
+bc_vote                 in  the hit is a window hit
+prm_valid               in  parameter write
+prm_addr[4:0]           in  parameter address
+prm_data[19:0]          in  parameter value
+prm_cnt_sel[1:0]        in  lane whose hit count pk_cnt shows
+pk_valid                out one-cycle report after each end-of-stream token
+pk_found                out some lane has a peak
+pk_hyp[3:0]             out hypothesis index of the best peak
+pk_bin[7:0]             out its bin
+pk_layers[2:0]          out its layer count
+pk_votes[3:0]           out its votes
+pk_overflow             out OR of the lanes' overflow flags for the seed
+pk_busy                 out a stream, neighbour reads or a scrub is running
+pk_cnt[31:0]            out hits taken by lane prm_cnt_sel
+bist_run                in  the march engine owns the lane macros
+bist_done               out the engine has finished, until bist_run falls
+bist_fail[LANES-1:0]    out fail flag of each lane macro
 bist_addr[10*LANES-1:0] out {port, address[8:0]} of each lane's first failure
-scan_mode            in    test mode; holds the macro clock gates off
-scan_en              in    scan shift enable
-scan_in[3:0]         in    segment inputs
-scan_out[3:0]        out   segment outputs
-==================== ===== ===================================================
+scan_mode               in  test mode; holds the macro clock gates off
+scan_en                 in  scan shift enable
+scan_in[3:0]            in  segment inputs
+scan_out[3:0]           out segment outputs
+======================= === =================================================
 
 At most one of bc_valid, bc_start and bc_eos is high in a cycle. A seed's
 stream is a start beat, its hit beats and an end-of-stream beat. The start
