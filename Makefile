@@ -1,6 +1,6 @@
 # Naivasha-HTF build
 
-.PHONY: all synth-part equiv-part floorplan-part place-part views-part clean-part FORCE
+.PHONY: all ci check-floorplan-part check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
 all: views-part
 
 BUILD      := build
@@ -17,12 +17,18 @@ PART_RTL := \
 PART_SDC     := constraints/htf_part.sdc
 PART_NETLIST := $(PART_BUILD)/synth/htf_part.v
 PART_VIEWS   := $(PART_BUILD)/views/htf_part.lef
+PART_GDS     := $(PART_BUILD)/final.gds
 
 # Partition stages
 synth-part: $(PART_NETLIST)
 equiv-part: $(PART_BUILD)/eq/equivalent
+equiv-gplace-part: $(PART_BUILD)/eq_gplace/equivalent
 floorplan-part: $(PART_BUILD)/2_floorplan.odb
+gplace-part: $(PART_BUILD)/3_1_gplace.odb $(PART_BUILD)/3_1_gplace.constraints
 place-part: $(PART_BUILD)/3_place.odb
+cts-part: $(PART_BUILD)/4_cts.odb
+route-part: $(PART_BUILD)/final.odb
+gds-part: $(PART_GDS)
 views-part: $(PART_VIEWS)
 
 # Stamp the inputs of each stage by content
@@ -40,14 +46,67 @@ $(PART_BUILD)/synth.inputs: FORCE
 $(PART_BUILD)/floorplan.inputs: $(PART_NETLIST) FORCE
 	$(call stamp,$(PART_NETLIST) $(PART_SDC) flow/common/corners.tcl flow/part/floorplan.tcl flow/part/scan_swap.tcl flow/part/pdn.tcl tools/tools.mk)
 
-$(PART_BUILD)/place.inputs: $(PART_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(PART_BUILD)/2_floorplan.odb $(PART_SDC) flow/common/corners.tcl flow/part/place.tcl flow/part/scan_stitch.tcl tools/tools.mk)
+$(PART_BUILD)/gplace.inputs: $(PART_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PART_BUILD)/2_floorplan.odb $(PART_SDC) flow/common/corners.tcl flow/part/gplace.tcl flow/part/scan_stitch.tcl tools/tools.mk)
 
-$(PART_BUILD)/views.inputs: $(PART_BUILD)/3_place.odb FORCE
-	$(call stamp,$(PART_BUILD)/3_place.odb $(PART_SDC) flow/common/corners.tcl flow/part/views.tcl tools/tools.mk)
+$(PART_BUILD)/place.inputs: $(PART_BUILD)/3_1_gplace.odb FORCE
+	$(call stamp,$(PART_BUILD)/3_1_gplace.odb $(PART_SDC) flow/common/corners.tcl flow/part/place.tcl tools/tools.mk)
+
+$(PART_BUILD)/cts.inputs: $(PART_BUILD)/3_place.odb FORCE
+	$(call stamp,$(PART_BUILD)/3_place.odb $(PART_SDC) flow/common/corners.tcl flow/part/cts.tcl flow/part/stages.tcl tools/tools.mk)
+
+$(PART_BUILD)/route.inputs: $(PART_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(PART_BUILD)/4_cts.odb $(PART_SDC) flow/common/corners.tcl flow/part/route.tcl flow/part/stages.tcl tools/tools.mk)
+
+$(PART_BUILD)/gds.inputs: $(PART_BUILD)/final.odb FORCE
+	$(call stamp,$(PART_BUILD)/final.def flow/part/gds.py tools/tools.mk)
+
+$(PART_BUILD)/views.inputs: $(PART_BUILD)/final.odb FORCE
+	$(call stamp,$(PART_BUILD)/final.odb $(PART_SDC) flow/common/corners.tcl flow/part/views.tcl tools/tools.mk)
+
+# Partition GDS, the routed design with the kit's cell and macro layouts
+$(PART_GDS): $(PART_BUILD)/gds.inputs
+	$(call run_logged,$(PART_ENV) CELL_GDS="$(CELL_GDS) $(LANE_GDS)" $(PYTHON_EXE) flow/part/gds.py,$(PART_BUILD)/logs/6_gds.log,gds)
+	@grep -h "^gds:" $(PART_BUILD)/logs/6_gds.log
 
 include tools/tools.mk
 include tools/top.mk
+
+# Floorplan and scan targets, on the global placement and the top's placement
+PART_CHECK_DB ?= $(PART_BUILD)/3_1_gplace.odb
+TOP_CHECK_DB  ?= $(BUILD)/top/3_place.odb
+
+check-floorplan-part: $(PART_CHECK_DB)
+	$(call check_floorplan,$(PART_CHECK_DB),flow/part/gplace.tcl,$(PART_BUILD)/logs/check_floorplan.log)
+
+check-floorplan-top: $(TOP_CHECK_DB)
+	$(call check_floorplan,$(TOP_CHECK_DB),flow/top/place.tcl,$(BUILD)/top/logs/check_floorplan.log)
+
+# Continuous integration
+# Every step runs even when an earlier one failed, so that one run shows all
+# failures. A step whose input is missing fails too.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FAILED = $(BUILD)/ci/failed
+
+define ci_step
+	@start=$$(date +%s); echo "ci: $(1)"; \
+	if $(2); then echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "ci: $(1) FAILED in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(CI_FAILED); fi
+endef
+
+ci:
+	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED)
+	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
+	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
+	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
+	$(call ci_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
+	$(call ci_step,partition early sign-off,signoff run signoff/htf_part.toml --early $(PART_BUILD)/3_1_gplace.def --out $(BUILD)/signoff/ci_part_early)
+	$(call ci_step,partition views and top synthesis,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,top early sign-off,signoff run signoff/naivasha_htf.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early)
+	$(call ci_step,top floorplan and placement,$(MAKE) --no-print-directory place-top)
+	$(call ci_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
+	@if [ -s $(CI_FAILED) ]; then echo "ci: FAIL in:"; sed 's/^/  /' $(CI_FAILED); exit 1; fi
+	@echo "ci: PASS"
 
 clean-part:
 	rm -rf $(PART_BUILD)

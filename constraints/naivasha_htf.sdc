@@ -56,7 +56,7 @@ if {$mode ne "shift"} {
 # Memory BIST
 # Hold the enables of the march engines and the partitions' run request, which
 # are off in func and on in mbist.
-set bist_enables [get_pins {u_bist_ctrl.u_*_march.bist_en$*/Q u_bist_ctrl.part_run$*/Q}]
+set bist_enables [get_pins {u_bist_ctrl.u_*_march.enable_*/Q u_bist_ctrl.part_run$*/Q}]
 if {$mode eq "func"} {
   set_case_analysis 0 $bist_enables
 } elseif {$mode eq "mbist"} {

@@ -3,23 +3,11 @@
 set build $::env(PART_BUILD)
 set flow  [file dirname [info script]]
 
-# Read the floorplan
-read_db $build/2_floorplan.odb
+# Read the global placement
+read_db $build/3_1_gplace.odb
 source $flow/../common/corners.tcl
 read_sdc $::env(PART_SDC)
-
-# Set the routing layers
-# Metal1 holds the rails and the cells' pins, so signal routes start on
-# Metal2. Metal5 is the partition's highest signal layer.
 set_routing_layers -signal Metal2-Metal5
-
-# Place the cells once
-# The lane logic gathers under its macro at a target density of 0.6.
-global_placement -timing_driven -density 0.6
-
-# Stitch the scan chains by location
-source $flow/scan_stitch.tcl
-global_placement -incremental -density 0.6
 
 # Buffer the ports
 # The test and BIST inputs are held by case analysis in this mode, so the

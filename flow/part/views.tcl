@@ -1,6 +1,6 @@
 # Partition views for the top
 
-# Read the placement at one corner
+# Read the routed design at one corner
 # Each corner's view is written in a session of its own, because a session
 # with several corners gives the fast view the slow clock-to-output delays.
 # The constraints are read without the port drivers, which would else be
@@ -11,16 +11,21 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "views: name one corner, not $corner"
 }
-read_db $build/3_place.odb
+read_db $build/final.odb
 source $flow/../common/corners.tcl
+set ::clock_tree_built 1
 set ::env(PART_VIEWS) 1
 read_sdc $::env(PART_SDC)
+
+# Extract the routed wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Write the timing view
 set views $build/views
 file mkdir $views
-estimate_parasitics -placement
 write_timing_model -library_name htf_part_$corner -cell_name htf_part $views/htf_part_$corner.lib
+puts [format "views: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+  $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the abstract once
 if {$corner eq "slow"} {

@@ -1,0 +1,137 @@
+# Stage repairs and reports
+
+# Report a stage's timing and size
+# Every figure is printed on a line that starts with the stage's name, so
+# that make can show them from the log.
+proc report_stage {stage} {
+  set reports $::env(PART_BUILD)/reports
+  file mkdir $reports
+  set macro_inputs [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"]
+
+  report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} \
+    -scenes slow > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -scenes slow > $reports/${stage}_hold.rpt
+  report_checks -path_delay min -group_path_count 20 -scenes fast > $reports/${stage}_hold_fast.rpt
+  foreach corner {slow fast} {
+    report_checks -path_delay min -group_path_count 40 -scenes $corner -to $macro_inputs \
+      > $reports/${stage}_macro_hold_$corner.rpt
+  }
+
+  foreach corner {slow fast} {
+    set wns [sta::worst_slack -max -scene $corner]
+    set tns [sta::total_negative_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    set hold_tns [sta::total_negative_slack -min -scene $corner]
+    puts [format "%s: %s corner WNS %.3f ns, TNS %.3f ns, worst hold %.3f ns, hold TNS %.3f ns" \
+      $stage $corner $wns $tns $hold $hold_tns]
+  }
+
+  # Sum up the macro inputs by pin kind
+  # For each kind of pin (the name without its bit) the table gives the
+  # worst hold slack, the largest library hold time and the shortest delay
+  # from the macro clock pin to the data, in ns.
+  set table [open $reports/${stage}_macro_pins.txt w]
+  puts $table [format "%-6s %-16s %6s %8s %8s %8s" corner pin pins slack hold delay]
+  foreach corner {slow fast} {
+    set kinds {}
+    set worst ""
+    foreach pin $macro_inputs {
+      set paths [find_timing_paths -to $pin -path_delay min -scenes $corner]
+      if {![llength $paths]} continue
+      set path [lindex $paths 0]
+      set slack [expr {[$path slack] * 1e9}]
+      set hold [expr {[$path margin] * 1e9}]
+      set delay [expr {([$path data_arrival_time] - [$path target_clk_arrival]) * 1e9}]
+      set kind [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] ""]
+      if {[dict exists $kinds $kind]} {
+        lassign [dict get $kinds $kind] count low_slack high_hold low_delay
+        dict set kinds $kind [list [incr count] [expr {min($low_slack, $slack)}] \
+          [expr {max($high_hold, $hold)}] [expr {min($low_delay, $delay)}]]
+      } else {
+        dict set kinds $kind [list 1 $slack $hold $delay]
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+        set worst_hold $hold
+        set worst_delay $delay
+      }
+    }
+    foreach kind [lsort [dict keys $kinds]] {
+      lassign [dict get $kinds $kind] count low_slack high_hold low_delay
+      puts $table [format "%-6s %-16s %6d %8.3f %8.3f %8.3f" $corner $kind $count $low_slack $high_hold $low_delay]
+    }
+    puts [format "%s: macro inputs at %s, worst hold slack %.3f ns at %s (hold %.3f ns, data %.3f ns after the macro clock)" \
+      $stage $corner $worst $worst_pin $worst_hold $worst_delay]
+  }
+  close $table
+
+  set block [ord::get_db_block]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} continue
+    incr cells
+  }
+  puts "$stage: $cells cells without fill"
+  report_design_area
+}
+
+# Repair hold with the macro inputs padded
+# Every address, data and enable pin of the lane macros needs about 1.0 ns
+# of hold at the slow corner behind a gated macro clock. The macro clock pins
+# get 0.12 ns of hold uncertainty on top of the common margin of 0.15 ns for
+# this repair alone, so that only the macro inputs are padded further. The
+# fast corner binds, and the macro inputs then stay about 1.1 ns after the
+# clock at the slow corner. The delay cells may take setup slack only down
+# to the setup margin given.
+proc repair_hold {setup_margin} {
+  set macro_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ *CLK"]
+  set_clock_uncertainty -hold 0.17 $macro_clocks
+  repair_timing -hold -hold_margin 0.15 -setup_margin $setup_margin
+  unset_clock_uncertainty -hold $macro_clocks
+}
+
+# Buffer every input port
+# The repairs may take out a port buffer or hang loads on the port's net.
+# Each input but the clock then gets one buffer again, and the buffers and
+# port nets are kept from later repairs. Antenna diodes on a port's net do
+# not count as loads.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name eq "clk"} continue
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} continue
+      lappend loads $iterm
+    }
+    set buffer ""
+    if {[llength $loads] == 1} {
+      set inst [[lindex $loads 0] getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq ""} {
+      set base [string map {[ _ ] _} $name]
+      insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+        -buffer_name ${base}_input_buffer -net_name ${base}_input
+      incr inserted
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+          set buffer $inst
+        }
+      }
+    }
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  puts "ports: $inserted input buffers inserted again"
+}
