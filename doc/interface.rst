@@ -196,7 +196,7 @@ Address     Name          Type Reset      Fields
 0x108+0x20L GEOM_STEP_L   RWC  0          [15:0] STEP, signed
 0x10C+0x20L GEOM_SCALE_L  RWC  0x400      [11:0] SCALE, unsigned, 0x400 = 1.0
 0x110+0x20L GEOM_WIN_L    RWC  0          [15:0] WIN, unsigned
-0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed, stereo layers only
+0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed; reads 0 on x layers, which ignore writes
 =========== ============= ==== ========== =========================================================================================================
 
 RWC registers are configuration: writable only while CTRL.RUN is 0. ``m`` is

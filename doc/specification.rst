@@ -64,10 +64,12 @@ Coarse index
 Each bank has a coarse index in flip-flops. Region ``r`` of a layer holds the
 hits whose x has ``x[15:12] = r``, 16 regions a layer. The index gives, for
 each layer of the bank and each region, the address of the first hit of the
-region, and for each layer a 10-bit end pointer, so that an empty region
-points at the next region's first address and a full bank of 512 is
-expressed. The index is cleared at the start of every load, after a core
-reset and after a BIST run.
+region. An empty region points at the next region's first address, and the
+end of a layer is the first address of the next layer. Entries past the last
+hit loaded read as the bank's hit count, which also expresses a full bank of
+512. Each entry holds 7 bits, and three keys per bank mark where addresses
+128, 256 and 384 begin. A load writes every entry up to its last hit before
+any lookup, so the index needs no clear.
 
 Base prediction and windows
 ---------------------------

@@ -49,8 +49,6 @@ module htf_apb_bridge (
   logic        acknowledge;
   logic        acknowledge_sync;
   logic        acknowledge_sync_rst_n;
-  logic [31:0] response_rdata;
-  logic        response_error;
 
   logic        bist_done_sync;
 
@@ -97,8 +95,8 @@ module htf_apb_bridge (
           if (acknowledge_sync && apb_psel && apb_penable) begin
             request     <= 1'b0;
             apb_pready  <= 1'b1;
-            apb_pslverr <= response_error;
-            apb_prdata  <= response_rdata;
+            apb_pslverr <= acc_error;
+            apb_prdata  <= acc_rdata;
             apb_state   <= APB_RELEASE;
           end
         end
@@ -119,7 +117,10 @@ module htf_apb_bridge (
     .d     (request),
     .q     (request_sync));
 
-  // take the access and hold its answer
+  // take the access and acknowledge it
+  // The register file holds its answer from acc_done until the next access,
+  // which cannot start before this handshake ends, so the APB side samples
+  // acc_rdata and acc_error directly.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_state     <= CORE_IDLE;
@@ -128,8 +129,6 @@ module htf_apb_bridge (
       acc_addr       <= '0;
       acc_wdata      <= '0;
       acknowledge    <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
     end else begin
       acc_valid <= 1'b0;
       case (core_state)
@@ -145,8 +144,6 @@ module htf_apb_bridge (
         CORE_BUSY: begin
           if (acc_done) begin
             acknowledge    <= 1'b1;
-            response_rdata <= acc_rdata;
-            response_error <= acc_error;
             core_state     <= CORE_ACK;
           end
         end

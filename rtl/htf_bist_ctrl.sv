@@ -200,15 +200,26 @@ module htf_bist_ctrl #(
     end
   end
 
-  // keep each macro's result until the next run
+  // Show each macro's result from the end of the run until the next start
+  // The engines hold their results until their next run, which comes only
+  // after a new start, so a flag stands in for a copy of them.
+  logic result_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result <= '0;
+      result_valid <= 1'b0;
     end else if (start && !pending && !running) begin
-      result <= '0;
+      result_valid <= 1'b0;
     end else if (running && engine_run && all_done) begin
-      for (int m = 0; m < REPORTED; m++) begin
-        result[32*m +: 32] <= {macro_fail[m], 21'd0, macro_fail[m] ? macro_addr[10*m +: 10] : 10'd0};
+      result_valid <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    result = '0;
+    for (int m = 0; m < REPORTED; m++) begin
+      if (result_valid && macro_fail[m]) begin
+        result[32*m +: 32] = {1'b1, 21'd0, macro_addr[10*m +: 10]};
       end
     end
   end

@@ -1,73 +1,75 @@
 // Coarse index of one hit bank
 
 module htf_coarse_index (
-  input  logic           clk,
-  input  logic           rst_n,
-  input  logic           clear,
-  input  logic           update,
-  input  logic [2:0]     update_layer,
-  input  logic [3:0]     update_region,
-  input  logic [9:0]     update_address,
-  input  logic           finish,
-  input  logic [9:0]     finish_address,
-  output logic [96*10-1:0] first,
-  output logic [6*10-1:0]  last
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             update,
+  input  logic [2:0]       update_layer,
+  input  logic [3:0]       update_region,
+  input  logic [8:0]       update_address,
+  output logic [96*7-1:0]  first,
+  output logic             seen,
+  output logic [6:0]       seen_key,
+  output logic [3*7-1:0]   quarter_key
 );
 
-  logic [9:0] first_q [96];
-  logic [9:0] last_q  [6];
-  logic       seen;
-  logic [6:0] seen_key;
+  logic [6:0] first_q   [96];
+  logic [6:0] quarter_q [3];
   logic [6:0] update_key;
 
   assign update_key = {update_layer, update_region};
 
-  // Record region starts and layer ends
+  // Record region starts
   // Hits arrive sorted by (layer, region), so every entry between the last
-  // hit's key and this hit's key starts at this hit's address.
+  // hit's key and this hit's key starts at this hit's address. Entries past
+  // the last hit's key are never written: a lookup gives them the bank's hit
+  // count, which also covers a full bank of 512 without a tenth bit. Nothing
+  // is cleared either, because a new load writes every entry up to its last
+  // key before a lookup can see it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen     <= 1'b0;
       seen_key <= '0;
-      for (int e = 0; e < 96; e++) begin
-        first_q[e] <= '0;
-      end
-      for (int l = 0; l < 6; l++) begin
-        last_q[l] <= '0;
-      end
     end else if (clear) begin
-      seen     <= 1'b0;
-      seen_key <= '0;
-      for (int e = 0; e < 96; e++) begin
-        first_q[e] <= '0;
-      end
-      for (int l = 0; l < 6; l++) begin
-        last_q[l] <= '0;
-      end
+      seen <= 1'b0;
     end else if (update) begin
       seen     <= 1'b1;
       seen_key <= update_key;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int e = 0; e < 96; e++) begin
-        if ((!seen || 7'(e) > seen_key) && 7'(e) <= update_key) begin
-          first_q[e] <= update_address;
-        end
+        first_q[e] <= '0;
       end
-      for (int l = 0; l < 6; l++) begin
-        if ((!seen || 3'(l) >= seen_key[6:4]) && 3'(l) < update_layer) begin
-          last_q[l] <= update_address;
-        end
-      end
-    end else if (finish) begin
-      seen     <= 1'b1;
-      seen_key <= 7'd127;
+    end else begin
       for (int e = 0; e < 96; e++) begin
-        if (!seen || 7'(e) > seen_key) begin
-          first_q[e] <= finish_address;
+        if (update && (!seen || 7'(e) > seen_key) && 7'(e) <= update_key) begin
+          first_q[e] <= update_address[6:0];
         end
       end
-      for (int l = 0; l < 6; l++) begin
-        if (!seen || 3'(l) >= seen_key[6:4]) begin
-          last_q[l] <= finish_address;
+    end
+  end
+
+  // Keep the two top address bits as three keys
+  // Every hit written takes the next address, so the hit at address 128,
+  // 256 or 384 starts the entries whose two top bits are 1, 2 or 3. The key
+  // rests at 127, above every entry, until that address is reached.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 3; q++) begin
+        quarter_q[q] <= 7'd127;
+      end
+    end else if (clear) begin
+      for (int q = 0; q < 3; q++) begin
+        quarter_q[q] <= 7'd127;
+      end
+    end else if (update) begin
+      for (int q = 0; q < 3; q++) begin
+        if (update_address == 9'(128 * (q + 1))) begin
+          quarter_q[q] <= seen_key + 7'd1;
         end
       end
     end
@@ -76,10 +78,10 @@ module htf_coarse_index (
   // Flatten the index
   always_comb begin
     for (int e = 0; e < 96; e++) begin
-      first[10*e +: 10] = first_q[e];
+      first[7*e +: 7] = first_q[e];
     end
-    for (int l = 0; l < 6; l++) begin
-      last[10*l +: 10] = last_q[l];
+    for (int q = 0; q < 3; q++) begin
+      quarter_key[7*q +: 7] = quarter_q[q];
     end
   end
 

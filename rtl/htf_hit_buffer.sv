@@ -6,7 +6,9 @@ module htf_hit_buffer (
   input  logic              scan_mode,
 
   // hits-in bus
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]       hit_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic              hit_valid,
   output logic              hit_ready,
 
@@ -25,6 +27,7 @@ module htf_hit_buffer (
   input  logic              x_read,
   input  logic [8:0]        x_read_address,
   output logic [15:0]       x_read_data,
+  input  logic              x_lookup_end,
   input  logic [6*4-1:0]    x_region_low,
   input  logic [6*4-1:0]    x_region_high,
   output logic [6*10-1:0]   x_range_first,
@@ -58,7 +61,7 @@ module htf_hit_buffer (
   logic        take;
   logic        in_valid;
   logic        in_end;
-  logic [31:0] in_word;
+  logic [19:0] in_word;
 
   assign take = hit_valid && hit_ready_q;
   assign hit_ready = hit_ready_q;
@@ -80,7 +83,7 @@ module htf_hit_buffer (
       in_valid    <= take && load_q && !hit_data[31];
       in_end      <= take && load_q && hit_data[31];
       if (take && load_q) begin
-        in_word <= hit_data;
+        in_word <= hit_data[19:0];
       end
     end
   end
@@ -116,7 +119,7 @@ module htf_hit_buffer (
   logic        x_write;
   logic        uv_write;
   logic [8:0]  write_address;
-  logic [31:0] write_data;
+  logic [15:0] write_data;
   logic        x_update;
   logic        uv_update;
   logic        finish;
@@ -159,12 +162,12 @@ module htf_hit_buffer (
           end else if (in_x_layer) begin
             x_write       <= 1'b1;
             write_address <= x_count[8:0];
-            write_data    <= in_word;
+            write_data    <= in_x;
             x_count       <= x_count + 10'd1;
           end else begin
             uv_write      <= 1'b1;
             write_address <= uv_count[8:0];
-            write_data    <= in_word;
+            write_data    <= in_x;
             uv_count      <= uv_count + 10'd1;
           end
         end
@@ -177,10 +180,14 @@ module htf_hit_buffer (
   assign load_busy = in_valid || in_end || finish || x_write || uv_write;
 
   // Build the coarse indexes
-  logic [96*10-1:0] x_first;
-  logic [6*10-1:0]  x_last;
-  logic [96*10-1:0] uv_first;
-  logic [6*10-1:0]  uv_last;
+  logic [96*7-1:0] x_first;
+  logic            x_seen;
+  logic [6:0]      x_seen_key;
+  logic [3*7-1:0]  x_quarter_key;
+  logic [96*7-1:0] uv_first;
+  logic            uv_seen;
+  logic [6:0]      uv_seen_key;
+  logic [3*7-1:0]  uv_quarter_key;
 
   htf_coarse_index u_x_index (
     .clk            (clk),
@@ -189,11 +196,11 @@ module htf_hit_buffer (
     .update         (x_update),
     .update_layer   (in_bank_layer),
     .update_region  (in_x[15:12]),
-    .update_address (x_count),
-    .finish         (finish),
-    .finish_address (x_count),
+    .update_address (x_count[8:0]),
     .first          (x_first),
-    .last           (x_last)
+    .seen           (x_seen),
+    .seen_key       (x_seen_key),
+    .quarter_key    (x_quarter_key)
   );
 
   htf_coarse_index u_uv_index (
@@ -203,38 +210,113 @@ module htf_hit_buffer (
     .update         (uv_update),
     .update_layer   (in_bank_layer),
     .update_region  (in_x[15:12]),
-    .update_address (uv_count),
-    .finish         (finish),
-    .finish_address (uv_count),
+    .update_address (uv_count[8:0]),
     .first          (uv_first),
-    .last           (uv_last)
+    .seen           (uv_seen),
+    .seen_key       (uv_seen_key),
+    .quarter_key    (uv_quarter_key)
   );
 
+  // Give the first address of a region
+  // Entries past the last hit's key were never written and stand for the hit
+  // count, which is also the end of the last layer. The two top address bits
+  // come from the quarter keys.
+  function automatic logic [1:0] quarter(input logic [6:0] key, input logic [3*7-1:0] keys);
+    if (key >= keys[14 +: 7]) begin
+      return 2'd3;
+    end else if (key >= keys[7 +: 7]) begin
+      return 2'd2;
+    end else if (key >= keys[0 +: 7]) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [9:0] x_address(input logic [6:0] key, input logic [6:0] entry);
+    if (!x_seen || key > x_seen_key) begin
+      return x_count;
+    end
+    return {1'b0, quarter(key, x_quarter_key), entry};
+  endfunction
+
+  function automatic logic [9:0] uv_address_of(input logic [6:0] key, input logic [6:0] entry);
+    if (!uv_seen || key > uv_seen_key) begin
+      return uv_count;
+    end
+    return {1'b0, quarter(key, uv_quarter_key), entry};
+  endfunction
+
   // Look up the X read ranges
+  // The end of a range is the first address of the region after it, which
+  // for region 15 is region 0 of the next layer, or the hit count after the
+  // last layer. Layers 0 to 3 have their bases a cycle early, so each of them
+  // looks up its start and then its end through one multiplexer, picked by
+  // x_lookup_end, and shows the answer on both outputs.
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       logic [3:0] low;
       logic [3:0] high;
-      low  = x_region_low[4*j +: 4];
-      high = x_region_high[4*j +: 4];
-      x_range_first[10*j +: 10] = x_first[10*(16*j + 32'(low)) +: 10];
-      if (high == 4'd15) begin
-        x_range_end[10*j +: 10] = x_last[10*j +: 10];
+      logic [6:0] low_key;
+      logic [6:0] end_key;
+      logic [6:0] shared_key;
+      logic [6:0] low_entry;
+      logic [6:0] end_entry;
+      logic [6:0] shared_entry;
+      low          = x_region_low[4*j +: 4];
+      high         = x_region_high[4*j +: 4];
+      low_key      = 7'(16 * j) + 7'(low);
+      end_key      = 7'(16 * j) + 7'(high) + 7'd1;
+      shared_key   = x_lookup_end ? end_key : low_key;
+      low_entry    = '0;
+      end_entry    = '0;
+      shared_entry = '0;
+      for (int r = 0; r < 17; r++) begin
+        if (16 * j + r < 96) begin
+          if (r < 16 && low == 4'(r)) begin
+            low_entry = x_first[7*(16*j + r) +: 7];
+          end
+          if (r > 0 && high == 4'(r - 1)) begin
+            end_entry = x_first[7*(16*j + r) +: 7];
+          end
+          if (shared_key == 7'(16 * j + r)) begin
+            shared_entry = x_first[7*(16*j + r) +: 7];
+          end
+        end
+      end
+      if (j < 4) begin
+        x_range_first[10*j +: 10] = x_address(shared_key, shared_entry);
+        x_range_end[10*j +: 10]   = x_range_first[10*j +: 10];
       end else begin
-        x_range_end[10*j +: 10] = x_first[10*(16*j + 32'(high) + 1) +: 10];
+        x_range_first[10*j +: 10] = x_address(low_key, low_entry);
+        x_range_end[10*j +: 10]   = x_address(end_key, end_entry);
       end
     end
   end
 
   // Look up the stereo index
   always_comb begin
-    uv_index_first = '0;
-    uv_index_end   = '0;
+    logic [6:0] first_key;
+    logic [6:0] end_key;
+    logic [6:0] first_entry;
+    logic [6:0] end_entry;
+    first_key   = {uv_index_layer, uv_index_region};
+    end_key     = {uv_index_layer + 3'd1, 4'd0};
+    first_entry = '0;
+    end_entry   = '0;
     for (int s = 0; s < 6; s++) begin
       if (uv_index_layer == 3'(s)) begin
-        uv_index_first = uv_first[10*(16*s + 32'(uv_index_region)) +: 10];
-        uv_index_end   = uv_last[10*s +: 10];
+        first_entry = uv_first[7*(16*s + 32'(uv_index_region)) +: 7];
+        if (s < 5) begin
+          end_entry = uv_first[7*(16*s + 16) +: 7];
+        end
       end
+    end
+    if (uv_index_layer > 3'd5) begin
+      uv_index_first = '0;
+      uv_index_end   = '0;
+    end else begin
+      uv_index_first = uv_address_of(first_key, first_entry);
+      uv_index_end   = uv_address_of(end_key, end_entry);
     end
   end
 
@@ -321,7 +403,7 @@ module htf_hit_buffer (
     .wen       (x_write),
     .ren       (x_read_q),
     .addr      (x_addr),
-    .din       (write_data),
+    .din       ({16'd0, write_data}),
     .dout      (x_dout),
     .bist_clk  (bank_bist_clk),
     .bist_en   (bist_en),
@@ -338,7 +420,7 @@ module htf_hit_buffer (
     .wen       (uv_write),
     .ren       (uv_read_q),
     .addr      (uv_addr),
-    .din       (write_data),
+    .din       ({16'd0, write_data}),
     .dout      (uv_dout),
     .bist_clk  (bank_bist_clk),
     .bist_en   (bist_en),

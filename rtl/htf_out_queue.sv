@@ -4,53 +4,48 @@ module htf_out_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        push,
-  input  logic [63:0] push_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] next_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        take,
   output logic [2:0]  count,
   output logic [63:0] cand_data,
   output logic        cand_valid,
   input  logic        cand_ready,
   output logic        delivered);
 
-  localparam int DEPTH = 4;
+  // The output register holds the oldest record. The records behind it stay
+  // in the stereo pass's seed queue, whose entries the admission rule keeps
+  // until they are taken here, and next_data shows the oldest of them, or the
+  // record pushed in this cycle when none is stored.
+  logic [6:0]  head_low;
+  logic [49:0] head_high;
+  logic [1:0]  stored;
+  logic        pop;
 
-  // Entry 0 is the head and drives cand_data straight from its flops. The
-  // entries shift towards it, so cand_ready only reaches flop inputs.
-  logic [63:0]      entry [DEPTH];
-  logic [DEPTH-1:0] entry_valid;
-  logic             pop;
-  logic             take;
-  logic [2:0]       fill;
+  assign pop   = cand_valid && cand_ready;
+  assign take  = (!cand_valid || pop) && (stored != 2'd0 || push);
+  assign count = 3'(cand_valid) + 3'(stored);
 
-  assign pop  = cand_valid && cand_ready;
-  assign take = push && (count != 3'(DEPTH) || pop);
-  assign fill = pop ? count - 3'd1 : count;
+  assign cand_data = {6'd0, head_high, 1'b0, head_low};
 
-  assign cand_data  = entry[0];
-  assign cand_valid = entry_valid[0];
-
-  // shift out and append
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= '0;
-      end
-      entry_valid <= '0;
-      count       <= '0;
-      delivered   <= 1'b0;
+      head_low   <= '0;
+      head_high  <= '0;
+      cand_valid <= 1'b0;
+      stored     <= '0;
+      delivered  <= 1'b0;
     end else begin
       delivered <= pop;
-
-      for (int i = 0; i < DEPTH; i++) begin
-        if (take && fill == 3'(i)) begin
-          entry[i]       <= push_data;
-          entry_valid[i] <= 1'b1;
-        end else if (pop) begin
-          entry[i]       <= (i < DEPTH - 1) ? entry[(i + 1) % DEPTH] : '0;
-          entry_valid[i] <= (i < DEPTH - 1) ? entry_valid[(i + 1) % DEPTH] : 1'b0;
-        end
+      stored    <= stored + 2'(push) - 2'(take);
+      if (take) begin
+        cand_valid <= 1'b1;
+        head_low   <= next_data[6:0];
+        head_high  <= next_data[57:8];
+      end else if (pop) begin
+        cand_valid <= 1'b0;
       end
-
-      count <= fill + (take ? 3'd1 : 3'd0);
     end
   end
 

@@ -31,7 +31,6 @@ module htf_regs #(
   input  logic               status_bist_busy,
   input  logic               count_seed,
   input  logic               count_record,
-  input  logic               count_stream_cycle,
   input  logic               count_read,
   input  logic               count_window,
   output logic [3:0]         lane_select,
@@ -78,8 +77,8 @@ module htf_regs #(
   logic [15:0] geom_step [LAYERS];
   logic [11:0] geom_scale[LAYERS];
   logic [15:0] geom_win  [LAYERS];
-  logic [15:0] geom_dzb  [LAYERS];
-  logic [31:0] count_value[5];
+  logic [15:0] geom_dzb  [6];
+  logic [31:0] count_value[4];
   logic [2:0]  lane_wait;
 
   // decode
@@ -90,10 +89,13 @@ module htf_regs #(
   logic [9:0]  geom_word;
   logic [3:0]  layer;
   logic [2:0]  field;
+  logic        stereo_layer;
+  logic [2:0]  stereo_index;
   logic        access_error;
   logic        write_ok;
   logic [31:0] read_value;
-  logic [4:0]  count_increment;
+  logic [3:0]  count_increment;
+  logic [1:0]  count_index;
   logic [15:0] wdata_high_unused;
 
   assign wdata_high_unused = acc_wdata[31:16];
@@ -101,6 +103,12 @@ module htf_regs #(
   assign geom_word = acc_addr[11:2] - 10'h040;
   assign layer     = geom_word[6:3];
   assign field     = geom_word[2:0];
+
+  // DZB is kept for the stereo layers alone
+  // Layers 1, 2, 5, 6, 9 and 10 are the stereo layers, two in every four, and
+  // an x layer's DZB reads 0 and takes writes without effect.
+  assign stereo_layer = layer[0] != layer[1];
+  assign stereo_index = {layer[3:2], 1'b0} + 3'(!layer[0]);
 
   // classify the address
   always_comb begin
@@ -173,7 +181,7 @@ module htf_regs #(
       REG_BIST_STATUS: read_value = {28'd0, bist_running, bist_pending, bist_fail, bist_done};
       REG_BIST_CYCLES: read_value = bist_cycles;
       REG_BIST_RESULT: read_value = bist_result[32*index +: 32];
-      REG_COUNTER:     read_value = count_value[index[2:0]];
+      REG_COUNTER:     read_value = count_value[count_index];
       REG_GEOM: begin
         case (field)
           3'd0:    read_value = {16'd0, geom_dz[layer]};
@@ -181,7 +189,7 @@ module htf_regs #(
           3'd2:    read_value = {16'd0, geom_step[layer]};
           3'd3:    read_value = {20'd0, geom_scale[layer]};
           3'd4:    read_value = {16'd0, geom_win[layer]};
-          default: read_value = {16'd0, geom_dzb[layer]};
+          default: read_value = stereo_layer ? {16'd0, geom_dzb[stereo_index]} : 32'd0;
         endcase
       end
       default:         read_value = '0;
@@ -261,7 +269,9 @@ module htf_regs #(
         geom_step[l]  <= '0;
         geom_scale[l] <= SCALE_RESET;
         geom_win[l]   <= '0;
-        geom_dzb[l]   <= '0;
+      end
+      for (int s = 0; s < 6; s++) begin
+        geom_dzb[s] <= '0;
       end
     end else if (write_ok && kind == REG_GEOM) begin
       case (field)
@@ -270,7 +280,11 @@ module htf_regs #(
         3'd2:    geom_step[layer]  <= acc_wdata[15:0];
         3'd3:    geom_scale[layer] <= acc_wdata[11:0];
         3'd4:    geom_win[layer]   <= acc_wdata[15:0];
-        default: geom_dzb[layer]   <= acc_wdata[15:0];
+        default: begin
+          if (stereo_layer) begin
+            geom_dzb[stereo_index] <= acc_wdata[15:0];
+          end
+        end
       endcase
     end
   end
@@ -283,20 +297,24 @@ module htf_regs #(
       cfg_step[16*l +: 16]  = geom_step[l];
       cfg_scale[12*l +: 12] = geom_scale[l];
       cfg_win[16*l +: 16]   = geom_win[l];
-      cfg_dzb[16*l +: 16]   = geom_dzb[l];
+      cfg_dzb[16*l +: 16]   = (l % 4 == 1 || l % 4 == 2) ? geom_dzb[2*(l/4) + l%4 - 1] : 16'd0;
     end
   end
 
   // count events, a clear wins over an increment in its cycle
-  assign count_increment = {count_window, count_read, count_stream_cycle, count_record, count_seed};
+  // A stream reads one hit every cycle from its first read to its last, so
+  // CNT_STREAM and CNT_READS share one counter.
+  assign count_index = (index[2:0] <= 3'd2) ? index[1:0] : 2'(index[2:0] - 3'd1);
+
+  assign count_increment = {count_window, count_read, count_record, count_seed};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int c = 0; c < 5; c++) begin
+      for (int c = 0; c < 4; c++) begin
         count_value[c] <= '0;
       end
     end else begin
-      for (int c = 0; c < 5; c++) begin
+      for (int c = 0; c < 4; c++) begin
         if (write_ok && kind == REG_CNT_CTRL && acc_wdata[0]) begin
           count_value[c] <= '0;
         end else if (count_increment[c]) begin

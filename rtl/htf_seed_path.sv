@@ -35,6 +35,7 @@ module htf_seed_path #(parameter int LANES = 3) (
   input  logic [12*16-1:0]  cfg_win,
 
   // X index lookup
+  output logic              x_lookup_end,
   output logic [6*4-1:0]    x_region_low,
   output logic [6*4-1:0]    x_region_high,
   input  logic [6*10-1:0]   x_range_first,
@@ -56,7 +57,9 @@ module htf_seed_path #(parameter int LANES = 3) (
   output logic              stereo_seed_valid,
   output logic [5:0]        stereo_seed_tag,
   output logic [7:0]        stereo_seed_id,
-  output logic [6*20-1:0]   stereo_seed_base
+  output logic              stereo_base_valid,
+  output logic [1:0]        stereo_base_pair,
+  output logic [2*20-1:0]   stereo_base
 );
 
   localparam int HYPOTHESES = 4 * LANES;
@@ -160,34 +163,35 @@ module htf_seed_path #(parameter int LANES = 3) (
     end
   end
 
-  // Multiply three layers a cycle
-  // The x layers take the first two cycles and the stereo layers the next two,
-  // which leaves each group one cycle to sum its bases before they are used.
-  logic signed [21:0] slope_high [3];
-  logic signed [14:0] slope_low  [3];
-  logic               slope_carry[3];
-  logic signed [21:0] curv_high  [3];
-  logic signed [14:0] curv_low   [3];
-  logic               curv_carry [3];
+  // Multiply two layers a cycle
+  // The x layers take the first three cycles and the stereo layers the next
+  // three. Each pair of bases is summed in the cycle after its products.
+  logic signed [21:0] slope_high [2];
+  logic signed [14:0] slope_low  [2];
+  logic               slope_carry[2];
+  logic signed [21:0] curv_high  [2];
+  logic signed [14:0] curv_low   [2];
+  logic               curv_carry [2];
 
-  for (genvar i = 0; i < 3; i++) begin : g_multiply
+  for (genvar i = 0; i < 2; i++) begin : g_multiply
     logic signed [15:0] dz;
     logic signed [15:0] cq;
 
     // Pick the layer of this cycle
+    // Seeds are accepted at least eight cycles apart, so at most one step is
+    // set and an AND-OR select stands in for a priority chain.
     always_comb begin
-      if (step[0]) begin
-        dz = cfg_dz[16*X_LAYER[i] +: 16];
-        cq = cfg_cq[16*X_LAYER[i] +: 16];
-      end else if (step[1]) begin
-        dz = cfg_dz[16*X_LAYER[i + 3] +: 16];
-        cq = cfg_cq[16*X_LAYER[i + 3] +: 16];
-      end else if (step[2]) begin
-        dz = cfg_dz[16*UV_LAYER[i] +: 16];
-        cq = cfg_cq[16*UV_LAYER[i] +: 16];
-      end else begin
-        dz = cfg_dz[16*UV_LAYER[i + 3] +: 16];
-        cq = cfg_cq[16*UV_LAYER[i + 3] +: 16];
+      dz = '0;
+      cq = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (step[k]) begin
+          dz = dz | cfg_dz[16*X_LAYER[2*k + i] +: 16];
+          cq = cq | cfg_cq[16*X_LAYER[2*k + i] +: 16];
+        end
+        if (step[k + 3]) begin
+          dz = dz | cfg_dz[16*UV_LAYER[2*k + i] +: 16];
+          cq = cq | cfg_cq[16*UV_LAYER[2*k + i] +: 16];
+        end
       end
     end
 
@@ -213,10 +217,10 @@ module htf_seed_path #(parameter int LANES = 3) (
   end
 
   // Sum and clamp the base predictions
-  logic signed [19:0] base_sum [3];
+  logic signed [19:0] base_sum [2];
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       logic signed [23:0] sum;
       sum = $signed({8'd0, x_ref}) +
             24'(slope_high[i]) + 24'(slope_low[i]) + 24'({23'd0, slope_carry[i]}) +
@@ -239,12 +243,15 @@ module htf_seed_path #(parameter int LANES = 3) (
         x_base[i] <= '0;
       end
     end else begin
-      for (int i = 0; i < 3; i++) begin
+      for (int i = 0; i < 2; i++) begin
         if (step[1]) begin
           x_base[i] <= base_sum[i];
         end
         if (step[2]) begin
-          x_base[i + 3] <= base_sum[i];
+          x_base[i + 2] <= base_sum[i];
+        end
+        if (step[3]) begin
+          x_base[i + 4] <= base_sum[i];
         end
       end
     end
@@ -268,73 +275,68 @@ module htf_seed_path #(parameter int LANES = 3) (
         logic signed [20:0] win;
         span = 21'($signed(cfg_step[16*X_LAYER[i] +: 16])) * 21'(HYPOTHESES - 1);
         win  = $signed({5'd0, cfg_win[16*X_LAYER[i] +: 16]});
-        if (span < 0) begin
-          low_offset[i]  <= span - win;
-          high_offset[i] <= win;
-        end else begin
-          low_offset[i]  <= -win;
-          high_offset[i] <= span + win;
-        end
+        low_offset[i]  <= (span < 0 ? span : 21'sd0) - win;
+        high_offset[i] <= (span < 0 ? 21'sd0 : span) + win;
       end
     end
   end
 
-  // Form the x windows, clamped to the x range
+  // Form the x windows, clamped to the x range, and their regions
   // A layer whose window misses 0 to 65535 has an empty read range, so no hit
   // of it is ever tested against the clamped bounds.
-  logic [15:0] low_q  [6];
-  logic [15:0] high_q [6];
+  logic [15:0] low_next  [6];
+  logic [15:0] high_next [6];
   logic [5:0]  range_empty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      range_empty <= '0;
-      for (int i = 0; i < 6; i++) begin
-        low_q[i]  <= '0;
-        high_q[i] <= '0;
-      end
-    end else if (step[3]) begin
-      for (int i = 0; i < 6; i++) begin
-        logic signed [21:0] low;
-        logic signed [21:0] high;
-        low  = 22'(x_base[i]) + 22'(low_offset[i]);
-        high = 22'(x_base[i]) + 22'(high_offset[i]);
-        range_empty[i] <= high < 0 || low > 22'sd65535;
-        if (low < 0) begin
-          low_q[i] <= '0;
-        end else begin
-          low_q[i] <= low[15:0];
-        end
-        if (high > 22'sd65535) begin
-          high_q[i] <= 16'hffff;
-        end else begin
-          high_q[i] <= high[15:0];
-        end
-      end
-    end
-  end
-
-  // Turn the windows into regions
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      x_region_low[4*i +: 4]  = low_q[i][15:12];
-      x_region_high[4*i +: 4] = high_q[i][15:12];
+      logic signed [21:0] low;
+      logic signed [21:0] high;
+      low  = 22'(x_base[i]) + 22'(low_offset[i]);
+      high = 22'(x_base[i]) + 22'(high_offset[i]);
+      range_empty[i] = high < 0 || low > 22'sd65535;
+      if (low < 0) begin
+        low_next[i] = '0;
+      end else begin
+        low_next[i] = low[15:0];
+      end
+      if (high > 22'sd65535) begin
+        high_next[i] = 16'hffff;
+      end else begin
+        high_next[i] = high[15:0];
+      end
+      x_region_low[4*i +: 4]  = low_next[i][15:12];
+      x_region_high[4*i +: 4] = high_next[i][15:12];
     end
   end
 
-  // Register the read ranges
+  // Register the windows and read ranges
+  // Layers 0 to 3 take their range starts a cycle before their ends, which
+  // share one index multiplexer with them.
+  assign x_lookup_end = step[4];
+
+  logic [15:0] low_q  [6];
+  logic [15:0] high_q [6];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_first <= '0;
       range_end   <= '0;
-    end else if (step[4]) begin
       for (int i = 0; i < 6; i++) begin
-        if (range_empty[i]) begin
-          range_first[10*i +: 10] <= '0;
-          range_end[10*i +: 10]   <= '0;
-        end else begin
-          range_first[10*i +: 10] <= x_range_first[10*i +: 10];
-          range_end[10*i +: 10]   <= x_range_end[10*i +: 10];
+        low_q[i]  <= '0;
+        high_q[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (step[4]) begin
+          low_q[i]  <= low_next[i];
+          high_q[i] <= high_next[i];
+        end
+        if (i < 4 ? step[3] : step[4]) begin
+          range_first[10*i +: 10] <= range_empty[i] ? 10'd0 : x_range_first[10*i +: 10];
+        end
+        if (step[4]) begin
+          range_end[10*i +: 10] <= range_empty[i] ? 10'd0 : x_range_end[10*i +: 10];
         end
       end
     end
@@ -376,24 +378,21 @@ module htf_seed_path #(parameter int LANES = 3) (
   end
 
   // Hand the seed to the stereo pass
-  // The first three stereo bases are written a cycle before the handover,
-  // while the stereo pass still holds the previous seed's copy.
+  // The stereo bases follow a pair a cycle from the handover on, each from a
+  // register, so that the long wire to the stereo pass has a cycle of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stereo_seed_valid <= 1'b0;
       stereo_seed_tag   <= '0;
       stereo_seed_id    <= '0;
-      stereo_seed_base  <= '0;
+      stereo_base_valid <= 1'b0;
+      stereo_base_pair  <= '0;
+      stereo_base       <= '0;
     end else begin
       stereo_seed_valid <= step[4];
-      for (int i = 0; i < 3; i++) begin
-        if (step[3]) begin
-          stereo_seed_base[20*i +: 20] <= base_sum[i];
-        end
-        if (step[4]) begin
-          stereo_seed_base[20*(i + 3) +: 20] <= base_sum[i];
-        end
-      end
+      stereo_base_valid <= step[4] || step[5] || step[6];
+      stereo_base_pair  <= {step[6], step[5]};
+      stereo_base       <= {base_sum[1], base_sum[0]};
       if (step[4]) begin
         stereo_seed_tag <= tag_q;
         stereo_seed_id  <= seed_id;

@@ -9,7 +9,9 @@ module htf_stereo (
   input  logic [7:0]     seed_id,
   input  logic [7:0]     seed_event,
   input  logic           seed_bank_full,
-  input  logic [6*20-1:0] seed_stereo_base,
+  input  logic           base_valid,
+  input  logic [1:0]     base_pair,
+  input  logic [2*20-1:0] base,
   input  logic           cand_valid,
   input  logic           cand_found,
   input  logic           cand_overflow,
@@ -37,6 +39,7 @@ module htf_stereo (
   output logic           busy,
   output logic           bank_busy,
   output logic           record_valid,
+  input  logic           record_take,
   output logic [63:0]    record,
   output logic           ram_active,
   input  logic           bist_clk,
@@ -93,6 +96,7 @@ module htf_stereo (
   logic [1:0]       cand_ptr;
   logic [1:0]       stream_ptr;
   logic [1:0]       record_ptr;
+  logic [1:0]       deliver_ptr;
 
   // Engine
   logic             take;
@@ -307,8 +311,13 @@ module htf_stereo (
         q_id[seed_ptr]          <= seed_id;
         q_event[seed_ptr]       <= seed_event;
         q_bank_full[seed_ptr]   <= seed_bank_full;
-        q_base[seed_ptr]        <= seed_stereo_base;
         seed_ptr                <= seed_ptr + 2'd1;
+      end
+
+      // The first pair of stereo bases comes with the seed and the other two
+      // in the next two cycles, after seed_ptr has moved on.
+      if (base_valid) begin
+        q_base[base_pair == 2'd0 ? seed_ptr : seed_ptr - 2'd1][40*base_pair +: 40] <= base;
       end
 
       if (cand_valid) begin
@@ -788,43 +797,57 @@ module htf_stereo (
   assign ram_active = |hist_ram_active;
 
   // Emit records in seed order, straight from a report when it is for the head
+  // A recorded entry stays in the queue until the output queue takes it, and
+  // the record shown is that of the oldest entry not yet taken. It takes the
+  // report's fields only when no older record is stored.
+  logic       stored_none;
+
   assign head_report[0] = report_valid[0] && hist_entry[0] == record_ptr;
   assign head_report[1] = report_valid[1] && hist_entry[1] == record_ptr;
   assign head_hist      = head_report[1];
   assign record_valid   = q_valid[record_ptr] && (q_done[record_ptr] || (|head_report));
+  assign stored_none    = deliver_ptr == record_ptr;
 
   always_comb begin
-    if (|head_report) begin
+    if (stored_none && (|head_report)) begin
       head_uv_found    = report_found[head_hist];
       head_uv_overflow = report_overflow[head_hist];
       head_uv_bin      = report_bin[head_hist];
       head_uv_layers   = report_layers[head_hist];
       head_uv_votes    = report_votes[head_hist];
     end else begin
-      head_uv_found    = q_uv_found[record_ptr];
-      head_uv_overflow = q_uv_overflow[record_ptr];
-      head_uv_bin      = q_uv_bin[record_ptr];
-      head_uv_layers   = q_uv_layers[record_ptr];
-      head_uv_votes    = q_uv_votes[record_ptr];
+      head_uv_found    = q_uv_found[deliver_ptr];
+      head_uv_overflow = q_uv_overflow[deliver_ptr];
+      head_uv_bin      = q_uv_bin[deliver_ptr];
+      head_uv_layers   = q_uv_layers[deliver_ptr];
+      head_uv_votes    = q_uv_votes[deliver_ptr];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deliver_ptr <= '0;
+    end else if (record_take) begin
+      deliver_ptr <= deliver_ptr + 2'd1;
     end
   end
 
   htf_record u_record (
-    .x_found      (q_found[record_ptr]),
-    .x_overflow   (q_x_overflow[record_ptr]),
-    .x_hyp        (q_hyp[record_ptr]),
-    .x_bin        (q_bin[record_ptr]),
-    .x_layers     (q_layers[record_ptr]),
-    .x_votes      (q_votes[record_ptr]),
+    .x_found      (q_found[deliver_ptr]),
+    .x_overflow   (q_x_overflow[deliver_ptr]),
+    .x_hyp        (q_hyp[deliver_ptr]),
+    .x_bin        (q_bin[deliver_ptr]),
+    .x_layers     (q_layers[deliver_ptr]),
+    .x_votes      (q_votes[deliver_ptr]),
     .uv_found     (head_uv_found),
     .uv_overflow  (head_uv_overflow),
-    .uv_trunc     (q_uv_trunc[record_ptr]),
+    .uv_trunc     (q_uv_trunc[deliver_ptr]),
     .uv_bin       (head_uv_bin),
     .uv_layers    (head_uv_layers),
     .uv_votes     (head_uv_votes),
-    .bank_full    (q_bank_full[record_ptr]),
-    .seed_id      (q_id[record_ptr]),
-    .event_number (q_event[record_ptr]),
+    .bank_full    (q_bank_full[deliver_ptr]),
+    .seed_id      (q_id[deliver_ptr]),
+    .event_number (q_event[deliver_ptr]),
     .record       (record)
   );
 
@@ -851,13 +874,19 @@ module htf_stereo (
   assign hist_wait   = hist_inuse[next_hist] ? 16'(hist_tail[next_hist]) : 16'd0;
   assign first_wait  = (engine_wait > hist_wait) ? engine_wait : hist_wait;
 
+  // Keep eight bits, because the figure is at most 44 for the first wait
+  // plus 44 for each of four pending seeds.
+  logic [7:0] free_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_in <= '0;
+      free_q <= '0;
     end else begin
-      free_in <= first_wait + 16'(SEED_CYCLES) * 16'(pending);
+      free_q <= 8'(first_wait + 16'(SEED_CYCLES) * 16'(pending));
     end
   end
+
+  assign free_in = 16'(free_q);
 
   assign pipe_busy = uv_read || flight_count != 3'd0 || end_pending || rs_valid || rs_end
                      || x1_valid || x1_end || (|vote_valid) || x2_end || (|finish);

@@ -47,8 +47,7 @@ module htf_stream (
 
   // counters
   output logic              count_read,
-  output logic              count_window,
-  output logic              count_stream_cycle
+  output logic              count_window
 );
 
   localparam int X_LAYER [6] = '{0, 3, 4, 7, 8, 11};
@@ -83,29 +82,30 @@ module htf_stream (
   end
 
   // Take over the next seed
+  // The seed path holds the ranges and windows until the next seed's lookup,
+  // which comes after this stream's last window test, because a seed is
+  // accepted only with at most 3 reads left. The stream reads them there
+  // instead of keeping a copy.
   logic [9:0]         active_first [6];
   logic [9:0]         active_end   [6];
   logic [15:0]        active_low   [6];
   logic [15:0]        active_high  [6];
   logic [5:0]         active_filled;
 
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      active_first[j] = next_first[j];
+      active_end[j]   = next_end[j];
+      active_low[j]   = window_low[16*j +: 16];
+      active_high[j]  = window_high[16*j +: 16];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_filled <= '0;
-      for (int j = 0; j < 6; j++) begin
-        active_first[j] <= '0;
-        active_end[j]   <= '0;
-        active_low[j]   <= '0;
-        active_high[j]  <= '0;
-      end
     end else if (launch) begin
       active_filled <= next_filled;
-      for (int j = 0; j < 6; j++) begin
-        active_first[j] <= next_first[j];
-        active_end[j]   <= next_end[j];
-        active_low[j]   <= window_low[16*j +: 16];
-        active_high[j]  <= window_high[16*j +: 16];
-      end
     end
   end
 
@@ -246,11 +246,9 @@ module htf_stream (
     if (!rst_n) begin
       count_read         <= 1'b0;
       count_window       <= 1'b0;
-      count_stream_cycle <= 1'b0;
     end else begin
       count_read         <= read_q;
       count_window       <= read_3 && in_window;
-      count_stream_cycle <= read_q;
     end
   end
 

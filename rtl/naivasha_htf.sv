@@ -107,7 +107,6 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              status_running;
   logic              seed_taken;
   logic              record_delivered;
-  logic              count_stream_cycle;
   logic              count_read;
   logic              count_window;
   logic [3:0]        lane_select;
@@ -147,7 +146,6 @@ module naivasha_htf #(parameter int LANES = 3) (
     .status_bist_busy   (bist_pending || bist_running),
     .count_seed         (seed_taken),
     .count_record       (record_delivered),
-    .count_stream_cycle (count_stream_cycle),
     .count_read         (count_read),
     .count_window       (count_window),
     .lane_select        (lane_select),
@@ -265,6 +263,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              x_read;
   logic [8:0]        x_read_address;
   logic [15:0]       x_read_data;
+  logic              x_lookup_end;
   logic [6*4-1:0]    x_region_low;
   logic [6*4-1:0]    x_region_high;
   logic [6*10-1:0]   x_range_first;
@@ -298,6 +297,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .x_read            (x_read),
     .x_read_address    (x_read_address),
     .x_read_data       (x_read_data),
+    .x_lookup_end      (x_lookup_end),
     .x_region_low      (x_region_low),
     .x_region_high     (x_region_high),
     .x_range_first     (x_range_first),
@@ -332,6 +332,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic [10:0]       stream_reads_ahead;
   logic [2:0]        queue_count;
   logic              record_push;
+  logic              record_take;
   logic [63:0]       record;
   logic              records_pending;
   logic [15:0]       stereo_free_in;
@@ -346,7 +347,9 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              stereo_seed_valid;
   logic [5:0]        stereo_seed_tag;
   logic [7:0]        stereo_seed_id;
-  logic [6*20-1:0]   stereo_seed_base;
+  logic              stereo_base_valid;
+  logic [1:0]        stereo_base_pair;
+  logic [2*20-1:0]   stereo_base;
 
   htf_seed_path #(.LANES(LANES)) u_seed_path (
     .clk                (clk),
@@ -371,6 +374,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .cfg_cq             (cfg_cq),
     .cfg_step           (cfg_step),
     .cfg_win            (cfg_win),
+    .x_lookup_end       (x_lookup_end),
     .x_region_low       (x_region_low),
     .x_region_high      (x_region_high),
     .x_range_first      (x_range_first),
@@ -386,7 +390,9 @@ module naivasha_htf #(parameter int LANES = 3) (
     .stereo_seed_valid  (stereo_seed_valid),
     .stereo_seed_tag    (stereo_seed_tag),
     .stereo_seed_id     (stereo_seed_id),
-    .stereo_seed_base   (stereo_seed_base)
+    .stereo_base_valid  (stereo_base_valid),
+    .stereo_base_pair   (stereo_base_pair),
+    .stereo_base        (stereo_base)
   );
 
   // Stream the X bank and drive the parameter bus
@@ -432,8 +438,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .prm_addr           (prm_addr),
     .prm_data           (prm_data),
     .count_read         (count_read),
-    .count_window       (count_window),
-    .count_stream_cycle (count_stream_cycle)
+    .count_window       (count_window)
   );
 
   // Sequence the events
@@ -727,7 +732,9 @@ module naivasha_htf #(parameter int LANES = 3) (
     .seed_id          (stereo_seed_id),
     .seed_event       (event_number),
     .seed_bank_full   (event_bank_full),
-    .seed_stereo_base (stereo_seed_base),
+    .base_valid       (stereo_base_valid),
+    .base_pair        (stereo_base_pair),
+    .base             (stereo_base),
     .cand_valid       (cand_x_valid),
     .cand_found       (cand_x_found),
     .cand_overflow    (cand_x_overflow),
@@ -753,6 +760,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .busy             (stereo_busy),
     .bank_busy        (stereo_bank_busy),
     .record_valid     (record_push),
+    .record_take      (record_take),
     .record           (record),
     .ram_active       (stereo_ram_active),
     .bist_clk         (stereo_bist_clk),
@@ -777,7 +785,8 @@ module naivasha_htf #(parameter int LANES = 3) (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .push       (record_push),
-    .push_data  (record),
+    .next_data  (record),
+    .take       (record_take),
     .count      (queue_count),
     .cand_data  (cand_data),
     .cand_valid (cand_valid),

@@ -12,6 +12,11 @@ gds = "build/part/final.gds"
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
+# the top's bench also holds the hit-buffer banks
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/htf_part.sdc"]
