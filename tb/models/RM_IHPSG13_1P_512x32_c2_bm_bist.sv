@@ -33,7 +33,24 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   int    fault_value;
   real   period_ns;
 
-  function automatic bit path_has(string path, string part);
+  // Match every comma-separated part of the plusarg, so that one name serves
+  // the RTL and a flattened netlist, whose generate scopes gain a prefix.
+  function automatic bit path_has(string path, string parts);
+    int start;
+    string part;
+    if (parts.len() == 0) return 0;
+    start = 0;
+    for (int k = 0; k <= parts.len(); k++) begin
+      if (k == parts.len() || parts[k] == ",") begin
+        part = parts.substr(start, k - 1);
+        start = k + 1;
+        if (!path_has_one(path, part)) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit path_has_one(string path, string part);
     if (part.len() == 0 || part.len() > path.len()) return 0;
     for (int i = 0; i + part.len() <= path.len(); i++)
       if (path.substr(i, i + part.len() - 1) == part) return 1;

@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. The commit is the one whose
+files the run used. Slack is at the slow corner in the func mode unless the
+row says otherwise, hold is the worst over the corners that the run timed,
+and cells count the level's own standard cells at that stage. A record of
+each run that decided something is in this folder.
+
+============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
+Run            Commit  Level     Stage reached           WNS ns  TNS ns  Hold ns Overflow DRC   Area
+============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
+part-place-1   4a4f56e htf_part  placement, scan in      +0.401  0       +0.490  --       --    16,219 cells, 49%
+top-place-1    4a4f56e top       placement, scan in      -0.626  -8.58   +0.078  0        --    70,738 cells
+top-area-1     a9dd1ad top       synthesis               --      --      --      --       --    52,722 cells
+part-route-1   7ae4f3b htf_part  routed, GDS, sign-off   +0.487  0       +0.152  0        0     16,459 cells, 49%
+top-area-2     4ec26c5 top       synthesis               --      --      --      --       --    42,271 cells
+top-place-2    4ec26c5 top       placement, scan in      +0.472  0       +0.073  --       --    0.79 mm2 of cells
+============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

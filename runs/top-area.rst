@@ -1,0 +1,42 @@
+Top area (top-area-1, top-area-2)
+=================================
+
+The kit has no flip-flop with an enable pin, so every register bit with an
+enable costs a flop and a multiplexer, and wide multiplexers on the coarse
+indexes and the register read-back cost as much again. Synthesis keeps every
+register of the source one for one, which the sign-off equivalence needs, and
+with that setting it infers no clock gates, so the savings had to come from
+the RTL.
+
+=================================== =========== ===========
+Module, each synthesized alone      top-area-1  top-area-2
+=================================== =========== ===========
+Seed path with multipliers          13,760      10,881
+Coarse indexes and hit buffer       11,854      8,603
+Stereo pass with two histograms     12,938      13,026
+Registers and bridge                7,189       6,151
+Stream                              2,846       1,808
+BIST controller and top engines     2,440       1,321
+Output queue                        1,096       211
+Whole top, flat                     52,722      42,271
+=================================== =========== ===========
+
+Before top-area-1 the flat top had 61,598 cells, 22,775 of them in the seed
+path with its twelve multipliers.
+
+top-area-1 time-shared the seed path's multipliers (six instead of twelve)
+and held the windows as clamped 16-bit bounds. top-area-2 went to four
+multipliers, dropped the coarse index's redundant end pointers and stored
+7-bit entries with three address keys per bank, let the stream read the seed
+path's range registers instead of copying them, merged the output queue
+into the stereo pass's seed queue, kept one BIST flag instead of a copy of
+all results, and dropped DZB on the x layers, which now read 0.
+
+The top's logic cells, buffers and ties aside, are 40,409 after top-area-2,
+under sign-off's bar of 42,000 (1.5 times the 28,000 cells of the top's
+limit), but still about three times the planned 14,000. The stereo pass
+counts its base queue and the two vote histograms (4,500 cells) in its
+figure. The remaining registers (6,122) hold the configuration (about 1,000
+bits), the indexes (1,344) and the seed queue, which the architecture needs.
+All eleven bench runs gave the same logs and figures before and after each
+round.
