@@ -1,0 +1,155 @@
+# Project checks and the full sign-off run
+
+# These follow tools/tools.mk and tools/top.mk, whose tools, kit paths,
+# run_logged and level folders they use.
+CHECK_BUILD := $(BUILD)/checks
+SIM         := poppy sim
+SIM_THREADS := 4
+
+.PHONY: scan-sim-part scan-sim-top xcheck xcheck-rtl xcheck-netlist flat-timing signoff
+
+# Kit models for the simulator
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+SRAM_MODELS := \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Netlists and parasitics of the layouts
+# The top's scan check takes the routed database once it exists, and the
+# placed one until then. Flat timing takes only the routed one.
+TOP_FINAL_DB   := $(TOP_BUILD)/final.odb
+TOP_SCAN_DB    := $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),$(TOP_BUILD)/3_place.odb)
+PART_FINAL_V   := $(CHECK_BUILD)/htf_part_final.v
+PART_FINAL_SPEF := $(CHECK_BUILD)/htf_part_final.spef
+TOP_SCAN_V     := $(CHECK_BUILD)/naivasha_htf_$(basename $(notdir $(TOP_SCAN_DB))).v
+TOP_FINAL_V    := $(CHECK_BUILD)/naivasha_htf_final.v
+TOP_FINAL_SPEF := $(CHECK_BUILD)/naivasha_htf_final.spef
+RC_RULES       := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+define write_netlist
+	$(call run_logged,NETLIST_DB=$(1) NETLIST_OUT=$(2) $(PNR) scripts/write_netlist.tcl,$(CHECK_BUILD)/logs/$(notdir $(2)).log,netlist $(notdir $(2)))
+endef
+
+define extract_spef
+	$(call run_logged,SPEF_DB=$(1) SPEF_OUT=$(2) SPEF_RULES=$(RC_RULES) $(PNR) scripts/extract_spef.tcl,$(CHECK_BUILD)/logs/$(notdir $(2)).log,extraction $(notdir $(2)))
+endef
+
+$(CHECK_BUILD)/htf_part_final.v: $(PART_BUILD)/final.odb scripts/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+$(CHECK_BUILD)/htf_part_final.spef: $(PART_BUILD)/final.odb scripts/extract_spef.tcl
+	$(call extract_spef,$<,$@)
+
+$(CHECK_BUILD)/naivasha_htf_3_place.v: $(TOP_BUILD)/3_place.odb scripts/write_netlist.tcl
+	$(call write_netlist,$<,$@)
+
+# The top's routed database comes from the top's own stages, so it is only
+# read here. While it is missing these rules always run, and fail in the
+# script with its name, so that no netlist or SPEF of an older one is used.
+TOP_FINAL_INPUT = $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),FORCE)
+
+$(CHECK_BUILD)/naivasha_htf_final.v: $(TOP_FINAL_INPUT) scripts/write_netlist.tcl
+	$(call write_netlist,$(TOP_FINAL_DB),$@)
+
+$(CHECK_BUILD)/naivasha_htf_final.spef: $(TOP_FINAL_INPUT) scripts/extract_spef.tcl
+	$(call extract_spef,$(TOP_FINAL_DB),$@)
+
+# Scan shift through every chain
+# The chain lengths come from the segment reports that the stitch steps write.
+PART_SEGMENTS := $(PART_BUILD)/scan_segments.txt
+TOP_SEGMENTS  := $(TOP_BUILD)/scan_segments.txt
+SCAN_TB       := tests/scan/scan_tb.sv
+
+define scan_sim
+	@mkdir -p $(CHECK_BUILD)/$(1)
+	$(call run_logged,cd $(CHECK_BUILD)/$(1) && $(SIM) -nospecify --threads $(SIM_THREADS) --top scan_tb $(2) $(abspath $(CELL_MODELS) $(SRAM_MODELS) $(3) $(SCAN_TB)) $(4),$(CURDIR)/$(CHECK_BUILD)/logs/$(1).log,$(1))
+	@grep -h "^scan:" $(CHECK_BUILD)/logs/$(1).log
+endef
+
+scan-sim-part: $(PART_FINAL_V)
+	$(call scan_sim,scan_part,,$(PART_FINAL_V),+part_segments=$(abspath $(PART_SEGMENTS)))
+
+scan-sim-top: $(PART_FINAL_V) $(TOP_SCAN_V)
+	@echo "scan_top: top netlist $(TOP_SCAN_V) from $(TOP_SCAN_DB)"
+	$(call scan_sim,scan_top,-DSCAN_TOP,$(PART_FINAL_V) $(TOP_SCAN_V),+part_segments=$(abspath $(PART_SEGMENTS)) +top_segments=$(abspath $(TOP_SEGMENTS)))
+
+# Unknown values on the control outputs after reset
+# The RTL and the two synthesis netlists run from an unknown start. The
+# wrappers instantiate kit cells, so the RTL needs the cell models too.
+XCHECK_RTL     := $(TOP_RTL)
+XCHECK_NETLIST := $(PART_NETLIST) $(TOP_NETLIST)
+XCHECK_TB      := tests/xcheck/xcheck_tb.sv
+MACRO_MODELS   := $(sort $(wildcard tb/models/*.sv))
+
+define xcheck_sim
+	@mkdir -p $(CHECK_BUILD)/$(1)
+	$(call run_logged,cd $(CHECK_BUILD)/$(1) && $(SIM) -nospecify --threads $(SIM_THREADS) --top xcheck_tb $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(2) $(XCHECK_TB)),$(CURDIR)/$(CHECK_BUILD)/logs/$(1).log,$(1))
+	@grep -h "xcheck:" $(CHECK_BUILD)/logs/$(1).log
+endef
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call xcheck_sim,xcheck_rtl,$(XCHECK_RTL))
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(call xcheck_sim,xcheck_netlist,$(XCHECK_NETLIST))
+
+# Flat timing of both levels in every mode
+# Each mode runs in a session of its own, since its constraints are read once.
+# Every mode runs, and the target fails afterwards if any of them did.
+FLAT_MODES  := func shift mbist
+FLAT_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist $(LANE_MACRO)
+FLAT_SDC    := constraints/naivasha_htf.sdc
+FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
+  FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_PART_SPEF=$(PART_FINAL_SPEF) FLAT_SDC=$(FLAT_SDC) \
+  SLOW_LIBS="$(CELL_SLOW) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
+  FAST_LIBS="$(CELL_FAST) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)"
+
+flat-timing: $(PART_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
+	@mkdir -p $(CHECK_BUILD)/logs
+	@failed=""; \
+	for mode in $(FLAT_MODES); do \
+	  log=$(CHECK_BUILD)/logs/flat_timing_$$mode.log; \
+	  echo "flat timing: $$mode running, log in $$log"; \
+	  FLAT_MODE=$$mode $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode"; \
+	  grep -h "^flat timing: \(missing\|$$mode \)" $$log || tail -20 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing: FAIL in$$failed"; exit 1; fi; \
+	echo "flat timing: PASS in $(FLAT_MODES)"
+
+# Full sign-off run
+# Every level is rebuilt to GDS as far as its stages go, then the sign-off
+# command runs on each level, then the project's own checks. Every step runs
+# even when an earlier one failed, so that one run shows every failure.
+SIGNOFF_FAILED = $(CHECK_BUILD)/signoff_failed
+
+define signoff_step
+	@start=$$(date +%s); echo "signoff: $(1)"; \
+	if $(2); then echo "signoff: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "signoff: $(1) FAILED in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
+endef
+
+# A level passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0
+define signoff_level
+{ signoff run $(1) --out $(2) 2>&1 | tee $(2).log; tail -n 1 $(2).log | grep -q "^SIGNOFF PASS"; }
+endef
+
+signoff:
+	@mkdir -p $(CHECK_BUILD) && rm -f $(SIGNOFF_FAILED)
+	$(call signoff_step,partition to GDS and views,$(MAKE) --no-print-directory gds-part views-part)
+	$(call signoff_step,top to GDS,$(MAKE) --no-print-directory cts-top route-top gds-top)
+	$(call signoff_step,partition sign-off,$(call signoff_level,signoff/htf_part.toml,$(BUILD)/signoff/htf_part))
+	$(call signoff_step,top sign-off,$(call signoff_level,signoff/naivasha_htf.toml,$(BUILD)/signoff/naivasha_htf))
+	$(call signoff_step,partition scan shift,$(MAKE) --no-print-directory scan-sim-part)
+	$(call signoff_step,top scan shift,$(MAKE) --no-print-directory scan-sim-top)
+	$(call signoff_step,unknown values after reset,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
+	$(call signoff_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: PASS at every level"
