@@ -71,6 +71,7 @@ $(PART_GDS): $(PART_BUILD)/gds.inputs
 
 include tools/tools.mk
 include tools/top.mk
+include tools/checks.mk
 
 # Floorplan and scan targets, on the global placement and the top's placement
 PART_CHECK_DB ?= $(PART_BUILD)/3_1_gplace.odb
@@ -85,17 +86,18 @@ check-floorplan-top: $(TOP_CHECK_DB)
 # Continuous integration
 # Every step runs even when an earlier one failed, so that one run shows all
 # failures. A step whose input is missing fails too.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FAILED = $(BUILD)/ci/failed
+CI_PASSED = $(BUILD)/ci/passed
 
 define ci_step
 	@start=$$(date +%s); echo "ci: $(1)"; \
-	if $(2); then echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	if $(2); then echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(CI_PASSED); \
 	else echo "ci: $(1) FAILED in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(CI_FAILED); fi
 endef
 
 ci:
-	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED)
+	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED) $(CI_PASSED) && touch $(CI_FAILED) $(CI_PASSED)
 	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
 	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
 	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
@@ -105,8 +107,8 @@ ci:
 	$(call ci_step,top early sign-off,signoff run signoff/naivasha_htf.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/ci_top_early)
 	$(call ci_step,top floorplan and placement,$(MAKE) --no-print-directory place-top)
 	$(call ci_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
-	@if [ -s $(CI_FAILED) ]; then echo "ci: FAIL in:"; sed 's/^/  /' $(CI_FAILED); exit 1; fi
-	@echo "ci: PASS"
+	@echo "ci: $$(wc -l < $(CI_PASSED)) passed, $$(wc -l < $(CI_FAILED)) failed"
+	@if [ -s $(CI_FAILED) ]; then sed 's/^/ci: failed: /' $(CI_FAILED); exit 1; fi
 
 clean-part:
 	rm -rf $(PART_BUILD)

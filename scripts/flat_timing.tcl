@@ -1,0 +1,99 @@
+# Flat timing across the hierarchy
+
+# Check the inputs
+set mode $::env(FLAT_MODE)
+puts "flat timing: mode $mode"
+set missing {}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    lappend missing "$name (not set)"
+  } elseif {![file exists $::env($name)]} {
+    lappend missing $::env($name)
+  }
+}
+set corners {slow fast}
+foreach corner $corners {
+  set variable [string toupper $corner]_LIBS
+  foreach lib $::env($variable) {
+    if {![file exists $lib]} {
+      lappend missing $lib
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  foreach file $missing {
+    puts "flat timing: missing input $file"
+  }
+  puts "flat timing: $mode FAIL, [llength $missing] inputs missing"
+  exit 1
+}
+
+# Read the corners
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Read and link both levels
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design naivasha_htf
+puts "flat timing: linked $::env(FLAT_TOP_NETLIST) with $::env(FLAT_PART_NETLIST)"
+
+# Find the partition instances
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "htf_part"} {
+    lappend partitions [get_full_name $cell]
+  }
+}
+set partitions [lsort $partitions]
+if {[llength $partitions] != 4} {
+  puts "flat timing: $mode FAIL, [llength $partitions] partition instances ($partitions), expected 4"
+  exit 1
+}
+
+# Read the parasitics
+# The kit's extraction rules hold one corner, so each SPEF serves both.
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLAT_TOP_SPEF)
+  foreach part $partitions {
+    read_spef -corner $corner -path $part $::env(FLAT_PART_SPEF)
+  }
+}
+puts "flat timing: parasitics of the top from $::env(FLAT_TOP_SPEF)"
+puts "flat timing: parasitics of $partitions from $::env(FLAT_PART_SPEF)"
+report_parasitic_annotation
+
+# Read the mode's constraints
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+
+# Report each corner
+set misses 0
+foreach corner $corners {
+  set setup [sta::worst_slack -corner $corner -max]
+  set hold [sta::worst_slack -corner $corner -min]
+  set failing [expr {$setup < 0.0 || $hold < 0.0}]
+  if {$failing} {
+    incr misses
+  }
+  puts [format "flat timing: %-5s %-4s setup %8.3f ns  hold %8.3f ns  %s" \
+    $mode $corner $setup $hold [expr {$failing ? "MISS" : "pass"}]]
+  if {$setup < 0.0} {
+    report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 3
+  }
+  if {$hold < 0.0} {
+    report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 3
+  }
+}
+
+# Give the verdict
+if {$misses > 0} {
+  puts "flat timing: $mode FAIL"
+  exit 1
+}
+puts "flat timing: $mode PASS"
