@@ -209,11 +209,12 @@ module htf_march #(
       a_ren    <= marching && !port && !op_write;
       pin_addr <= address;
       pin_data <= op_data;
-      if (PORTS == 2) begin
-        b_men <= marching && port;
-        b_wen <= marching && port && op_write;
-        b_ren <= marching && port && !op_write;
-      end
+
+      // Load port B in every cycle even with one port, because synthesis
+      // reads a flop that only ever takes its reset value as unknown.
+      b_men    <= PORTS == 2 && marching && port;
+      b_wen    <= PORTS == 2 && marching && port && op_write;
+      b_ren    <= PORTS == 2 && marching && port && !op_write;
     end
   end
 

@@ -315,9 +315,13 @@ module htf_stereo (
       end
 
       // The first pair of stereo bases comes with the seed and the other two
-      // in the next two cycles, after seed_ptr has moved on.
-      if (base_valid) begin
-        q_base[base_pair == 2'd0 ? seed_ptr : seed_ptr - 2'd1][40*base_pair +: 40] <= base;
+      // in the next two cycles, after seed_ptr has moved on. Each pair is
+      // written with a constant part-select, because synthesis turns a
+      // variable one into a shift that simulators of its netlist misread.
+      for (int p = 0; p < 3; p++) begin
+        if (base_valid && base_pair == 2'(p)) begin
+          q_base[p == 0 ? seed_ptr : seed_ptr - 2'd1][40*p +: 40] <= base;
+        end
       end
 
       if (cand_valid) begin
@@ -894,8 +898,8 @@ module htf_stereo (
   assign busy      = (|q_valid) || eng_active || pipe_busy || (|hist_busy) || (|hist_inuse);
 
   // Admission keeps every seed in the queue until its record leaves
-  assert property (@(posedge clk) seed_valid |-> !q_valid[seed_ptr]);
-  assert property (@(posedge clk) cand_valid |-> q_valid[cand_ptr] || (seed_valid && seed_ptr == cand_ptr));
-  assert property (@(posedge clk) uv_data_valid |-> flight_count != 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) seed_valid |-> !q_valid[seed_ptr]);
+  assert property (@(posedge clk) disable iff (!rst_n) cand_valid |-> q_valid[cand_ptr] || (seed_valid && seed_ptr == cand_ptr));
+  assert property (@(posedge clk) disable iff (!rst_n) uv_data_valid |-> flight_count != 3'd0);
 
 endmodule
