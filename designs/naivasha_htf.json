@@ -73,7 +73,8 @@
    "+test=resets +seed=3",
    "+test=review +seed=5",
    "+test=cases +seed=6",
-   "+test=backpressure +seed=7"
+   "+test=backpressure +seed=7",
+   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1"
   ]
  },
  "spec": "doc/specification.rst",

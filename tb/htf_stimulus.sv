@@ -294,6 +294,345 @@ package htf_tb_pkg;
       return ok;
     endfunction
 
+    // lanes 700 apart with two x per bin, so a lane's hits fall outside every other lane's bins
+    function void slot_geometry(int threshold);
+      target = new();
+      for (int j = 0; j < 6; j++) begin
+        target.step[x_layer(j)] = 700;
+        target.scale[x_layer(j)] = 'h200;
+        target.win[x_layer(j)] = 300;
+      end
+      target.xthr = threshold;
+      target.uvthr = 3;
+    endfunction
+
+    // each seed position owns three regions, so no seed reads another's hits
+    function longint slot_origin(int position);
+      return 12288 * position + 300;
+    endfunction
+
+    function bit [63:0] slot_seed(int position, int id);
+      return make_seed(slot_origin(position), 0, 0, id);
+    endfunction
+
+    // one or two votes of x layer j into a bin of the lane of hypothesis hyp
+    function void slot_vote(int position, int hyp, int j, int bin, int count = 1);
+      longint x;
+      x = slot_origin(position) + 700 * hyp + 2 * (bin - 128);
+      for (int n = 0; n < count && n < 2; n++) ev_add(x_layer(j), x + n);
+    endfunction
+
+    // a bin in every x layer from first to last
+    function void slot_track(int position, int hyp, int bin, int first, int last, int count = 1);
+      for (int j = first; j <= last; j++) slot_vote(position, hyp, j, bin, count);
+    endfunction
+
+    // two votes beside a slot's bin from one layer stay below a threshold of 2 and hide its peak
+    function void slot_hidden(int position, int hyp, int bin);
+      slot_track(position, hyp, bin, 0, 1);
+      slot_vote(position, hyp, 0, bin + 1, 2);
+    endfunction
+
+    // directed slot cases, the thresholds they need in slot_case_threshold
+    localparam int SLOT_CASES = 27;
+
+    function int slot_case_threshold(int which);
+      return which < 19 ? 1 : which < 25 ? 2 : 3;
+    endfunction
+
+    function void slot_case(int which, int position, int hyp);
+      int slot_bins[4];
+      case (which)
+        // a vote below a slot's votes beside it changes nothing
+        0: begin
+          slot_vote(position, hyp, 0, 80, 2);
+          slot_vote(position, hyp, 1, 81);
+        end
+        // a tie frees both neighbours, and a later bin takes a slot
+        1: begin
+          slot_vote(position, hyp, 0, 100, 2);
+          slot_vote(position, hyp, 0, 102);
+          slot_vote(position, hyp, 1, 101, 2);
+          slot_vote(position, hyp, 2, 104);
+        end
+        // a vote above both neighbours takes the lower slot and frees the other
+        2: begin
+          slot_vote(position, hyp, 0, 60);
+          slot_vote(position, hyp, 0, 62);
+          slot_vote(position, hyp, 1, 61, 2);
+          slot_vote(position, hyp, 2, 64);
+        end
+        // bins 0 and 255 are not neighbours
+        3: begin
+          slot_track(position, hyp, 0, 0, 2);
+          slot_track(position, hyp, 255, 0, 2);
+        end
+        // the bin across the edge has more votes and must not count as a neighbour
+        4: begin
+          slot_track(position, hyp, 255, 0, 2);
+          slot_track(position, hyp, 0, 3, 4, 2);
+          slot_vote(position, hyp, 5, 254);
+        end
+        5: begin
+          slot_track(position, hyp, 0, 0, 2);
+          slot_track(position, hyp, 255, 3, 4, 2);
+          slot_vote(position, hyp, 5, 1);
+        end
+        // a fifth bin of equal rank overflows without a replace, then replaces the lowest
+        6: begin
+          foreach (slot_bins[i]) slot_vote(position, hyp, 0, 10 + 20 * i);
+          slot_vote(position, hyp, 0, 90);
+          slot_vote(position, hyp, 1, 90);
+        end
+        // equal peaks either side of a power of two, the lower bin wins
+        7, 8, 9, 10, 11, 12: begin
+          int bit_value;
+          bit_value = 1 << (which - 5);
+          slot_track(position, hyp, bit_value + 1, 0, 1);
+          slot_track(position, hyp, bit_value - 1, 0, 1);
+        end
+        // four slots, the best in each in turn, with votes of 6
+        13, 14, 15, 16: begin
+          slot_bins = '{20, 84, 148, 212};
+          foreach (slot_bins[i]) slot_vote(position, hyp, 0, slot_bins[i]);
+          foreach (slot_bins[i]) if (i != which - 13) slot_vote(position, hyp, 1 + i % 2, slot_bins[i]);
+          slot_track(position, hyp, slot_bins[which - 13], 1, 3, 2);
+        end
+        // four slots of equal rank, where the bins differ in their upper bits
+        17: begin
+          slot_bins = '{3, 66, 130, 193};
+          foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 1);
+        end
+        18: begin
+          slot_bins = '{125, 131, 60, 70};
+          foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 2, 1 + i / 2);
+        end
+        // a vote that reaches the threshold with more votes takes its neighbour's slot
+        19: begin
+          slot_vote(position, hyp, 0, 50);
+          slot_vote(position, hyp, 0, 51, 2);
+          slot_vote(position, hyp, 1, 50);
+          slot_vote(position, hyp, 1, 51);
+        end
+        // four slots and a fifth bin below the threshold, the best in the last slot
+        20: begin
+          slot_bins = '{20, 40, 60, 80};
+          foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 1);
+          slot_vote(position, hyp, 2, 100);
+          slot_track(position, hyp, 80, 2, 3);
+        end
+        // a vote of equal rank to the lowest slot replaces nothing, three slots hidden
+        21, 22, 23, 24: begin
+          int low_bin;
+          int high_bin;
+          low_bin = which == 21 ? 100 : which == 22 ? 120 : which == 23 ? 62 : 126;
+          high_bin = which == 21 ? 200 : which == 22 ? 130 : which == 23 ? 66 : 140;
+          slot_hidden(position, hyp, 10);
+          slot_hidden(position, hyp, 30);
+          slot_hidden(position, hyp, 45);
+          slot_track(position, hyp, low_bin, 0, 1);
+          slot_track(position, hyp, high_bin, 0, 1);
+        end
+        // four slots where the best is hidden by a neighbour below the threshold
+        25: begin
+          slot_track(position, hyp, 20, 0, 2);
+          slot_track(position, hyp, 40, 0, 3);
+          slot_vote(position, hyp, 0, 39, 2);
+          slot_vote(position, hyp, 1, 39, 2);
+          slot_track(position, hyp, 100, 0, 3);
+          slot_vote(position, hyp, 0, 101, 2);
+          slot_vote(position, hyp, 1, 101, 2);
+          slot_track(position, hyp, 150, 0, 2);
+        end
+        default: begin
+          slot_track(position, hyp, 200, 0, 3);
+          slot_vote(position, hyp, 0, 201, 2);
+          slot_vote(position, hyp, 2, 201, 2);
+          slot_track(position, hyp, 120, 0, 2);
+          slot_vote(position, hyp, 0, 121, 2);
+          slot_vote(position, hyp, 1, 121, 2);
+          slot_track(position, hyp, 30, 0, 3);
+          slot_track(position, hyp, 150, 0, 2);
+        end
+      endcase
+    endfunction
+
+    // Slot k's bin first votes in layer k and reaches the threshold in layer k + threshold - 1,
+    // so the slots fill in order. Each bin votes in span layers, the first extra of them twice.
+    function void slot_layout(int position, int hyp, int threshold, int slot_bins[4], int spans[4],
+                              int extra[4], bit hidden[4]);
+      for (int k = 0; k < 4; k++) begin
+        for (int l = 0; l < spans[k]; l++) slot_vote(position, hyp, k + l, slot_bins[k], l < extra[k] ? 2 : 1);
+        if (hidden[k]) for (int l = 0; l < threshold - 1; l++) slot_vote(position, hyp, l, slot_bins[k] + 1, 2);
+      end
+    endfunction
+
+    // a bin below threshold until layer 5, where it ties a slot beside it and frees it
+    function void slot_free(int position, int hyp, int threshold, int bin, int votes);
+      for (int l = 0; l < threshold - 1; l++) slot_vote(position, hyp, l, bin);
+      slot_vote(position, hyp, 5, bin, votes - threshold + 1);
+    endfunction
+
+    // slot families, each case numbered from 0 to slot_family_size - 1
+    localparam int SLOT_FAMILIES = 6;
+
+    function int slot_family_size(int family);
+      case (family)
+        0: return 12;
+        1: return 24;
+        2: return 16;
+        3: return 4;
+        4: return 2;
+        default: return 8;
+      endcase
+    endfunction
+
+    function int slot_family_threshold(int family);
+      return family == 3 ? 3 : 2;
+    endfunction
+
+    function void slot_family(int family, int index, int position, int hyp);
+      int slot_bins[4];
+      int spans[4];
+      int extra[4];
+      bit hidden[4];
+      int first;
+      int second;
+      int others[$];
+      spans = '{2, 2, 2, 2};
+      extra = '{0, 0, 0, 0};
+      hidden = '{0, 0, 0, 0};
+      first = (index % 12) / 3;
+      second = (index % 12) % 3;
+      if (second >= first) second++;
+      for (int k = 0; k < 4; k++) if (k != first && k != second) others.push_back(k);
+      case (family)
+        // ordered pairs of slots, a best and a second peak, a third slot hidden and a fourth freed
+        0: begin
+          slot_bins = '{40, 100, 160, 220};
+          spans[first] = 3;
+          extra[first] = 2;
+          spans[second] = 3;
+          extra[second] = 1;
+          hidden[others[0]] = 1;
+          slot_layout(position, hyp, 2, slot_bins, spans, extra, hidden);
+          slot_free(position, hyp, 2, slot_bins[others[1]] - 1, 2);
+        end
+
+        // ordered pairs of slots with equal peaks either side of 64 or 128, the lower bin wins
+        1: begin
+          int boundary;
+          boundary = index < 12 ? 64 : 128;
+          slot_bins[first] = boundary + 2;
+          slot_bins[second] = boundary - 4;
+          slot_bins[others[0]] = 16;
+          slot_bins[others[1]] = 236;
+          spans[first] = 3;
+          extra[first] = 1;
+          spans[second] = 3;
+          extra[second] = 1;
+          slot_layout(position, hyp, 2, slot_bins, spans, extra, hidden);
+        end
+
+        // a fifth bin of equal rank to the lowest slot, either side of 64 or 128, three slots hidden
+        2: begin
+          int boundary;
+          int lowest;
+          int low_bins[3];
+          int fifth;
+          int n;
+          lowest = index % 4;
+          boundary = (index / 4) % 2 == 0 ? 64 : 128;
+          low_bins = '{10, 22, 34};
+          n = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (k == lowest) continue;
+            slot_bins[k] = low_bins[n];
+            hidden[k] = 1;
+            n++;
+          end
+          slot_bins[lowest] = index < 8 ? boundary - 4 : boundary + 4;
+          fifth = index < 8 ? boundary + 4 : boundary - 4;
+          slot_layout(position, hyp, 2, slot_bins, spans, extra, hidden);
+          slot_vote(position, hyp, 4, fifth);
+          slot_vote(position, hyp, 5, fifth);
+        end
+
+        // a hidden fifth bin above every slot replaces only the lowest, not the best in slot index
+        3: begin
+          int high_bins[3];
+          int n;
+          high_bins = '{90, 150, 210};
+          n = 0;
+          for (int k = 0; k < 4; k++) begin
+            slot_bins[k] = k == index ? 30 : high_bins[n];
+            if (k != index) n++;
+          end
+          spans = '{3, 3, 3, 3};
+          slot_layout(position, hyp, 3, slot_bins, spans, extra, hidden);
+          slot_track(position, hyp, 240, 4, 5);
+          slot_vote(position, hyp, 3, 240, 2);
+          slot_vote(position, hyp, 0, 241, 2);
+          slot_vote(position, hyp, 1, 241, 2);
+        end
+
+        // the last vote of the stream takes the slot beside it while the best is in slot 3
+        4: begin
+          if (index == 0) begin
+            slot_bins = '{200, 20, 80, 140};
+            spans = '{3, 2, 2, 3};
+            extra = '{0, 0, 0, 3};
+          end else begin
+            slot_bins = '{90, 200, 80, 140};
+            spans = '{2, 3, 2, 3};
+            extra = '{0, 0, 1, 3};
+          end
+          slot_layout(position, hyp, 2, slot_bins, spans, extra, hidden);
+          slot_vote(position, hyp, 4, 201, 2);
+          slot_vote(position, hyp, 5, 201, 2);
+        end
+
+        // a bin beside one slot, with more or fewer votes, reaches the threshold in layer 5
+        default: begin
+          int target;
+          int other_bins[3];
+          int n;
+          target = index % 4;
+          other_bins = '{20, 70, 140};
+          n = 0;
+          for (int k = 0; k < 4; k++) begin
+            if (k == target) continue;
+            slot_bins[k] = other_bins[n];
+            hidden[k] = 1;
+            n++;
+          end
+          slot_bins[target] = 220;
+          extra[target] = 1;
+          slot_layout(position, hyp, 2, slot_bins, spans, extra, hidden);
+          slot_vote(position, hyp, 0, 221, index < 4 ? 2 : 1);
+          slot_vote(position, hyp, 5, 221, index < 4 ? 2 : 1);
+        end
+      endcase
+    endfunction
+
+    // random votes crowded into a few neighbouring bins, the same in each lane listed
+    function void slot_random(int position, int hyps[$], int cluster, int width);
+      int counts[6][256];
+      foreach (counts[j, b]) counts[j][b] = 0;
+      for (int j = 0; j < 6; j++) begin
+        int votes;
+        votes = $urandom_range(4);
+        for (int n = 0; n < votes; n++) begin
+          int bin;
+          bin = cluster + $urandom_range(width - 1);
+          counts[j][bin] += 1 + $urandom_range(1);
+        end
+      end
+      for (int j = 0; j < 6; j++)
+        for (int b = 0; b < 256; b++)
+          if (counts[j][b] != 0) foreach (hyps[h]) slot_vote(position, hyps[h], j, b, counts[j][b]);
+    endfunction
+
     function bit directed_lane_event(int number, int variant, int id, ref bit [63:0] seed, ref bit [31:0] words[$], ref bit [63:0] seeds[$]);
       bit ok;
       int hyp;

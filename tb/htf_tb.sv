@@ -1274,6 +1274,148 @@ module htf_tb;
     $display("[%0t] backpressure: at most %0d seeds waited for a record", $time, max_outstanding);
   endtask
 
+  // ---------------------------------------------------------------- candidate slots
+
+  bit [63:0] slot_seeds[$];
+  int        slot_number;
+  int        slot_position;
+
+  // send the votes and seeds gathered so far as one event
+  task automatic slot_flush();
+    bit [31:0] words[$];
+    if (slot_seeds.size() == 0) return;
+    stim.ev_words(words);
+    push_event(slot_number, words, slot_seeds);
+    slot_number++;
+    stim.ev_clear();
+    slot_seeds.delete();
+    slot_position = 0;
+  endtask
+
+  // the next seed position, a new event once five are taken
+  function automatic int slot_take(int id);
+    int position;
+    position = slot_position;
+    slot_seeds.push_back(stim.slot_seed(position, id));
+    slot_position++;
+    return position;
+  endfunction
+
+  task automatic slot_threshold(int threshold);
+    slot_flush();
+    wait_idle(40000, $sformatf("slots before threshold %0d", threshold));
+    stop_run();
+    stim.slot_geometry(threshold);
+    start_run();
+  endtask
+
+  task automatic test_slots();
+    int lanes[$];
+    int value;
+    int cycles_first;
+    slot_number = 1;
+    slot_position = 0;
+    stim.ev_clear();
+    slot_seeds.delete();
+    stim.slot_geometry(1);
+    start_run();
+
+    // directed cases in each lane of the first partition and in two others
+    step("directed slot cases in single lanes");
+    lanes = '{0, 1, 2, 5, NHYP - 1};
+    for (int threshold = 1; threshold <= 3; threshold++) begin
+      slot_threshold(threshold);
+      for (int which = 0; which < stim.SLOT_CASES; which++) begin
+        if (stim.slot_case_threshold(which) != threshold) continue;
+        foreach (lanes[i]) begin
+          stim.slot_case(which, slot_take(which), lanes[i]);
+          if (slot_position == 5) slot_flush();
+        end
+      end
+    end
+
+    // slot families in each lane of the first partition
+    step("slot families in the lanes of the first partition");
+    for (int family = 0; family < stim.SLOT_FAMILIES; family++) begin
+      slot_threshold(stim.slot_family_threshold(family));
+      for (int index = 0; index < stim.slot_family_size(family); index++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          stim.slot_family(family, index, slot_take(16 * family + index), lane);
+          if (slot_position == 5) slot_flush();
+        end
+    end
+
+    // equal results in two lanes go to the lower hypothesis, a better one to its own lane
+    step("equal and unequal results in two lanes");
+    slot_threshold(1);
+    for (int pair = 0; pair < 8; pair++) begin
+      int low_lanes[8] = '{0, 1, 0, 2, 0, 2, 3, 5};
+      int high_lanes[8] = '{1, 2, 2, 3, 3, 5, 4, NHYP - 1};
+      int position;
+      position = slot_take(64 + pair);
+      stim.slot_case(17, position, low_lanes[pair]);
+      stim.slot_case(17, position, high_lanes[pair]);
+      position = slot_take(80 + pair);
+      stim.slot_case(17, position, low_lanes[pair]);
+      stim.slot_case(13 + pair % 4, position, high_lanes[pair]);
+      if (slot_position >= 4) slot_flush();
+    end
+    slot_flush();
+
+    // random votes crowded into neighbouring bins, now and then the same in two lanes
+    step("random votes crowded into neighbouring bins");
+    for (int group = 0; group < 4; group++) begin
+      slot_threshold(1 + group % 3);
+      for (int n = 0; n < 40; n++) begin
+        int width;
+        int cluster;
+        int position;
+        width = 3 + $urandom_range(12);
+        case ($urandom_range(5))
+          0: cluster = 0;
+          1: cluster = 256 - width;
+          default: cluster = $urandom_range(256 - width);
+        endcase
+        lanes.delete();
+        lanes.push_back($urandom_range(3) != 0 ? $urandom_range(LANES - 1) : $urandom_range(NHYP - 1));
+        if ($urandom_range(4) == 0) lanes.push_back((lanes[0] + 1 + $urandom_range(NHYP - 2)) % NHYP);
+        position = slot_take(n);
+        stim.slot_random(position, lanes, cluster, width);
+        if ($urandom_range(5) == 0) begin
+          int other[$];
+          other.push_back((lanes[0] + 1 + $urandom_range(NHYP - 2)) % NHYP);
+          stim.slot_random(position, other, $urandom_range(240), 16);
+        end
+        if (slot_position == 5) slot_flush();
+      end
+    end
+    slot_flush();
+    wait_idle(40000, "slot cases");
+    $display("[%0t] slots: %0d records, %0d with an x candidate, %0d with x overflow",
+             $time, records_seen, record_flags[1], record_flags[3]);
+
+    // A fault seen only by the first run of the first partition's lane macros must give their
+    // first failing address on port A, and a clean second run must clear it.
+    step("BIST with a fault seen by the first run only");
+    if ($test$plusargs("fault_macro=")) begin
+      void'($value$plusargs("fault_addr=%d", fault_addr));
+      expect_fail_pin = 1;
+      bist_run(0, "slots BIST with a fault");
+      for (int m = 0; m < MACROS; m++) begin
+        int expect_value;
+        reg_read(A_BIST_RESULT + 4 * m, value);
+        expect_value = (m >= 4 && m < 4 + LANES) ? ((1 << 31) | (fault_addr & 'hFF)) : 0;
+        check(value == expect_value, $sformatf("slots BIST: BIST_RESULT_%0d %h, expected %h", m, value, expect_value));
+      end
+      reg_read(A_BIST_CYCLES, cycles_first);
+      expect_fail_pin = 0;
+      fault_m = -1;
+      bist_run(1, "slots BIST clean");
+      reg_read(A_BIST_CYCLES, value);
+      check(value == cycles_first, $sformatf("BIST_CYCLES %0d in the second run, %0d in the first", value, cycles_first));
+    end
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1343,6 +1485,7 @@ module htf_tb;
       "review": test_review();
       "cases": test_cases();
       "backpressure": test_backpressure();
+      "slots": test_slots();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
 

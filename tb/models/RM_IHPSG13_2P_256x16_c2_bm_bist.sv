@@ -64,6 +64,8 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   int    fault_bit;
   int    fault_value;
   string fault_port;
+  int    fault_bist_runs;
+  int    bist_runs;
   real   period_ns;
 
   // Match every comma-separated part of the plusarg, so that one name serves
@@ -96,6 +98,8 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     fault_bit = 0;
     fault_value = 1;
     fault_port = "AB";
+    fault_bist_runs = 0;
+    bist_runs = 0;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($test$plusargs("list_macros")) $display("macro model: %m");
@@ -105,6 +109,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
       void'($value$plusargs("fault_bit=%d", fault_bit));
       void'($value$plusargs("fault_value=%d", fault_value));
       void'($value$plusargs("fault_port=%s", fault_port));
+      void'($value$plusargs("fault_bist_runs=%d", fault_bist_runs));
       $display("macro model: fault in %m at address %0d bit %0d stuck at %0d on port %s",
                fault_addr, fault_bit, fault_value, fault_port);
     end
@@ -120,10 +125,15 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     b_read_bad = 0;
   end
 
-  function automatic logic [15:0] faulted(logic [7:0] addr, logic [15:0] data, bit port_b);
+  // With +fault_bist_runs=N the fault shows only to the BIST ports in the first N runs, as an
+  // intermittent defect would, so that a later clean run must clear the results.
+  always @(posedge A_BIST_EN) if ($realtime > 20.0) bist_runs++;
+
+  function automatic logic [15:0] faulted(logic [7:0] addr, logic [15:0] data, bit port_b, bit bist);
     logic [15:0] result;
     result = data;
-    if (faulty && addr == fault_addr[7:0] && (port_b ? path_has(fault_port, "B") : path_has(fault_port, "A")))
+    if (faulty && addr == fault_addr[7:0] && (port_b ? path_has(fault_port, "B") : path_has(fault_port, "A"))
+        && (fault_bist_runs == 0 || (bist && bist_runs <= fault_bist_runs)))
       result[fault_bit] = fault_value[0];
     return result;
   endfunction
@@ -133,7 +143,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   final if ($test$plusargs("report_collisions")) $display("macro model: %m saw %0d same-edge read and write collisions", collisions);
 
   // port A
-  task automatic port_a(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm);
+  task automatic port_a(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm, bit bist);
     if (!men) return;
     if (wen) begin
       memory[addr] = (memory[addr] & ~bm) | (din & bm);
@@ -150,12 +160,12 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
       a_read_addr = addr;
       if (b_write_time[0] == $realtime && b_write_addr[0] == addr) collisions++;
       a_read_bad = wen;
-      a_read_data <= faulted(addr, memory[addr], 0);
+      a_read_data <= faulted(addr, memory[addr], 0, bist);
     end
   endtask
 
   // port B
-  task automatic port_b(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm);
+  task automatic port_b(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm, bit bist);
     if (!men) return;
     if (wen) begin
       memory[addr] = (memory[addr] & ~bm) | (din & bm);
@@ -172,14 +182,14 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
       b_read_addr = addr;
       if (a_write_time[0] == $realtime && a_write_addr[0] == addr) collisions++;
       b_read_bad = wen;
-      b_read_data <= faulted(addr, memory[addr], 1);
+      b_read_data <= faulted(addr, memory[addr], 1, bist);
     end
   endtask
 
-  always @(posedge A_CLK) if (!A_BIST_EN) port_a(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
-  always @(posedge A_BIST_CLK) if (A_BIST_EN) port_a(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
-  always @(posedge B_CLK) if (!B_BIST_EN) port_b(B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
-  always @(posedge B_BIST_CLK) if (B_BIST_EN) port_b(B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM);
+  always @(posedge A_CLK) if (!A_BIST_EN) port_a(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, 0);
+  always @(posedge A_BIST_CLK) if (A_BIST_EN) port_a(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, 1);
+  always @(posedge B_CLK) if (!B_BIST_EN) port_b(B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM, 0);
+  always @(posedge B_BIST_CLK) if (B_BIST_EN) port_b(B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM, 1);
 
   // A read of a word that the other port writes at the same edge gives the complement of the new word.
   logic a_collides;
