@@ -20,12 +20,23 @@ TOP_ENV = TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SDC=$(abspath $(TOP_SDC)) \
   TOP_MACRO_LEFS="$(TOP_MACRO_LEFS)" TOP_SLOW_LIBS="$(TOP_SLOW_LIBS)" SLOW_LIBS="$(TOP_SLOW_LIBS)" \
   CORNERS=slow THREADS=$(TOP_THREADS) TOP_THREADS=$(TOP_THREADS)
 
-.PHONY: synth-top floorplan-top pdn-top place-top clean-top
+# From the tree on, both corners and eight threads
+TOP_FAST_LIBS := $(CELL_FAST) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
+  $(PART_BUILD)/views/htf_part_fast.lib
+TOP_LATE_THREADS := 8
+TOP_LATE_ENV = $(TOP_ENV) CORNERS="slow fast" FAST_LIBS="$(TOP_FAST_LIBS)" \
+  TOP_PART_LIB=$(abspath $(TOP_PART_LIB)) THREADS=$(TOP_LATE_THREADS)
+TOP_LATE_FLOW := $(TOP_FLOW) $(PART_BUILD)/views/htf_part_fast.lib flow/part/stages.tcl flow/top/stages.tcl
+
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top clean-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_BUILD)/2_1_floorplan.odb
 pdn-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/final.odb
+gds-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/synth.inputs: $(PART_VIEWS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk tools/synth_top.tcl)
@@ -38,6 +49,15 @@ $(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_1_floorplan.odb FORCE
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_2_pdn.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/part/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/place.tcl)
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/rails.tcl flow/top/clock_trunk.tcl flow/top/cts.tcl)
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/route.tcl)
+
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.odb $(PART_GDS) FORCE
+	$(call stamp,$(TOP_BUILD)/final.def $(PART_GDS) $(TOP_PART_LEF) flow/top/gds.py tools/top.mk)
 
 # Top synthesis, with the partition as a black box timed by its slow view
 $(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
@@ -54,6 +74,24 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/pdn.inputs
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log,top placement)
 	@grep -h "^place:" $(TOP_BUILD)/logs/3_place.log
+
+# Top clock tree, with setup and hold repair at both corners
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call run_logged,$(TOP_LATE_ENV) $(PNR) flow/top/cts.tcl,$(TOP_BUILD)/logs/4_cts.log,top clock tree)
+	@grep -h "^cts:" $(TOP_BUILD)/logs/4_cts.log
+
+# Top global and detailed route, antennas and fill
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
+	$(call run_logged,$(TOP_LATE_ENV) $(PNR) flow/top/route.tcl,$(TOP_BUILD)/logs/5_route.log,top route)
+	@grep -h "^route:" $(TOP_BUILD)/logs/5_route.log
+	@grep -h "^Total  " $(TOP_BUILD)/logs/5_route.log | sed 's/^Total */route: global route resources, demand, usage, overflow H \/ V \/ total: /'
+	@grep -h "Number of violations" $(TOP_BUILD)/logs/5_route.log | tail -1 | sed 's/.*=/route: router violations left:/'
+
+# Top GDS, the routed design with the partitions', SRAMs' and cells' layouts
+TOP_GDS_FILES := $(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	$(call run_logged,$(TOP_ENV) CELL_GDS="$(TOP_GDS_FILES)" $(PYTHON_EXE) flow/top/gds.py,$(TOP_BUILD)/logs/6_gds.log,top gds)
+	@grep -h "^gds:" $(TOP_BUILD)/logs/6_gds.log
 
 clean-top:
 	rm -rf $(TOP_BUILD)
