@@ -1,0 +1,111 @@
+# Top routing
+
+read_db $::env(TOP_BUILD)/4_cts.odb
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $flow/stages.tcl
+set reports $build/reports
+file mkdir $reports
+
+# Protect the nets across the partitions' edges
+# The partition's abstract does not show which of its gates and diffusions
+# a pin joins on which layer, so the top's wires to its pins can break the
+# antenna rule in the GDS while the check here passes. Each partition input
+# gets a diode beside its pin, and each top gate that a partition output
+# drives gets one beside it.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set micron [$block getDbUnitsPerMicron]
+proc add_diode {name net x y} {
+  global block diode_master
+  set diode [odb::dbInst_create $block $diode_master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+set input_diodes 0
+set gate_diodes 0
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  set inst [$block findInst $part]
+  set row_bottom [[$inst getBBox] yMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [string map {[ _ ] _} [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      set x [lindex [$iterm getAvgXY] 1]
+      add_diode ${part}_${pin}_diode $net $x [expr {$row_bottom - round(4 * $micron)}]
+      incr input_diodes
+      continue
+    }
+    set index 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+      if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode ${part}_${pin}_load_diode_$index $net $x $y
+      incr index
+      incr gate_diodes
+    }
+  }
+}
+puts "route: $input_diodes diodes at partition inputs, $gate_diodes at gates that partitions drive"
+global_connect
+detailed_placement
+check_placement
+
+# Route globally
+# Signals use Metal2 to Metal5 and stay in the strip, because the
+# partitions' abstracts block those layers over their whole area. Metal2
+# and Metal3 keep the most room in hand, as in the partition. At 0.3 on
+# Metal3 the route after repair left one edge a track over.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_top_stage groute
+
+# Repair timing on the global routes
+# The design is routed anew afterwards, as in the partition.
+repair_timing -setup -setup_margin 0.25
+repair_hold 0.25
+detailed_placement
+global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_top_stage grepair
+
+# Repair antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file $reports/5_groute_antennas.rpt
+global_connect
+check_placement
+
+# Fill the rows
+# Plain fill cells only, because decap cells break rule M1.b.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
+# Route in detail
+detailed_route -output_drc $reports/5_route_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
+puts "route: $antennas antenna violations after the detailed route"
+check_placement
+
+# Save the routed design
+# The DEF is written before extraction, which drops the router's patches.
+global_connect
+write_db $build/final.odb
+write_def $build/final.def
+puts "route: written to $build/final.odb"
+
+# Report timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_clock_skew -include_internal_latency -scenes slow > $reports/5_route_skew.rpt
+report_clock_skew -include_internal_latency -scenes fast >> $reports/5_route_skew.rpt
+report_top_stage route
