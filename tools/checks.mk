@@ -151,5 +151,6 @@ signoff:
 	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
 	$(call signoff_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
+	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
