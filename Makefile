@@ -112,3 +112,8 @@ ci:
 
 clean-part:
 	rm -rf $(PART_BUILD)
+
+# TopMetal2 spacing of the top (TM2.bR)
+.PHONY: check-tm2-top
+check-tm2-top: $(TOP_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<

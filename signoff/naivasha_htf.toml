@@ -78,3 +78,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# IR drop feed points
+# The chip's core ring joins the TopMetal2 straps at both die edges, so the
+# grid is fed there and not over every strap.
+[power]
+sources.VDD = [["TopMetal2", 2.00, 72.68], ["TopMetal2", 3638.00, 72.68], ["TopMetal2", 2.00, 132.68], ["TopMetal2", 3638.00, 132.68], ["TopMetal2", 2.00, 192.68], ["TopMetal2", 3638.00, 192.68], ["TopMetal2", 2.00, 252.68], ["TopMetal2", 3638.00, 252.68], ["TopMetal2", 2.00, 312.68], ["TopMetal2", 3638.00, 312.68], ["TopMetal2", 2.00, 372.68], ["TopMetal2", 3638.00, 372.68], ["TopMetal2", 2.00, 432.68], ["TopMetal2", 3638.00, 432.68], ["TopMetal2", 2.00, 492.68], ["TopMetal2", 3638.00, 492.68], ["TopMetal2", 2.00, 552.68], ["TopMetal2", 3638.00, 552.68], ["TopMetal2", 2.00, 612.68], ["TopMetal2", 3638.00, 612.68], ["TopMetal2", 2.00, 672.68], ["TopMetal2", 3638.00, 672.68], ["TopMetal2", 2.00, 732.68], ["TopMetal2", 3638.00, 732.68], ["TopMetal2", 2.00, 792.68], ["TopMetal2", 3638.00, 792.68], ["TopMetal2", 2.00, 852.68], ["TopMetal2", 3638.00, 852.68], ["TopMetal2", 2.00, 912.68], ["TopMetal2", 3638.00, 912.68], ["TopMetal2", 2.00, 972.68], ["TopMetal2", 3638.00, 972.68], ["TopMetal2", 2.00, 1032.68], ["TopMetal2", 3638.00, 1032.68], ["TopMetal2", 2.00, 1092.68], ["TopMetal2", 3638.00, 1092.68], ["TopMetal2", 2.00, 1152.68], ["TopMetal2", 3638.00, 1152.68], ["TopMetal2", 2.00, 1212.68], ["TopMetal2", 3638.00, 1212.68], ["TopMetal2", 2.00, 1272.68], ["TopMetal2", 3638.00, 1272.68], ["TopMetal2", 2.00, 1332.68], ["TopMetal2", 3638.00, 1332.68], ["TopMetal2", 2.00, 1392.68], ["TopMetal2", 3638.00, 1392.68], ["TopMetal2", 2.00, 1452.68], ["TopMetal2", 3638.00, 1452.68], ["TopMetal2", 2.00, 1512.68], ["TopMetal2", 3638.00, 1512.68], ["TopMetal2", 2.00, 1572.68], ["TopMetal2", 3638.00, 1572.68], ["TopMetal2", 2.00, 1632.68], ["TopMetal2", 3638.00, 1632.68], ["TopMetal2", 2.00, 1692.68], ["TopMetal2", 3638.00, 1692.68], ["TopMetal2", 2.00, 1752.68], ["TopMetal2", 3638.00, 1752.68]]
+sources.VSS = [["TopMetal2", 2.00, 42.68], ["TopMetal2", 3638.00, 42.68], ["TopMetal2", 2.00, 102.68], ["TopMetal2", 3638.00, 102.68], ["TopMetal2", 2.00, 162.68], ["TopMetal2", 3638.00, 162.68], ["TopMetal2", 2.00, 222.68], ["TopMetal2", 3638.00, 222.68], ["TopMetal2", 2.00, 282.68], ["TopMetal2", 3638.00, 282.68], ["TopMetal2", 2.00, 342.68], ["TopMetal2", 3638.00, 342.68], ["TopMetal2", 2.00, 402.68], ["TopMetal2", 3638.00, 402.68], ["TopMetal2", 2.00, 462.68], ["TopMetal2", 3638.00, 462.68], ["TopMetal2", 2.00, 522.68], ["TopMetal2", 3638.00, 522.68], ["TopMetal2", 2.00, 582.68], ["TopMetal2", 3638.00, 582.68], ["TopMetal2", 2.00, 642.68], ["TopMetal2", 3638.00, 642.68], ["TopMetal2", 2.00, 702.68], ["TopMetal2", 3638.00, 702.68], ["TopMetal2", 2.00, 762.68], ["TopMetal2", 3638.00, 762.68], ["TopMetal2", 2.00, 822.68], ["TopMetal2", 3638.00, 822.68], ["TopMetal2", 2.00, 882.68], ["TopMetal2", 3638.00, 882.68], ["TopMetal2", 2.00, 942.68], ["TopMetal2", 3638.00, 942.68], ["TopMetal2", 2.00, 1002.68], ["TopMetal2", 3638.00, 1002.68], ["TopMetal2", 2.00, 1062.68], ["TopMetal2", 3638.00, 1062.68], ["TopMetal2", 2.00, 1122.68], ["TopMetal2", 3638.00, 1122.68], ["TopMetal2", 2.00, 1182.68], ["TopMetal2", 3638.00, 1182.68], ["TopMetal2", 2.00, 1242.68], ["TopMetal2", 3638.00, 1242.68], ["TopMetal2", 2.00, 1302.68], ["TopMetal2", 3638.00, 1302.68], ["TopMetal2", 2.00, 1362.68], ["TopMetal2", 3638.00, 1362.68], ["TopMetal2", 2.00, 1422.68], ["TopMetal2", 3638.00, 1422.68], ["TopMetal2", 2.00, 1482.68], ["TopMetal2", 3638.00, 1482.68], ["TopMetal2", 2.00, 1542.68], ["TopMetal2", 3638.00, 1542.68], ["TopMetal2", 2.00, 1602.68], ["TopMetal2", 3638.00, 1602.68], ["TopMetal2", 2.00, 1662.68], ["TopMetal2", 3638.00, 1662.68], ["TopMetal2", 2.00, 1722.68], ["TopMetal2", 3638.00, 1722.68], ["TopMetal2", 2.00, 1782.68], ["TopMetal2", 3638.00, 1782.68]]
