@@ -17,4 +17,5 @@ part-route-1   7ae4f3b htf_part  routed, GDS, sign-off   +0.487  0       +0.152 
 top-area-2     4ec26c5 top       synthesis               --      --      --      --       --    42,271 cells
 top-place-2    4ec26c5 top       placement, scan in      +0.472  0       +0.073  --       --    0.79 mm2 of cells
 part-signoff-1 4ec26c5 htf_part  whole sign-off, 26 pass +0.487  0       +0.152  0        0     16,459 cells, 49%
+top-route-1    42dec23 top       routed, layout sign-off +0.250  0       +0.060  0        0     50,857 cells
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -75,7 +75,7 @@ driver = "sg13g2_buf_4"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
@@ -85,3 +85,56 @@ reason = "scan flops are swapped in and stitched after synthesis"
 [power]
 sources.VDD = [["TopMetal2", 2.00, 72.68], ["TopMetal2", 3638.00, 72.68], ["TopMetal2", 2.00, 132.68], ["TopMetal2", 3638.00, 132.68], ["TopMetal2", 2.00, 192.68], ["TopMetal2", 3638.00, 192.68], ["TopMetal2", 2.00, 252.68], ["TopMetal2", 3638.00, 252.68], ["TopMetal2", 2.00, 312.68], ["TopMetal2", 3638.00, 312.68], ["TopMetal2", 2.00, 372.68], ["TopMetal2", 3638.00, 372.68], ["TopMetal2", 2.00, 432.68], ["TopMetal2", 3638.00, 432.68], ["TopMetal2", 2.00, 492.68], ["TopMetal2", 3638.00, 492.68], ["TopMetal2", 2.00, 552.68], ["TopMetal2", 3638.00, 552.68], ["TopMetal2", 2.00, 612.68], ["TopMetal2", 3638.00, 612.68], ["TopMetal2", 2.00, 672.68], ["TopMetal2", 3638.00, 672.68], ["TopMetal2", 2.00, 732.68], ["TopMetal2", 3638.00, 732.68], ["TopMetal2", 2.00, 792.68], ["TopMetal2", 3638.00, 792.68], ["TopMetal2", 2.00, 852.68], ["TopMetal2", 3638.00, 852.68], ["TopMetal2", 2.00, 912.68], ["TopMetal2", 3638.00, 912.68], ["TopMetal2", 2.00, 972.68], ["TopMetal2", 3638.00, 972.68], ["TopMetal2", 2.00, 1032.68], ["TopMetal2", 3638.00, 1032.68], ["TopMetal2", 2.00, 1092.68], ["TopMetal2", 3638.00, 1092.68], ["TopMetal2", 2.00, 1152.68], ["TopMetal2", 3638.00, 1152.68], ["TopMetal2", 2.00, 1212.68], ["TopMetal2", 3638.00, 1212.68], ["TopMetal2", 2.00, 1272.68], ["TopMetal2", 3638.00, 1272.68], ["TopMetal2", 2.00, 1332.68], ["TopMetal2", 3638.00, 1332.68], ["TopMetal2", 2.00, 1392.68], ["TopMetal2", 3638.00, 1392.68], ["TopMetal2", 2.00, 1452.68], ["TopMetal2", 3638.00, 1452.68], ["TopMetal2", 2.00, 1512.68], ["TopMetal2", 3638.00, 1512.68], ["TopMetal2", 2.00, 1572.68], ["TopMetal2", 3638.00, 1572.68], ["TopMetal2", 2.00, 1632.68], ["TopMetal2", 3638.00, 1632.68], ["TopMetal2", 2.00, 1692.68], ["TopMetal2", 3638.00, 1692.68], ["TopMetal2", 2.00, 1752.68], ["TopMetal2", 3638.00, 1752.68]]
 sources.VSS = [["TopMetal2", 2.00, 42.68], ["TopMetal2", 3638.00, 42.68], ["TopMetal2", 2.00, 102.68], ["TopMetal2", 3638.00, 102.68], ["TopMetal2", 2.00, 162.68], ["TopMetal2", 3638.00, 162.68], ["TopMetal2", 2.00, 222.68], ["TopMetal2", 3638.00, 222.68], ["TopMetal2", 2.00, 282.68], ["TopMetal2", 3638.00, 282.68], ["TopMetal2", 2.00, 342.68], ["TopMetal2", 3638.00, 342.68], ["TopMetal2", 2.00, 402.68], ["TopMetal2", 3638.00, 402.68], ["TopMetal2", 2.00, 462.68], ["TopMetal2", 3638.00, 462.68], ["TopMetal2", 2.00, 522.68], ["TopMetal2", 3638.00, 522.68], ["TopMetal2", 2.00, 582.68], ["TopMetal2", 3638.00, 582.68], ["TopMetal2", 2.00, 642.68], ["TopMetal2", 3638.00, 642.68], ["TopMetal2", 2.00, 702.68], ["TopMetal2", 3638.00, 702.68], ["TopMetal2", 2.00, 762.68], ["TopMetal2", 3638.00, 762.68], ["TopMetal2", 2.00, 822.68], ["TopMetal2", 3638.00, 822.68], ["TopMetal2", 2.00, 882.68], ["TopMetal2", 3638.00, 882.68], ["TopMetal2", 2.00, 942.68], ["TopMetal2", 3638.00, 942.68], ["TopMetal2", 2.00, 1002.68], ["TopMetal2", 3638.00, 1002.68], ["TopMetal2", 2.00, 1062.68], ["TopMetal2", 3638.00, 1062.68], ["TopMetal2", 2.00, 1122.68], ["TopMetal2", 3638.00, 1122.68], ["TopMetal2", 2.00, 1182.68], ["TopMetal2", 3638.00, 1182.68], ["TopMetal2", 2.00, 1242.68], ["TopMetal2", 3638.00, 1242.68], ["TopMetal2", 2.00, 1302.68], ["TopMetal2", 3638.00, 1302.68], ["TopMetal2", 2.00, 1362.68], ["TopMetal2", 3638.00, 1362.68], ["TopMetal2", 2.00, 1422.68], ["TopMetal2", 3638.00, 1422.68], ["TopMetal2", 2.00, 1482.68], ["TopMetal2", 3638.00, 1482.68], ["TopMetal2", 2.00, 1542.68], ["TopMetal2", 3638.00, 1542.68], ["TopMetal2", 2.00, 1602.68], ["TopMetal2", 3638.00, 1602.68], ["TopMetal2", 2.00, 1662.68], ["TopMetal2", 3638.00, 1662.68], ["TopMetal2", 2.00, 1722.68], ["TopMetal2", 3638.00, 1722.68], ["TopMetal2", 2.00, 1782.68], ["TopMetal2", 3638.00, 1782.68]]
+
+# Fixed zeros of the record word (bits 7 and 63:58)
+[[allow]]
+what = "constant_output"
+names = ["cand_data[7]", "cand_data[58]", "cand_data[59]", "cand_data[60]", "cand_data[61]", "cand_data[62]", "cand_data[63]"]
+reason = "the record word's bits 7 and 63:58 are defined as 0"
+
+# Reserved bits of the input words and APB data bits above every register
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "hit_data[20]", "hit_data[21]", "hit_data[22]", "hit_data[23]", "hit_data[24]", "hit_data[25]", "hit_data[26]", "hit_data[27]", "hit_data[28]", "hit_data[29]", "hit_data[30]", "seed_data[56]", "seed_data[57]", "seed_data[58]", "seed_data[59]", "seed_data[60]", "seed_data[61]", "seed_data[62]"]
+reason = "no register is wider than 16 bits, and hit bits 30:20 and seed bits 62:56 are reserved zeros"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request", "u_bist_ctrl.done"]
+reason = "the bridge's four-phase request and acknowledge, and the BIST done level for the status pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_reset_sync.stage1_q", "u_reset_ctrl.u_core_reset_sync.stage2_q"]
+reason = "outside pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_ctrl.u_apb_reset_sync.stage1_q", "u_reset_ctrl.u_apb_reset_sync.stage2_q"]
+reason = "outside pin, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.u_core_reset_sync.stage2_q"]
+reason = "the core reset also clears the APB side's acknowledge synchronizer, which is low when the reset releases"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail"]
+to = ["u_apb_bridge.bist_fail"]
+reason = "fail is held while done is high, and the pin samples it when the synchronized done rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_error", "u_regs.acc_rdata"]
+to = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
+reason = "the answer is held until the request falls, and the APB side takes it when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_addr"]
+to = ["u_apb_bridge.acc_write", "u_apb_bridge.acc_wdata", "u_apb_bridge.acc_addr"]
+reason = "address and data are held across the handshake, and the core side takes them when the synchronized request rises"

@@ -1,0 +1,51 @@
+Own checks and their planted faults (own-checks)
+================================================
+
+The project's own checks were run on the design and then on a copy with one
+deliberate fault each. Every fault patch in ``tests/faults/`` begins with
+the words "deliberate test bug". Each check passed on the design and failed,
+with the message below, on its fault.
+
+=============================== ============================ ==============================================
+Fault                           Check                        Message
+=============================== ============================ ==============================================
+sdc_unmatched                   make gplace-part             the constraints hold warnings
+unconstrained_outputs           make gplace-part             untimed or unclocked endpoints
+overlapping_macros              make gplace-part             illegal macro placement
+open_array_supply               make gplace-part             unconnected supply pins
+scan_enable_swapped             make equiv-gplace-part       equivalence after global placement: failed
+rotated_macro                   make check-floorplan-part    MISS for each lane macro in MY
+pin_north                       make check-floorplan-part    1 off the south edge bc_valid
+unbalanced_scan                 make check-floorplan-part    segments differ by 10 flops
+small_core                      make check-floorplan-part    utilization 56.2%
+signal_layers                   make check-floorplan-part    signal routing up to level 6
+part_supply_layer               make check-floorplan-part    supply grid on TopMetal2, up to TopMetal1
+wide_channel                    make check-floorplan-top     60.00 um wide, at most 40 um
+open_channels                   make check-floorplan-top     holds 25 cells
+bank_pins_south                 make check-floorplan-top     pins facing south
+hits_msb_first                  make check-floorplan-top     31 bus pins out of order
+scan_wrong_partition            make check-floorplan-top     chain 0 through u_part3
+apb_south                       make check-floorplan-top     1 off the west edge pclk
+scan_segment_short              make scan-sim-part           pattern arrived after 520 shifts
+scan_enable_low                 make scan-sim-top            chain 7, 64 of 64 bits wrong
+xcheck_pslverr_unreset          make xcheck                  22 unknown values seen
+flat_clock_4ns                  make flat-timing             slow setup -4.233 ns
+=============================== ============================ ==============================================
+
+The TopMetal2 spacing check failed on a copy of the top's GDS with an 8 by
+120 um line 3 um from a strap, and passed on one whose added line ran only
+40 um beside it. Flat timing and the netlist writer also fail on a missing
+input database. The loop that applied the patches is not part of the
+project. On the design, the checks gave:
+
+* partition: utilization 47.8% at placement, four scan segments of 521
+  flops, every pin on the south edge, lane macros R0 in one column;
+* top: channels of 39.84 um under placement blockages, banks facing north,
+  bus pins in order, 16 chains of 903 or 904 flops through the right
+  partition segments;
+* four-state run: no unknown control output after reset on the RTL and the
+  synthesized netlists;
+* flat timing on the routed levels, in func, mbist and shift: worst setup
+  +0.462 ns at slow and worst hold +0.069 ns at fast. Its parasitics come
+  from the kit's extraction rules for one corner and without via
+  resistance, so they are simpler than sign-off's.
