@@ -30,9 +30,9 @@ R6    serious  the buses carried no event boundary           end-of-event words 
                                                              drop after reset, full-bank drop and flag
 R7    serious  a split track filled both of two slots and    four slots, adjacent bins share a slot, a    review
                a lone track was lost                         tie frees the slot
-R8    serious  capture paths into the APB bridge were        shift mode leaves scan_en free and the       shift-mode sign-off
-               untimed in scan mode                          clock multiplexer is balanced against clk    timing report
-R9    serious  macro hold is 0.94 to 1.02 ns behind a        about 1.1 ns of delay or an earlier macro    clock-tree run hold report
+R8    serious  capture paths into the APB bridge were        shift mode leaves scan_en free and the       top-route-1, shift hold
+               untimed in scan mode                          clock multiplexer is balanced against clk    report at each corner
+R9    serious  macro hold is 0.94 to 1.02 ns behind a        about 1.1 ns of delay or an earlier macro    part-route-1, top-route-1
                gated clock, not 0.85 ns                      clock on every macro input
 R10   serious  48 x hits and 36 stereo hits took 122 cycles  the stereo stream stops after 24 reads and   review
                                                              flags the record

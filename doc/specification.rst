@@ -301,6 +301,50 @@ except the macros' clock gates, which stay off while ``scan_mode`` is high.
 In ``scan_mode`` the reset synchronizers are bypassed from the pins and the
 APB side is clocked from ``clk`` through a clock multiplexer.
 
+Floorplan
+---------
+
+The die is a 2:1 rectangle of 3,640 by 1,820 um. The four partitions stand
+in a row along its north side, all in R0, ``u_part0`` at the west, with
+channels of 39.84 um that hold no cells. The channel is the width that
+brings the partition pitch to the largest multiple of the 0.48 um vertical
+track pitch under the partition's width plus 40 um, so that every partition
+pin lands on a top-level track. The top's own logic and its four macros
+fill the strip below the row, between the partitions and the link block on
+the south edge. The two hit-buffer banks stand in the middle of the strip
+with their pins facing north, flanking the hits-in pins, and the broadcast
+launch registers sit between them and the partitions. The stereo histograms
+and the stereo pass are in the west third beside the candidates-out pins,
+and the seed path in the east third beside the seeds-in pins.
+
+The partition's core is 775.2 by 1,152.9 um inside a die of 784.8 by
+1,160.5 um. Its size comes from the first synthesis: 216,200 um2 of cells,
+plus 30,200 um2 for the scan swap and 18% for the tree and repair, with the
+three lane macros (172,600 um2) at 52% of the core. The lane macros stand
+in one column in R0, each lane's logic in the band under its macro's pin
+edge, and the broadcast input, parameter registers, report and march engine
+at the south end beside the partition pins. Every partition pin is on the
+south edge, on Metal4 at a 3.84 um pitch, grouped as broadcast, parameters,
+clock and reset, report, BIST and scan.
+
+The south pins of the top run west to east as ``cand_data[0]`` to
+``cand_data[63]``, ``cand_valid``, ``cand_ready``, then the hits-in bus and
+the seeds-in bus in the same way, on Metal4 every 3.36 um, each bus in its
+third of the die. APB, the clocks, the resets, scan and the BIST status pins
+are on the west edge, on Metal3 every 4.2 um.
+
+Signals route on Metal2 to Metal5 at both levels. The partition carries its
+grid on Metal5 and TopMetal1, with Metal5 straps across the lane macros'
+Metal4 supply pins and its TopMetal1 straps as its supply pins. The top adds
+TopMetal2 straps, 10 um wide with 20 um gaps, over the whole die, which join
+the partitions' TopMetal1 pins and are fed at both die edges.
+
+The clock enters at the west edge and runs as a trunk along the north side
+of the strip, with a branch to each partition's clk pin delayed to the top's
+mean register arrival less that partition's insertion delay, and branches to
+the SRAM clock gates and the APB clock multiplexer. Each partition builds
+its own tree from its pin. Trees keep a fanout of 8 at most.
+
 Clocks and modes
 ----------------
 
