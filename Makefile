@@ -117,3 +117,21 @@ clean-part:
 .PHONY: check-tm2-top
 check-tm2-top: $(TOP_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
+
+# Hand-off views
+# Collect the views that chip integration takes: both levels' GDS, the
+# partition's abstract and timing views, the final netlists and parasitics,
+# and the constraints of every mode.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final.gds $(PART_BUILD)/final.gds $(PART_VIEWS) $(PART_FINAL_V) $(TOP_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF)
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_BUILD)/final.gds $(HANDOFF)/naivasha_htf.gds
+	cp $(PART_BUILD)/final.gds $(HANDOFF)/htf_part.gds
+	cp $(PART_BUILD)/views/htf_part.lef $(PART_BUILD)/views/htf_part_*.lib $(HANDOFF)/
+	cp $(PART_FINAL_V) $(HANDOFF)/htf_part.v
+	cp $(TOP_FINAL_V) $(HANDOFF)/naivasha_htf.v
+	cp $(PART_FINAL_SPEF) $(HANDOFF)/htf_part.spef
+	cp $(TOP_FINAL_SPEF) $(HANDOFF)/naivasha_htf.spef
+	cp constraints/naivasha_htf.sdc constraints/htf_part.sdc $(HANDOFF)/
+	@echo "handoff: views in $(HANDOFF)"
