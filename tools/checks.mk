@@ -21,7 +21,7 @@ SRAM_MODELS := \
 # Netlists and parasitics of the layouts
 # The top's scan check takes the routed database once it exists, and the
 # placed one until then. Flat timing takes only the routed one.
-TOP_FINAL_DB   := $(TOP_BUILD)/final.odb
+TOP_FINAL_DB   := $(TOP_BUILD)/7_eco.odb
 TOP_SCAN_DB    := $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),$(TOP_BUILD)/3_place.odb)
 PART_FINAL_V   := $(CHECK_BUILD)/htf_part_final.v
 PART_FINAL_SPEF := $(CHECK_BUILD)/htf_part_final.spef

@@ -28,7 +28,7 @@ TOP_LATE_ENV = $(TOP_ENV) CORNERS="slow fast" FAST_LIBS="$(TOP_FAST_LIBS)" \
   TOP_PART_LIB=$(abspath $(TOP_PART_LIB)) THREADS=$(TOP_LATE_THREADS)
 TOP_LATE_FLOW := $(TOP_FLOW) $(PART_BUILD)/views/htf_part_fast.lib flow/part/stages.tcl flow/top/stages.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top gds-top clean-top
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top gds-top gds-eco-top clean-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_BUILD)/2_1_floorplan.odb
@@ -36,7 +36,9 @@ pdn-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
 cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/final.odb
-gds-top: $(TOP_BUILD)/final.gds
+eco-top: $(TOP_BUILD)/7_eco.odb
+gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/eco.gds
+gds-eco-top: $(TOP_BUILD)/eco.gds
 
 $(TOP_BUILD)/synth.inputs: $(PART_VIEWS) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_PART_LIB) tools/top.mk tools/synth_top.tcl)
@@ -56,8 +58,14 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/route.tcl)
 
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.odb FORCE
+	$(call stamp,$(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/eco.tcl)
+
 $(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.odb $(PART_GDS) FORCE
 	$(call stamp,$(TOP_BUILD)/final.def $(PART_GDS) $(TOP_PART_LEF) flow/top/gds.py tools/top.mk)
+
+$(TOP_BUILD)/gds_eco.inputs: $(TOP_BUILD)/7_eco.odb $(PART_GDS) FORCE
+	$(call stamp,$(TOP_BUILD)/7_eco.def $(PART_GDS) $(TOP_PART_LEF) flow/top/gds.py tools/top.mk)
 
 # Top synthesis, with the partition as a black box timed by its slow view
 $(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
@@ -87,11 +95,22 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
 	@grep -h "^Total  " $(TOP_BUILD)/logs/5_route.log | sed 's/^Total */route: global route resources, demand, usage, overflow H \/ V \/ total: /'
 	@grep -h "Number of violations" $(TOP_BUILD)/logs/5_route.log | tail -1 | sed 's/.*=/route: router violations left:/'
 
+# Top hold ECO in shift, on the routed design
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call run_logged,$(TOP_LATE_ENV) $(PNR) flow/top/eco.tcl,$(TOP_BUILD)/logs/7_eco.log,top eco)
+	@grep -h "^eco:" $(TOP_BUILD)/logs/7_eco.log
+	@grep -h "Number of violations" $(TOP_BUILD)/logs/7_eco.log | tail -1 | sed 's/.*=/eco: router violations left:/'
+
 # Top GDS, the routed design with the partitions', SRAMs' and cells' layouts
 TOP_GDS_FILES := $(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART_GDS)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	$(call run_logged,$(TOP_ENV) CELL_GDS="$(TOP_GDS_FILES)" $(PYTHON_EXE) flow/top/gds.py,$(TOP_BUILD)/logs/6_gds.log,top gds)
 	@grep -h "^gds:" $(TOP_BUILD)/logs/6_gds.log
+
+# Top GDS of the ECO, which sign-off reads
+$(TOP_BUILD)/eco.gds: $(TOP_BUILD)/gds_eco.inputs
+	$(call run_logged,$(TOP_ENV) TOP_DEF=$(abspath $(TOP_BUILD)/7_eco.def) TOP_GDS=$(abspath $@) CELL_GDS="$(TOP_GDS_FILES)" $(PYTHON_EXE) flow/top/gds.py,$(TOP_BUILD)/logs/7_eco_gds.log,top eco gds)
+	@grep -h "^gds:" $(TOP_BUILD)/logs/7_eco_gds.log
 
 clean-top:
 	rm -rf $(TOP_BUILD)
