@@ -115,7 +115,7 @@ clean-part:
 
 # TopMetal2 spacing of the top (TM2.bR)
 .PHONY: check-tm2-top
-check-tm2-top: $(TOP_BUILD)/final.gds
+check-tm2-top: $(TOP_BUILD)/eco.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
 
 # Hand-off views
@@ -124,9 +124,9 @@ check-tm2-top: $(TOP_BUILD)/final.gds
 # and the constraints of every mode.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.gds $(PART_BUILD)/final.gds $(PART_VIEWS) $(PART_FINAL_V) $(TOP_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF)
+handoff: $(TOP_BUILD)/eco.gds $(PART_BUILD)/final.gds $(PART_VIEWS) $(PART_FINAL_V) $(TOP_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF)
 	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/naivasha_htf.gds
+	cp $(TOP_BUILD)/eco.gds $(HANDOFF)/naivasha_htf.gds
 	cp $(PART_BUILD)/final.gds $(HANDOFF)/htf_part.gds
 	cp $(PART_BUILD)/views/htf_part.lef $(PART_BUILD)/views/htf_part_*.lib $(HANDOFF)/
 	cp $(PART_FINAL_V) $(HANDOFF)/htf_part.v

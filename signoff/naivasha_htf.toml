@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/top/synth/naivasha_htf.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "build/top/7_eco.def"
+gds = "build/top/eco.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -7,8 +7,8 @@ import klayout.db as db
 
 build = os.environ["TOP_BUILD"]
 platform = os.environ["PLATFORM_DIR"]
-def_file = os.path.join(build, "final.def")
-gds_file = os.path.join(build, "final.gds")
+def_file = os.environ.get("TOP_DEF", os.path.join(build, "final.def"))
+gds_file = os.environ.get("TOP_GDS", os.path.join(build, "final.gds"))
 lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["TOP_MACRO_LEFS"].split() \
     + [os.environ["TOP_PART_LEF"]]
 cell_gds = os.environ["CELL_GDS"].split()

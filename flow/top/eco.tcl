@@ -1,0 +1,152 @@
+# Top hold ECO in shift
+
+read_db $::env(TOP_BUILD)/final.odb
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Time the three modes
+# The earlier stages repair hold in func only, so scan paths that reach a
+# register on a later branch of the tree can miss in shift. Each mode gets
+# its scenes and the extracted wires ahead of its constraints, whose port
+# budgets count from the clock's mean arrival at the registers.
+set modes {shift func mbist}
+set_mode shift
+foreach mode {func mbist} {
+  set_mode $mode
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
+  }
+}
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+foreach mode $modes {
+  set_mode $mode
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(TOP_SDC)
+}
+
+proc mode_scene {mode corner} {
+  return [expr {$mode eq "shift" ? $corner : "${mode}_$corner"}]
+}
+proc report_modes {stage} {
+  global modes reports
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set scene [mode_scene $mode $corner]
+      puts [format "eco: %s %s %s setup %.3f ns, hold %.3f ns, hold TNS %.3f ns" $stage $mode $corner \
+        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene] \
+        [sta::total_negative_slack -min -scene $scene]]
+      report_checks -path_delay min -group_path_count 10 -scenes $scene \
+        > $reports/7_eco_${stage}_${mode}_hold_$corner.rpt
+    }
+  }
+}
+report_modes before
+
+# List the ends under the hold margin at either corner
+# The margin covers the spread between this extraction and sign-off's,
+# which read the first miss 0.010 ns worse at the fast corner.
+set hold_margin 0.05
+proc hold_misses {margin} {
+  set pins {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -slack_max [expr {$margin * 1e-9}]] {
+      set pin [get_full_name [$path pin]]
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Pad each missing end with a delay cell beside it
+# Only the shift scenes are searched. One cell goes in per round and end,
+# and the next round is timed first, so that an end takes no more delay
+# than it needs. The new nets are timed without wire until the route, which
+# is close for a cell placed beside its load.
+set_mode shift
+remove_fillers
+global_route -start_incremental
+set micron [$block getDbUnitsPerMicron]
+set added {}
+set touched {}
+for {set round 0} {$round < 4} {incr round} {
+  set misses [hold_misses $hold_margin]
+  if {![llength $misses]} break
+  foreach pin $misses {
+    set load [get_pins $pin]
+    set net [[sta::sta_to_db_pin $load] getNet]
+    set inst [[sta::sta_to_db_pin $load] getInst]
+    lassign [$inst getLocation] x y
+    set prefix eco_hold_[llength $added]
+    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $load \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name $prefix -net_name $prefix]
+    if {[catch {get_full_name $buffer} buffer_name]} {
+      set buffer_name [$buffer getName]
+    }
+    lappend added $buffer_name
+    lappend touched [$net getName]
+    puts "eco: round $round, $buffer_name (sg13g2_dlygate4sd1_1) before $pin"
+  }
+}
+foreach buffer_name $added {
+  set inst [$block findInst $buffer_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "eco: [llength $added] delay cells, [llength $touched] nets to route again: $touched"
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+
+# Route the touched nets again
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+set antennas [check_antennas -report_file $reports/7_eco_antennas.rpt]
+puts "eco: $antennas antenna violations after the detailed route"
+
+# Fill the rows again
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
+# Save the patched design
+global_connect
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+puts "eco: written to $build/7_eco.odb"
+
+# Time the modes again on extracted wires
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_modes after
