@@ -65,7 +65,7 @@
   "plusargs": [
    "+test=workload",
    "+test=bist",
-   "+test=bist_fault +fault_macro=u_part2.,g_lane[1]. +fault_addr=77 +fault_bit=5 +fault_m=11",
+   "+test=bist_fault +fault_macro=u_part2.,g_lane[1]. +fault_addr=77 +fault_bit=5 +fault_m=11 +fault_coupling",
    "+test=bist_fault +fault_macro=u_stereo.,g_hist[1]. +fault_port=B +fault_addr=200 +fault_bit=12 +fault_m=3",
    "+test=random +seed=1",
    "+test=random +seed=2",

@@ -283,8 +283,9 @@ lane histograms and one at the top for the two banks and the two stereo
 histograms. Each two-port macro runs March C- through port A and then port B,
 and each single-port macro runs it once, all through the macros' own BIST
 ports. A comparator at each macro's read data keeps its pass or fail and its
-first failing address. The run takes about 5,200 core cycles, against 12,000
-allowed.
+first failing address. A run takes 5,133 core cycles as BIST_CYCLES counts
+them, against 12,000 allowed: 5,120 accesses of March C- on two ports of 256
+words, 8 cycles of enable changes and 5 register stages.
 
 The macros' BIST_EN changes only with every enable low in the cycle before
 and the cycle after. After the run the index is cleared, every histogram is

@@ -334,10 +334,11 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 27;
+    localparam int SLOT_CASES = 35;
 
     function int slot_case_threshold(int which);
-      return which < 19 ? 1 : which < 25 ? 2 : 3;
+      if (which >= 34) return 2;
+      return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
     function void slot_case(int which, int position, int hyp);
@@ -444,7 +445,27 @@ package htf_tb_pkg;
           slot_vote(position, hyp, 1, 101, 2);
           slot_track(position, hyp, 150, 0, 2);
         end
-        default: begin
+        // bin 0 in each slot in turn, with bin 255 beating it in votes, the two not neighbours
+        27, 28, 29, 30: begin
+          for (int k = 0; k < which - 27; k++) slot_vote(position, hyp, 0, 60 + 40 * k);
+          slot_track(position, hyp, 0, 1, 3);
+          slot_track(position, hyp, 255, 4, 5, 2);
+        end
+        // a vote beside a slot takes no free slot, so the last of the bins after it fits without overflow
+        31, 32, 33: begin
+          for (int k = 0; k < which - 30; k++) slot_vote(position, hyp, 0, 30 + 40 * k, 2);
+          slot_vote(position, hyp, 1, 31);
+          for (int k = 0; k < 4 - (which - 30); k++) slot_vote(position, hyp, 2, 150 + 30 * k);
+        end
+        // with every slot taken, a vote beside a hidden slot frees it and replaces no other
+        34: begin
+          slot_hidden(position, hyp, 10);
+          slot_hidden(position, hyp, 30);
+          slot_hidden(position, hyp, 50);
+          slot_track(position, hyp, 200, 0, 1);
+          slot_track(position, hyp, 29, 2, 3);
+        end
+        26: begin
           slot_track(position, hyp, 200, 0, 3);
           slot_vote(position, hyp, 0, 201, 2);
           slot_vote(position, hyp, 2, 201, 2);

@@ -367,12 +367,21 @@ module htf_tb;
   task automatic apb_reset(real length_ns);
     @(posedge pclk);
     #(clear_phase(20.0, length_ns));
+    apb_reset_now(length_ns);
+  endtask
+
+  // assert the APB reset in this instant, and check that the APB outputs fall at once
+  task automatic apb_reset_now(real length_ns);
     presetn = 0;
     apb_abort = 1;
     pin_hold = 2;
     apb_psel <= 0;
     apb_penable <= 0;
-    #(length_ns);
+    #0.2;
+    check(!apb_pready && !apb_pslverr && apb_prdata == 0 && !bist_done && !bist_fail,
+          $sformatf("APB outputs 0.2 ns into the APB reset: pready %b pslverr %b prdata %h bist_done %b bist_fail %b",
+                    apb_pready, apb_pslverr, apb_prdata, bist_done, bist_fail));
+    #(length_ns - 0.2);
     presetn = 1;
     apb_abort = 0;
   endtask
@@ -554,6 +563,11 @@ module htf_tb;
 
   // ---------------------------------------------------------------- BIST
 
+  // March C- makes 10 accesses to each of 256 words on two ports, and the engine waits 8 cycles around
+  // them. The register stages between the controller and the partition engines add 5 more. Every
+  // engine runs in step with the partitions' own, so one engine that starts late lengthens the count.
+  localparam int BIST_RUN_CYCLES = 10 * 256 * 2 + 8 + 5;
+
   int fault_m;
   int fault_addr;
   int fault_port;
@@ -583,6 +597,7 @@ module htf_tb;
     reg_read(A_BIST_CYCLES, value);
     $display("[%0t] %s: BIST_CYCLES %0d, %0d cycles from the request to bist_done", $time, what, value, bist_measured);
     check(value >= 5120 && value <= bist_measured + 20, $sformatf("%s: BIST_CYCLES %0d out of range", what, value));
+    check(value == BIST_RUN_CYCLES, $sformatf("%s: BIST_CYCLES %0d, expected %0d", what, value, BIST_RUN_CYCLES));
     if (!check_results) return;
     for (int m = 0; m < MACROS; m++) begin
       int expect_value;
@@ -885,6 +900,34 @@ module htf_tb;
       wait_idle(30000, $sformatf("core reset pass %0d", pass));
     end
 
+    // core resets swept over the cycles around a seed's x candidate
+    step("core resets swept over the cycles around a seed's x candidate");
+    stop_run();
+    stim.slot_geometry(2);
+    start_run();
+    for (int delay = 22; delay < 46; delay++) begin
+      for (int e = 0; e < 3; e++) begin
+        bit [31:0] words[$];
+        bit [63:0] seeds[$];
+        stim.ev_clear();
+        seeds.push_back(stim.slot_seed(e, delay));
+        stim.slot_track(e, (delay + e) % NHYP, 90 + e, 0, 5);
+        stim.ev_words(words);
+        push_event(number, words, seeds);
+        number++;
+        if (e == 0) begin
+          wait_seeds(1);
+          wait_cycles(delay);
+          core_reset(100.0);
+          resume_after_core_reset(number);
+        end
+      end
+      wait_idle(5000, $sformatf("core reset %0d cycles after an accept", delay));
+    end
+    stop_run();
+    stim.workload_geometry();
+    start_run();
+
     // APB reset alone in mid-traffic, then an access in its first cycle
     step("APB reset alone in mid-traffic, then an access in its first cycle");
     for (int e = 0; e < 2; e++) workload_event(number + e, 6);
@@ -931,6 +974,37 @@ module htf_tb;
         reg_check(A_ID);
       end
     end
+
+    // an APB reset in the cycle that completes an access
+    step("an APB reset in the cycle that completes an access");
+    for (int write = 0; write < 2; write++) begin
+      fork
+        apb_access(write, A_GEOM + 4 * G_WIN, 'h200 + write, rdata, err, done);
+        begin
+          @(posedge apb_pready);
+          #(1.0 + $urandom_range(8000) / 1000.0);
+          apb_reset_now(100.0);
+        end
+      join
+      if (write) void'(model.reg_write(A_GEOM + 4 * G_WIN, 'h200 + write));
+      reg_check(A_GEOM + 4 * G_WIN);
+      reg_check(A_ID);
+    end
+
+    // A core reset just after a write completes must still clear the register, so the
+    // request in the core's synchronizer must not survive the reset.
+    step("a core reset just after a write completes");
+    stop_run();
+    fork
+      apb_access(1, A_THRESH, 'h25, rdata, err, done);
+      begin
+        @(posedge apb_pready);
+        core_reset(100.0);
+      end
+    join
+    check(done && !err, "THRESH write ahead of the core reset did not complete");
+    reg_check(A_THRESH);
+    reg_check(A_CTRL);
 
     // a core reset in each pclk cycle of a read and of a write
     step("a core reset in each pclk cycle of a read and of a write");
@@ -1203,6 +1277,67 @@ module htf_tb;
       end
     end
 
+    // (d) stereo bins below the prediction, and slots hidden by a neighbour below the threshold
+    step("(d) stereo bins below the prediction and hidden stereo slots in both histograms");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      htf_event ev;
+      stim.ev_clear();
+      for (int i = 0; i < 6; i++) begin
+        bit [63:0] seed;
+        seed = stim.make_seed(4096 * (1 + 2 * i) + 1500, 0, 0, 40 + i);
+        seeds.push_back(seed);
+        for (int j = 0; j < 6; j++) stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 4, seed));
+      end
+      ev = stim.ev_model(number);
+      foreach (seeds[i]) begin
+        seed_result_t result;
+        bit hidden;
+        int hidden_bins[3] = '{92, 108, 124};
+        result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+        check(result.x_found && result.hyp == 4, "case (d) x track built wrong");
+        hidden = i == 0 || i == 3;
+        for (int s = 0; s < 6; s++) begin
+          longint px;
+          px = htf_model::stereo_pred(stim.target, uv_layer(s), result.hyp, result.x_bin, seeds[i]);
+          // Bins with bit 2 set are slots, each hidden by two layers of two votes beside it. The last
+          // two seeds fill all four slots, so the hidden ones sit in the slots read after the first.
+          if (i >= 4) begin
+            if (s <= 2) stim.ev_add(uv_layer(s), px + 4 * (136 - 128));
+            if (s >= 1 && s <= 3) foreach (hidden_bins[b]) stim.ev_add(uv_layer(s), px + 4 * (hidden_bins[b] - 128));
+            if (s >= 4) for (int n = 0; n < 2; n++) begin
+              stim.ev_add(uv_layer(s), px + 4 * (93 - 128) + n);
+              stim.ev_add(uv_layer(s), px + 4 * (107 - 128) + n);
+              stim.ev_add(uv_layer(s), px + 4 * (125 - 128) + n);
+            end
+          end else if (hidden) begin
+            if (s <= 2) stim.ev_add(uv_layer(s), px + 4 * (92 - 128));
+            if (s <= 2) stim.ev_add(uv_layer(s), px + 4 * (108 - 128));
+            if (s == 3 || s == 4) for (int n = 0; n < 2; n++) begin
+              stim.ev_add(uv_layer(s), px + 4 * (93 - 128) + n);
+              stim.ev_add(uv_layer(s), px + 4 * (107 - 128) + n);
+            end
+            if (s >= 3) stim.ev_add(uv_layer(s), px + 4 * (136 - 128));
+          end else begin
+            if (s <= 3) stim.ev_add(uv_layer(s), px + 4 * (120 - 128));
+            if (s >= 3) stim.ev_add(uv_layer(s), px + 4 * (140 - 128));
+          end
+        end
+      end
+      ev = stim.ev_model(number);
+      foreach (seeds[i]) begin
+        seed_result_t result;
+        result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+        check(result.rec[2] && !result.rec[5] && result.rec[50:43] == ((i == 1 || i == 2) ? 120 : 136),
+              $sformatf("case (d) seed %0d built wrong: %s", i, fields(result.rec)));
+      end
+      stim.ev_words(words);
+      push_event(number, words, seeds);
+      number++;
+      wait_idle(10000, "case (d)");
+    end
+
     // (c) 480 evenly spread x hits and windows 1.6 regions wide
     step("(c) 480 evenly spread x hits and windows 1.6 regions wide");
     begin
@@ -1320,9 +1455,10 @@ module htf_tb;
     stim.slot_geometry(1);
     start_run();
 
-    // directed cases in each lane of the first partition and in two others
-    step("directed slot cases in single lanes");
-    lanes = '{0, 1, 2, 5, NHYP - 1};
+    // directed cases in every lane, because each lane has its own slot logic
+    step("directed slot cases in every lane");
+    lanes.delete();
+    for (int lane = 0; lane < NHYP; lane++) lanes.push_back(lane);
     for (int threshold = 1; threshold <= 3; threshold++) begin
       slot_threshold(threshold);
       for (int which = 0; which < stim.SLOT_CASES; which++) begin
@@ -1334,12 +1470,12 @@ module htf_tb;
       end
     end
 
-    // slot families in each lane of the first partition
-    step("slot families in the lanes of the first partition");
+    // slot families in every lane
+    step("slot families in every lane");
     for (int family = 0; family < stim.SLOT_FAMILIES; family++) begin
       slot_threshold(stim.slot_family_threshold(family));
       for (int index = 0; index < stim.slot_family_size(family); index++)
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < NHYP; lane++) begin
           stim.slot_family(family, index, slot_take(16 * family + index), lane);
           if (slot_position == 5) slot_flush();
         end

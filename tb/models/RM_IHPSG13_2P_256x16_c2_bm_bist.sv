@@ -65,6 +65,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   int    fault_value;
   string fault_port;
   int    fault_bist_runs;
+  bit    fault_coupling;
   int    bist_runs;
   real   period_ns;
 
@@ -99,6 +100,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     fault_value = 1;
     fault_port = "AB";
     fault_bist_runs = 0;
+    fault_coupling = 0;
     bist_runs = 0;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -110,8 +112,13 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
       void'($value$plusargs("fault_value=%d", fault_value));
       void'($value$plusargs("fault_port=%s", fault_port));
       void'($value$plusargs("fault_bist_runs=%d", fault_bist_runs));
-      $display("macro model: fault in %m at address %0d bit %0d stuck at %0d on port %s",
-               fault_addr, fault_bit, fault_value, fault_port);
+      fault_coupling = $test$plusargs("fault_coupling");
+      if (fault_coupling)
+        $display("macro model: fault in %m at address %0d bit %0d, set by a BIST write raising it at address %0d",
+                 fault_addr, fault_bit, fault_addr + 1);
+      else
+        $display("macro model: fault in %m at address %0d bit %0d stuck at %0d on port %s",
+                 fault_addr, fault_bit, fault_value, fault_port);
     end
     a_read_time = -1.0;
     b_read_time = -1.0;
@@ -132,11 +139,19 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   function automatic logic [15:0] faulted(logic [7:0] addr, logic [15:0] data, bit port_b, bit bist);
     logic [15:0] result;
     result = data;
-    if (faulty && addr == fault_addr[7:0] && (port_b ? path_has(fault_port, "B") : path_has(fault_port, "A"))
+    if (faulty && !fault_coupling && addr == fault_addr[7:0] && (port_b ? path_has(fault_port, "B") : path_has(fault_port, "A"))
         && (fault_bist_runs == 0 || (bist && bist_runs <= fault_bist_runs)))
       result[fault_bit] = fault_value[0];
     return result;
   endfunction
+
+  // With +fault_coupling the fault is instead a coupling fault: a BIST write that raises the fault bit
+  // of the word above fault_addr sets that bit of the word at fault_addr. Only a descending March
+  // element sees it, and the traffic around the run is left alone.
+  task automatic couple(logic [7:0] addr, logic [15:0] word, bit bist);
+    if (faulty && fault_coupling && bist && addr == 8'(fault_addr + 1) && !memory[addr][fault_bit] && word[fault_bit])
+      memory[fault_addr[7:0]][fault_bit] = 1'b1;
+  endtask
 
   // same-edge reads of a word that the other port writes
   int collisions = 0;
@@ -146,6 +161,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   task automatic port_a(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm, bit bist);
     if (!men) return;
     if (wen) begin
+      couple(addr, (memory[addr] & ~bm) | (din & bm), bist);
       memory[addr] = (memory[addr] & ~bm) | (din & bm);
       a_write_time[1] = a_write_time[0];
       a_write_addr[1] = a_write_addr[0];
@@ -168,6 +184,7 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   task automatic port_b(logic men, logic wen, logic ren, logic [7:0] addr, logic [15:0] din, logic [15:0] bm, bit bist);
     if (!men) return;
     if (wen) begin
+      couple(addr, (memory[addr] & ~bm) | (din & bm), bist);
       memory[addr] = (memory[addr] & ~bm) | (din & bm);
       b_write_time[1] = b_write_time[0];
       b_write_addr[1] = b_write_addr[0];
