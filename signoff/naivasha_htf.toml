@@ -74,10 +74,10 @@ name = ["clk", "pclk", "rst_n", "presetn", "scan_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "htf_part/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis"
+reason = "scan flops are swapped in and stitched after synthesis; the stitching feeds each partition's scan inputs from a top segment, so they are held with scan_en"
 
 # IR drop feed points
 # The chip's core ring joins the TopMetal2 straps at both die edges, so the
@@ -99,6 +99,14 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
 reason = "no register is wider than 16 bits, and hit bits 30:20 and seed bits 62:56 are reserved zeros"
 
 # Clock-domain crossings
+# In shift the reset synchronizers are bypassed from the pins, so the resets
+# reach the registers directly; the tester drives them in step with clk.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["presetn", "rst_n"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds the resets static while it shifts"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request", "u_bist_ctrl.done"]
