@@ -318,6 +318,17 @@ launch registers sit between them and the partitions. The stereo histograms
 and the stereo pass are in the west third beside the candidates-out pins,
 and the seed path in the east third beside the seeds-in pins.
 
+The outline was fixed at RTL freeze (commit 363c158) as follows. The four
+partitions of 784.8 um and three channels of 39.84 um make a row 3,258.7 um
+wide. The row stands flush with the north edge of the core, and the strip
+under it is as high as the die's 2:1 shape leaves once the width holds the
+row with bands of about 190 um at each end for the west-edge logic and the
+east end of the seed path: 3,640 um wide gives 1,820 um high, a core 20 um
+inside the die, and a strip of 658 um. The strip holds a 512x32 bank of
+191 um at its south edge and leaves about 450 um above it for the top's
+logic, which places at 74% of the core's free area with the partitions and
+macros counted as fixed.
+
 The partition's core is 775.2 by 1,152.9 um inside a die of 784.8 by
 1,160.5 um. Its size comes from the first synthesis: 216,200 um2 of cells,
 plus 30,200 um2 for the scan swap and 18% for the tree and repair, with the

@@ -18,4 +18,6 @@ top-area-2     4ec26c5 top       synthesis               --      --      --     
 top-place-2    4ec26c5 top       placement, scan in      +0.472  0       +0.073  --       --    0.79 mm2 of cells
 part-signoff-1 4ec26c5 htf_part  whole sign-off, 26 pass +0.487  0       +0.152  0        0     16,459 cells, 49%
 top-route-1    42dec23 top       routed, layout sign-off +0.250  0       +0.060  0        0     50,857 cells
+part-signoff-2 7fd6a79 htf_part  SIGNOFF PASS, 29 pass   +0.487  0       +0.152  0        0     16,459 cells, 49%
+top-signoff-1  f11c5e4 top       SIGNOFF OPEN, 29 pass   +0.447  0       +0.035  0        0     51,404 cells, 74%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

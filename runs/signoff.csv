@@ -17,3 +17,22 @@ htf_part,setup_slack_ns,0.486929
 htf_part,synth_cells,13878
 htf_part,timed_endpoints,21667
 htf_part,wire_length_um,776192
+naivasha_htf,bench_bist_cycles,5256
+naivasha_htf,bench_seed_cycles,114
+naivasha_htf,bench_seed_interval_cycles,53
+naivasha_htf,bench_vote_rate_pct,100
+naivasha_htf,bench_wide_region_seed_cycles,140
+naivasha_htf,bench_workload_hit_rate_pct,47
+naivasha_htf,cell_area_um2,798717
+naivasha_htf,core_area_um2,6.39491e+06
+naivasha_htf,die_area_um2,6.6248e+06
+naivasha_htf,excepted_endpoints,520
+naivasha_htf,exceptions,11
+naivasha_htf,hold_slack_ns,0.034727
+naivasha_htf,max_delays_ns,8
+naivasha_htf,period_ns,8.695
+naivasha_htf,power_mw,98.6822
+naivasha_htf,setup_slack_ns,0.447235
+naivasha_htf,synth_cells,42452
+naivasha_htf,timed_endpoints,62815
+naivasha_htf,wire_length_um,3.23049e+06
