@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# the outline that 52% utilization gives at the routed cell area, at the row's partition width of 784.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 870000

@@ -30,30 +30,35 @@ name = "shift"
 sdc = ["constraints/htf_part.sdc"]
 
 # Port budgets inside the top
-# The broadcast and parameter buses leave a register at the top strip's
-# centre and the reports are captured there, so each side of the partition
-# edge gets 3.5 ns of the 8.695 ns period.
+# The first entry that matches a port binds, so the groups come before the
+# default. In shift the scan segments are stitched to the top's chains and
+# timed at the shift period.
 [[timing.port]]
-name = "*"
-input_ns = [0.3, 3.5]
-output_ns = [0.0, 3.5]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.3, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 # BIST levels are quasi-static and cross the top strip to the controller
 [[timing.port]]
 name = ["bist_*"]
+modes = ["func", "mbist", "shift"]
 input_ns = [0.3, 5.5]
 output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# scan segments are stitched to the top's chains and timed at the shift period
+# The broadcast and parameter buses leave a register at the top strip's
+# centre and the reports are captured there, so each side of the partition
+# edge gets 3.5 ns of the 8.695 ns period. Scan ports outside shift take the
+# same budget.
 [[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.3, 20.0]
-output_ns = [0.0, 20.0]
+name = "*"
+modes = ["func", "mbist", "shift"]
+input_ns = [0.3, 3.5]
+output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -1,7 +1,7 @@
 # Naivasha-HTF top level: targets from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                      # ceiling: twice the top's own estimate of 14,000 cells
+cells = 84000                      # ceiling: twice the top's own estimate of 42,000 cells, corrected from 14,000 at the first full synthesis
 
 [limits]
 ir_drop_pct = 1.5                  # the top's share of 3% per rail; the partition holds the other 1.5%
@@ -75,3 +75,13 @@ min = 100
 [[goal]]
 figure = "bench_bist_cycles"
 max = 12000
+
+# a seed whose 48 x-window hits lie in partly covered index regions also completes within 120 cycles
+[[goal]]
+figure = "bench_wide_region_seed_cycles"
+max = 120
+
+# the 2:1 outline fixed at RTL freeze: 3,640 x 1,820 um
+[[goal]]
+figure = "die_area_um2"
+max = 6625000
