@@ -329,15 +329,30 @@ inside the die, and a strip of 658 um. The strip holds a 512x32 bank of
 logic, which places at 74% of the core's free area with the partitions and
 macros counted as fixed.
 
-The partition's core is 775.2 by 1,152.9 um inside a die of 784.8 by
-1,160.5 um. Its size comes from the first synthesis: 216,200 um2 of cells,
-plus 30,200 um2 for the scan swap and 18% for the tree and repair, with the
-three lane macros (172,600 um2) at 52% of the core. The lane macros stand
-in one column in R0, each lane's logic in the band under its macro's pin
-edge, and the broadcast input, parameter registers, report and march engine
-at the south end beside the partition pins. Every partition pin is on the
-south edge, on Metal4 at a 3.84 um pitch, grouped as broadcast, parameters,
-clock and reset, report, BIST and scan.
+The partition's core is 775.2 by 1,088.6 um (1,615 sites of 0.48 um and
+288 rows of 3.78 um) inside a die of 784.8 by 1,096.2 um, 860,300 um2. The
+width is the one planned for the row. The height gives 52% utilization at
+the routed cell area: the routed partition of run part-route-1 held
+266,900 um2 of cells and 172,600 um2 of lane macros, and 439,500 um2 at 52%
+is 845,200 um2 of core, or 1,090 um at the fixed width, rounded down to 288
+rows. The first core (305 rows) was sized from the first synthesis with an
+allowance of 18% for the tree and repair, but the cells grew only 5% from
+global placement to routing, so it routed at 49%. The freed 64 um of height
+went to the top's strip.
+
+The lane macros stand in one column in R0 in the middle of the core, each at
+the top of a slot of 82 rows with its lane's logic in the band under its pin
+edge. The broadcast input, parameter registers, report and march engine sit
+in a band of about 160 um at the south end, beside the partition pins. Rows
+stop 8 um short of each macro's west and east edges and 2 um short of its
+north and south edges. With a 2 um margin on every side, the global route of
+the smaller core found its tightest area at the south-west corner of lane
+0's macro, where cells packed against the macro edge left the routes that
+pass the corner 98% of the capacity that detailed routing can fill. The
+wider side margin leaves those tracks to the routes, and the tightest area
+then read 90%, in the west column beside lane 0's macro. Every partition pin
+is on the south edge, on Metal4 at a 3.84 um pitch, grouped as broadcast,
+parameters, clock and reset, report, BIST and scan.
 
 The south pins of the top run west to east as ``cand_data[0]`` to
 ``cand_data[63]``, ``cand_valid``, ``cand_ready``, then the hits-in bus and

@@ -98,6 +98,8 @@ set macros {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  if {[string match "sg13g2_fill_*" [$master getName]] || [string match "sg13g2_decap_*" [$master getName]]} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -114,14 +116,16 @@ if {$level eq "htf_part"} {
   puts "partition utilization"
 
   # Check the utilization
-  # The core was sized for 52% once the clock tree and repair have added the
-  # floorplan's allowance of 18% to the cells of the global placement.
+  # The target is 52% of the core, within a point, at the routed cell area.
+  # On an earlier database the cells are scaled by the growth that the tree,
+  # repair and routing added in the last full run (CHECK_GROWTH, 1.0 once
+  # routed).
   set macro_area 0.0
   foreach inst $macros {
     set master [$inst getMaster]
     set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set growth 1.18
+  set growth 1.05
   if {[info exists ::env(CHECK_GROWTH)]} {
     set growth $::env(CHECK_GROWTH)
   }
@@ -129,9 +133,9 @@ if {$level eq "htf_part"} {
   set projected [expr {100.0 * ($cells_area * $growth + $macro_area) / $core_area}]
   puts [format "  core %.1f x %.1f um, %.0f um2; cells %.0f um2, macros %.0f um2" \
     [microns [$core dx]] [microns [$core dy]] $core_area $cells_area $macro_area]
-  judge [expr {$utilization <= 55.0}] [format "utilization %.1f%%, at most 55%%" $utilization]
-  judge [expr {abs($projected - 52.0) <= 3.0}] \
-    [format "utilization after tree and repair (cells x %.2f) %.1f%%, within 3 points of 52%%" $growth $projected]
+  puts [format "  utilization %.2f%% as placed" $utilization]
+  judge [expr {abs($projected - 52.0) <= 1.0}] \
+    [format "utilization with cells x %.2f %.2f%%, within 51%% to 53%%" $growth $projected]
 
   # Check the pins
   puts "partition pins"

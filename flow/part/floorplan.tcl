@@ -15,16 +15,11 @@ link_design htf_part
 read_sdc $::env(PART_SDC)
 
 # Size the core
-# The first full synthesis gave 14,055 cells, 2,077 of them flops, and
-# 216,240 um2 of cells besides the three lane macros (172,562 um2). The scan
-# swap adds 14.5 um2 a flop (30,150 um2), and the tree and repairs about 18%
-# more, so about 290,700 um2 of cells. With the macros, 52% of the core gives
-# 891,000 um2. At the planned width of 775.2 um (1,615 sites) that is
-# 1,149 um, rounded up to 305 rows of 3.78 um (1,152.9 um).
+# The specification's floorplan section derives the rows and the width.
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {1615 * $site_width}]
-set core_height [expr {305 * $row_height}]
+set core_height [expr {288 * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -44,10 +39,9 @@ make_tracks TopMetal1
 
 # Place the lane macros
 # The three histograms stand in one column in the middle of the core, R0,
-# so that every pin faces the lane logic in the band below its macro. The
-# south band (about 150 um) holds the input registers, the parameter
-# registers, the peak extractor and the march engine. Each lane then gets a
-# slot of 88 rows, with its macro at the top of the slot, and the last macro
+# with every pin facing the lane logic below its macro. The south band holds
+# the input and parameter registers, the peak extractor and the march engine.
+# Each lane gets a slot of rows with its macro at the top, and the last macro
 # ends under the core's top edge.
 set block [ord::get_db_block]
 set macros {}
@@ -64,7 +58,7 @@ set units [$block getDbUnitsPerMicron]
 set master [[lindex $macros 0 1] getMaster]
 set macro_width [expr {double([$master getWidth]) / $units}]
 set macro_height [expr {double([$master getHeight]) / $units}]
-set slot_rows 88
+set slot_rows 82
 set top_row [expr {int(($core_height - $macro_height) / $row_height)}]
 set macro_x [expr {round(($margin_x + ($core_width - $macro_width) / 2) / $site_width) * $site_width}]
 set lane_count [llength $macros]
@@ -80,7 +74,7 @@ foreach entry $macros {
 }
 
 # Cut the rows under the macros
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+cut_rows -halo_width_x 8.0 -halo_width_y 2.0
 
 # Keep the pin bands clear
 # Every signal pin sits on Metal2 along the macro's bottom edge. A band of
