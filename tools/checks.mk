@@ -20,29 +20,38 @@ SRAM_MODELS := \
 
 # Netlists and parasitics of the layouts
 # The top's scan check takes the routed database once it exists, and the
-# placed one until then. Flat timing takes only the routed one.
+# placed one until then. Flat timing takes only the routed one. Extraction
+# runs in OpenROAD on the DEF, with the kit's rules and cut resistances, since
+# the router's own extraction was seen to differ from sign-off's by 35 to
+# 80 ps of slack on the same layouts; it writes one SPEF for each corner.
+OPENROAD       := openroad -exit -no_init
 TOP_FINAL_DB   := $(TOP_BUILD)/7_eco.odb
+TOP_FINAL_DEF  := $(TOP_BUILD)/7_eco.def
 TOP_SCAN_DB    := $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),$(TOP_BUILD)/3_place.odb)
 PART_FINAL_V   := $(CHECK_BUILD)/htf_part_final.v
-PART_FINAL_SPEF := $(CHECK_BUILD)/htf_part_final.spef
+PART_FINAL_SPEF := $(CHECK_BUILD)/htf_part_final_slow.spef
 TOP_SCAN_V     := $(CHECK_BUILD)/naivasha_htf_$(basename $(notdir $(TOP_SCAN_DB))).v
 TOP_FINAL_V    := $(CHECK_BUILD)/naivasha_htf_final.v
-TOP_FINAL_SPEF := $(CHECK_BUILD)/naivasha_htf_final.spef
-RC_RULES       := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+TOP_FINAL_SPEF := $(CHECK_BUILD)/naivasha_htf_final_slow.spef
+RC_RULES       := $(RCX_RULES)
+PART_LEFS      := $(TECH_LEF) $(CELL_LEF) $(LANE_LEF)
+TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS) $(TOP_PART_LEF)
+EXTRACT_FILES  := scripts/extract_spef.tcl flow/common/parasitics.tcl
 
 define write_netlist
 	$(call run_logged,NETLIST_DB=$(1) NETLIST_OUT=$(2) $(PNR) scripts/write_netlist.tcl,$(CHECK_BUILD)/logs/$(notdir $(2)).log,netlist $(notdir $(2)))
 endef
 
 define extract_spef
-	$(call run_logged,SPEF_DB=$(1) SPEF_OUT=$(2) SPEF_RULES=$(RC_RULES) $(PNR) scripts/extract_spef.tcl,$(CHECK_BUILD)/logs/$(notdir $(2)).log,extraction $(notdir $(2)))
+	$(call run_logged,SPEF_DEF=$(1) SPEF_PREFIX=$(2) SPEF_LEFS="$(3)" SPEF_RULES=$(RC_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) scripts/extract_spef.tcl,$(CHECK_BUILD)/logs/$(notdir $(2)).spef.log,extraction $(notdir $(2)))
+	@grep -h "^extract: .* corner" $(CHECK_BUILD)/logs/$(notdir $(2)).spef.log
 endef
 
 $(CHECK_BUILD)/htf_part_final.v: $(PART_BUILD)/final.odb scripts/write_netlist.tcl
 	$(call write_netlist,$<,$@)
 
-$(CHECK_BUILD)/htf_part_final.spef: $(PART_BUILD)/final.odb scripts/extract_spef.tcl
-	$(call extract_spef,$<,$@)
+$(CHECK_BUILD)/htf_part_final_slow.spef: $(PART_BUILD)/final.odb $(EXTRACT_FILES)
+	$(call extract_spef,$(PART_BUILD)/final.def,$(CHECK_BUILD)/htf_part_final,$(PART_LEFS))
 
 $(CHECK_BUILD)/naivasha_htf_3_place.v: $(TOP_BUILD)/3_place.odb scripts/write_netlist.tcl
 	$(call write_netlist,$<,$@)
@@ -55,8 +64,41 @@ TOP_FINAL_INPUT = $(if $(wildcard $(TOP_FINAL_DB)),$(TOP_FINAL_DB),FORCE)
 $(CHECK_BUILD)/naivasha_htf_final.v: $(TOP_FINAL_INPUT) scripts/write_netlist.tcl
 	$(call write_netlist,$(TOP_FINAL_DB),$@)
 
-$(CHECK_BUILD)/naivasha_htf_final.spef: $(TOP_FINAL_INPUT) scripts/extract_spef.tcl
-	$(call extract_spef,$(TOP_FINAL_DB),$@)
+$(CHECK_BUILD)/naivasha_htf_final_slow.spef: $(TOP_FINAL_INPUT) $(EXTRACT_FILES)
+	$(call extract_spef,$(TOP_FINAL_DEF),$(CHECK_BUILD)/naivasha_htf_final,$(TOP_LEFS))
+
+# Timing of each level in every mode and corner
+# Each mode and corner runs in a session of its own on the extracted SPEF, as
+# sign-off times them, and the target fails afterwards if any of them did.
+TIMING_MODES   := func mbist shift
+TIMING_CORNERS := slow fast
+PART_LIBS_slow := $(CELL_SLOW) $(LANE_SLOW)
+PART_LIBS_fast := $(CELL_FAST) $(LANE_FAST)
+TOP_LIBS_slow  := $(TOP_SLOW_LIBS)
+TOP_LIBS_fast  := $(TOP_FAST_LIBS)
+
+define report_level
+	@mkdir -p $(CHECK_BUILD)/logs $(CHECK_BUILD)/timing
+	@failed=""; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$($(1)_LIBS_slow)";; fast) libs="$($(1)_LIBS_fast)";; esac; \
+	  log=$(CHECK_BUILD)/logs/timing_$(2)_$${mode}_$$corner.log; \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$($(1)_LEFS)" \
+	    REPORT_DEF=$(3) REPORT_SPEF=$(CHECK_BUILD)/$(2)_final_$$corner.spef REPORT_SDC=$(4) \
+	    REPORT_OUT=$(CHECK_BUILD)/timing/$(2)_$${mode}_$$corner.rpt \
+	    $(OPENROAD) scripts/report_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  grep -h "^timing: " $$log || tail -20 $$log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "timing $(2): FAIL in$$failed"; exit 1; fi; \
+	echo "timing $(2): PASS in every mode and corner"
+endef
+
+.PHONY: timing-part timing-top
+timing-part: $(PART_FINAL_SPEF) scripts/report_timing.tcl
+	$(call report_level,PART,htf_part,$(PART_BUILD)/final.def,$(PART_SDC))
+
+timing-top: $(TOP_FINAL_SPEF) scripts/report_timing.tcl
+	$(call report_level,TOP,naivasha_htf,$(TOP_FINAL_DEF),$(TOP_SDC))
 
 # Scan shift through every chain
 # The chain lengths come from the segment reports that the stitch steps write.
@@ -99,28 +141,28 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST)
 	$(call xcheck_sim,xcheck_netlist,$(XCHECK_NETLIST))
 
-# Flat timing of both levels in every mode
-# Each mode runs in a session of its own, since its constraints are read once.
-# Every mode runs, and the target fails afterwards if any of them did.
-FLAT_MODES  := func shift mbist
+# Flat timing of both levels in every mode and corner
+# Each mode and corner runs in a session of its own, and the target fails
+# afterwards if any of them did.
 FLAT_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist $(LANE_MACRO)
 FLAT_SDC    := constraints/naivasha_htf.sdc
-FLAT_ENV = FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) \
-  FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_PART_SPEF=$(PART_FINAL_SPEF) FLAT_SDC=$(FLAT_SDC) \
-  SLOW_LIBS="$(CELL_SLOW) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)" \
-  FAST_LIBS="$(CELL_FAST) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)"
+FLAT_LIBS_slow := $(CELL_SLOW) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FLAT_LIBS_fast := $(CELL_FAST) $(foreach macro,$(FLAT_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 flat-timing: $(PART_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 	@mkdir -p $(CHECK_BUILD)/logs
 	@failed=""; \
-	for mode in $(FLAT_MODES); do \
-	  log=$(CHECK_BUILD)/logs/flat_timing_$$mode.log; \
-	  echo "flat timing: $$mode running, log in $$log"; \
-	  FLAT_MODE=$$mode $(FLAT_ENV) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode"; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; esac; \
+	  log=$(CHECK_BUILD)/logs/flat_timing_$${mode}_$$corner.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC) \
+	    FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_TOP_SPEF=$(CHECK_BUILD)/naivasha_htf_final_$$corner.spef \
+	    FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_PART_SPEF=$(CHECK_BUILD)/htf_part_final_$$corner.spef \
+	    $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	  grep -h "^flat timing: \(missing\|$$mode \)" $$log || tail -20 $$log; \
-	done; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "flat timing: FAIL in$$failed"; exit 1; fi; \
-	echo "flat timing: PASS in $(FLAT_MODES)"
+	echo "flat timing: PASS in every mode and corner"
 
 # Full sign-off run
 # Every level is rebuilt to GDS as far as its stages go, then the sign-off
@@ -148,8 +190,11 @@ signoff:
 	$(call signoff_step,partition scan shift,$(MAKE) --no-print-directory scan-sim-part)
 	$(call signoff_step,top scan shift,$(MAKE) --no-print-directory scan-sim-top)
 	$(call signoff_step,unknown values after reset,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,partition timing on the extracted layout,$(MAKE) --no-print-directory timing-part)
+	$(call signoff_step,top timing on the extracted layout,$(MAKE) --no-print-directory timing-top)
 	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
+	$(call signoff_step,partition utilization as routed,$(MAKE) --no-print-directory check-floorplan-part-routed)
 	$(call signoff_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
 	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi

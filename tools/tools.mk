@@ -16,6 +16,8 @@ CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_TYP     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CELL_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+RCX_RULES    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Lane macro
 LANE_MACRO := RM_IHPSG13_2P_256x16_c2_bm_bist
@@ -31,7 +33,7 @@ PYTHON_EXE ?= python3
 # Threads, pinned
 THREADS ?= 8
 
-export THREADS PLATFORM_DIR TECH_LEF CELL_LEF
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEF KIT_TECH_LEF RCX_RULES
 
 # Partition settings for the stage scripts
 PART_ENV := SIGNOFF_MODE=func PART_BUILD=$(PART_BUILD) PART_NETLIST=$(PART_NETLIST) PART_SDC=$(PART_SDC) \
@@ -96,10 +98,11 @@ $(PART_BUILD)/final.odb: $(PART_BUILD)/route.inputs
 	@grep -h "Number of violations" $(PART_BUILD)/logs/5_route.log | tail -1 | sed 's/.*=/route: router violations left:/'
 
 # Partition views, one session for each corner
+# Each reads the corner's SPEF, extracted as sign-off extracts.
 $(PART_VIEWS): $(PART_BUILD)/views.inputs
-	$(call run_logged,CORNERS=slow $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_slow.log,views slow)
-	$(call run_logged,CORNERS=typ $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_typ.log,views typ)
-	$(call run_logged,CORNERS=fast $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_fast.log,views fast)
+	$(call run_logged,CORNERS=slow VIEWS_SPEF=$(PART_VIEW_SPEF)_slow.spef $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_slow.log,views slow)
+	$(call run_logged,CORNERS=typ VIEWS_SPEF=$(PART_VIEW_SPEF)_typ.spef $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_typ.log,views typ)
+	$(call run_logged,CORNERS=fast VIEWS_SPEF=$(PART_VIEW_SPEF)_fast.spef $(PART_ENV) $(PNR) flow/part/views.tcl,$(PART_BUILD)/logs/7_views_fast.log,views fast)
 
 # Partition equivalence, synthesis netlist against the RTL
 # The checker refuses a path through a link and inputs in its own folder, so
