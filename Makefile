@@ -1,6 +1,6 @@
 # Naivasha-HTF build
 
-.PHONY: all ci check-floorplan-part check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
+.PHONY: all ci check-floorplan-part check-floorplan-part-routed check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
 all: views-part
 
 BUILD      := build
@@ -61,8 +61,9 @@ $(PART_BUILD)/route.inputs: $(PART_BUILD)/4_cts.odb FORCE
 $(PART_BUILD)/gds.inputs: $(PART_BUILD)/final.odb FORCE
 	$(call stamp,$(PART_BUILD)/final.def flow/part/gds.py tools/tools.mk)
 
-$(PART_BUILD)/views.inputs: $(PART_BUILD)/final.odb FORCE
-	$(call stamp,$(PART_BUILD)/final.odb $(PART_SDC) flow/common/corners.tcl flow/part/views.tcl tools/tools.mk)
+PART_VIEW_SPEF := $(BUILD)/checks/htf_part_final
+$(PART_BUILD)/views.inputs: $(PART_BUILD)/final.odb $(PART_VIEW_SPEF)_slow.spef FORCE
+	$(call stamp,$(PART_BUILD)/final.odb $(PART_VIEW_SPEF)_slow.spef $(PART_VIEW_SPEF)_fast.spef $(PART_VIEW_SPEF)_typ.spef $(PART_SDC) flow/common/corners.tcl flow/part/views.tcl tools/tools.mk)
 
 # Partition GDS, the routed design with the kit's cell and macro layouts
 $(PART_GDS): $(PART_BUILD)/gds.inputs
@@ -79,6 +80,10 @@ TOP_CHECK_DB  ?= $(BUILD)/top/3_place.odb
 
 check-floorplan-part: $(PART_CHECK_DB)
 	$(call check_floorplan,$(PART_CHECK_DB),flow/part/gplace.tcl,$(PART_BUILD)/logs/check_floorplan.log)
+
+check-floorplan-part-routed: export CHECK_GROWTH = 1.0
+check-floorplan-part-routed: $(PART_BUILD)/final.odb
+	$(call check_floorplan,$(PART_BUILD)/final.odb,flow/part/gplace.tcl,$(PART_BUILD)/logs/check_floorplan_routed.log)
 
 check-floorplan-top: $(TOP_CHECK_DB)
 	$(call check_floorplan,$(TOP_CHECK_DB),flow/top/place.tcl,$(BUILD)/top/logs/check_floorplan.log)
@@ -119,19 +124,4 @@ check-tm2-top: $(TOP_BUILD)/eco.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
 
 # Hand-off views
-# Collect the views that chip integration takes: both levels' GDS, the
-# partition's abstract and timing views, the final netlists and parasitics,
-# and the constraints of every mode.
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(TOP_BUILD)/eco.gds $(PART_BUILD)/final.gds $(PART_VIEWS) $(PART_FINAL_V) $(TOP_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF)
-	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/eco.gds $(HANDOFF)/naivasha_htf.gds
-	cp $(PART_BUILD)/final.gds $(HANDOFF)/htf_part.gds
-	cp $(PART_BUILD)/views/htf_part.lef $(PART_BUILD)/views/htf_part_*.lib $(HANDOFF)/
-	cp $(PART_FINAL_V) $(HANDOFF)/htf_part.v
-	cp $(TOP_FINAL_V) $(HANDOFF)/naivasha_htf.v
-	cp $(PART_FINAL_SPEF) $(HANDOFF)/htf_part.spef
-	cp $(TOP_FINAL_SPEF) $(HANDOFF)/naivasha_htf.spef
-	cp constraints/naivasha_htf.sdc constraints/htf_part.sdc $(HANDOFF)/
-	@echo "handoff: views in $(HANDOFF)"
+include tools/handoff.mk

@@ -1,6 +1,9 @@
 # Naivasha-HTF top constraints
 
 # Select the mode
+# SIGNOFF_MODE names func, mbist or shift. TOP_VIEWS is set while the top's
+# own timing views are written, so that the chip's drivers are not counted
+# into the view's arcs.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -9,6 +12,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode ni {func mbist shift}} {
   error "unknown mode $mode"
 }
+set views [expr {[info exists ::env(TOP_VIEWS)] && $::env(TOP_VIEWS) eq "1"}]
 
 # Core clock
 if {$mode eq "shift"} {
@@ -64,7 +68,9 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+if {!$views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set data_outputs [get_ports {cand_data[*] cand_valid hit_ready seed_ready}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr bist_done bist_fail}]
 set_load 0.010 $data_outputs

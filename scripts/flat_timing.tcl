@@ -2,19 +2,18 @@
 
 # Check the inputs
 set mode $::env(FLAT_MODE)
-puts "flat timing: mode $mode"
+set corner $::env(FLAT_CORNER)
+puts "flat timing: mode $mode, $corner corner"
 set missing {}
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC} {
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC FLAT_LIBS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     lappend missing "$name (not set)"
   } elseif {![file exists $::env($name)]} {
     lappend missing $::env($name)
   }
 }
-set corners {slow fast}
-foreach corner $corners {
-  set variable [string toupper $corner]_LIBS
-  foreach lib $::env($variable) {
+if {[info exists ::env(FLAT_LIBS)]} {
+  foreach lib $::env(FLAT_LIBS) {
     if {![file exists $lib]} {
       lappend missing $lib
     }
@@ -28,12 +27,10 @@ if {[llength $missing] > 0} {
   exit 1
 }
 
-# Read the corners
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $lib
-  }
+# Read the corner
+# Each mode and corner runs in a session of its own, as sign-off times them.
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
 }
 
 # Read and link both levels
@@ -55,13 +52,10 @@ if {[llength $partitions] != 4} {
   exit 1
 }
 
-# Read the parasitics
-# The kit's extraction rules hold one corner, so each SPEF serves both.
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF)
-  foreach part $partitions {
-    read_spef -corner $corner -path $part $::env(FLAT_PART_SPEF)
-  }
+# Read the corner's parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+foreach part $partitions {
+  read_spef -path $part $::env(FLAT_PART_SPEF)
 }
 puts "flat timing: parasitics of the top from $::env(FLAT_TOP_SPEF)"
 puts "flat timing: parasitics of $partitions from $::env(FLAT_PART_SPEF)"
@@ -72,28 +66,18 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
-# Report each corner
-set misses 0
-foreach corner $corners {
-  set setup [sta::worst_slack -corner $corner -max]
-  set hold [sta::worst_slack -corner $corner -min]
-  set failing [expr {$setup < 0.0 || $hold < 0.0}]
-  if {$failing} {
-    incr misses
-  }
-  puts [format "flat timing: %-5s %-4s setup %8.3f ns  hold %8.3f ns  %s" \
-    $mode $corner $setup $hold [expr {$failing ? "MISS" : "pass"}]]
-  if {$setup < 0.0} {
-    report_checks -path_delay max -corner $corner -format full_clock_expanded -digits 3
-  }
-  if {$hold < 0.0} {
-    report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 3
-  }
-}
+# Report the corner
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set failing [expr {$setup < 0.0 || $hold < 0.0}]
+puts [format "flat timing: %-5s %-4s setup %8.3f ns  hold %8.3f ns  %s" \
+  $mode $corner $setup $hold [expr {$failing ? "MISS" : "pass"}]]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 
 # Give the verdict
-if {$misses > 0} {
-  puts "flat timing: $mode FAIL"
+if {$failing} {
+  puts "flat timing: $mode $corner FAIL"
   exit 1
 }
-puts "flat timing: $mode PASS"
+puts "flat timing: $mode $corner PASS"

@@ -98,5 +98,6 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source $flow/../common/parasitics.tcl
+read_extracted_parasitics $build/parasitics
 report_stage route

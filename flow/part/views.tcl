@@ -17,8 +17,10 @@ set ::clock_tree_built 1
 set ::env(PART_VIEWS) 1
 read_sdc $::env(PART_SDC)
 
-# Extract the routed wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Read the corner's extracted wires
+# The views take the parasitics that the hand-off and the reports use, which
+# are extracted as sign-off extracts them.
+read_spef $::env(VIEWS_SPEF)
 
 # Write the timing view
 set views $build/views

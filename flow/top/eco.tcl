@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
 
 # Time the three modes
 # The earlier stages repair hold in func only, so scan paths that reach a
@@ -21,7 +21,7 @@ foreach mode {func mbist} {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
   }
 }
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_nominal_parasitics $build/parasitics
 foreach mode $modes {
   set_mode $mode
   set ::env(SIGNOFF_MODE) $mode
@@ -148,5 +148,5 @@ write_def $build/7_eco.def
 puts "eco: written to $build/7_eco.odb"
 
 # Time the modes again on extracted wires
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+read_nominal_parasitics $build/parasitics
 report_modes after

@@ -105,7 +105,8 @@ write_def $build/final.def
 puts "route: written to $build/final.odb"
 
 # Report timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
+read_extracted_parasitics $build/parasitics
 report_clock_skew -include_internal_latency -scenes slow > $reports/5_route_skew.rpt
 report_clock_skew -include_internal_latency -scenes fast >> $reports/5_route_skew.rpt
 report_top_stage route
