@@ -1,6 +1,6 @@
 # Naivasha-HTF build
 
-.PHONY: all ci check-floorplan-part check-floorplan-part-routed check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
+.PHONY: all ci pictures check-floorplan-part check-floorplan-part-routed check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
 all: views-part
 
 BUILD      := build
@@ -122,6 +122,17 @@ clean-part:
 .PHONY: check-tm2-top
 check-tm2-top: $(TOP_BUILD)/eco.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
+
+# Layout pictures of both levels
+# The top shows the partitions with their own macros and pins, read from the
+# partition's final DEF. Both pictures are committed under doc/.
+PICTURE_LEFS := $(CELL_LEF) $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(LANE_LEF)
+.PHONY: pictures
+pictures: $(TOP_BUILD)/7_eco.def $(PART_BUILD)/final.def $(PART_VIEWS)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(TOP_BUILD)/7_eco.def --lef $(PICTURE_LEFS) $(PART_VIEWS) \
+	  --inside $(PART_BUILD)/final.def --png doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PART_BUILD)/final.def --lef $(CELL_LEF) $(LANE_LEF) \
+	  --png doc/partition.png
 
 # Hand-off views
 include tools/handoff.mk
