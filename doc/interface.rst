@@ -204,15 +204,31 @@ the macro number below, ``k`` runs from 0 to ``N - 1`` and ``L`` from 0 to 11.
 The map holds 16 macros, which serves LANES up to 3. With LANES = 4 the map
 must grow before such a build.
 
-======= =========================================
-m       Macro
-======= =========================================
-0       hit buffer X bank
-1       hit buffer UV bank
-2       stereo histogram 0
-3       stereo histogram 1
-4 + k   histogram of the lane of hypothesis k
-======= =========================================
+== ================================================= ====================================== =====
+m  Instance                                          Kind                                   Ports
+== ================================================= ====================================== =====
+0  ``u_hit_buffer.u_x_bank.u_macro``                 single-port 512x32, hit buffer X bank  A
+1  ``u_hit_buffer.u_uv_bank.u_macro``                single-port 512x32, hit buffer UV bank A
+2  ``u_stereo.g_hist[0].u_hist.u_ram.u_macro``       two-port 256x16, stereo histogram 0    A, B
+3  ``u_stereo.g_hist[1].u_hist.u_ram.u_macro``       two-port 256x16, stereo histogram 1    A, B
+4  ``u_part0.g_lane[0].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 0  A, B
+5  ``u_part0.g_lane[1].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 1  A, B
+6  ``u_part0.g_lane[2].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 2  A, B
+7  ``u_part1.g_lane[0].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 3  A, B
+8  ``u_part1.g_lane[1].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 4  A, B
+9  ``u_part1.g_lane[2].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 5  A, B
+10 ``u_part2.g_lane[0].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 6  A, B
+11 ``u_part2.g_lane[1].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 7  A, B
+12 ``u_part2.g_lane[2].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 8  A, B
+13 ``u_part3.g_lane[0].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 9  A, B
+14 ``u_part3.g_lane[1].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 10 A, B
+15 ``u_part3.g_lane[2].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 11 A, B
+== ================================================= ====================================== =====
+
+A two-port macro is tested through port A and then port B. BIST_RESULT_m
+gives the port in PORT and the first failing address, so a failing read
+points to one macro, one port and one word. The instance names are those of
+the flat netlist, with ``u_partP`` the partition ``P`` of the top.
 
 BIST status pins
 ----------------

@@ -358,7 +358,8 @@ The south pins of the top run west to east as ``cand_data[0]`` to
 ``cand_data[63]``, ``cand_valid``, ``cand_ready``, then the hits-in bus and
 the seeds-in bus in the same way, on Metal4 every 3.36 um, each bus in its
 third of the die. APB, the clocks, the resets, scan and the BIST status pins
-are on the west edge, on Metal3 every 4.2 um.
+are on the west edge, on Metal3 every 4.2 um, north to south in the order of
+the port table of the Naivasha-HTF interface, each bus LSB first.
 
 Signals route on Metal2 to Metal5 at both levels. The partition carries its
 grid on Metal5 and TopMetal1, with Metal5 straps across the lane macros'
