@@ -2,7 +2,7 @@ Own checks and their planted faults (own-checks)
 ================================================
 
 The project's own checks were run on the design and then on a copy with one
-deliberate fault each. Every fault patch in ``tests/faults/`` begins with
+deliberate fault each. Every fault patch in ``tests/cases/faults/`` begins with
 the words "deliberate test bug". Each check passed on the design and failed,
 with the message below, on its fault.
 

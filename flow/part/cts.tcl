@@ -18,8 +18,8 @@ detailed_placement
 # Liberty's fanout limit of 8 binds the clock cells too, so the leaf clusters
 # hold at most 8 sinks. The macro clock pins stay behind their two clock
 # gates and get their branches from there. Cells of the tree stand at most
-# 400 um apart: at 160 and 200 um the builder chained buffers up the core to
-# 15 to 22 levels and 1.6 ns of latency, against 9 levels and 0.96 ns here.
+# 400 um apart, since at closer distances the builder chained buffers up the
+# core and nearly doubled the latency.
 # A skew bound keeps it from spending skew on setup, which the port budgets
 # cannot follow.
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.2

@@ -47,8 +47,8 @@ proc report_modes {stage} {
 report_modes before
 
 # List the ends under the hold margin at either corner
-# The margin covers the spread between this extraction and sign-off's,
-# which read the first miss 0.010 ns worse at the fast corner.
+# The margin covers the corners' capacitance scaling, which this nominal
+# extraction leaves out, and the spread to sign-off's extraction.
 set hold_margin 0.05
 proc hold_misses {margin} {
   set pins {}

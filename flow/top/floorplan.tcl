@@ -1,26 +1,4 @@
 # Top floorplan
-#
-# The die is 3,640 by 1,820 um, twice as wide as it is tall. The partition
-# abstract is 784.8 by 1,118.9 um, so the row of four with three channels is
-# 3,258.7 um wide and stands flush with the north edge of the core. Synthesis
-# gives the top's own logic 925,700 um2 in 61,500 cells, and the scan swap,
-# port buffers and repair at placement bring it to 1.14 mm2. The core less the
-# partitions, their channels and the top's four macros (274,500 um2) leaves
-# 2.47 mm2 for it, in the strip and in the two bands at the ends of the row,
-# so the top is at 46% after placement, with room for the clock tree and hold
-# repair. The strip below the row is 658 um high. It holds a hit-buffer macro
-# (191 um) at the south edge and leaves about 450 um above it for the coarse
-# index and the broadcast launch registers, below the partition pins. Each
-# channel is the width that brings the partition pitch to the largest
-# multiple of 0.48 um (the vertical track pitch) under the abstract's width
-# plus 40 um, 39.84 um here, so that every partition pin lands on a top track.
-# Bus pins stand on Metal4 every 3.36 um, so candidates and seeds span 222 um
-# each and hits 111 um. Hits are centred on the die between the two hit-buffer
-# banks, which stand 160 um apart, and seeds are centred in the east third.
-# Candidates start 60 um from the south-west corner, with the stereo
-# histograms east of them, so that all three buses stay within their thirds.
-# The west-edge pins stand on Metal3 every 4.2 um, 504 um in all, from 20 um
-# below the partition row down.
 
 # Read the design
 read_lef $::env(TECH_LEF)
