@@ -1,71 +1,134 @@
 Integration notes
 =================
 
-Naivasha-HTF is handed to chip integration as a hard block: the top level
-``naivasha_htf`` with its four partitions merged into one GDS. This page
-tells you what you receive, how to place and connect the block, and what is
-still open. The ports, word formats and registers are in the Naivasha-HTF
-interface, and the behaviour in the Naivasha-HTF specification.
+Naivasha-HTF is handed to you as a hard block: the top level ``naivasha_htf``
+with its four ``htf_part`` partitions and 16 SRAMs merged into one GDS. These
+notes tell you what you receive, how to place, supply and clock the block,
+how to run its test and BIST, and what is still open. The ports, word formats
+and registers are in the Naivasha-HTF interface, and the behaviour in the
+Naivasha-HTF specification.
 
-Views
------
+What you receive
+----------------
 
-``make handoff`` collects the views in ``build/handoff/``:
+``make handoff`` builds every view from the final databases into
+``build/handoff/`` and lists them, with the commit they come from, in
+``MANIFEST.tsv``.
 
-========================= ===================================================
-File                      Contents
-========================= ===================================================
-naivasha_htf.gds          the top with the partitions and SRAMs merged
-htf_part.gds              the partition alone
-htf_part.lef              the partition's abstract
-htf_part_slow.lib,        the partition's timing views at the slow, typical
-htf_part_typ.lib,         and fast corners, each written in a session of its
-htf_part_fast.lib         own from constraints without driving cells
-naivasha_htf.v,           the final netlists of both levels
-htf_part.v
-naivasha_htf.spef,        parasitics extracted from the final layouts
-htf_part.spef
-naivasha_htf.sdc,         the constraints of both levels; each reads
-htf_part.sdc              ``SIGNOFF_MODE`` (func, mbist or shift)
-========================= ===================================================
+=============================== ==============================================
+File                            Contents
+=============================== ==============================================
+naivasha_htf.gds                the top with the partitions and SRAMs merged
+htf_part.gds                    the partition alone
+naivasha_htf.lef                the top's abstract: pins, obstructions, and
+                                the TopMetal2 straps as VDD and VSS pins
+htf_part.lef                    the partition's abstract
+naivasha_htf_{slow,typ,fast}    the top's timing views, one corner each
+.lib
+htf_part_{slow,typ,fast}.lib    the partition's timing views, one corner each
+naivasha_htf_flat.v             the flat netlist of both levels
+naivasha_htf_{slow,typ,fast}    the top's parasitics at each corner
+.spef
+htf_part_{slow,typ,fast}.spef   the partition's parasitics at each corner
+naivasha_htf_{func,mbist,shift} plain constraints of the top, one mode each
+.sdc
+htf_part_{func,mbist,shift}.sdc plain constraints of the partition
+pin_order.rst                   every port of both levels with its edge,
+                                layer and position
+=============================== ==============================================
 
-The GDS carries no seal ring and no fill. Add metal fill at the chip level.
+Each timing view is written in a session with its corner alone, from
+constraints without port drivers, so that the view holds the block's own
+delays. The parasitics are extracted with the kit's rules and cut
+resistances, and the slow and fast files carry 12% more and 12% less
+capacitance than the typical one. The flat netlist is the partition's final
+netlist followed by the top's, both written from the routed databases
+without fill, tap or other cells that have no signal pin, so the SRAM macros
+are its only undefined modules. The same two netlists run in the gate-level
+simulations of sign-off. The plain constraints are written by the timer
+from ``constraints/naivasha_htf.sdc`` and ``constraints/htf_part.sdc``,
+which stay the source: they need neither an environment variable nor the
+sign-off installation. The pin table is generated from the final DEF files
+and checked against the order in the specification.
+
+The GDS carries no seal ring and no metal fill. Add fill at the chip level.
 
 Placement and supplies
 ----------------------
 
-The die is 3,640 by 1,820 um. The link block abuts the south edge, where the
-three buses sit in the pin order of the Naivasha-HTF specification
-("Floorplan"). APB, clocks, resets, scan and the BIST status pins are on the
-west edge. Connect the chip's core ring to both ends of every TopMetal2
-strap at the east and west edges: the IR drop of the top level was computed
-with the grid fed only there. VDD and VSS are the only supplies, and the
-SRAMs' VDDARRAY! is on VDD.
+The block is 3,640 by 1,820 um. Place it with the link block against its
+south edge, where the three buses sit west to east: candidates out, hits in,
+seeds in, each LSB first with its handshake at its east end, on Metal4 every
+3.36 um. APB, the clocks, the resets, scan and the BIST status pins are on the
+west edge, on Metal3 every 4.2 um.
 
-Timing
-------
+VDD and VSS are the only supplies. The top's grid ends in TopMetal2 straps,
+10 um wide with 20 um gaps, across the whole die. Join your core ring to both
+ends of every strap, at the west and the east edge: the IR-drop figures in the
+README were computed with the grid fed there and nowhere else. The SRAMs'
+VDDARRAY! is on VDD. Keep 5 um between your TopMetal2 ring and the straps
+where they run side by side.
 
-The budgets at the ports are those of the locked targets: 3.5 ns in and out
-on the three data buses against ``clk``, 10 ns on APB and the BIST status
-against ``pclk``, and 20 ns on the scan ports in shift, all counted from the
-mean clock arrival at the port registers. ``pclk`` is asynchronous to
-``clk``. ``rst_n`` and ``presetn`` are asynchronous, asserted at once and
-released through synchronizers in the block. Hold each reset low for at
-least 100 ns with both clocks running.
+Clocks and resets
+-----------------
 
-Test
+``clk`` is the core clock, 115 MHz (8.695 ns), and ``pclk`` the APB clock,
+50 MHz, asynchronous to ``clk``. Both enter on the west edge. The block
+balances its own tree, so drive each pin from your tree's leaf level.
+
+``rst_n`` resets the whole ``clk`` domain and ``presetn`` only the APB side
+of the bridge and the synchronizers of the BIST status pins. Each is
+asserted asynchronously and released through a two-stage synchronizer inside
+the block. Hold each low for at least 100 ns with both clocks running. While
+``rst_n`` is low or being released, ``hit_ready``, ``seed_ready`` and
+``cand_valid`` are low, and an APB access waits.
+
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The data buses take 3.5 ns outside the block against ``clk``, APB
+and the BIST status pins 10 ns against ``pclk``, and the scan ports 20 ns in
+shift at the 40 ns shift period. Inside the block, the partitions are timed
+alone against these budgets, derived in the specification:
+
+============================ ============ ============== =============== ==========
+Partition ports              Modes        Input, max     Output, max     Input, min
+============================ ============ ============== =============== ==========
+bc_*, prm_*, pk_*, part_id   all          3.5 ns         3.5 ns          0.3 ns
+bist_*                       all          5.5 ns         5.5 ns          0.3 ns
+scan_*, scan_mode            func, mbist  3.5 ns         3.5 ns          0.3 ns
+scan_*, scan_mode            shift        20 ns          20 ns           0.3 ns
+============================ ============ ============== =============== ==========
+
+Scan
 ----
 
-Scan has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each of 903 or 904
-flops. Hold ``scan_mode`` high for the whole test. In ``scan_mode`` the APB
-side runs from ``clk``, the reset synchronizers are bypassed and no SRAM is
-clocked, so shift and capture both run on ``clk`` at up to 25 MHz. Memory
-BIST is started over APB (BIST_CTRL.START) and reports over APB and on
-``bist_done`` and ``bist_fail``. A run takes about 5,140 core cycles after
-the core has drained.
+Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain ``i``
+is top segment ``i`` followed by segment ``i mod 4`` of partition ``i div 4``.
+Hold ``scan_mode`` high for the whole test and use ``scan_en`` to shift. In
+``scan_mode`` the APB side runs from ``clk``, the reset synchronizers are
+bypassed, the register clock gates are open while ``scan_en`` is high, and no
+SRAM is clocked, so shift and capture both run on ``clk`` at up to 25 MHz. The
+chain lengths of the final netlists are in ``runs/``, in the record of the
+release run.
 
-Open items
-----------
+Memory BIST
+-----------
 
-The block is not signed off. ``signoff/pending`` lists each open item with
-its figure, and the README gives the state of every target.
+Start BIST by writing 1 to BIST_CTRL.START over APB. The core stops taking
+hits and seeds, waits until every accepted seed has its record queued, and
+then runs March C- on all 16 macros at once, through their own BIST ports.
+When ``bist_done`` rises, read BIST_STATUS and BIST_CYCLES, and for each
+macro ``m`` read BIST_RESULT_m: bit 31 is the fail flag, bit 9 the port and
+bits 8:0 the first failing address. The interface's macro table gives, for
+each ``m``, the instance, kind and ports. ``bist_fail`` stays high from the
+first miscompare until the next start. A run takes 5,133 core cycles by
+BIST_CYCLES once the core has drained.
+
+What is open
+------------
+
+The README's table gives the state of every target with the run that
+measured it, and ``signoff/pending`` lists each open item with its figure and
+cause. Read both before you sign off the chip.

@@ -457,3 +457,31 @@ macro enable low, raises BIST_EN, waits two more, runs March C- on port A and
 then on port B of each lane macro, lowers the enables, waits two cycles,
 drops BIST_EN, waits two more and raises bist_done. Results hold until the
 next run.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition is timed alone against budgets at its ports, counted from the
+mean clock arrival at its registers. The broadcast and parameter buses
+leave registers at the centre of the top strip and the reports are captured
+there, so the 8.695 ns period is split evenly: 3.5 ns outside the
+partition's edge, 3.5 ns inside, and about 1.7 ns for the clock's spread,
+uncertainty and setup. The BIST ports are levels that change only with every
+macro enable low in the cycles before and after, and they run up to about
+4 mm of repeated wire to the controller at the west end of the strip, so
+they take 5.5 ns outside. In shift the scan ports take half of the 40 ns
+period, and outside shift they carry no data and take the buses' budget.
+The fastest launch at the top (clock to output and a short wire at the fast
+corner) gives every input 0.3 ns of hold.
+
+============ ======= ============== =============== ===========
+Ports        Modes   Input, max     Output, max     Input, min
+============ ======= ============== =============== ===========
+bc_*, prm_*, all     3.5 ns         3.5 ns          0.3 ns
+pk_*, part_id
+bist_*       all     5.5 ns         5.5 ns          0.3 ns
+scan_*,      func,   3.5 ns         3.5 ns          0.3 ns
+scan_mode    mbist
+scan_*,      shift   20 ns          20 ns           0.3 ns
+scan_mode
+============ ======= ============== =============== ===========
