@@ -87,17 +87,27 @@ module htf_tb;
     if (errors <= 20) $display("[%0t] ERROR %s", $time, message);
   endfunction
 
+  // A stop request lets the clock finish its high phase and then holds it low.
+  bit clk_stop;
+  bit pclk_stop;
+
   initial begin
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stop || clk) clk = ~clk;
+    end
   end
 
   initial begin
     pclk = 0;
     #(pclk_phase_ns);
-    forever #10.0 pclk = ~pclk;
+    forever begin
+      #10.0;
+      if (!pclk_stop || pclk) pclk = ~pclk;
+    end
   end
 
   // watchdog
@@ -135,6 +145,7 @@ module htf_tb;
   int  log_window[$];
   int  log_event[$];
   longint log_accept[$];
+  longint log_delivered[$];
   longint last_record_cycle;
 
   function automatic string fields(bit [63:0] r);
@@ -188,6 +199,7 @@ module htf_tb;
           log_window.push_back(expect_rec.x_window);
           log_event.push_back(expect_rec.event_number);
           log_accept.push_back(expect_rec.accepted);
+          log_delivered.push_back(cycle);
         end
       end
 
@@ -260,23 +272,36 @@ module htf_tb;
 
   bit apb_abort;
 
+  // In scan mode the APB side runs from clk, so the bench drives it from clk too.
+  bit apb_on_clk;
+
+  task automatic apb_rise();
+    if (apb_on_clk) @(posedge clk);
+    else @(posedge pclk);
+  endtask
+
+  task automatic apb_fall();
+    if (apb_on_clk) @(negedge clk);
+    else @(negedge pclk);
+  endtask
+
   task automatic apb_access(input bit write, input int addr, input int data,
                             output int rdata, output bit err, output bit done);
     int waited;
     done = 0;
     rdata = 0;
     err = 0;
-    @(posedge pclk);
+    apb_rise();
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
     apb_paddr <= addr[11:0];
     apb_pwdata <= data;
-    @(posedge pclk);
+    apb_rise();
     apb_penable <= 1;
     waited = 0;
     forever begin
-      @(negedge pclk);
+      apb_fall();
       if (apb_abort) break;
       if (apb_pready) begin
         rdata = apb_prdata;
@@ -290,7 +315,7 @@ module htf_tb;
         break;
       end
     end
-    if (!apb_abort) @(posedge pclk);
+    if (!apb_abort) apb_rise();
     apb_psel <= 0;
     apb_penable <= 0;
   endtask
@@ -575,6 +600,7 @@ module htf_tb;
 
   task automatic bist_run(bit check_results, string what);
     int value;
+    int words_before;
     longint start;
     int waited;
     int earlier;
@@ -582,10 +608,16 @@ module htf_tb;
     reg_write(A_BIST_CTRL, 1);
     model.bist_run();
     start = cycle;
+    words_before = hits_taken + seeds_taken;
     waited = 0;
     while (!(bist_done && done_rises > earlier)) begin
       @(posedge clk);
       waited++;
+      // Acceptance stops at the request, and the run alone outlasts this many cycles. The buses
+      // resume a few cycles before bist_done rises, so the count is taken here.
+      if (waited == BIST_RUN_CYCLES)
+        check(hits_taken + seeds_taken == words_before,
+              $sformatf("%s: %0d words taken after the BIST request", what, hits_taken + seeds_taken - words_before));
       if (waited > 20000) begin
         check(0, $sformatf("%s: bist_done never rose", what));
         return;
@@ -667,6 +699,74 @@ module htf_tb;
       push_sync(1);
       small_event(2, 4);
       wait_idle(6000, "event after BIST");
+    end
+
+    // back-to-back runs from idle, then a request while seeds drain
+    if (!faulty) begin
+      step("back-to-back runs");
+      bist_status_run("first of two runs", 0);
+      bist_status_run("second of two runs", 1);
+      push_sync(2);
+      step("a request while seeds drain");
+      workload_event(3, 8);
+      wait_seeds(3);
+      bist_status_run("BIST while seeds drain", 1);
+      push_sync(4);
+      small_event(5, 4);
+      wait_idle(6000, "event after a run in the drain");
+    end
+  endtask
+
+  // A clean run watched through BIST_STATUS and STATUS.BIST_BUSY. The drain ahead of a run is not
+  // part of it, so BIST_CYCLES is the same after every run.
+  task automatic bist_status_run(string what, bit read_in_run);
+    int value;
+    int state;
+    int waited;
+    int earlier;
+    int words_before;
+    earlier = done_rises;
+    expect_fail_pin = 0;
+    reg_write(A_BIST_CTRL, 1);
+    model.bist_run();
+    words_before = hits_taken + seeds_taken;
+
+    // read the state just after the request
+    reg_read(A_BIST_STATUS, state);
+    reg_read(A_STATUS, value);
+    $display("[%0t] %s: BIST_STATUS %h, STATUS %h after the request", $time, what, state, value);
+    check(state[1] == 0 && (state[2] ^ state[3]) && !(state[3] && state[0]),
+          $sformatf("%s: BIST_STATUS %h after the request, expected PENDING or RUNNING alone", what, state));
+    check(value[4] == 1, $sformatf("%s: STATUS.BIST_BUSY low after the request (STATUS %h)", what, value));
+
+    // read it again in mid-run
+    if (read_in_run) begin
+      wait_cycles(2000);
+      reg_read(A_BIST_STATUS, state);
+      reg_read(A_STATUS, value);
+      check((state & 'hF) == 'h8, $sformatf("%s: BIST_STATUS %h in mid-run, expected RUNNING alone", what, state));
+      check(value[4] == 1, $sformatf("%s: STATUS.BIST_BUSY low in mid-run (STATUS %h)", what, value));
+    end
+    check(hits_taken + seeds_taken == words_before,
+          $sformatf("%s: %0d words taken after the BIST request", what, hits_taken + seeds_taken - words_before));
+
+    // wait for the end and read the results
+    waited = 0;
+    while (!(bist_done && done_rises > earlier) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(waited < 20000, $sformatf("%s: bist_done never rose", what));
+    reg_read(A_BIST_STATUS, state);
+    check((state & 'hF) == 1, $sformatf("%s: BIST_STATUS %h after the run", what, state));
+    reg_read(A_STATUS, value);
+    check(value[4] == 0, $sformatf("%s: STATUS.BIST_BUSY high after the run (STATUS %h)", what, value));
+    reg_read(A_BIST_CYCLES, value);
+    $display("[%0t] %s: BIST_CYCLES %0d", $time, what, value);
+    check(value == BIST_RUN_CYCLES, $sformatf("%s: BIST_CYCLES %0d, expected %0d", what, value, BIST_RUN_CYCLES));
+    for (int m = 0; m < MACROS; m++) begin
+      reg_read(A_BIST_RESULT + 4 * m, value);
+      check(value == 0, $sformatf("%s: BIST_RESULT_%0d %h after a clean run", what, m, value));
     end
   endtask
 
@@ -1056,6 +1156,235 @@ module htf_tb;
     wait_idle(30000, "after BIST");
     apb_reset(100.0);
     check(!bist_done && !bist_fail, "BIST pins high after the APB reset");
+
+    // an APB reset with both clocks stopped, as a read completes and with the BIST pins high
+    step("an APB reset with both clocks stopped, as a read completes");
+    wait_cycles(20);
+    check(bist_done, "bist_done low ahead of the stopped APB reset");
+    fork
+      begin
+        apb_access(0, A_ID, 0, rdata, err, done);
+      end
+      begin
+        @(posedge apb_pready);
+        #1.0;
+        stop_clocks();
+        check(apb_pready && apb_prdata == ID_VALUE, $sformatf("read of ID not completing as the clocks stop: pready %b prdata %h",
+                                                               apb_pready, apb_prdata));
+        apb_reset_stopped();
+        start_clocks();
+      end
+    join
+    check(done && !err && rdata == ID_VALUE, $sformatf("read of ID across the stopped APB reset: done %b pslverr %b data %h", done, err, rdata));
+    reg_check(A_ID);
+    reg_check(A_THRESH);
+
+    // an APB reset with both clocks stopped and a write waiting
+    step("an APB reset with both clocks stopped and a write waiting");
+    stop_run();
+    fork
+      apb_access(1, A_GEOM + 4 * G_WIN, 'h321, rdata, err, done);
+      begin
+        repeat (2) @(posedge pclk);
+        #1.0;
+        stop_clocks();
+        apb_abort = 1;
+        apb_reset_stopped();
+        start_clocks();
+      end
+    join
+    apb_abort = 0;
+    check(!done, "write completed across an APB reset");
+    reg_read(A_GEOM + 4 * G_WIN, value);
+    check(value == model.cfg.win[0] || value == 'h321, $sformatf("WIN_0 %h after an APB reset with the clocks stopped", value));
+    if (value == 'h321) void'(model.reg_write(A_GEOM + 4 * G_WIN, value));
+    reg_check(A_ID);
+    reg_check(A_CTRL);
+
+    // Core resets with both clocks stopped, with records held in the queue, the next event
+    // loading and a read waiting. The short first event lets the second load behind its records.
+    for (int restart = 0; restart < 2; restart++) begin
+      step(restart ? "a core reset from stopped clocks, released with the clocks running"
+                   : "a core reset asserted and released with both clocks stopped");
+      stop_run();
+      program_config(stim.target);
+      reg_write(A_THRESH, 'h12);
+      reg_write(A_CTRL, 1);
+      ready_low = 1;
+      small_event(number, 2);
+      workload_event(number + 1, 16);
+      number += 2;
+      value = 0;
+      while (!(cand_valid && hit_ready) && value < 3000) begin
+        @(posedge clk);
+        value++;
+      end
+      check(cand_valid && hit_ready, "no record queued and no load running ahead of the stopped core reset");
+      fork
+        apb_access(0, A_THRESH, 0, rdata, err, done);
+        begin
+          repeat (2) @(posedge pclk);
+          #1.0;
+          core_reset_stopped(restart);
+        end
+      join
+      ready_low = 0;
+      check(done && !err && rdata == 'h34,
+            $sformatf("read of THRESH waiting across the stopped core reset: done %b pslverr %b data %h, expected 34", done, err, rdata));
+      check_reset_registers(restart ? "after a stopped core reset released with clocks" : "after a stopped core reset");
+      resume_after_core_reset(number);
+      for (int e = 0; e < 2; e++) workload_event(number + e, 4);
+      number += 2;
+      wait_idle(30000, "after a core reset with the clocks stopped");
+    end
+
+    // scan mode holds every macro clock off, through loads, scrubs and a BIST request
+    step("macro clocks held off in scan mode");
+    scan_mode_traffic(number);
+    number += 4;
+  endtask
+
+  // ---------------------------------------------------------------- stopped clocks and scan mode
+
+  // stop both clocks low, clear of their edges
+  task automatic stop_clocks();
+    clk_stop = 1;
+    pclk_stop = 1;
+    #25.0;
+    check(!clk && !pclk, "clocks not stopped low");
+  endtask
+
+  task automatic start_clocks();
+    clk_stop = 0;
+    pclk_stop = 0;
+  endtask
+
+  function automatic void check_core_outputs(string when);
+    check(!hit_ready && !seed_ready && !cand_valid,
+          $sformatf("%s: hit_ready %b seed_ready %b cand_valid %b", when, hit_ready, seed_ready, cand_valid));
+  endfunction
+
+  // The reset is asserted with no clock running, so only an asynchronous reset clears the
+  // outputs. Either it is released before the clocks restart, or the clocks run through its end.
+  task automatic core_reset_stopped(bit restart_in_reset);
+    $display("[%0t] core reset with the clocks stopped: hit_ready %b seed_ready %b cand_valid %b", $time, hit_ready, seed_ready, cand_valid);
+    stop_clocks();
+    rst_n = 0;
+    release_edges = 0;
+    run_low = 1;
+    model.core_reset();
+    apb_hold_after_core_reset();
+    #0.2;
+    check_core_outputs("0.2 ns into a core reset with the clocks stopped");
+    #100.0;
+    check_core_outputs("100 ns into a core reset with the clocks stopped");
+    check(!apb_pready, "apb_pready high in a core reset");
+    if (restart_in_reset) begin
+      start_clocks();
+      wait_cycles(12);
+      #(2.0);
+    end
+    rst_n = 1;
+    #1.0;
+    check_core_outputs("after the core reset's release, before the next clock edge");
+    check(!apb_pready, "apb_pready high before the core has left reset");
+    if (!restart_in_reset) begin
+      #10.0;
+      check_core_outputs("10 ns after the core reset's release with the clocks stopped");
+      start_clocks();
+    end
+  endtask
+
+  task automatic apb_reset_stopped();
+    presetn = 0;
+    pin_hold = 2;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    #0.2;
+    check(!apb_pready && !apb_pslverr && apb_prdata == 0 && !bist_done && !bist_fail,
+          $sformatf("APB outputs 0.2 ns into an APB reset with the clocks stopped: pready %b pslverr %b prdata %h bist_done %b bist_fail %b",
+                    apb_pready, apb_pslverr, apb_prdata, bist_done, bist_fail));
+    #100.0;
+    presetn = 1;
+    #1.0;
+    check(!apb_pready && !apb_pslverr && apb_prdata == 0 && !bist_done && !bist_fail,
+          $sformatf("APB outputs after the APB reset's release, before the next clock edge: pready %b pslverr %b prdata %h bist_done %b bist_fail %b",
+                    apb_pready, apb_pslverr, apb_prdata, bist_done, bist_fail));
+  endtask
+
+  // every register at its reset value, read before RUN is set again
+  task automatic check_reset_registers(string when);
+    int value;
+    reg_check(A_ID);
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    reg_check(A_THRESH);
+    reg_read(A_BIST_STATUS, value);
+    check(value == 0, $sformatf("BIST_STATUS %h %s", value, when));
+    reg_read(A_BIST_CYCLES, value);
+    check(value == 0, $sformatf("BIST_CYCLES %0d %s", value, when));
+    for (int m = 0; m < MACROS; m++) begin
+      reg_read(A_BIST_RESULT + 4 * m, value);
+      check(value == 0, $sformatf("BIST_RESULT_%0d %h %s", m, value, when));
+    end
+    for (int a = A_CNT_SEEDS; a <= A_CNT_WINDOW; a += 4) reg_check(a);
+    for (int k = 0; k < NHYP; k++) reg_check(A_LANE_HITS + 4 * k);
+    for (int l = 0; l < 12; l++)
+      for (int f = 0; f < 6; f++)
+        if (!(f == G_DZB && is_x_layer(l))) reg_check(A_GEOM + 'h20 * l + 4 * f);
+  endtask
+
+  // Scan mode with scan_en low: events load, histograms are scrubbed and a BIST run is asked
+  // for, and the macro models fail on any clock edge. BIST results in scan mode are not
+  // defined, so both resets end the mode and a clean run follows.
+  task automatic scan_mode_traffic(int number);
+    int value;
+    wait_idle(30000, "ahead of scan mode");
+    @(negedge clk);
+    #1.0;
+    scan_mode = 1;
+    htf_macro_probe_pkg::scan_mode = 1;
+    apb_on_clk = 1;
+    pin_hold = 1 << 30;
+    wait_cycles(20);
+
+    // load two events without seeds
+    for (int e = 0; e < 2; e++) begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      stim.ev_clear();
+      for (int n = 0; n < 40; n++) stim.ev_add(n % 12, 1000 * n + 7 * e);
+      stim.ev_words(words);
+      push_event(number + e, words, seeds);
+    end
+    wait_idle(20000, "events in scan mode");
+    wait_cycles(400);
+
+    // ask for a run
+    reg_write(A_BIST_CTRL, 1);
+    model.bist_run();
+    wait_cycles(200);
+    reg_read(A_BIST_STATUS, value);
+    $display("[%0t] scan mode: BIST_STATUS %h 200 cycles after the request", $time, value);
+    wait_cycles(6000);
+
+    // leave scan mode through both resets
+    @(negedge clk);
+    #1.0;
+    scan_mode = 0;
+    htf_macro_probe_pkg::scan_mode = 0;
+    apb_on_clk = 0;
+    pin_hold = 0;
+    fork
+      core_reset(100.0);
+      apb_reset(100.0);
+    join
+    apb_hold_after_core_reset();
+    resume_after_core_reset(number + 2);
+    push_sync(number + 2);
+    small_event(number + 3, 4);
+    wait_idle(20000, "after scan mode");
+    bist_run(1, "BIST after scan mode");
   endtask
 
   // ---------------------------------------------------------------- design review cases
@@ -1338,6 +1667,11 @@ module htf_tb;
       wait_idle(10000, "case (d)");
     end
 
+    // (e) a late stereo scrub decides when the next event's seeds start
+    step("(e) a stereo scrub late against the lanes, and the next event's first seed");
+    late_stereo_scrub(number);
+    number += 2;
+
     // (c) 480 evenly spread x hits and windows 1.6 regions wide
     step("(c) 480 evenly spread x hits and windows 1.6 regions wide");
     begin
@@ -1378,6 +1712,70 @@ module htf_tb;
       wait_idle(10000, "case (c)");
       $display("FIGURE wide_region_seed_cycles %0d", max_latency(48, first));
     end
+  endtask
+
+  // Event A ends with x tracks of 6 x hits and 24 stereo hits, so its lanes finish long before
+  // its stereo passes. Event B loads a few hits at once, so the scrub of the stereo histogram
+  // that B's first seed uses is the last condition of its admission. Stereo passes alternate
+  // histograms, and that one was last used by A's next-to-last pass.
+  task automatic late_stereo_scrub(int number);
+    bit [31:0] words[$];
+    bit [63:0] seeds[$];
+    bit [63:0] seed;
+    htf_event ev;
+    seed_result_t result;
+    int first;
+    int a_records[$];
+    int b_records[$];
+    longint gap;
+
+    // event A
+    stim.ev_clear();
+    seed = stim.make_seed(4096 * 3 + 1500, 0, 0, 0);
+    for (int j = 0; j < 6; j++) stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 4, seed));
+    for (int i = 0; i < 6; i++) seeds.push_back(stim.make_seed(4096 * 3 + 1500, 0, 0, 100 + i));
+    stim.add_stereo(seeds, number, 4, 1);
+    ev = stim.ev_model(number);
+    foreach (seeds[i]) begin
+      result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+      check(result.x_found && result.x_window == 6 && result.uv_reads == 24, "case (e) event A built wrong");
+    end
+    stim.ev_words(words);
+    push_event(number, words, seeds);
+
+    // event B, pushed at once
+    stim.ev_clear();
+    seeds.delete();
+    seed = stim.make_seed(4096 * 9 + 700, 0, 0, 110);
+    for (int j = 0; j < 6; j++) stim.ev_add(x_layer(j), htf_model::lane_pred(stim.target, x_layer(j), 6, seed));
+    seeds.push_back(seed);
+    seeds.push_back(stim.make_seed(4096 * 9 + 700, 0, 0, 111));
+    stim.add_stereo(seeds, number + 1, 2, 2);
+    ev = stim.ev_model(number + 1);
+    foreach (seeds[i]) begin
+      result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+      check(result.x_found && result.rec[2], "case (e) event B built wrong");
+    end
+    stim.ev_words(words);
+    push_event(number + 1, words, seeds);
+
+    first = log_latency.size();
+    wait_idle(10000, "case (e)");
+    for (int i = first; i < log_latency.size(); i++) begin
+      if (log_event[i] == number) a_records.push_back(i);
+      if (log_event[i] == number + 1) b_records.push_back(i);
+    end
+    check(a_records.size() == 6 && b_records.size() == 2,
+          $sformatf("case (e): %0d records of event A and %0d of B", a_records.size(), b_records.size()));
+    if (a_records.size() < 2 || b_records.size() == 0) return;
+
+    // The scrub takes 128 cycles after the record, which leaves the output queue a few cycles
+    // after its push, so 8 cycles are kept as margin.
+    gap = log_accept[b_records[0]] - log_delivered[a_records[a_records.size() - 2]];
+    $display("[%0t] case (e): A's last records out at %0d and %0d, B's first seed accepted at %0d, %0d cycles after A's next-to-last record",
+             $time, log_delivered[a_records[a_records.size() - 2]], log_delivered[a_records[a_records.size() - 1]],
+             log_accept[b_records[0]], gap);
+    check(gap >= 120, $sformatf("case (e): B's first seed accepted %0d cycles after the last record of its stereo histogram, before its scrub of 128 cycles ended", gap));
   endtask
 
   // R5: output backpressure over several seed intervals
@@ -1607,6 +2005,10 @@ module htf_tb;
     expect_fail_pin = 0;
     pin_hold = 0;
     apb_abort = 0;
+    apb_on_clk = 0;
+    clk_stop = 0;
+    pclk_stop = 0;
+    htf_macro_probe_pkg::scan_mode = 0;
     first_after_resync = 0;
     $display("[%0t] test %s, seed %0d, clk %0.3f ns", $time, test_name, seed_value, period_ns);
 

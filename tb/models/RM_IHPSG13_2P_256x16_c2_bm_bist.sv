@@ -2,6 +2,15 @@
 
 `timescale 1ns/1ps
 
+// Bench-driven levels that the macro models check against. Either model may be read
+// first, so each holds the package behind the same guard.
+`ifndef HTF_MACRO_PROBE_PKG
+`define HTF_MACRO_PROBE_PKG
+package htf_macro_probe_pkg;
+  bit scan_mode = 1'b0;
+endpackage
+`endif
+
 module RM_IHPSG13_2P_256x16_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -263,5 +272,11 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
       join_none
     end
   end
+
+  // no clock edge reaches the macro in scan mode
+  always @(posedge A_CLK) if (htf_macro_probe_pkg::scan_mode) $error("%m: A_CLK rose in scan mode at %0.3f ns", $realtime);
+  always @(posedge A_BIST_CLK) if (htf_macro_probe_pkg::scan_mode) $error("%m: A_BIST_CLK rose in scan mode at %0.3f ns", $realtime);
+  always @(posedge B_CLK) if (htf_macro_probe_pkg::scan_mode) $error("%m: B_CLK rose in scan mode at %0.3f ns", $realtime);
+  always @(posedge B_BIST_CLK) if (htf_macro_probe_pkg::scan_mode) $error("%m: B_BIST_CLK rose in scan mode at %0.3f ns", $realtime);
 
 endmodule
