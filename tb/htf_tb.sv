@@ -2018,7 +2018,11 @@ module htf_tb;
       "bist": test_bist(0);
       "bist_fault": test_bist(1);
       "random": test_random();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        // a BIST run with the fault that the run names, in a hit-buffer bank
+        if ($test$plusargs("fault_macro=")) test_bist(1);
+      end
       "resets": test_resets();
       "review": test_review();
       "cases": test_cases();

@@ -40,6 +40,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   int    fault_addr;
   int    fault_bit;
   int    fault_value;
+  bit    fault_bist_only;
   real   period_ns;
 
   // Match every comma-separated part of the plusarg, so that one name serves
@@ -71,6 +72,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     fault_addr = 0;
     fault_bit = 0;
     fault_value = 1;
+    fault_bist_only = $test$plusargs("fault_bist_only");
     period_ns = 8.695;
     read_data = '0;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -84,19 +86,21 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     end
   end
 
-  task automatic access(logic men, logic wen, logic ren, logic [8:0] addr, logic [31:0] din, logic [31:0] bm);
+  // With +fault_bist_only the fault shows only to the BIST port, so that a run
+  // can test functions on the same bank before its BIST run.
+  task automatic access(logic men, logic wen, logic ren, logic [8:0] addr, logic [31:0] din, logic [31:0] bm, bit bist);
     logic [31:0] word;
     if (!men) return;
     if (wen) memory[addr] = (memory[addr] & ~bm) | (din & bm);
     if (ren) begin
       word = memory[addr];
-      if (faulty && addr == fault_addr[8:0]) word[fault_bit] = fault_value[0];
+      if (faulty && addr == fault_addr[8:0] && (bist || !fault_bist_only)) word[fault_bit] = fault_value[0];
       read_data <= wen ? 32'hDEADBEEF : word;
     end
   endtask
 
-  always @(posedge A_CLK) if (!A_BIST_EN) access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
-  always @(posedge A_BIST_CLK) if (A_BIST_EN) access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+  always @(posedge A_CLK) if (!A_BIST_EN) access(A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, 0);
+  always @(posedge A_BIST_CLK) if (A_BIST_EN) access(A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, 1);
 
   assign A_DOUT = read_data;
 
