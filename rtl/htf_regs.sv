@@ -5,6 +5,7 @@ module htf_regs #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               acc_valid,
   input  logic               acc_write,
   input  logic [11:0]        acc_addr,
@@ -260,33 +261,86 @@ module htf_regs #(
     end
   end
 
-  // layer geometry
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < LAYERS; l++) begin
-        geom_dz[l]    <= '0;
-        geom_cq[l]    <= '0;
-        geom_step[l]  <= '0;
-        geom_scale[l] <= SCALE_RESET;
-        geom_win[l]   <= '0;
-      end
-      for (int s = 0; s < 6; s++) begin
-        geom_dzb[s] <= '0;
-      end
-    end else if (write_ok && kind == REG_GEOM) begin
-      case (field)
-        3'd0:    geom_dz[layer]    <= acc_wdata[15:0];
-        3'd1:    geom_cq[layer]    <= acc_wdata[15:0];
-        3'd2:    geom_step[layer]  <= acc_wdata[15:0];
-        3'd3:    geom_scale[layer] <= acc_wdata[11:0];
-        3'd4:    geom_win[layer]   <= acc_wdata[15:0];
-        default: begin
-          if (stereo_layer) begin
-            geom_dzb[stereo_index] <= acc_wdata[15:0];
-          end
-        end
-      endcase
+  // layer geometry, one clock gate for each word
+  // Each word is clocked through its own gate in place of a load enable, which
+  // the kit's flops lack. The gates open on scan_en, so that scan shifts every
+  // word.
+  logic geom_write;
+  logic geom_reset;
+
+  assign geom_write = write_ok && kind == REG_GEOM;
+
+  // Keep the gates open in reset as well. A reset that is low from time zero
+  // has no falling edge, and simulation applies it only at a clock edge.
+  assign geom_reset = !rst_n;
+
+  for (genvar l = 0; l < LAYERS; l++) begin : g_geom
+    logic [4:0]  word_clk;
+    logic [15:0] dz;
+    logic [15:0] cq;
+    logic [15:0] step;
+    logic [11:0] scale;
+    logic [15:0] win;
+
+    for (genvar f = 0; f < 5; f++) begin : g_word
+      htf_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (geom_reset || (geom_write && layer == 4'(l) && field == 3'(f))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk[f])
+      );
     end
+
+    always_ff @(posedge word_clk[0] or negedge rst_n) begin
+      if (!rst_n) dz <= '0;
+      else        dz <= acc_wdata[15:0];
+    end
+
+    always_ff @(posedge word_clk[1] or negedge rst_n) begin
+      if (!rst_n) cq <= '0;
+      else        cq <= acc_wdata[15:0];
+    end
+
+    always_ff @(posedge word_clk[2] or negedge rst_n) begin
+      if (!rst_n) step <= '0;
+      else        step <= acc_wdata[15:0];
+    end
+
+    always_ff @(posedge word_clk[3] or negedge rst_n) begin
+      if (!rst_n) scale <= SCALE_RESET;
+      else        scale <= acc_wdata[11:0];
+    end
+
+    always_ff @(posedge word_clk[4] or negedge rst_n) begin
+      if (!rst_n) win <= '0;
+      else        win <= acc_wdata[15:0];
+    end
+
+    assign geom_dz[l]    = dz;
+    assign geom_cq[l]    = cq;
+    assign geom_step[l]  = step;
+    assign geom_scale[l] = scale;
+    assign geom_win[l]   = win;
+  end
+
+  // stereo DZB words
+  for (genvar s = 0; s < 6; s++) begin : g_dzb
+    logic        word_clk;
+    logic [15:0] dzb;
+
+    htf_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (geom_reset || (geom_write && field == 3'd5 && stereo_layer && stereo_index == 3'(s))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) dzb <= '0;
+      else        dzb <= acc_wdata[15:0];
+    end
+
+    assign geom_dzb[s] = dzb;
   end
 
   // flatten the geometry for the data path

@@ -120,6 +120,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   htf_regs #(.LANES(LANES)) u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .acc_valid          (acc_valid),
     .acc_write          (acc_write),
     .acc_addr           (acc_addr),

@@ -125,6 +125,28 @@ set apb_net [add_clock_buffer clock_apb $trunk_cell [expr {$mux_x + 10.0}] $mux_
 $mux_pin disconnect
 $mux_pin connect $apb_net
 
+# Sort the clock gates by what they clock
+# A gate whose output reaches an SRAM clock pin is an SRAM gate. The others
+# clock register words and hang on the taps like the flops.
+set sram_gates {}
+set register_gates {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set macro_loads 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
+      incr macro_loads
+    }
+  }
+  if {$macro_loads > 0} {
+    lappend sram_gates $inst
+  } else {
+    lappend register_gates $inst
+  }
+}
+puts "cts: [llength $sram_gates] SRAM clock gates, [llength $register_gates] register clock gates"
+
 # Feed the SRAM clock gates from the quarters
 # On a tap's tree a gate would clock its SRAMs a gate and a branch after the
 # registers. Each gate gets a branch of its own instead, which is balanced
@@ -132,7 +154,7 @@ $mux_pin connect $apb_net
 set gate_branches {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {$inst ni $sram_gates} continue
   lassign [$inst getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
@@ -145,13 +167,15 @@ foreach iterm $sinks {
 }
 
 # Hang the top's sinks on the nearest tap
+# The register clock gates are sinks here too, and their outputs get trees
+# of their own.
 set tap_nets {}
 foreach tap $taps {
   lappend tap_nets [lindex $tap 1]
 }
 foreach iterm $sinks {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] in {htf_part sg13g2_slgcp_1} || $inst eq $apb_mux} continue
+  if {[[$inst getMaster] getName] eq "htf_part" || $inst in $sram_gates || $inst eq $apb_mux} continue
   set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
   set e [expr {min(7, max(0, int(($x - $strip_left) / $tap_pitch)))}]
   $iterm disconnect

@@ -16,9 +16,12 @@ detailed_placement
 
 # Build the local trees under the taps
 # The SRAM clock pins stay behind their clock gates, whose outputs get
-# branches of their own, as does the APB clock behind its multiplexer.
-# Fanout is held to the Liberty limit of 8, and a skew bound keeps the
-# builder from spending skew on setup, which the port budgets cannot follow.
+# branches of their own, as does the APB clock behind its multiplexer. The
+# register gates sit on the taps' trees, and each output net, listed here,
+# gets a tree of its own, since the builder leaves an unlisted net behind a
+# gate unbuffered. Fanout is held to the Liberty limit of 8, and a skew bound
+# keeps the builder from spending skew on setup, which the port budgets
+# cannot follow.
 set local_nets $tap_nets
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -60,6 +63,8 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
 }
 
 # Balance the SRAM clocks against the registers
+# Only the SRAM gates have branches of their own. A register gate clocks no
+# macro pin to balance.
 foreach branch $gate_branches {
   lassign $branch name gate
   set pins [gated_macro_pins $gate]

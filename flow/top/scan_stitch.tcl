@@ -1,15 +1,47 @@
 # Top scan chain stitching
 
-# Collect the scan flops on the core clock and on the APB clock
+# Tell whether a net is driven from another through buffers alone
+# Timing-driven placement has buffered scan_en by now, so a gate's test
+# enable reaches the port through buffers.
+proc buffered_from {net source} {
+  while {$net ne $source} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# Collect the scan flops on the core clock, the APB clock and the register gates
 # In scan_mode the APB clock multiplexer passes clk, so the APB side shifts
-# with the core. Flops behind other clock gates would not shift and are left out.
+# with the core. A clock gate whose test enable is on scan_en is open during
+# shift, so its flops join the chains. The SRAM gates hold their test enable
+# low and clock no flops.
 set block [ord::get_db_block]
 set clock_nets [list [[$block findBTerm clk] getNet]]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set register_gates 0
+set gated_nets {}
+set apb_nets {}
 foreach inst [$block getInsts] {
   if {[string match *apb_clock_mux* [$inst getName]] && [$inst findITerm X] ne "NULL"} {
     lappend clock_nets [[$inst findITerm X] getNet]
+    lappend apb_nets [[$inst findITerm X] getNet]
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [buffered_from [[$inst findITerm SCE] getNet] $scan_enable]} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    incr register_gates
   }
 }
+puts "scan stitch: flops behind $register_gates clock gates with scan_en as test enable included"
 set flops {}
 set partners {}
 set other_clock 0
@@ -65,7 +97,9 @@ dict for {prefix inst} $partners {
 # Stitch sixteen balanced segments
 # Segment i runs from scan_in[i] into its flops and ends at scan_in[i mod 4]
 # of partition i div 4, whose scan_out[i mod 4] drives scan_out[i] through the
-# buffer that held the port low. A cut never falls after a first stage.
+# buffer that held the port low. A cut never falls after a first stage, nor
+# after an APB flop, whose path into a partition would cross from pclk to clk
+# in the functional modes.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "htf_part"} {
@@ -75,15 +109,30 @@ foreach inst [$block getInsts] {
 set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $entry 1}]
 set segments 16
 set total [llength $chain]
+puts "scan stitch: $total of [expr {$total + $other_clock}] scan flops in $segments segments"
 set report [open $::env(TOP_BUILD)/scan_segments.txt w]
 set start 0
 for {set index 0} {$index < $segments} {incr index} {
   set end [expr {($index + 1) * $total / $segments}]
-  while {$end < $total && [string match {*.stage1_q$*} [[lindex $chain [expr {$end - 1}]] getName]]} {
+  while {$end < $total} {
+    set last [lindex $chain [expr {$end - 1}]]
+    if {![string match {*.stage1_q$*} [$last getName]] && [[$last findITerm CLK] getNet] ni $apb_nets} break
     incr end
   }
   set members [lrange $chain $start [expr {$end - 1}]]
   set start $end
+
+  # Start the segment on an ungated flop
+  # The first flop is timed from its scan_in port, whose budget counts from
+  # the registers' mean clock arrival, and a gated flop takes its clock a
+  # gate and a tree later than that. The nearest ungated flop that is no
+  # synchronizer stage moves to the front.
+  foreach inst $members {
+    if {[[$inst findITerm CLK] getNet] in $gated_nets} continue
+    if {[regexp {\.stage[12]_q\$} [$inst getName]]} continue
+    set members [linsert [lsearch -all -inline -not -exact $members $inst] 0 $inst]
+    break
+  }
 
   set in_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set part [lindex $partitions [expr {$index / 4}]]
