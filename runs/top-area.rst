@@ -40,3 +40,36 @@ figure. The remaining registers (6,122) hold the configuration (about 1,000
 bits), the indexes (1,344) and the seed queue, which the architecture needs.
 All eleven bench runs gave the same logs and figures before and after each
 round.
+
+top-area-3: clock gates on the geometry registers
+-------------------------------------------------
+
+The kit has no flop with an enable, so each configuration bit written with
+an enable was a flop behind a multiplexer that synthesis built from
+``a22oi``, ``inv`` and ``o21ai`` cells. The 66 geometry words (DZ, CQ, STEP,
+SCALE and WIN of twelve layers, DZB of six) now load through one clock gate
+each, written by the APB write of that word, with the test enable on
+``scan_en``. THRESH (6 bits), the counters and CTRL/STATUS are not gated.
+Both rows are top synthesis with the partitions as boxes and the same
+partition views, at commit dee5bdd without and with the change (commit
+743db39).
+
+================================= ========== ==========
+Figure                            Before     After
+================================= ========== ==========
+Cells, partitions and SRAMs in    42,460     39,987
+Cells without buffers             40,466     38,339
+Top's own cell area (um2)         632,493    612,854
+``a22oi_1`` / ``inv_1`` /         7,758 /    7,183 /
+``o21ai_1``                       6,552 /    5,901 /
+                                  3,235      2,922
+Flops                             6,122      6,122
+Clock gates                       5          71
+================================= ========== ==========
+
+The register file alone went from 6,130 to 3,837 cells. The gated flops are
+clocked about 0.33 ns after the top's register mean at the slow corner, which
+the hold repair after the tree covers: the worst hold into a gated word was
++0.202 ns at the fast corner after routing. Workload power was not measured
+separately for this change; the power figure of the next whole sign-off run
+includes it.
