@@ -5,18 +5,18 @@ htf_part,bench_seed_interval_cycles,53
 htf_part,bench_vote_rate_pct,100
 htf_part,bench_wide_region_seed_cycles,140
 htf_part,bench_workload_hit_rate_pct,47
-htf_part,cell_area_um2,266929
-htf_part,core_area_um2,893728
-htf_part,die_area_um2,910729
+htf_part,cell_area_um2,267372
+htf_part,core_area_um2,843914
+htf_part,die_area_um2,860298
 htf_part,excepted_endpoints,0
 htf_part,exceptions,7
-htf_part,hold_slack_ns,0.151566
+htf_part,hold_slack_ns,0.146519
 htf_part,period_ns,8.695
-htf_part,power_mw,14.4814
-htf_part,setup_slack_ns,0.486929
+htf_part,power_mw,14.8729
+htf_part,setup_slack_ns,0.533961
 htf_part,synth_cells,13878
 htf_part,timed_endpoints,21667
-htf_part,wire_length_um,776192
+htf_part,wire_length_um,774152
 naivasha_htf,bench_bist_cycles,5256
 naivasha_htf,bench_seed_cycles,114
 naivasha_htf,bench_seed_interval_cycles,53
