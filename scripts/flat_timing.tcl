@@ -5,14 +5,16 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 puts "flat timing: mode $mode, $corner corner"
 set missing {}
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC FLAT_LIBS} {
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PART_NETLIST FLAT_PART_SPEF FLAT_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     lappend missing "$name (not set)"
   } elseif {![file exists $::env($name)]} {
     lappend missing $::env($name)
   }
 }
-if {[info exists ::env(FLAT_LIBS)]} {
+if {![info exists ::env(FLAT_LIBS)] || $::env(FLAT_LIBS) eq ""} {
+  lappend missing "FLAT_LIBS (not set)"
+} else {
   foreach lib $::env(FLAT_LIBS) {
     if {![file exists $lib]} {
       lappend missing $lib
