@@ -176,9 +176,12 @@ define signoff_step
 	else echo "signoff: $(1) FAILED in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
 endef
 
-# A level passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0
+# A level passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0.
+# SIGNOFF_FLAGS passes options to every level's run, such as --record for
+# the run whose figures go into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 define signoff_level
-{ signoff run $(1) --out $(2) 2>&1 | tee $(2).log; tail -n 1 $(2).log | grep -q "^SIGNOFF PASS"; }
+{ signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log; tail -n 1 $(2).log | grep -q "^SIGNOFF PASS"; }
 endef
 
 signoff:
