@@ -181,7 +181,7 @@ endef
 # the run whose figures go into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 define signoff_level
-{ signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log; tail -n 1 $(2).log | grep -q "^SIGNOFF PASS"; }
+{ mkdir -p $(dir $(2)); signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log; tail -n 1 $(2).log | grep -q "^SIGNOFF PASS"; }
 endef
 
 signoff:
