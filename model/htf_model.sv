@@ -38,6 +38,7 @@ package htf_model_pkg;
     longint accepted;
     int x_reads;
     int x_window;
+    int x_words;
     int uv_reads;
     int uv_window;
     bit x_found;
@@ -322,6 +323,8 @@ package htf_model_pkg;
     bit st_bank_full;
     bit st_mismatch;
     longint cnt_seeds;
+    // CNT_STREAM and CNT_READS follow the read schedule, so the model keeps
+    // only their least value, one read for each bank word of window hits.
     longint cnt_stream;
     longint cnt_reads;
     longint cnt_window;
@@ -470,8 +473,10 @@ package htf_model_pkg;
       end
       if (addr == A_THRESH) return (cfg.uvthr << 4) | cfg.xthr;
       if (addr == A_CNT_SEEDS) return int'(cnt_seeds);
-      if (addr == A_CNT_STREAM) return int'(cnt_stream);
-      if (addr == A_CNT_READS) return int'(cnt_reads);
+      if (addr == A_CNT_STREAM || addr == A_CNT_READS) begin
+        known = 0;
+        return 0;
+      end
       if (addr == A_CNT_WINDOW) return int'(cnt_window);
       if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * NHYP) return int'(lane_hits[(addr - A_LANE_HITS) >> 2]);
       if (geom_address(addr)) begin
@@ -614,10 +619,10 @@ package htf_model_pkg;
       result.accepted = now;
       seeds_in_event++;
       cnt_seeds++;
-      cnt_reads += result.x_reads;
-      cnt_stream += result.x_reads;
+      cnt_reads += result.x_words;
+      cnt_stream += result.x_words;
       cnt_window += result.x_window;
-      foreach (lane_hits[k]) lane_hits[k] += result.x_reads;
+      foreach (lane_hits[k]) lane_hits[k] += result.x_window;
       expected.push_back(result);
       if (verbose)
         $display("[%0t] model: seed %0d of event %0d, %0d reads, %0d window hits, record %h",
@@ -685,6 +690,7 @@ package htf_model_pkg;
       int uv_layers;
       int uv_votes;
       int stereo_count;
+      int layer_window;
 
       result = '{default: 0};
       result.seed_id = seed[55:48];
@@ -697,10 +703,12 @@ package htf_model_pkg;
         layer = x_layer(j);
         x_window(c, layer, seed, lo, hi);
         ev.read_range(layer, lo, hi, reads);
+        layer_window = 0;
         foreach (reads[i]) begin
           bit window_hit;
           window_hit = longint'(reads[i]) >= lo && longint'(reads[i]) <= hi;
           result.x_reads++;
+          if (window_hit) layer_window++;
           if (window_hit) result.x_window++;
           if (!window_hit) continue;
           for (int k = 0; k < NHYP; k++) begin
@@ -709,6 +717,7 @@ package htf_model_pkg;
             if (bin >= 0 && bin <= 255) lanes[k].vote(bin, j, c.xthr);
           end
         end
+        result.x_words += (layer_window + 1) / 2;
       end
 
       // lane peaks and the merge

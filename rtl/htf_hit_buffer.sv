@@ -26,7 +26,7 @@ module htf_hit_buffer (
   // X stream reads
   input  logic              x_read,
   input  logic [8:0]        x_read_address,
-  output logic [15:0]       x_read_data,
+  output logic [31:0]       x_read_data,
   input  logic              x_lookup_end,
   input  logic [6*4-1:0]    x_region_low,
   input  logic [6*4-1:0]    x_region_high,
@@ -116,10 +116,15 @@ module htf_hit_buffer (
   assign in_bank_full = in_x_layer ? x_count[9] : uv_count[9];
 
   // Write a hit into its bank
+  // The X bank holds two hits a word, the even hit address in the low half.
+  // Every write fills the whole word, the odd hit's with the even hit kept
+  // in x_last, so the bit mask is never used and BIST covers the write path.
   logic        x_write;
   logic        uv_write;
   logic [8:0]  write_address;
   logic [15:0] write_data;
+  logic [15:0] x_partner;
+  logic [15:0] x_last;
   logic        x_update;
   logic        uv_update;
   logic        finish;
@@ -135,6 +140,8 @@ module htf_hit_buffer (
       uv_write      <= 1'b0;
       write_address <= '0;
       write_data    <= '0;
+      x_partner     <= '0;
+      x_last        <= '0;
       order_error   <= 1'b0;
       bank_full     <= 1'b0;
       finish        <= 1'b0;
@@ -161,8 +168,10 @@ module htf_hit_buffer (
             bank_full <= 1'b1;
           end else if (in_x_layer) begin
             x_write       <= 1'b1;
-            write_address <= x_count[8:0];
+            write_address <= {1'b0, x_count[8:1]};
             write_data    <= in_x;
+            x_partner     <= x_count[0] ? x_last : in_x;
+            x_last        <= in_x;
             x_count       <= x_count + 10'd1;
           end else begin
             uv_write      <= 1'b1;
@@ -322,9 +331,8 @@ module htf_hit_buffer (
 
   // Register the read requests
   // The stereo pass is granted whenever no load runs, because loads and
-  // stereo reads of one event never overlap.
-  logic       x_read_q;
-  logic [8:0] x_read_address_q;
+  // stereo reads of one event never overlap. The X stream drives the bank
+  // address itself, so that a word steers the read two cycles after its own.
   logic       uv_read_q;
   logic [8:0] uv_read_address_q;
   logic       x_sampled;
@@ -334,20 +342,14 @@ module htf_hit_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x_read_q          <= 1'b0;
-      x_read_address_q  <= '0;
       uv_read_q         <= 1'b0;
       uv_read_address_q <= '0;
       x_sampled         <= 1'b0;
       uv_sampled        <= 1'b0;
     end else begin
-      x_read_q   <= x_read;
       uv_read_q  <= uv_grant;
-      x_sampled  <= x_read_q;
+      x_sampled  <= x_read;
       uv_sampled <= uv_read_q;
-      if (x_read) begin
-        x_read_address_q <= x_read_address;
-      end
       if (uv_grant) begin
         uv_read_address_q <= uv_address;
       end
@@ -360,8 +362,8 @@ module htf_hit_buffer (
   logic       uv_men;
   logic [8:0] uv_addr;
 
-  assign x_men   = x_write || x_read_q;
-  assign x_addr  = x_write ? write_address : x_read_address_q;
+  assign x_men   = x_write || x_read;
+  assign x_addr  = x_write ? write_address : x_read_address;
   assign uv_men  = uv_write || uv_read_q;
   assign uv_addr = uv_write ? write_address : uv_read_address_q;
 
@@ -401,9 +403,9 @@ module htf_hit_buffer (
     .clk       (x_clk),
     .men       (x_men),
     .wen       (x_write),
-    .ren       (x_read_q),
+    .ren       (x_read),
     .addr      (x_addr),
-    .din       ({16'd0, write_data}),
+    .din       ({write_data, x_partner}),
     .dout      (x_dout),
     .bist_clk  (bank_bist_clk),
     .bist_en   (bist_en),
@@ -458,7 +460,7 @@ module htf_hit_buffer (
   end
 
   assign bist_dout     = {uv_data_q, x_data_q};
-  assign x_read_data   = x_data_q[15:0];
+  assign x_read_data   = x_data_q;
   assign uv_data       = uv_data_q;
   assign uv_data_valid = uv_data_valid_q;
 

@@ -22,7 +22,7 @@ module htf_seed_path #(parameter int LANES = 3) (
   output logic              busy,
 
   // resources
-  input  logic [10:0]       stream_reads_ahead,
+  input  logic              stream_closing,
   input  logic [2:0]        queue_count,
   input  logic              record_push,
   output logic              records_pending,
@@ -95,13 +95,13 @@ module htf_seed_path #(parameter int LANES = 3) (
   assign busy            = |step;
   assign records_pending = in_flight != 3'd0;
 
-  // Admit a seed when the stream ahead has at most 3 reads left
+  // Admit a seed when the stream ahead is about to close
   // Every term only moves towards free until the next accept, so the ready
   // flop can use this cycle's values for the next edge. The stereo pass
   // counts a seed one cycle after it is handed over at step 5, so the next
   // seed waits until step 7.
   assign resources_free = !(|step[6:0]) &&
-                          stream_reads_ahead <= 11'd3 &&
+                          stream_closing &&
                           (4'(queue_count) + 4'(in_flight)) <= 4'd3 &&
                           32'(stereo_free_in) <= STEREO_WAIT_LIMIT &&
                           !tags_used;

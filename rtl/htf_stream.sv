@@ -10,13 +10,13 @@ module htf_stream (
   input  logic [6*10-1:0]   range_end,
   input  logic [6*16-1:0]   window_low,
   input  logic [6*16-1:0]   window_high,
-  output logic [10:0]       reads_ahead,
+  output logic              closing,
   output logic              busy,
 
   // X bank
   output logic              x_read,
   output logic [8:0]        x_read_address,
-  input  logic [15:0]       x_read_data,
+  input  logic [31:0]       x_read_data,
 
   // hit broadcast
   output logic              bc_valid,
@@ -56,200 +56,683 @@ module htf_stream (
   // last votes and pk_busy shows the neighbour reads.
   localparam logic [3:0] SETTLE_CYCLES = 4'd12;
 
+  localparam logic [1:0] READ_NONE   = 2'd0;
+  localparam logic [1:0] READ_STREAM = 2'd1;
+  localparam logic [1:0] READ_PEEK   = 2'd2;
+  localparam logic [1:0] READ_SCOUT  = 2'd3;
+
   // Size up the next seed
-  logic [9:0]         next_first [6];
-  logic [9:0]         next_end   [6];
-  logic [5:0]         next_filled;
-  logic [10:0]        next_total;
-  logic [2:0]         next_layer;
+  logic [9:0]  layer_first [6];
+  logic [9:0]  layer_end   [6];
+  logic [15:0] layer_low   [6];
+  logic [15:0] layer_high  [6];
+  logic [5:0]  next_filled;
+  logic [2:0]  next_layer;
+  logic [2:0]  next_second;
+  logic        next_second_found;
+  logic [2:0]  next_last;
 
   always_comb begin
-    next_total = '0;
-    next_layer = '0;
+    next_layer        = '0;
+    next_last         = '0;
+    next_second       = '0;
+    next_second_found = 1'b0;
     for (int j = 0; j < 6; j++) begin
-      next_first[j]  = range_first[10*j +: 10];
-      next_end[j]    = range_end[10*j +: 10];
-      next_filled[j] = next_end[j] > next_first[j];
-      if (next_filled[j]) begin
-        next_total = next_total + 11'(next_end[j] - next_first[j]);
-      end
+      layer_first[j] = range_first[10*j +: 10];
+      layer_end[j]   = range_end[10*j +: 10];
+      layer_low[j]   = window_low[16*j +: 16];
+      layer_high[j]  = window_high[16*j +: 16];
+      next_filled[j] = layer_end[j] > layer_first[j];
     end
     for (int j = 5; j >= 0; j--) begin
       if (next_filled[j]) begin
         next_layer = 3'(j);
       end
     end
-  end
-
-  // Take over the next seed
-  // The seed path holds the ranges and windows until the next seed's lookup,
-  // which comes after this stream's last window test, because a seed is
-  // accepted only with at most 3 reads left. The stream reads them there
-  // instead of keeping a copy.
-  logic [9:0]         active_first [6];
-  logic [9:0]         active_end   [6];
-  logic [15:0]        active_low   [6];
-  logic [15:0]        active_high  [6];
-  logic [5:0]         active_filled;
-
-  always_comb begin
     for (int j = 0; j < 6; j++) begin
-      active_first[j] = next_first[j];
-      active_end[j]   = next_end[j];
-      active_low[j]   = window_low[16*j +: 16];
-      active_high[j]  = window_high[16*j +: 16];
+      if (next_filled[j]) begin
+        next_last = 3'(j);
+      end
+    end
+    for (int j = 5; j >= 0; j--) begin
+      if (next_filled[j] && 3'(j) > next_layer) begin
+        next_second       = 3'(j);
+        next_second_found = 1'b1;
+      end
     end
   end
+
+  // Keep the last layer's bounds
+  // The next seed's lookup rewrites the seed path's ranges while this stream
+  // finishes its last layer, so that layer is read from its own copy.
+  logic [5:0]  active_filled;
+  logic [2:0]  last_layer_q;
+  logic [15:0] last_low_q;
+  logic [15:0] last_high_q;
+  logic [9:0]  last_end_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_filled <= '0;
+      last_layer_q  <= '0;
+      last_low_q    <= '0;
+      last_high_q   <= '0;
+      last_end_q    <= '0;
     end else if (launch) begin
       active_filled <= next_filled;
+      last_layer_q  <= next_last;
+      last_low_q    <= layer_low[next_last];
+      last_high_q   <= layer_high[next_last];
+      last_end_q    <= layer_end[next_last];
     end
   end
 
-  // Find the next filled layer
-  logic [2:0] layer_q;
+  function automatic logic [15:0] low_of(input logic [2:0] layer);
+    return layer == last_layer_q ? last_low_q : layer_low[layer];
+  endfunction
+
+  function automatic logic [15:0] high_of(input logic [2:0] layer);
+    return layer == last_layer_q ? last_high_q : layer_high[layer];
+  endfunction
+
+  function automatic logic [9:0] end_of(input logic [2:0] layer);
+    return layer == last_layer_q ? last_end_q : layer_end[layer];
+  endfunction
+
+  // Reads in flight
+  // Tag a is the read at the macro pins last cycle, tag b the one whose word
+  // is in the data register now.
+  logic [1:0] a_kind;
+  logic [2:0] a_layer;
+  logic [8:0] a_word;
+  logic       a_even_in;
+  logic       a_odd_in;
+  logic       a_lead;
+  logic       a_last;
+  logic [15:0] a_low;
+  logic [15:0] a_high;
+  logic [1:0] b_kind;
+  logic [2:0] b_layer;
+  logic [8:0] b_word;
+  logic       b_even_in;
+  logic       b_odd_in;
+  logic       b_lead;
+  logic       b_last;
+  logic [15:0] b_low;
+  logic [15:0] b_high;
+
+  // Compare by nibbles
+  // The window tests start the path to the bank address, so they are built
+  // as a tree of nibble compares instead of one carry chain.
+  function automatic logic above(input logic [15:0] x, input logic [15:0] bound, input logic equal);
+    logic [3:0] greater;
+    logic [3:0] same;
+    for (int g = 0; g < 4; g++) begin
+      greater[g] = x[4*g +: 4] > bound[4*g +: 4];
+      same[g]    = x[4*g +: 4] == bound[4*g +: 4];
+    end
+    return greater[3] || (same[3] && (greater[2] || (same[2] && (greater[1] ||
+           (same[1] && (greater[0] || (same[0] && equal)))))));
+  endfunction
+
+  // Test both halves of the word in the register
+  logic [15:0] even_x;
+  logic [15:0] odd_x;
+  logic [9:0]  even_address;
+  logic [9:0]  odd_address;
+  logic        even_ranged;
+  logic        odd_ranged;
+  logic        even_above_low;
+  logic        odd_above_low;
+  logic        even_above_high;
+  logic        odd_above_high;
+
+  assign even_x       = x_read_data[15:0];
+  assign odd_x        = x_read_data[31:16];
+  assign even_address = {b_word, 1'b0};
+  assign odd_address  = {b_word, 1'b1};
+
+  // The bounds and ranges of a word were fixed when it was read, so that
+  // nothing but the compares stands between the data register and the
+  // next read address.
+  always_comb begin
+    even_ranged     = b_even_in;
+    odd_ranged      = b_odd_in;
+    even_above_low  = above(even_x, b_low, 1'b1);
+    odd_above_low   = above(odd_x, b_low, 1'b1);
+    even_above_high = above(even_x, b_high, 1'b0);
+    odd_above_high  = above(odd_x, b_high, 1'b0);
+  end
+
+  // Launch the window hits of stream words
+  // A second window hit waits one cycle in the hold register, and the read
+  // rule keeps every hit within one cycle of its word.
+  logic        b_stream;
+  logic        even_window;
+  logic        odd_window;
+  logic        hold_q;
+  logic [15:0] hold_x;
+  logic [2:0]  hold_layer;
+  logic        send;
+  logic [15:0] send_x;
+  logic [2:0]  send_layer;
+  logic        hold_next;
+
+  assign b_stream    = b_kind == READ_STREAM;
+  assign even_window = b_stream && even_ranged && even_above_low && !even_above_high;
+  assign odd_window  = b_stream && odd_ranged && odd_above_low && !odd_above_high;
+  assign send        = hold_q || even_window || odd_window;
+  assign hold_next   = 2'(hold_q) + 2'(even_window) + 2'(odd_window) >= 2'd2;
+
+  always_comb begin
+    if (hold_q) begin
+      send_x     = hold_x;
+      send_layer = hold_layer;
+    end else begin
+      send_x     = even_window ? even_x : odd_x;
+      send_layer = b_layer;
+    end
+  end
+
+  // Learn from the word in the register
+  logic [2:0] stream_layer;
+  logic       first_found;
+  logic       end_found;
+  logic [9:0] end_found_address;
+  logic       near_found;
+
+  assign first_found = b_stream && b_lead && b_layer == stream_layer && (even_window || odd_window);
+
+  always_comb begin
+    logic even_end;
+    logic odd_end;
+    even_end          = even_ranged && even_above_high;
+    odd_end           = odd_ranged && odd_above_high;
+    end_found         = (b_kind == READ_STREAM || b_kind == READ_PEEK) && b_layer == stream_layer &&
+                        (even_end || odd_end);
+    end_found_address = even_end ? even_address : odd_address;
+    near_found        = b_stream && b_layer == stream_layer &&
+                        ((even_ranged && even_x[15:12] >= b_high[15:12]) ||
+                         (odd_ranged && odd_x[15:12] >= b_high[15:12]));
+  end
+
+  // Scout table
+  // The scout reads ahead of the stream in the cycles that the stream leaves
+  // free, and notes for each layer where its window hits start or that it has
+  // none.
+  logic [5:0] found_q;
+  logic [9:0] found_address [6];
+  logic [5:0] empty_q;
+  logic       scout_q;
+  logic [2:0] scout_layer;
+  logic [9:0] scout_address;
+  logic [9:0] scout_proven;
+  logic [9:0] scout_range_end;
+
+  // Pick the stream's next layer
   logic       later_found;
   logic [2:0] later_layer;
+  logic [9:0] later_start;
+  logic       later_lead;
 
   always_comb begin
     later_found = 1'b0;
     later_layer = '0;
     for (int j = 5; j >= 0; j--) begin
-      if (active_filled[j] && 3'(j) > layer_q) begin
+      if (active_filled[j] && !empty_q[j] && 3'(j) > stream_layer && 3'(j) <= last_layer_q) begin
         later_found = 1'b1;
         later_layer = 3'(j);
       end
     end
+    later_lead  = !found_q[later_layer];
+    if (found_q[later_layer]) begin
+      later_start = found_address[later_layer];
+    end else if (scout_q && scout_layer == later_layer) begin
+      later_start = scout_proven;
+    end else begin
+      later_start = layer_first[later_layer];
+    end
   end
 
-  // Step through the read ranges, one read a cycle
-  logic        read_q;
-  logic [9:0]  address_q;
-  logic [10:0] left_q;
-  logic        eos_0;
-  logic        last_in_layer;
+  // Choose the stream read
+  // The word of the read two cycles ago is known, the one of last cycle is
+  // not, so its halves in range are counted as window hits. A read is made
+  // only when all of its own could then launch within a cycle. Leading words
+  // are read back to back, and the one after the first window hit is read again.
+  logic        reading_q;
+  logic [9:0]  stream_address;
+  logic [9:0]  stream_end;
+  logic        stream_lead;
+  logic        stream_end_known;
+  logic        stream_near;
+  logic        a_drop;
+  logic [9:0]  now_address;
+  logic [9:0]  now_end;
+  logic        now_lead;
+  logic        now_end_known;
+  logic        now_near;
+  logic [2:0]  now_layer;
+  logic        now_reading;
+  logic        layer_change;
+  logic        now_even_in;
+  logic        now_odd_in;
+  logic [1:0]  now_halves;
+  logic [1:0]  a_halves;
+  logic [1:0]  queue_later;
+  logic        stream_read;
 
-  assign last_in_layer = address_q + 10'd1 >= active_end[layer_q];
+  // Compare the addresses ahead of the data
+  // Each compare that the next read needs is made between registers, and
+  // the word's own tests only pick among them.
+  logic [8:0] stream_word;
+  logic [8:0] after_word;
+  logic       even_before_end;
+  logic       odd_before_end;
+  logic       after_even_before_end;
+  logic       after_odd_before_end;
+  logic       stream_below_word;
+  logic       stream_within_word;
+  logic       found_even_before_end;
+  logic       found_odd_before_end;
+
+  assign stream_word           = stream_address[9:1];
+  assign after_word            = b_word + 9'd1;
+  assign even_before_end       = {stream_word, 1'b0} < stream_end;
+  assign odd_before_end        = {stream_word, 1'b1} < stream_end;
+  assign after_even_before_end = {after_word, 1'b0} < stream_end;
+  assign after_odd_before_end  = {after_word, 1'b1} < stream_end;
+  assign stream_below_word     = stream_word < b_word;
+  assign stream_within_word    = stream_word <= b_word;
+  assign found_even_before_end = {b_word, 1'b0} < stream_end;
+  assign found_odd_before_end  = {b_word, 1'b1} < stream_end;
+
+  always_comb begin
+    logic end_even;
+    end_even      = end_found_address[0] == 1'b0;
+    now_layer     = stream_layer;
+    now_address   = first_found ? {after_word, 1'b0} : stream_address;
+    now_end       = stream_end;
+    if (end_found && (end_even ? found_even_before_end : found_odd_before_end)) begin
+      now_end = end_found_address;
+    end
+    now_lead      = stream_lead && !first_found;
+    now_end_known = stream_end_known || end_found;
+    now_near      = stream_near || near_found;
+    if (first_found) begin
+      now_even_in = after_even_before_end && !end_found;
+      now_odd_in  = after_odd_before_end && !end_found;
+    end else begin
+      now_even_in = !stream_address[0] && even_before_end &&
+                    (!end_found || (end_even ? stream_below_word : stream_within_word));
+      now_odd_in  = odd_before_end && (!end_found || stream_below_word);
+    end
+    now_halves    = 2'(now_even_in) + 2'(now_odd_in);
+    now_reading   = reading_q;
+    layer_change  = 1'b0;
+    if (reading_q && !now_even_in && !now_odd_in) begin
+      layer_change = later_found;
+      now_reading  = later_found;
+    end
+  end
+
+  assign a_halves = (a_kind == READ_STREAM && !a_drop && !(a_lead && now_lead && a_layer == now_layer)) ?
+                    2'(a_even_in) + 2'(a_odd_in) : 2'd0;
+
+  always_comb begin
+    logic [2:0] pending;
+    pending = 3'(hold_next) + 3'(a_halves);
+    queue_later = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
+  end
+
+  assign stream_read = x_read && (now_even_in || now_odd_in) && reading_q &&
+                       3'(queue_later) + 3'(now_halves) <= 3'd2;
+
+  // A lead word read after the first window hit's word is read again
+  always_comb begin
+    a_drop = first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer;
+  end
+
+  // Peek at the word after the stream's next one
+  // Once the stream is in the region of its window's upper edge, a free
+  // cycle reads ahead so that the layer's end is known before the stream
+  // would read past it.
+  logic [8:0] peek_word;
+  logic [8:0] peeked_word;
+  logic       peeked_q;
+  logic       peek_read;
+
+  logic [8:0] peek_after;
+  logic [8:0] peek_stream;
+  logic       peek_room;
+  logic       peek_again;
+
+  assign peek_after  = b_word + 9'd2;
+  assign peek_stream = stream_word + 9'd1;
+  assign peek_word   = first_found ? peek_after : peek_stream;
+  assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
+  assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
+  assign peek_read   = x_read && !stream_read && reading_q && !layer_change && !now_lead && !now_end_known &&
+                       now_near && peek_room && !peek_again;
+
+  // Scout the layers ahead
+  logic       scout_read;
+  logic       scout_next_found;
+  logic [2:0] scout_next_layer;
+  logic       scout_done;
+  logic       scout_result;
+  logic       scout_first;
+  logic       scout_empty;
+  logic [9:0] scout_first_address;
+
+  always_comb begin
+    scout_next_found = 1'b0;
+    scout_next_layer = '0;
+    for (int j = 5; j >= 0; j--) begin
+      if (active_filled[j] && 3'(j) > scout_layer && 3'(j) <= last_layer_q) begin
+        scout_next_found = 1'b1;
+        scout_next_layer = 3'(j);
+      end
+    end
+  end
+
+  logic [9:0] scout_range_first;
+
+  assign scout_range_first = layer_first[scout_layer];
+  assign scout_read        = x_read && !stream_read && !peek_read && scout_q && scout_layer != stream_layer &&
+                             scout_address < scout_range_end;
+
+  // Read what the scout's word shows
+  always_comb begin
+    scout_result        = b_kind == READ_SCOUT && scout_q && b_layer == scout_layer;
+    scout_first         = 1'b0;
+    scout_empty         = 1'b0;
+    scout_first_address = even_address;
+    if (even_ranged && even_above_low) begin
+      scout_first = !even_above_high;
+      scout_empty = even_above_high;
+    end else if (odd_ranged && odd_above_low) begin
+      scout_first         = !odd_above_high;
+      scout_empty         = odd_above_high;
+      scout_first_address = odd_address;
+    end else if (b_last) begin
+      scout_empty = 1'b1;
+    end
+    scout_done = scout_result && (scout_first || scout_empty);
+  end
+
+  // Address the bank
+  always_comb begin
+    if (stream_read) begin
+      x_read_address = first_found ? after_word : stream_word;
+    end else if (peek_read) begin
+      x_read_address = peek_word;
+    end else begin
+      x_read_address = scout_address[9:1];
+    end
+  end
+
+  // Step the readers
+  logic       start_1;
+  logic       x_read_q;
+
+  assign x_read = x_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_q    <= 1'b0;
-      address_q <= '0;
-      layer_q   <= '0;
-      left_q    <= '0;
-      eos_0     <= 1'b0;
+      x_read_q         <= 1'b0;
+      reading_q        <= 1'b0;
+      stream_layer     <= '0;
+      stream_address   <= '0;
+      stream_end       <= '0;
+      stream_lead      <= 1'b0;
+      stream_end_known <= 1'b0;
+      stream_near      <= 1'b0;
+      peeked_q         <= 1'b0;
+      peeked_word      <= '0;
+    end else if (launch) begin
+      x_read_q         <= 1'b0;
+      reading_q        <= |next_filled;
+      stream_layer     <= next_layer;
+      stream_address   <= layer_first[next_layer];
+      stream_end       <= layer_end[next_layer];
+      stream_lead      <= 1'b1;
+      stream_end_known <= 1'b0;
+      stream_near      <= 1'b0;
+      peeked_q         <= 1'b0;
     end else begin
-      eos_0 <= 1'b0;
-      if (launch) begin
-        read_q    <= next_total != 11'd0;
-        address_q <= next_first[next_layer];
-        layer_q   <= next_layer;
-        left_q    <= (next_total != 11'd0) ? next_total - 11'd1 : 11'd0;
-        eos_0     <= next_total == 11'd0;
-      end else if (read_q) begin
-        if (!last_in_layer) begin
-          address_q <= address_q + 10'd1;
-          left_q    <= left_q - 11'd1;
-        end else if (later_found) begin
-          address_q <= active_first[later_layer];
-          layer_q   <= later_layer;
-          left_q    <= left_q - 11'd1;
-        end else begin
-          read_q <= 1'b0;
-          eos_0  <= 1'b1;
+      x_read_q <= start_1 ? reading_q : (x_read_q && now_reading);
+      if (x_read_q && layer_change) begin
+        reading_q        <= 1'b1;
+        stream_layer     <= later_layer;
+        stream_address   <= later_start;
+        stream_end       <= end_of(later_layer);
+        stream_lead      <= later_lead;
+        stream_end_known <= 1'b0;
+        stream_near      <= 1'b0;
+        peeked_q         <= 1'b0;
+      end else if (x_read_q) begin
+        reading_q        <= now_reading;
+        stream_address   <= stream_read ? {now_address[9:1] + 9'd1, 1'b0} : now_address;
+        stream_end       <= now_end;
+        stream_lead      <= now_lead;
+        stream_end_known <= now_end_known;
+        stream_near      <= now_near;
+        if (peek_read) begin
+          peeked_q    <= 1'b1;
+          peeked_word <= peek_word;
         end
       end
     end
   end
 
-  assign x_read         = read_q;
-  assign x_read_address = address_q[8:0];
-  assign reads_ahead    = left_q + 11'(read_q);
-
-  // Follow the reads to the launch register
-  // A read placed here is sampled by the bank two edges later, and its data
-  // is registered beside the bank one edge after that.
-  logic       read_1;
-  logic       read_2;
-  logic       read_3;
-  logic       start_1;
-  logic       start_2;
-  logic       start_3;
-  logic       eos_1;
-  logic       eos_2;
-  logic       eos_3;
-  logic [2:0] layer_1;
-  logic [2:0] layer_2;
-  logic [2:0] layer_3;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_1  <= 1'b0;
-      read_2  <= 1'b0;
-      read_3  <= 1'b0;
-      start_1 <= 1'b0;
-      start_2 <= 1'b0;
-      start_3 <= 1'b0;
-      eos_1   <= 1'b0;
-      eos_2   <= 1'b0;
-      eos_3   <= 1'b0;
-      layer_1 <= '0;
-      layer_2 <= '0;
-      layer_3 <= '0;
+      scout_q         <= 1'b0;
+      scout_layer     <= '0;
+      scout_address   <= '0;
+      scout_proven    <= '0;
+      scout_range_end <= '0;
+      found_q         <= '0;
+      empty_q         <= '0;
+      for (int j = 0; j < 6; j++) begin
+        found_address[j] <= '0;
+      end
+    end else if (launch) begin
+      scout_q         <= next_second_found;
+      scout_layer     <= next_second;
+      scout_address   <= layer_first[next_second];
+      scout_proven    <= layer_first[next_second];
+      scout_range_end <= layer_end[next_second];
+      found_q         <= '0;
+      empty_q         <= '0;
     end else begin
-      read_1  <= read_q;
-      read_2  <= read_1;
-      read_3  <= read_2;
-      start_1 <= launch;
-      start_2 <= start_1;
-      start_3 <= start_2;
-      eos_1   <= eos_0;
-      eos_2   <= eos_1;
-      eos_3   <= eos_2;
-      layer_1 <= layer_q;
-      layer_2 <= layer_1;
-      layer_3 <= layer_2;
-    end
-  end
+      // note the scout's result
+      if (scout_done) begin
+        found_q[b_layer]       <= scout_first;
+        empty_q[b_layer]       <= scout_empty;
+        found_address[b_layer] <= scout_first_address;
+      end else if (scout_result && {b_word + 9'd1, 1'b0} > scout_proven) begin
+        scout_proven <= {b_word + 9'd1, 1'b0};
+      end
 
-  // Check the window
-  logic in_window;
-
-  assign in_window = x_read_data >= active_low[layer_3] && x_read_data <= active_high[layer_3];
-
-  // Launch the broadcast
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bc_valid <= 1'b0;
-      bc_start <= 1'b0;
-      bc_eos   <= 1'b0;
-      bc_x     <= '0;
-      bc_layer <= '0;
-      bc_vote  <= 1'b0;
-    end else begin
-      bc_valid <= read_3;
-      bc_start <= start_3;
-      bc_eos   <= eos_3;
-      bc_vote  <= read_3 && in_window;
-      if (read_3) begin
-        bc_x     <= x_read_data;
-        bc_layer <= layer_3;
+      // move the scout on
+      if (scout_done || (scout_q && x_read_q && layer_change && later_layer == scout_layer)) begin
+        scout_q         <= scout_next_found;
+        scout_layer     <= scout_next_layer;
+        scout_address   <= layer_first[scout_next_layer];
+        scout_proven    <= layer_first[scout_next_layer];
+        scout_range_end <= end_of(scout_next_layer);
+      end else if (scout_read) begin
+        scout_address <= {scout_address[9:1] + 9'd1, 1'b0};
       end
     end
   end
 
-  // Count reads and window hits
+  // Tag the reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_read         <= 1'b0;
-      count_window       <= 1'b0;
+      a_kind    <= READ_NONE;
+      a_layer   <= '0;
+      a_word    <= '0;
+      a_even_in <= 1'b0;
+      a_odd_in  <= 1'b0;
+      a_lead    <= 1'b0;
+      a_last    <= 1'b0;
+      a_low     <= '0;
+      a_high    <= '0;
+      b_kind    <= READ_NONE;
+      b_layer   <= '0;
+      b_word    <= '0;
+      b_even_in <= 1'b0;
+      b_odd_in  <= 1'b0;
+      b_lead    <= 1'b0;
+      b_last    <= 1'b0;
+      b_low     <= '0;
+      b_high    <= '0;
     end else begin
-      count_read         <= read_q;
-      count_window       <= read_3 && in_window;
+      b_kind    <= a_drop ? READ_NONE : a_kind;
+      b_layer   <= a_layer;
+      b_word    <= a_word;
+      b_even_in <= a_even_in;
+      b_odd_in  <= a_odd_in;
+      b_lead    <= a_lead;
+      b_last    <= a_last;
+      b_low     <= a_low;
+      b_high    <= a_high;
+      a_word    <= x_read_address;
+      a_lead    <= now_lead;
+      if (scout_read) begin
+        a_even_in <= {scout_address[9:1], 1'b0} >= scout_range_first &&
+                     {scout_address[9:1], 1'b0} < scout_range_end;
+        a_odd_in  <= {scout_address[9:1], 1'b1} < scout_range_end;
+        a_last    <= {scout_address[9:1] + 9'd1, 1'b0} >= scout_range_end;
+        a_low     <= low_of(scout_layer);
+        a_high    <= high_of(scout_layer);
+      end else if (peek_read) begin
+        a_even_in <= 1'b1;
+        a_odd_in  <= {peek_word, 1'b1} < stream_end;
+        a_last    <= 1'b0;
+        a_low     <= low_of(stream_layer);
+        a_high    <= high_of(stream_layer);
+      end else begin
+        a_even_in <= now_even_in;
+        a_odd_in  <= now_odd_in;
+        a_last    <= 1'b0;
+        a_low     <= low_of(stream_layer);
+        a_high    <= high_of(stream_layer);
+      end
+      if (stream_read) begin
+        a_kind  <= READ_STREAM;
+        a_layer <= now_layer;
+      end else if (peek_read) begin
+        a_kind  <= READ_PEEK;
+        a_layer <= now_layer;
+      end else if (scout_read) begin
+        a_kind  <= READ_SCOUT;
+        a_layer <= scout_layer;
+      end else begin
+        a_kind  <= READ_NONE;
+        a_layer <= now_layer;
+      end
     end
+  end
+
+  // Follow the start beat
+  logic start_2;
+  logic start_3;
+  logic seed_open;
+  logic eos_now;
+
+  assign eos_now = seed_open && !reading_q && !send && a_kind != READ_STREAM;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_1   <= 1'b0;
+      start_2   <= 1'b0;
+      start_3   <= 1'b0;
+      seed_open <= 1'b0;
+    end else begin
+      start_1 <= launch;
+      start_2 <= start_1;
+      start_3 <= start_2;
+      if (start_3) begin
+        seed_open <= 1'b1;
+      end else if (eos_now) begin
+        seed_open <= 1'b0;
+      end
+    end
+  end
+
+  // Launch the broadcast
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q     <= 1'b0;
+      hold_x     <= '0;
+      hold_layer <= '0;
+      bc_valid   <= 1'b0;
+      bc_start   <= 1'b0;
+      bc_eos     <= 1'b0;
+      bc_x       <= '0;
+      bc_layer   <= '0;
+      bc_vote    <= 1'b0;
+    end else begin
+      hold_q   <= hold_next;
+      bc_valid <= send;
+      bc_start <= start_3;
+      bc_eos   <= eos_now;
+      bc_vote  <= send;
+      if (hold_next) begin
+        hold_x     <= (hold_q && even_window) ? even_x : odd_x;
+        hold_layer <= b_layer;
+      end
+      if (send) begin
+        bc_x     <= send_x;
+        bc_layer <= send_layer;
+      end
+    end
+  end
+
+  // No hit is left behind in the hold register
+  assert property (@(posedge clk) disable iff (!rst_n) !(hold_q && even_window && odd_window));
+
+  // Count bank reads and window hits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_read   <= 1'b0;
+      count_window <= 1'b0;
+    end else begin
+      count_read   <= x_read_q;
+      count_window <= send;
+    end
+  end
+
+  // Allow the next seed near the end of the stream
+  // The next seed is accepted only when this stream's end-of-stream beat is
+  // sure to leave within five cycles of the accept, so that the next seed's
+  // first votes come after the lanes' neighbour reads. That holds in the last
+  // layer once at most four halves are left after this cycle's launch, in
+  // flight, held or unread before the layer's end. That end is the range end,
+  // or the first hit above the window once one has been seen. Four unread
+  // halves put the end-of-stream beat six cycles after this flag, and the
+  // accept comes a cycle after the flag.
+  always_comb begin
+    logic [10:0] left;
+    logic        last;
+    left = 11'(hold_q);
+    if (b_kind == READ_STREAM) begin
+      left = left + 11'(b_even_in) + 11'(b_odd_in);
+    end
+    if (left != 11'd0) begin
+      left = left - 11'd1;
+    end
+    if (a_kind == READ_STREAM) begin
+      left = left + 11'(a_even_in) + 11'(a_odd_in);
+    end
+    if (reading_q && stream_address < stream_end) begin
+      left = left + 11'(stream_end - stream_address);
+    end
+    last    = !reading_q || stream_layer == last_layer_q || !later_found;
+    closing = last && left <= 11'd4;
   end
 
   // Hold busy until the lanes have finished with the seed
@@ -265,8 +748,8 @@ module htf_stream (
     end
   end
 
-  assign busy = read_q || eos_0 || read_1 || read_2 || read_3 || start_1 || start_2 ||
-                start_3 || eos_1 || eos_2 || eos_3 || bc_eos || settle_q != 4'd0;
+  assign busy = reading_q || x_read_q || seed_open || start_1 || start_2 || start_3 || hold_q ||
+                a_kind != READ_NONE || b_kind != READ_NONE || bc_eos || settle_q != 4'd0;
 
   // Queue parameter bus commands
   logic       clear_pending;

@@ -263,7 +263,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              load_busy;
   logic              x_read;
   logic [8:0]        x_read_address;
-  logic [15:0]       x_read_data;
+  logic [31:0]       x_read_data;
   logic              x_lookup_end;
   logic [6*4-1:0]    x_region_low;
   logic [6*4-1:0]    x_region_high;
@@ -330,7 +330,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic [7:0]        seed_end_number;
   logic              tags_used;
   logic              seed_busy;
-  logic [10:0]       stream_reads_ahead;
+  logic              stream_closing;
   logic [2:0]        queue_count;
   logic              record_push;
   logic              record_take;
@@ -366,7 +366,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .seed_taken         (seed_taken),
     .tags_used          (tags_used),
     .busy               (seed_busy),
-    .stream_reads_ahead (stream_reads_ahead),
+    .stream_closing     (stream_closing),
     .queue_count        (queue_count),
     .record_push        (record_push),
     .records_pending    (records_pending),
@@ -412,7 +412,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .range_end          (range_end),
     .window_low         (window_low),
     .window_high        (window_high),
-    .reads_ahead        (stream_reads_ahead),
+    .closing            (stream_closing),
     .busy               (stream_busy),
     .x_read             (x_read),
     .x_read_address     (x_read_address),
