@@ -22,12 +22,7 @@ foreach mode {func mbist} {
   }
 }
 read_nominal_parasitics $build/parasitics
-
-# Read func and mbist ahead of shift
-# The port budgets take their reference register from the clock arrivals of
-# the scenes timed so far. Read after shift, func could rank an APB register
-# that only shift clocks from clk, and its inputs would read 1.2 ns early.
-foreach mode {func mbist shift} {
+foreach mode $modes {
   set_mode $mode
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(TOP_SDC)
