@@ -187,10 +187,10 @@ Address     Name          Type Reset      Fields
 0x060       CNT_CTRL      WO   0          [0] CLEAR all counters
 0x064       CNT_SEEDS     RO   0          seeds accepted
 0x068       CNT_RECORDS   RO   0          records delivered
-0x06C       CNT_STREAM    RO   0          sum over seeds of the cycles from the first to the last X-bank read, inclusive
-0x070       CNT_READS     RO   0          X-bank reads of streams
-0x074       CNT_WINDOW    RO   0          window hits among them
-0x080+4k    LANE_HITS_k   RO   0          hits taken by the lane of hypothesis k
+0x06C       CNT_STREAM    RO   0          sum over seeds of the cycles in which the X bank is read for the seed's stream
+0x070       CNT_READS     RO   0          X-bank reads of streams, of both readers; equal to CNT_STREAM
+0x074       CNT_WINDOW    RO   0          window hits broadcast to the lanes
+0x080+4k    LANE_HITS_k   RO   0          hits taken by the lane of hypothesis k; equal to CNT_WINDOW
 0x100+0x20L GEOM_DZ_L     RWC  0          [15:0] DZ of layer L, signed
 0x104+0x20L GEOM_CQ_L     RWC  0          [15:0] CQ, signed
 0x108+0x20L GEOM_STEP_L   RWC  0          [15:0] STEP, signed

@@ -25,7 +25,14 @@ with stereo index ``s`` = 0 to 5 in that order.
 The hit buffer has two banks, each a single-port 512x32 macro. The X bank
 holds x-layer hits and the UV bank stereo hits, at most 512 hits each, in
 arrival order. Because hits arrive in ascending layer order and in
-ascending x within a layer, each bank is sorted by (layer, x).
+ascending x within a layer, each bank is sorted by (layer, x). A hit's
+address is its place in that order. The UV bank holds one hit a word, at
+the hit's address. The X bank holds two hits a word: hit address ``a`` is
+in word ``a >> 1``, in bits [15:0] when ``a`` is even and [31:16] when it is
+odd, so a word can hold the last hit of one layer and the first of the
+next. Every X-bank write fills the whole word: an even hit is written into
+both halves, and an odd hit beside the even hit written last, which a
+register keeps.
 
 Parameters
 ----------
@@ -94,9 +101,41 @@ computed without saturation. A hit of layer ``L`` is a window hit when
 regions from ``max(lo_L, 0) >> 12`` to ``min(hi_L, 65535) >> 12``, and it is
 empty when ``hi_L < 0`` or ``lo_L > 65535``.
 
-The X stream reads the read ranges of x layers 0 to 5 in that order, one hit
-a cycle with no gap between layers. Every hit read is broadcast, flagged as
-a window hit or not.
+X stream
+--------
+
+The X stream broadcasts exactly the window hits of x layers 0 to 5, in hit
+address order, one a cycle. A layer's window hits are the hits of its read
+range whose x lies in its window, and they stand at consecutive addresses,
+because the layer is sorted by x. Two readers share the X bank's port, and
+the stream reader has priority.
+
+The stream reader covers one layer at a time, one word a read, from the
+word of the layer's first window hit, or from the start of its read range
+while that word is not known. The bank address is chosen from the word in
+the data register beside the bank, so a word steers the read two cycles
+after its own. Of the word read in the cycle before, nothing is known yet,
+and every half of it in the read range counts as a window hit. A read is
+made only when each window hit of its word can be launched within one cycle
+of the word's data, so a word of two window hits takes two cycles. Leading
+words below the window are read back to back, and a word read just after
+the first word with a window hit is read again at its turn. Once the
+stream's data reaches the index region of the window's upper edge, a free
+read cycle reads the word after the stream's next one, so that the layer's
+end is known before the stream would read past it. A layer ends at the end
+of its read range or at its first hit above the window.
+
+The scout reader uses the read cycles that the stream reader leaves free.
+It reads the layers ahead of the stream from the start of their read
+ranges and notes, for each layer, the word of its first window hit or that
+the layer has none. It moves past a layer that it has found empty and stops
+at the seed's last layer with a read range.
+
+The launch register takes at most one window hit a cycle. The second window
+hit of a word waits one cycle in a hold register. Non-window hits are never
+broadcast. When the stream starts, it keeps its own copy of the bounds, end
+address and number of its last layer with a read range, because the next
+seed's lookup rewrites the seed path's ranges while the stream finishes.
 
 Hypothesis lanes
 ----------------
@@ -192,7 +231,12 @@ Seeds-in accepts a seed (or the end-of-event word) only when all of these
 hold:
 
 * the event's hits are loaded and every histogram that it uses is scrubbed;
-* the current X stream has at most 3 reads left, or no stream runs;
+* no X stream runs, or the current one is in its last layer with at most
+  four window hits left to launch after this cycle (held, in flight or
+  unread before the layer's end, which is the range end or the first hit
+  seen above the window), so that its end-of-stream beat leaves within five
+  cycles of the accept and the next seed's first votes come after the
+  lanes' neighbour reads;
 * the output queue has room for a record of every seed in flight and of
   this one;
 * the stereo pass is certain to take this seed's candidate within 80 cycles
@@ -208,14 +252,15 @@ Records leave in seed order.
 Pipeline
 --------
 
-The X stream of a seed with 48 reads and up to 24 stereo reads takes, from
-accept to record out:
+The X stream of a seed with 48 window hits, whose reads take no cycle beyond
+one a window hit, and up to 24 stereo reads takes, from accept to record
+out:
 
 =============================================== ======
 Step                                            Cycles
 =============================================== ======
 Accept to first X-bank read (prediction, index) 8
-X stream                                        48
+X stream, first read to last window hit's read  48
 Last read to last vote                          9
 Neighbour reads and partition report            7
 Merge and stereo prediction                     6
@@ -224,19 +269,33 @@ Stereo vote, neighbour reads, record out        10
 Total                                           112
 =============================================== ======
 
-A hit's path from its X-bank read to its vote write:
+A stream's extra cycles come from leading words below the window (one cycle
+for each two leading hits of a layer that the scout has not read ahead),
+from a word with a single window hit at a layer's start or end, and from a
+peek that the scout needed. The second review's S3 event, with windows 1.6
+regions wide over evenly spread hits, takes at most 116 cycles from accept
+to record out. A seed whose first layer has many hits below its window in
+the window's first index region can still exceed 120 cycles: the scout
+cannot read ahead of the first layer.
+
+A hit's path from the X-bank read of its word to its vote write:
 
 ==== ====================================================
 Edge Step
 ==== ====================================================
 0    X bank samples the read address
-1    read data registered beside the macro
+1    both halves registered beside the macro, window test
 2    broadcast launch register, centre of the top strip
+     (the second window hit of a word at 3)
 3    partition input register
 4-7  prediction, residual, two-stage multiply, bin
 8    histogram read on port B
-9    vote write on port A, from the read data
+9    vote write on port A, from the read data (the second
+     window hit of a word at 10)
 ==== ====================================================
+
+The timed read is the X-bank read whose word is launched. An earlier scout
+or peek read of the same word does not count.
 
 The vote at edge 9 writes a word computed from port B's read data without a
 register. A vote to the same bin at edge 9 reads a word that port A writes at
@@ -404,7 +463,8 @@ bc_start                in  start of a seed's stream (no hit)
 bc_eos                  in  end of a seed's stream (no hit)
 bc_x[15:0]              in  hit x
 bc_layer[2:0]           in  x-layer index j of the hit
-bc_vote                 in  the hit is a window hit
+bc_vote                 in  the hit votes; every broadcast hit is a window
+                            hit, so the top holds it high on hit beats
 prm_valid               in  parameter write
 prm_addr[4:0]           in  parameter address
 prm_data[19:0]          in  parameter value
@@ -474,14 +534,11 @@ period, and outside shift they carry no data and take the buses' budget.
 The fastest launch at the top (clock to output and a short wire at the fast
 corner) gives every input 0.3 ns of hold.
 
-============ ======= ============== =============== ===========
-Ports        Modes   Input, max     Output, max     Input, min
-============ ======= ============== =============== ===========
-bc_*, prm_*, all     3.5 ns         3.5 ns          0.3 ns
-pk_*, part_id
-bist_*       all     5.5 ns         5.5 ns          0.3 ns
-scan_*,      func,   3.5 ns         3.5 ns          0.3 ns
-scan_mode    mbist
-scan_*,      shift   20 ns          20 ns           0.3 ns
-scan_mode
-============ ======= ============== =============== ===========
+============================ ============ ========== =========== ==========
+Ports                        Modes        Input, max Output, max Input, min
+============================ ============ ========== =========== ==========
+bc_*, prm_*, pk_*, part_id   all          3.5 ns     3.5 ns      0.3 ns
+bist_*                       all          5.5 ns     5.5 ns      0.3 ns
+scan_*, scan_mode            func, mbist  3.5 ns     3.5 ns      0.3 ns
+scan_*, scan_mode            shift        20 ns      20 ns       0.3 ns
+============================ ============ ========== =========== ==========
