@@ -58,19 +58,58 @@ S2    serious  seeds with 6 x-window hits and 24 stereo      admission also wait
                hits arrive every 11 cycles, faster than      is certain to take the candidate within 80
                the stereo pass                               cycles, counting 24 reads a seed ahead;
                                                              records stay in seed order
-S3    serious  480 evenly spread hits and a window 1.6       window hits are defined by the x window;     cases
-               regions wide read 60 to 90 hits for 48        still open, the seed takes 140 cycles        (wide_region_seed_cycles)
-               window hits, so the seed takes over 120
-               cycles
+S3    serious  480 evenly spread hits and a window 1.6       two hits a bank word, a stream reader that   cases
+               regions wide read 60 to 90 hits for 48        starts at the first window hit and a scout   (wide_region_seed_cycles)
+               window hits, so the seed took 140 cycles      that finds it ahead; 116 cycles
 ===== ======== ============================================ ============================================ ==========================
 
-S3 stays open. The coarse index finds whole regions of 4,096 x units, so every
-hit of a partly covered region is read, and reads cost a cycle each however
-few of them are window hits. Reads now carry a window flag and only window
-hits vote, so results no longer depend on the index. The latency still does.
-A finer index does not close it at a reasonable size: 64 regions a layer
-would cost about 3,800 flops and still leave up to 15 extra reads in the
-issue's event. A fix needs the exact first and last window address of each
-layer, for example by packing two hits into each bank word and finding the
-layer's boundaries in the read cycles that the packing frees, and that
-changes the architecture, so it waits for its own review.
+S3 was closed by a change of the architecture, which had its own review
+below. The coarse index still finds whole regions of 4,096 x units, but the
+stream no longer reads every hit of them at one a cycle.
+
+Review of the two-hits-a-word stream
+------------------------------------
+
+The changed plan (two hits a bank word, a stream reader and a scout reader
+on the single port, and the new admission rule) was reviewed before its RTL
+was merged, by a reviewer who had no part in it and had only the
+requirements and the plan. The cycle counts were worked by hand from the
+plan's rules. Each fault is listed with the plan's answer.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+T1    serious  the plan's admission with 3 words left let   admit only when the end-of-stream beat       a hand trace of the
+               the next seed's first vote reads meet the     leaves within five cycles of the accept      worst case; workload and
+               lanes' neighbour reads after a 4-slot seed    (at most four window hits left)              random check records only
+T2    serious  by the plan's own model four of the six S3    leading words are read back to back, one     cases
+               seeds would read 121 to 122 cycles on the     cycle for two hits, and the word after the   (wide_region_seed_cycles)
+               bench                                         first window hit is read again; the S3
+                                                             event, which has no stereo hits, takes 116
+T3    serious  10 leading layer-0 hits below the window      not fixed: the scout cannot read ahead of    listed in the
+               cost 10 cycles, 122 in all with 24 stereo     the first layer, so such a seed can exceed   specification (Pipeline)
+               reads                                         120 cycles; no binary search was added
+T4    moderate the plan's bound on stalls was not a bound    the specification gives the costs, not a     cases
+                                                             formula
+T5    moderate CNT_STREAM had three definitions             defined once as the cycles with an X-bank    registers
+                                                             read; CNT_READS equals it
+T6    moderate a seed whose last layers are empty could     the stream latches its last filled layer's   cases, random
+               read the next seed's ranges                   number, bounds and end at its start
+T7    moderate the scout stalled behind a layer it had      the scout moves past a layer it has found    cases
+               proven empty                                  empty
+T8    moderate the plan did not say which read of a hit      the timed read is the one whose word is      hit-to-vote check in the
+               the 10-cycle rule counts from                 launched                                     stream's probe runs
+T9    minor    the scout's compares needed the next          every read carries its own bounds to the     top synthesis and
+               layer's bounds beside the bank                compares                                     timing-top
+T10   minor    a bit-mask write fault escapes March C-       every X-bank write fills the whole word,     bist, bist_fault
+                                                             the even hit kept in a register
+T11   minor    the pipeline table hid a second hit's 10th    the table gives the second hit's edges       specification
+               cycle in the stream term
+===== ======== ============================================ ============================================ ==========================
+
+T3 stays a known limit of the design: a seed with 48 window hits and many
+hits of its first layer below the window, in the window's first index
+region, can take more than 120 cycles. The hit-to-vote check of T8 ran on
+probe copies of the bench that read inside the design; the committed bench
+may not reach inside the design, so it checks the latency and the records
+but not each hit's path.
