@@ -107,7 +107,10 @@ T11   minor    the pipeline table hid a second hit's 10th    the table gives the
                cycle in the stream term
 ===== ======== ============================================ ============================================ ==========================
 
-T3 stays a known limit of the design: a seed with 48 window hits and many
+The S3 event has no stereo hits. A seed of its x layout with 24 stereo reads
+was not run; by the workload's cost of the stereo reads it could take about
+132 cycles, so requirement 1 is met for the reviewed event and not shown for
+every seed with 48 window hits. T3 stays a known limit of the design: a seed with 48 window hits and many
 hits of its first layer below the window, in the window's first index
 region, can take more than 120 cycles. The hit-to-vote check of T8 ran on
 probe copies of the bench that read inside the design; the committed bench

@@ -274,9 +274,12 @@ for each two leading hits of a layer that the scout has not read ahead),
 from a word with a single window hit at a layer's start or end, and from a
 peek that the scout needed. The second review's S3 event, with windows 1.6
 regions wide over evenly spread hits, takes at most 116 cycles from accept
-to record out. A seed whose first layer has many hits below its window in
-the window's first index region can still exceed 120 cycles: the scout
-cannot read ahead of the first layer.
+to record out. That event has no stereo hits. On the workload, 24 stereo
+reads cost a seed about 16 cycles more than none, so a seed of the S3
+event's x layout that also had 24 stereo reads could take about 132 cycles;
+no such event was run. A seed whose first layer has many hits below its
+window in the window's first index region can also exceed 120 cycles,
+because the scout cannot read ahead of the first layer.
 
 A hit's path from the X-bank read of its word to its vote write:
 
