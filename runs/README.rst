@@ -20,4 +20,10 @@ part-signoff-1 4ec26c5 htf_part  whole sign-off, 26 pass +0.487  0       +0.152 
 top-route-1    42dec23 top       routed, layout sign-off +0.250  0       +0.060  0        0     50,857 cells
 part-signoff-2 7fd6a79 htf_part  SIGNOFF PASS, 29 pass   +0.487  0       +0.152  0        0     16,459 cells, 49%
 top-signoff-1  f11c5e4 top       SIGNOFF OPEN, 29 pass   +0.447  0       +0.035  0        0     51,404 cells, 74%
+part-route-2   b14d229 htf_part  routed, 288-row core    +0.534  0       +0.147  0        --    16,407 cells, 52.1%
+timing-corr    b14d229 both      extraction compared     +0.534  0       +0.125  --       --    top +0.554 ns
+top-area-3     743db39 top       synthesis               --      --      --      --       --    39,987 cells
+top-signoff-2  2ceb22e both      make signoff, 28+29     +0.574  0       +0.111  0        0     48,728 cells, 70%
+part-signoff-3 6eae2ac htf_part  SIGNOFF PASS, 29 pass   +0.534  0       +0.147  0        0     860,298 um2, 52.1%
+s3-stream      818b1c9 top       bench, synthesis, route +0.637  0       +0.032  0        0     41,450 cells
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
