@@ -76,6 +76,31 @@ report_top_stage groute
 # APB read paths 0.5 ns below their estimate.
 repair_timing -setup -setup_margin 0.5
 repair_hold 0.25
+
+# Drive the banks' BIST enable strongly
+# One gate drives BIST_EN of both hit-buffer banks, 600 um apart, and the
+# banks' 1 ns input slew limit binds. The repairs pass over the net, whose
+# value the mode's case analysis fixes, so after the last of them its gate
+# takes the strongest size of its kind.
+set bank_enable [get_pins u_hit_buffer.u_x_bank.u_macro/A_BIST_EN]
+foreach driver [get_pins -of_objects [get_nets -of_objects $bank_enable] -filter "direction == output"] {
+  set gate [get_cells -of_objects $driver]
+  set master [get_property $gate ref_name]
+  set kind [regsub {_[0-9]+$} $master {}]
+  set strongest $master
+  set best 0
+  foreach cell [get_lib_cells */${kind}_*] {
+    set name [get_property $cell name]
+    if {[regexp "^${kind}_(\\d+)\$" $name -> size] && $size > $best} {
+      set best $size
+      set strongest $name
+    }
+  }
+  if {$strongest ne $master} {
+    replace_cell $gate $strongest
+  }
+  puts "route: [get_full_name $gate] drives the banks' BIST enable as $strongest"
+}
 detailed_placement
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
