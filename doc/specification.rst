@@ -386,10 +386,18 @@ wide. The row stands flush with the north edge of the core, and the strip
 under it is as high as the die's 2:1 shape leaves once the width holds the
 row with bands of about 190 um at each end for the west-edge logic and the
 east end of the seed path: 3,640 um wide gives 1,820 um high, a core 20 um
-inside the die, and a strip of 658 um. The strip holds a 512x32 bank of
-191 um at its south edge and leaves about 450 um above it for the top's
-logic, which places at 74% of the core's free area with the partitions and
-macros counted as fixed.
+inside the die, and a strip of 658 um under the first partitions of 1,160.5
+um. The partitions have since been resized to 1,096.2 um (below), and the
+strip grew to 683 um. It holds a 512x32 bank of 191 um at its south edge and
+leaves about 475 um above it for the top's logic, which places at about 70%
+of the core's free area with the partitions and macros counted as fixed.
+
+.. image:: partition.png
+   :width: 300
+
+The picture shows the routed partition, drawn by ``make pictures``: the
+three lane macros in their column, the pins on the south edge and the
+density of the standard cells.
 
 The partition's core is 775.2 by 1,088.6 um (1,615 sites of 0.48 um and
 288 rows of 3.78 um) inside a die of 784.8 by 1,096.2 um, 860,300 um2. The
