@@ -26,4 +26,5 @@ top-area-3     743db39 top       synthesis               --      --      --     
 top-signoff-2  2ceb22e both      make signoff, 28+29     +0.574  0       +0.111  0        0     48,728 cells, 70%
 part-signoff-3 6eae2ac htf_part  SIGNOFF PASS, 29 pass   +0.534  0       +0.147  0        0     860,298 um2, 52.1%
 s3-stream      818b1c9 top       bench, synthesis, route +0.637  0       +0.032  0        0     41,450 cells
+release-1.0    a6bd842 both      PASS htf_part, OPEN top +0.637  0       +0.032  0        0     51,239 cells, 71%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
