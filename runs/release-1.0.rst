@@ -105,6 +105,15 @@ against the specification's order). The manifest marks the commit as
 which --record wrote, and in the pictures that make pictures wrote during
 the run.
 
+Release bars on the partition
+-----------------------------
+
+``signoff run signoff/htf_part.toml --release`` then ran on the same build
+folder, with the figures just recorded::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS htf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Open items
 ----------
 
