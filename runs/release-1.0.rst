@@ -118,8 +118,13 @@ Open items
 ----------
 
 * Top mutants, 25 of 30 against 26 (signoff/pending): the peek's region test
-  stuck true changes only how often the stream reads ahead; four older
-  survivors cannot show at an output.
+  stuck true changes only which word a free read cycle fetches; four older
+  survivors cannot show at an output. A bench case that bounded the bank
+  reads of a seed with a window nine regions wide was tried after the
+  release and dropped: the design reads the bank in every stream cycle (42
+  reads for 23 words of read range), so the read count cannot tell the
+  mutant apart, and the specification states no exact latency to test
+  against.
 * The S3 event has no stereo hits; a seed of its layout with 24 stereo reads
   was not run and could take about 132 cycles, and long leads in the first
   layer can also exceed 120 cycles (doc/design_review.rst, T3).
