@@ -1244,6 +1244,11 @@ module htf_tb;
     step("macro clocks held off in scan mode");
     scan_mode_traffic(number);
     number += 4;
+
+    // resets in scan mode, with both clocks stopped at each cycle of an APB write
+    step("resets in scan mode with both clocks stopped, at each cycle of an APB write");
+    scan_mode_resets(number);
+    number += 2;
   endtask
 
   // ---------------------------------------------------------------- stopped clocks and scan mode
@@ -1387,6 +1392,81 @@ module htf_tb;
     small_event(number + 3, 4);
     wait_idle(20000, "after scan mode");
     bist_run(1, "BIST after scan mode");
+  endtask
+
+  // In scan mode the resets reach every register straight from the pins, so a pulse of both
+  // with the clocks stopped must leave the register interface as after any reset. Both clocks
+  // stop at each cycle of an APB write in turn, so that the write's request stands at every
+  // point of its crossing once. After the pulse, the first write is taken at once and read back.
+  task automatic scan_mode_resets(int number);
+    int rdata;
+    bit err;
+    bit done;
+    wait_idle(30000, "ahead of the scan-mode resets");
+    @(negedge clk);
+    #1.0;
+    scan_mode = 1;
+    htf_macro_probe_pkg::scan_mode = 1;
+    apb_on_clk = 1;
+    pin_hold = 1 << 30;
+    wait_cycles(20);
+    for (int k = 1; k <= 12; k++) begin
+      fork
+        apb_access(1, A_THRESH, 'h25, rdata, err, done);
+        begin
+          repeat (k) @(posedge clk);
+          #1.0;
+          stop_clocks();
+          apb_abort = 1;
+          scan_reset_stopped(k);
+          start_clocks();
+        end
+      join
+      apb_abort = 0;
+      reg_write(A_THRESH, (((k + 4) & 7) << 4) | (k & 7));
+      reg_check(A_THRESH);
+      reg_check(A_ID);
+      reg_check(A_CTRL);
+    end
+
+    // leave scan mode through both resets
+    @(negedge clk);
+    #1.0;
+    scan_mode = 0;
+    htf_macro_probe_pkg::scan_mode = 0;
+    apb_on_clk = 0;
+    pin_hold = 0;
+    fork
+      core_reset(100.0);
+      apb_reset(100.0);
+    join
+    apb_hold_after_core_reset();
+    resume_after_core_reset(number);
+    push_sync(number);
+    small_event(number + 1, 4);
+    wait_idle(20000, "after the scan-mode resets");
+  endtask
+
+  // both resets with the clocks stopped in scan mode, where they bypass the synchronizers
+  task automatic scan_reset_stopped(int k);
+    rst_n = 0;
+    presetn = 0;
+    release_edges = 0;
+    run_low = 1;
+    model.core_reset();
+    apb_psel <= 0;
+    apb_penable <= 0;
+    #0.2;
+    check_core_outputs($sformatf("0.2 ns into a scan-mode reset %0d cycles into a write", k));
+    check(!apb_pready && !apb_pslverr && apb_prdata == 0,
+          $sformatf("APB outputs 0.2 ns into a scan-mode reset: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
+    #100.0;
+    rst_n = 1;
+    presetn = 1;
+    #1.0;
+    check_core_outputs("after a scan-mode reset's release, before the next clock edge");
+    check(!apb_pready && !apb_pslverr && apb_prdata == 0,
+          $sformatf("APB outputs after a scan-mode reset's release: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
   endtask
 
   // ---------------------------------------------------------------- design review cases
