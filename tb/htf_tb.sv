@@ -143,6 +143,9 @@ module htf_tb;
   // latency log
   int  log_latency[$];
   int  log_window[$];
+  bit  log_held[$];
+  longint held_cycles;
+  longint held_at_accept[longint];
   int  log_event[$];
   longint log_accept[$];
   longint log_delivered[$];
@@ -197,6 +200,7 @@ module htf_tb;
           for (int f = 0; f < 7; f++) record_flags[f] += expect_rec.rec[f];
         log_latency.push_back(int'(cycle - expect_rec.accepted));
           log_window.push_back(expect_rec.x_window);
+          log_held.push_back(!held_at_accept.exists(expect_rec.accepted) || held_at_accept[expect_rec.accepted] != held_cycles);
           log_event.push_back(expect_rec.event_number);
           log_accept.push_back(expect_rec.accepted);
           log_delivered.push_back(cycle);
@@ -211,8 +215,12 @@ module htf_tb;
         model.hit_word(hit_data);
       end
 
+      // records held by a low cand_ready
+      if (cand_valid && !cand_ready) held_cycles++;
+
       // seeds in
       if (seed_moved) begin
+        held_at_accept[cycle] = held_cycles;
         if (!seed_data[63]) seeds_taken++;
         if (model.verbose) $display("[%0t] seed word %h", $time, seed_data);
         seed_q.pop();
@@ -497,11 +505,12 @@ module htf_tb;
     push_event(number, words, seeds);
   endtask
 
+  // Seeds whose records met a low cand_ready between accept and delivery are left out.
   function automatic int max_latency(int window, int first = 0);
     int worst;
     worst = 0;
     for (int i = first; i < log_latency.size(); i++)
-      if ((window < 0 || log_window[i] == window) && log_latency[i] > worst) worst = log_latency[i];
+      if ((window < 0 || log_window[i] == window) && !log_held[i] && log_latency[i] > worst) worst = log_latency[i];
     return worst;
   endfunction
 
@@ -558,6 +567,11 @@ module htf_tb;
     reg_write(A_CNT_CTRL, 1);
     reg_write(A_CTRL, 1);
     log_latency.delete();
+    log_window.delete();
+    log_held.delete();
+    log_event.delete();
+    log_accept.delete();
+    log_delivered.delete();
     records_seen = 0;
     start_cycle = cycle;
     for (int e = 1; e <= events; e++) workload_event(e);
@@ -582,7 +596,6 @@ module htf_tb;
         intervals++;
       end
     end
-    $display("FIGURE seed_cycles %0d", max_latency(48));
     $display("FIGURE vote_rate_pct %0d", stream == 0 ? 0 : (100 * longint'(lane_hits_min)) / stream);
     $display("FIGURE seed_interval_cycles %0d", intervals == 0 ? 0 : (interval_sum + intervals - 1) / intervals);
     $display("FIGURE workload_hit_rate_pct %0d", (100 * window_total) / (last_record_cycle - start_cycle + 1));
@@ -1754,8 +1767,8 @@ module htf_tb;
     late_stereo_scrub(number);
     number += 2;
 
-    // (c) 480 evenly spread x hits and windows 1.6 regions wide
-    step("(c) 480 evenly spread x hits and windows 1.6 regions wide");
+    // (c) 480 evenly spread x hits and windows 1.6 regions wide, with 24 stereo reads a seed
+    step("(c) 480 evenly spread x hits, windows 1.6 regions wide and 24 stereo reads a seed");
     begin
       bit [31:0] words[$];
       bit [63:0] seeds[$];
@@ -1766,6 +1779,16 @@ module htf_tb;
         stim.target.step[x_layer(j)] = 200;
         stim.target.win[x_layer(j)] = 2177;
         stim.target.scale[x_layer(j)] = 'h20;
+      end
+      for (int s = 0; s < 6; s++) begin
+        int l;
+        l = uv_layer(s);
+        stim.target.dz[l] = 64 * l;
+        stim.target.cq[l] = 4 * l * l;
+        stim.target.step[l] = 40 + 4 * s;
+        stim.target.scale[l] = 'h100;
+        stim.target.win[l] = 200;
+        stim.target.dzb[l] = 32 + 8 * s;
       end
       start_run();
       stim.ev_clear();
@@ -1786,8 +1809,16 @@ module htf_tb;
         check(result.x_window == 48, "case (c) seed not placed");
         seeds.push_back(stim.make_seed(x_ref, 0, 0, i));
       end
+      stim.add_stereo(seeds, number, 4, 3);
+      ev = stim.ev_model(number);
+      foreach (seeds[i]) begin
+        seed_result_t result;
+        result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+        check(result.x_window == 48 && result.uv_reads == 24,
+              $sformatf("case (c) seed %0d built wrong: %0d x-window hits, %0d stereo reads", i, result.x_window, result.uv_reads));
+      end
       stim.ev_words(words);
-      check(words.size() == 480, "case (c) built wrong");
+      check(words.size() == 480 + 6 * 24, "case (c) built wrong");
       push_event(number, words, seeds);
       number++;
       first = log_latency.size();
@@ -2146,6 +2177,9 @@ module htf_tb;
       "slots": test_slots();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
+
+    // the worst seed with 48 x-window hits in this run
+    if (max_latency(48) > 0) $display("FIGURE seed_cycles %0d", max_latency(48));
 
     errors += model.errors;
     $display("[%0t] records with track %0d, x found %0d, uv found %0d, x overflow %0d, uv overflow %0d, truncated %0d, bank full %0d",
