@@ -70,6 +70,40 @@ Clock gates                       5          71
 The register file alone went from 6,130 to 3,837 cells. The gated flops are
 clocked about 0.33 ns after the top's register mean at the slow corner, which
 the hold repair after the tree covers: the worst hold into a gated word was
-+0.202 ns at the fast corner after routing. Workload power was not measured
-separately for this change; the power figure of the next whole sign-off run
-includes it.
++0.202 ns at the fast corner after routing.
+
+Workload power of the change
+----------------------------
+
+Both netlists of the table above were simulated in the workload test, with
+the partitions from their RTL, and a VCD of the same window (from the APB
+write that sets CTRL.RUN to the first counter read after the workload, 6,516
+clk cycles) was read into OpenSTA at the typical corner, without parasitics
+or a clock tree. Both runs ended in BENCH PASS. The figures count the top's
+own cells only, without the partitions and SRAMs.
+
+================================= ========== ========== ==========
+Top's own cells, typical corner   Before     After      Change
+================================= ========== ========== ==========
+Total (mW)                        18.06      15.50      -2.56
+Internal (mW)                     17.78      15.22      -2.56
+Switching (mW)                    0.271      0.272      +0.001
+Leakage (uW)                      7.41       7.16       -0.25
+Flop clock pins (mW)              17.43      14.75      -2.67
+Clock gates (mW)                  0.013      0.129      +0.116
+================================= ========== ========== ==========
+
+The saving is the clock power of the 1,008 geometry flops, whose gates stay
+closed through the workload. This OpenSTA adds an input pin's default
+internal power group at full weight on top of its conditional groups, which
+more than doubles a flop's clock pin energy, so the table uses a copy of the
+typical Liberty in which each default group covers only the states that the
+conditional groups leave out. With the Liberty as shipped the totals read
+40.37 and 34.11 mW (-6.26 mW, -15.5%). The clock port's own net is ideal in
+both netlists; its load fell from about 16 to 14 pF, which a clock tree
+would turn into a further saving of the order of 0.4 mW. The simulation had
+no delays, so glitches are not counted. The analysis ran from scratch
+scripts outside the repository, so make does not rebuild these figures. The
+sign-off power figure (95.9 mW in release-1.0, whole top with partitions and
+SRAMs) comes from the sign-off command and is not corrected for the default
+groups.
