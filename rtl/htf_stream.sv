@@ -287,6 +287,11 @@ module htf_stream (
     later_lead  = !found_q[later_layer];
     if (found_q[later_layer]) begin
       later_start = found_address[later_layer];
+    end else if (scout_result && scout_layer == later_layer && scout_first) begin
+      later_start = scout_first_address;
+      later_lead  = 1'b0;
+    end else if (scout_result && scout_layer == later_layer && !scout_empty && {b_word + 9'd1, 1'b0} > scout_proven) begin
+      later_start = {b_word + 9'd1, 1'b0};
     end else if (scout_q && scout_layer == later_layer) begin
       later_start = scout_proven;
     end else begin
@@ -387,6 +392,29 @@ module htf_stream (
   assign stream_read = x_read && (now_even_in || now_odd_in) && reading_q &&
                        3'(queue_later) + 3'(now_halves) <= 3'd2;
 
+  // Read the next layer's first word in the cycle of the layer change
+  // A lead word in flight is counted here, because no later read of its own
+  // layer follows to be dropped. The select counts two halves unless the word
+  // starts on an odd address, so that no compare of the next layer's
+  // addresses stands before the bank address.
+  logic       change_read;
+  logic [1:0] later_halves;
+  logic       later_odd_in;
+  logic [1:0] change_later;
+
+  always_comb begin
+    logic [2:0] pending;
+    pending = 3'(hold_next);
+    if (a_kind == READ_STREAM && !a_drop) begin
+      pending = pending + 3'(a_even_in) + 3'(a_odd_in);
+    end
+    change_later = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
+  end
+
+  assign later_halves = later_start[0] ? 2'd1 : 2'd2;
+  assign later_odd_in = {later_start[9:1], 1'b1} < end_of(later_layer);
+  assign change_read  = x_read && layer_change && 3'(change_later) + 3'(later_halves) <= 3'd2;
+
   // A lead word read after the first window hit's word is read again
   always_comb begin
     a_drop = first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer;
@@ -411,7 +439,7 @@ module htf_stream (
   assign peek_word   = first_found ? peek_after : peek_stream;
   assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
   assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
-  assign peek_read   = x_read && !stream_read && reading_q && !layer_change && !now_lead && !now_end_known &&
+  assign peek_read   = x_read && !stream_read && !change_read && reading_q && !layer_change && !now_lead && !now_end_known &&
                        now_near && peek_room && !peek_again;
 
   // Scout the layers ahead
@@ -438,7 +466,7 @@ module htf_stream (
   logic [9:0] scout_range_first;
 
   assign scout_range_first = layer_first[scout_layer];
-  assign scout_read        = x_read && !stream_read && !peek_read && scout_q && scout_layer != stream_layer &&
+  assign scout_read        = x_read && !stream_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
                              scout_address < scout_range_end;
 
   // Read what the scout's word shows
@@ -464,6 +492,8 @@ module htf_stream (
   always_comb begin
     if (stream_read) begin
       x_read_address = first_found ? after_word : stream_word;
+    end else if (change_read) begin
+      x_read_address = later_start[9:1];
     end else if (peek_read) begin
       x_read_address = peek_word;
     end else begin
@@ -504,7 +534,7 @@ module htf_stream (
       if (x_read_q && layer_change) begin
         reading_q        <= 1'b1;
         stream_layer     <= later_layer;
-        stream_address   <= later_start;
+        stream_address   <= change_read ? {later_start[9:1] + 9'd1, 1'b0} : later_start;
         stream_end       <= end_of(later_layer);
         stream_lead      <= later_lead;
         stream_end_known <= 1'b0;
@@ -600,8 +630,14 @@ module htf_stream (
       b_low     <= a_low;
       b_high    <= a_high;
       a_word    <= x_read_address;
-      a_lead    <= now_lead;
-      if (scout_read) begin
+      a_lead    <= change_read ? later_lead : now_lead;
+      if (change_read) begin
+        a_even_in <= !later_start[0];
+        a_odd_in  <= later_odd_in;
+        a_last    <= 1'b0;
+        a_low     <= low_of(later_layer);
+        a_high    <= high_of(later_layer);
+      end else if (scout_read) begin
         a_even_in <= {scout_address[9:1], 1'b0} >= scout_range_first &&
                      {scout_address[9:1], 1'b0} < scout_range_end;
         a_odd_in  <= {scout_address[9:1], 1'b1} < scout_range_end;
@@ -624,6 +660,9 @@ module htf_stream (
       if (stream_read) begin
         a_kind  <= READ_STREAM;
         a_layer <= now_layer;
+      end else if (change_read) begin
+        a_kind  <= READ_STREAM;
+        a_layer <= later_layer;
       end else if (peek_read) begin
         a_kind  <= READ_PEEK;
         a_layer <= now_layer;
