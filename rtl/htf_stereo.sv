@@ -221,8 +221,6 @@ module htf_stereo (
   logic [1:0]       vote_valid;
   logic [7:0]       vote_bin;
   logic [2:0]       vote_mask_bit;
-  logic             x2_end;
-  logic             x2_hist;
   logic [1:0]       finish;
 
   // Histograms
@@ -744,18 +742,14 @@ module htf_stereo (
       vote_valid    <= '0;
       vote_bin      <= '0;
       vote_mask_bit <= '0;
-      x2_end        <= 1'b0;
-      x2_hist       <= 1'b0;
       finish        <= '0;
     end else begin
       vote_valid[0] <= x1_valid && x2_in_range && !x1_hist;
       vote_valid[1] <= x1_valid && x2_in_range && x1_hist;
       vote_bin      <= x2_shifted[7:0] ^ 8'h80;
       vote_mask_bit <= x1_layer;
-      x2_end        <= x1_end;
-      x2_hist       <= x1_hist;
-      finish[0]     <= x2_end && !x2_hist;
-      finish[1]     <= x2_end && x2_hist;
+      finish[0]     <= x1_end && !x1_hist;
+      finish[1]     <= x1_end && x1_hist;
     end
   end
 
@@ -893,7 +887,7 @@ module htf_stereo (
   assign free_in = 16'(free_q);
 
   assign pipe_busy = uv_read || flight_count != 3'd0 || end_pending || rs_valid || rs_end
-                     || x1_valid || x1_end || (|vote_valid) || x2_end || (|finish);
+                     || x1_valid || x1_end || (|vote_valid) || (|finish);
   assign bank_busy = eng_active || pending != 3'd0 || flight_count != 3'd0;
   assign busy      = (|q_valid) || eng_active || pipe_busy || (|hist_busy) || (|hist_inuse);
 

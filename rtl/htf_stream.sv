@@ -268,6 +268,11 @@ module htf_stream (
   logic [9:0] scout_address;
   logic [9:0] scout_proven;
   logic [9:0] scout_range_end;
+  logic       scout_done;
+  logic       scout_result;
+  logic       scout_first;
+  logic       scout_empty;
+  logic [9:0] scout_first_address;
 
   // Pick the stream's next layer
   logic       later_found;
@@ -439,18 +444,13 @@ module htf_stream (
   assign peek_word   = first_found ? peek_after : peek_stream;
   assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
   assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
-  assign peek_read   = x_read && !stream_read && !change_read && reading_q && !layer_change && !now_lead && !now_end_known &&
+  assign peek_read   = x_read && !stream_read && reading_q && !layer_change && !now_lead && !now_end_known &&
                        now_near && peek_room && !peek_again;
 
   // Scout the layers ahead
   logic       scout_read;
   logic       scout_next_found;
   logic [2:0] scout_next_layer;
-  logic       scout_done;
-  logic       scout_result;
-  logic       scout_first;
-  logic       scout_empty;
-  logic [9:0] scout_first_address;
 
   always_comb begin
     scout_next_found = 1'b0;
