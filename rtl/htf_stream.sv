@@ -682,7 +682,11 @@ module htf_stream (
   logic seed_open;
   logic eos_now;
 
-  assign eos_now = seed_open && !reading_q && !send && a_kind != READ_STREAM;
+  // Close in the cycle that finds the last layer's end, not the one after
+  logic stream_over;
+
+  assign stream_over = !reading_q || (x_read_q && !now_reading);
+  assign eos_now     = seed_open && stream_over && !send && a_kind != READ_STREAM;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
