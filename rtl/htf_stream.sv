@@ -275,10 +275,22 @@ module htf_stream (
   logic [9:0] scout_first_address;
 
   // Pick the stream's next layer
+  // Each candidate start also gives its next word, formed ahead of the layer
+  // select, because a read in the change cycle moves the stream past it.
   logic       later_found;
   logic [2:0] later_layer;
   logic [9:0] later_start;
+  logic [9:0] later_after;
   logic       later_lead;
+  logic [9:0] found_after [6];
+  logic [9:0] first_after [6];
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      found_after[j] = {found_address[j][9:1] + 9'd1, 1'b0};
+      first_after[j] = {layer_first[j][9:1] + 9'd1, 1'b0};
+    end
+  end
 
   always_comb begin
     later_found = 1'b0;
@@ -292,15 +304,20 @@ module htf_stream (
     later_lead  = !found_q[later_layer];
     if (found_q[later_layer]) begin
       later_start = found_address[later_layer];
+      later_after = found_after[later_layer];
     end else if (scout_result && scout_layer == later_layer && scout_first) begin
       later_start = scout_first_address;
+      later_after = {b_word + 9'd1, 1'b0};
       later_lead  = 1'b0;
     end else if (scout_result && scout_layer == later_layer && !scout_empty && {b_word + 9'd1, 1'b0} > scout_proven) begin
       later_start = {b_word + 9'd1, 1'b0};
+      later_after = {b_word + 9'd2, 1'b0};
     end else if (scout_q && scout_layer == later_layer) begin
       later_start = scout_proven;
+      later_after = {scout_proven[9:1] + 9'd1, 1'b0};
     end else begin
       later_start = layer_first[later_layer];
+      later_after = first_after[later_layer];
     end
   end
 
@@ -534,7 +551,7 @@ module htf_stream (
       if (x_read_q && layer_change) begin
         reading_q        <= 1'b1;
         stream_layer     <= later_layer;
-        stream_address   <= change_read ? {later_start[9:1] + 9'd1, 1'b0} : later_start;
+        stream_address   <= change_read ? later_after : later_start;
         stream_end       <= end_of(later_layer);
         stream_lead      <= later_lead;
         stream_end_known <= 1'b0;
