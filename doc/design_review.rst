@@ -60,12 +60,16 @@ S2    serious  seeds with 6 x-window hits and 24 stereo      admission also wait
                                                              records stay in seed order
 S3    serious  480 evenly spread hits and a window 1.6       two hits a bank word, a stream reader that   cases
                regions wide read 60 to 90 hits for 48        starts at the first window hit and a scout   (wide_region_seed_cycles)
-               window hits, so the seed took 140 cycles      that finds it ahead; 116 cycles
+               window hits, so the seed took 140 cycles      that finds it ahead; with 24 stereo reads a
+                                                             seed still 126 cycles, not closed
 ===== ======== ============================================ ============================================ ==========================
 
-S3 was closed by a change of the architecture, which had its own review
+S3 was answered by a change of the architecture, which had its own review
 below. The coarse index still finds whole regions of 4,096 x units, but the
-stream no longer reads every hit of them at one a cycle.
+stream no longer reads every hit of them at one a cycle. The S3 seeds took
+116 cycles without stereo hits, and 132 once each had 24 stereo reads. A
+later change of the readers (reviewed at the end of this document) brought
+them to 115 to 126 cycles, so S3 stays open for two of its six seeds.
 
 Review of the two-hits-a-word stream
 ------------------------------------
@@ -85,7 +89,7 @@ T1    serious  the plan's admission with 3 words left let   admit only when the 
 T2    serious  by the plan's own model four of the six S3    leading words are read back to back, one     cases
                seeds would read 121 to 122 cycles on the     cycle for two hits, and the word after the   (wide_region_seed_cycles)
                bench                                         first window hit is read again; the S3
-                                                             event, which has no stereo hits, takes 116
+                                                             event took 116 before it had stereo hits
 T3    serious  10 leading layer-0 hits below the window      not fixed: the scout cannot read ahead of    listed in the
                cost 10 cycles, 122 in all with 24 stereo     the first layer, so such a seed can exceed   specification (Pipeline)
                reads                                         120 cycles; no binary search was added
@@ -107,12 +111,38 @@ T11   minor    the pipeline table hid a second hit's 10th    the table gives the
                cycle in the stream term
 ===== ======== ============================================ ============================================ ==========================
 
-The S3 event has no stereo hits. A seed of its x layout with 24 stereo reads
-was not run; by the workload's cost of the stereo reads it could take about
-132 cycles, so requirement 1 is met for the reviewed event and not shown for
-every seed with 48 window hits. T3 stays a known limit of the design: a seed with 48 window hits and many
+The S3 event now gives each seed 24 stereo reads. With them its seeds took
+up to 132 cycles on this stream and up to 126 after the change reviewed
+below, so requirement 1 is not met for every seed with 48 window hits. T3
+stays a known limit of the design: a seed with 48 window hits and many
 hits of its first layer below the window, in the window's first index
 region, can take more than 120 cycles. The hit-to-vote check of T8 ran on
 probe copies of the bench that read inside the design; the committed bench
 may not reach inside the design, so it checks the latency and the records
 but not each hit's path.
+
+Review of the layer-change read
+-------------------------------
+
+The stream reader now reads the next layer's first word in the cycle in
+which it finds its layer finished, the end-of-stream beat leaves in the cycle
+that finds the last layer's end, and the stereo histogram finishes one cycle
+after its last vote. This changes no bank, reader or pipeline stage of the
+plan, so it was reviewed as a change of the RTL. A reviewer with no part in
+it worked the cases of a layer change cycle by cycle (lead words, the
+scout's word arriving in the change cycle, odd first addresses, words in
+flight and held second hits, empty layers, back-to-back seeds, the earlier
+stereo finish and the admission bounds), and ran the bench and a stress
+test with a checker that compared every broadcast beat with the exact
+window hits of its layer, about 21,000 seeds in all, without an error.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+U1    minor    the text said the early end-of-stream beat   the specification says that the beat waits   specification
+               waits only for window hits, where the RTL     for any stream read in flight, so a layer
+               waits for any stream read in flight           that ends at its range end is unchanged
+===== ======== ============================================ ============================================ ==========================
+
+The checker read inside the design and is not a committed test; the bench
+checks every record and the latency figures.

@@ -125,6 +125,15 @@ read cycle reads the word after the stream's next one, so that the layer's
 end is known before the stream would read past it. A layer ends at the end
 of its read range or at its first hit above the window.
 
+In the cycle in which the stream reader finds its layer finished, it reads
+the next layer's first word at once, if each window hit of that word can
+still launch within one cycle of its data. For that test the word counts as
+two window hits unless it starts on an odd address, and a lead word of the
+old layer still in flight counts with its halves in the read range. The
+first word comes from the scout's table, or from the scout's word that
+arrives in that cycle. When the test fails, the read follows in the next
+cycle.
+
 The scout reader uses the read cycles that the stream reader leaves free.
 It reads the layers ahead of the stream from the start of their read
 ranges and notes, for each layer, the word of its first window hit or that
@@ -136,6 +145,10 @@ hit of a word waits one cycle in a hold register. Non-window hits are never
 broadcast. When the stream starts, it keeps its own copy of the bounds, end
 address and number of its last layer with a read range, because the next
 seed's lookup rewrites the seed path's ranges while the stream finishes.
+The end-of-stream beat leaves in the cycle in which the last layer's end is
+found, when no stream read is in flight and no window hit is launched or
+held in that cycle. A last layer that ends at its range end still has its
+last read in flight then, so its beat follows one cycle later.
 
 Hypothesis lanes
 ----------------
@@ -265,19 +278,26 @@ Last read to last vote                          9
 Neighbour reads and partition report            7
 Merge and stereo prediction                     6
 Stereo stream, at most                          24
-Stereo vote, neighbour reads, record out        10
-Total                                           112
+Stereo vote, neighbour reads, record out        14
+Total                                           116
 =============================================== ======
+
+The last step is 3 cycles for the UV read and its data register, 3 for the
+window test, multiply and bin, 1 to the histogram's finish, 6 for the slot
+stage, neighbour reads and report, and 1 for the record register.
 
 A stream's extra cycles come from leading words below the window (one cycle
 for each two leading hits of a layer that the scout has not read ahead),
-from a word with a single window hit at a layer's start or end, and from a
-peek that the scout needed. The second review's S3 event, with windows 1.6
-regions wide over evenly spread hits, takes at most 116 cycles from accept
-to record out. That event has no stereo hits. On the workload, 24 stereo
-reads cost a seed about 16 cycles more than none, so a seed of the S3
-event's x layout that also had 24 stereo reads could take about 132 cycles;
-no such event was run. A seed whose first layer has many hits below its
+from a word with a single window hit at a layer's start or end, from a peek
+that the scout needed, and from a layer change whose first word is not yet
+known. The second review's S3 event has windows 1.6 index regions wide over
+evenly spread hits and 24 stereo reads for each of its six seeds. Its seeds
+take 115 to 126 cycles from accept to record out, and two of them exceed
+120. Each of their layers has 8 window hits in 4 words, so the 8 launch
+cycles leave 4 free reads, and the scout needs all 4 to reach the next
+layer's first window word. The word after the window must still be read to
+find the layer's end, and the layer change then costs 2 idle broadcast
+cycles, 10 for the seed. A seed whose first layer has many hits below its
 window in the window's first index region can also exceed 120 cycles,
 because the scout cannot read ahead of the first layer.
 
