@@ -94,6 +94,40 @@ dict for {prefix inst} $partners {
   lappend chain $inst
 }
 
+# Keep the APB flops inside one segment
+# No cut may fall after an APB flop, and a cut that waited for the end of
+# their run would unbalance the segments. The run moves, in chain order, to
+# just after the start of the segment where its first flop stood.
+set apb_flops {}
+set core_flops {}
+set apb_place -1
+foreach inst $chain {
+  if {[[$inst findITerm CLK] getNet] in $apb_nets} {
+    if {$apb_place < 0} {
+      set apb_place [llength $core_flops]
+    }
+    lappend apb_flops $inst
+  } else {
+    lappend core_flops $inst
+  }
+}
+if {$apb_place >= 0} {
+  set total [llength $chain]
+  set segment [expr {$apb_place * 16 / $total}]
+  while {$segment > 0 && $segment * $total / 16 > $apb_place} {
+    incr segment -1
+  }
+  set apb_place [expr {$segment * $total / 16 + 1}]
+  while {[string match {*.stage1_q$*} [[lindex $core_flops [expr {$apb_place - 1}]] getName]]} {
+    incr apb_place
+  }
+  if {$apb_place + [llength $apb_flops] >= ($segment + 1) * $total / 16} {
+    error "scan stitch: the [llength $apb_flops] APB flops do not fit inside segment $segment"
+  }
+  set chain [linsert $core_flops $apb_place {*}$apb_flops]
+  puts "scan stitch: [llength $apb_flops] APB flops placed in segment $segment from chain position $apb_place"
+}
+
 # Stitch sixteen balanced segments
 # Segment i runs from scan_in[i] into its flops and ends at scan_in[i mod 4]
 # of partition i div 4, whose scan_out[i mod 4] drives scan_out[i] through the
