@@ -27,4 +27,6 @@ top-signoff-2  2ceb22e both      make signoff, 28+29     +0.574  0       +0.111 
 part-signoff-3 6eae2ac htf_part  SIGNOFF PASS, 29 pass   +0.534  0       +0.147  0        0     860,298 um2, 52.1%
 s3-stream      818b1c9 top       bench, synthesis, route +0.637  0       +0.032  0        0     41,450 cells
 release-1.0    a6bd842 both      PASS htf_part, OPEN top +0.637  0       +0.032  0        0     51,239 cells, 71%
+s3-latency     bbaa78c both      make signoff, scan fail +0.372  0       +0.068  0        0     51,593 cells, 71%
+release-1.1    8533ee5 both      PASS htf_part, OPEN top +0.565  0       +0.025  0        0     51,665 cells, 71%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
