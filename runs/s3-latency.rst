@@ -85,10 +85,10 @@ Mutants and layout
 
 The mutant draw keeps 26 of 30 with the same four survivors, and 20 of 20 in
 control logic. A whole make signoff on the files of commit bbaa78c (in a
-copy of the checkout) routed both levels: top synthesis 42,242 cells
-(41,485 before), 51,593 placed, setup +0.372 ns and hold +0.068 ns at
-sign-off. The project's scan check failed there, because the top's segments held 397 to 404 flops: a
-balanced cut fell inside the run of APB flops, which no cut may follow, and
-moved to its end. Commit 8533ee5 keeps the APB flops inside one segment, and
-the release-1.1 run then gave segments of 400 or 401 flops and chains of 921
-or 922.
+copy of the checkout) routed both levels: top synthesis 42,242 cells (41,485
+before), 51,593 placed, setup +0.372 ns and hold +0.068 ns at sign-off. The
+project's scan check failed there, because the top's segments held 397 to
+404 flops: a balanced cut fell inside the run of APB flops, which no cut may
+follow, and moved to its end. Commit 8533ee5 keeps the APB flops inside one
+segment, and the release-1.1 run then gave segments of 400 or 401 flops and
+chains of 921 or 922.
