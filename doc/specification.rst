@@ -68,10 +68,13 @@ histogram is scrubbed again, and the tags restart at 1.
 Coarse index
 ------------
 
-Each bank has a coarse index in flip-flops. Region ``r`` of a layer holds the
-hits whose x has ``x[15:12] = r``, 16 regions a layer. The index gives, for
-each layer of the bank and each region, the address of the first hit of the
-region. An empty region points at the next region's first address, and the
+Each bank has a coarse index in flip-flops. In the UV bank, region ``r`` of a
+layer holds the hits whose x has ``x[15:12] = r``, 16 regions of 4,096 x
+units a layer. In the X bank, region ``r`` holds the hits whose x has
+``x[15:11] = r``, 32 regions of 2,048 x units a layer, so that a window
+reads at most one half-width region of hits below and above it. The index
+gives, for each layer of the bank and each region, the address of the first
+hit of the region. An empty region points at the next region's first address, and the
 end of a layer is the first address of the next layer. Entries past the last
 hit loaded read as the bank's hit count, which also expresses a full bank of
 512. Each entry holds 7 bits, and three keys per bank mark where addresses
@@ -98,8 +101,8 @@ every hypothesis::
 
 computed without saturation. A hit of layer ``L`` is a window hit when
 ``lo_L <= x <= hi_L``. The read range of layer ``L`` is every address of the
-regions from ``max(lo_L, 0) >> 12`` to ``min(hi_L, 65535) >> 12``, and it is
-empty when ``hi_L < 0`` or ``lo_L > 65535``.
+X-bank regions from ``max(lo_L, 0) >> 11`` to ``min(hi_L, 65535) >> 11``, and
+it is empty when ``hi_L < 0`` or ``lo_L > 65535``.
 
 X stream
 --------
@@ -128,11 +131,16 @@ of its read range or at its first hit above the window.
 In the cycle in which the stream reader finds its layer finished, it reads
 the next layer's first word at once, if each window hit of that word can
 still launch within one cycle of its data. For that test the word counts as
-two window hits unless it starts on an odd address, and a lead word of the
-old layer still in flight counts with its halves in the read range. The
-first word comes from the scout's table, or from the scout's word that
-arrives in that cycle. When the test fails, the read follows in the next
-cycle.
+two window hits unless it starts on an odd address, and a word of the old
+layer still in flight counts with its halves in the read range. The first
+word comes from the scout's table, or from the scout's word that arrives in
+that cycle. When the test fails only because of the old layer's word in
+flight, the first word is read all the same, since that word may lie past
+the window. In the next cycle the old word's data is known: if one of
+its window hits must then wait in the hold register, the first word's read
+is dropped and made again in that cycle, so that no hit waits more than a
+cycle. When the test fails for the hold register alone, the read follows in
+the next cycle.
 
 The scout reader uses the read cycles that the stream reader leaves free.
 It reads the layers ahead of the stream from the start of their read
@@ -290,16 +298,17 @@ A stream's extra cycles come from leading words below the window (one cycle
 for each two leading hits of a layer that the scout has not read ahead),
 from a word with a single window hit at a layer's start or end, from a peek
 that the scout needed, and from a layer change whose first word is not yet
-known. The second review's S3 event has windows 1.6 index regions wide over
-evenly spread hits and 24 stereo reads for each of its six seeds. Its seeds
-take 115 to 126 cycles from accept to record out, and two of them exceed
-120. Each of their layers has 8 window hits in 4 words, so the 8 launch
-cycles leave 4 free reads, and the scout needs all 4 to reach the next
-layer's first window word. The word after the window must still be read to
-find the layer's end, and the layer change then costs 2 idle broadcast
-cycles, 10 for the seed. A seed whose first layer has many hits below its
-window in the window's first index region can also exceed 120 cycles,
-because the scout cannot read ahead of the first layer.
+known or is read only in the cycle in which the old layer's end shows. The
+second review's S3 event has windows 1.6 regions of 4,096 x units wide (3.2
+X-bank regions) over evenly spread hits and 24 stereo reads for each of its
+six seeds. Its seeds take 114 to 120 cycles from accept to record out, with
+0 to 6 idle broadcast cycles between their first and last window hits. In
+the worst of them each layer change costs one idle cycle: the old layer's
+end shows in the data of its last window word, and the next layer's first
+word, read in that cycle, launches three cycles later. A seed whose first
+layer has many hits below its window in the window's first X-bank region
+can exceed 120 cycles, because the scout cannot read ahead of the first
+layer.
 
 A hit's path from the X-bank read of its word to its vote write:
 

@@ -288,25 +288,28 @@ package htf_model_pkg;
       have_last = 0;
     endfunction
 
-    // hits of one layer whose region lies in [first, last], in address order
+    // hits of one layer whose index region lies in [first, last], in address order;
+    // the X bank's regions are 2,048 x units wide, the UV bank's 4,096
     function void read_range(int layer, longint lo, longint hi, ref int unsigned reads[$]);
       int bank_layer;
+      int shift;
       int first_region;
       int last_region;
       reads.delete();
       if (hi < 0 || lo > 65535) return;
-      first_region = int'((lo < 0 ? 0 : lo) >> 12);
-      last_region = int'((hi > 65535 ? 65535 : hi) >> 12);
+      shift = is_x_layer(layer) ? 11 : 12;
+      first_region = int'((lo < 0 ? 0 : lo) >> shift);
+      last_region = int'((hi > 65535 ? 65535 : hi) >> shift);
       if (is_x_layer(layer)) begin
         foreach (xbank[i]) begin
           bank_layer = (xbank[i] >> 16) & 'hF;
-          if (bank_layer == layer && ((xbank[i] & 'hFFFF) >> 12) >= first_region && ((xbank[i] & 'hFFFF) >> 12) <= last_region)
+          if (bank_layer == layer && ((xbank[i] & 'hFFFF) >> shift) >= first_region && ((xbank[i] & 'hFFFF) >> shift) <= last_region)
             reads.push_back(xbank[i] & 'hFFFF);
         end
       end else begin
         foreach (uvbank[i]) begin
           bank_layer = (uvbank[i] >> 16) & 'hF;
-          if (bank_layer == layer && ((uvbank[i] & 'hFFFF) >> 12) >= first_region && ((uvbank[i] & 'hFFFF) >> 12) <= last_region)
+          if (bank_layer == layer && ((uvbank[i] & 'hFFFF) >> shift) >= first_region && ((uvbank[i] & 'hFFFF) >> shift) <= last_region)
             reads.push_back(uvbank[i] & 'hFFFF);
         end
       end

@@ -1,22 +1,27 @@
 // Coarse index of one hit bank
 
-module htf_coarse_index (
+module htf_coarse_index #(
+  parameter int REGION_BITS = 4
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             clear,
   input  logic             update,
   input  logic [2:0]       update_layer,
-  input  logic [3:0]       update_region,
+  input  logic [REGION_BITS-1:0] update_region,
   input  logic [8:0]       update_address,
-  output logic [96*7-1:0]  first,
+  output logic [(6<<REGION_BITS)*7-1:0] first,
   output logic             seen,
-  output logic [6:0]       seen_key,
-  output logic [3*7-1:0]   quarter_key
+  output logic [REGION_BITS+2:0] seen_key,
+  output logic [3*(REGION_BITS+3)-1:0] quarter_key
 );
 
-  logic [6:0] first_q   [96];
-  logic [6:0] quarter_q [3];
-  logic [6:0] update_key;
+  localparam int ENTRIES = 6 << REGION_BITS;
+  localparam int KEY     = REGION_BITS + 3;
+
+  logic [6:0]     first_q   [ENTRIES];
+  logic [KEY-1:0] quarter_q [3];
+  logic [KEY-1:0] update_key;
 
   assign update_key = {update_layer, update_region};
 
@@ -41,12 +46,12 @@ module htf_coarse_index (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int e = 0; e < 96; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         first_q[e] <= '0;
       end
     end else begin
-      for (int e = 0; e < 96; e++) begin
-        if (update && (!seen || 7'(e) > seen_key) && 7'(e) <= update_key) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (update && (!seen || KEY'(e) > seen_key) && KEY'(e) <= update_key) begin
           first_q[e] <= update_address[6:0];
         end
       end
@@ -56,20 +61,20 @@ module htf_coarse_index (
   // Keep the two top address bits as three keys
   // Every hit written takes the next address, so the hit at address 128,
   // 256 or 384 starts the entries whose two top bits are 1, 2 or 3. The key
-  // rests at 127, above every entry, until that address is reached.
+  // rests at all ones, above every entry, until that address is reached.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < 3; q++) begin
-        quarter_q[q] <= 7'd127;
+        quarter_q[q] <= '1;
       end
     end else if (clear) begin
       for (int q = 0; q < 3; q++) begin
-        quarter_q[q] <= 7'd127;
+        quarter_q[q] <= '1;
       end
     end else if (update) begin
       for (int q = 0; q < 3; q++) begin
         if (update_address == 9'(128 * (q + 1))) begin
-          quarter_q[q] <= seen_key + 7'd1;
+          quarter_q[q] <= seen_key + KEY'(1);
         end
       end
     end
@@ -77,11 +82,11 @@ module htf_coarse_index (
 
   // Flatten the index
   always_comb begin
-    for (int e = 0; e < 96; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       first[7*e +: 7] = first_q[e];
     end
     for (int q = 0; q < 3; q++) begin
-      quarter_key[7*q +: 7] = quarter_q[q];
+      quarter_key[KEY*q +: KEY] = quarter_q[q];
     end
   end
 

@@ -36,8 +36,8 @@ module htf_seed_path #(parameter int LANES = 3) (
 
   // X index lookup
   output logic              x_lookup_end,
-  output logic [6*4-1:0]    x_region_low,
-  output logic [6*4-1:0]    x_region_high,
+  output logic [6*5-1:0]    x_region_low,
+  output logic [6*5-1:0]    x_region_high,
   input  logic [6*10-1:0]   x_range_first,
   input  logic [6*10-1:0]   x_range_end,
 
@@ -305,8 +305,8 @@ module htf_seed_path #(parameter int LANES = 3) (
       end else begin
         high_next[i] = high[15:0];
       end
-      x_region_low[4*i +: 4]  = low_next[i][15:12];
-      x_region_high[4*i +: 4] = high_next[i][15:12];
+      x_region_low[5*i +: 5]  = low_next[i][15:11];
+      x_region_high[5*i +: 5] = high_next[i][15:11];
     end
   end
 

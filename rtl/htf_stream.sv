@@ -148,6 +148,7 @@ module htf_stream (
   logic       a_even_in;
   logic       a_odd_in;
   logic       a_lead;
+  logic       a_spec;
   logic       a_last;
   logic [15:0] a_low;
   logic [15:0] a_high;
@@ -252,8 +253,8 @@ module htf_stream (
                         (even_end || odd_end);
     end_found_address = even_end ? even_address : odd_address;
     near_found        = b_stream && b_layer == stream_layer &&
-                        ((even_ranged && even_x[15:12] >= b_high[15:12]) ||
-                         (odd_ranged && odd_x[15:12] >= b_high[15:12]));
+                        ((even_ranged && even_x[15:11] >= b_high[15:11]) ||
+                         (odd_ranged && odd_x[15:11] >= b_high[15:11]));
   end
 
   // Scout table
@@ -333,6 +334,7 @@ module htf_stream (
   logic        stream_end_known;
   logic        stream_near;
   logic        a_drop;
+  logic        spec_drop;
   logic [9:0]  now_address;
   logic [9:0]  now_end;
   logic        now_lead;
@@ -385,7 +387,11 @@ module htf_stream (
     now_lead      = stream_lead && !first_found;
     now_end_known = stream_end_known || end_found;
     now_near      = stream_near || near_found;
-    if (first_found) begin
+    if (spec_drop) begin
+      now_address = {a_word, !a_even_in};
+      now_even_in = a_even_in;
+      now_odd_in  = a_odd_in;
+    end else if (first_found) begin
       now_even_in = after_even_before_end && !end_found;
       now_odd_in  = after_odd_before_end && !end_found;
     end else begin
@@ -420,26 +426,35 @@ module htf_stream (
   // starts on an odd address, so that no compare of the next layer's
   // addresses stands before the bank address.
   logic       change_read;
+  logic       change_sure;
   logic [1:0] later_halves;
   logic       later_odd_in;
   logic [1:0] change_later;
+  logic [1:0] change_later_spec;
 
   always_comb begin
     logic [2:0] pending;
     pending = 3'(hold_next);
+    change_later_spec = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
     if (a_kind == READ_STREAM && !a_drop) begin
       pending = pending + 3'(a_even_in) + 3'(a_odd_in);
     end
     change_later = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
   end
 
+  // A word of the old layer still in flight may hold no window hit at all,
+  // as the word after a window usually does. The first word of the next
+  // layer is then read at once, and read again in the next cycle when the
+  // old word shows a hit that would still wait then.
   assign later_halves = later_start[0] ? 2'd1 : 2'd2;
   assign later_odd_in = {later_start[9:1], 1'b1} < end_of(later_layer);
-  assign change_read  = x_read && layer_change && 3'(change_later) + 3'(later_halves) <= 3'd2;
+  assign change_sure  = 3'(change_later) + 3'(later_halves) <= 3'd2;
+  assign change_read  = x_read && layer_change && (change_sure || 3'(change_later_spec) + 3'(later_halves) <= 3'd2);
 
   // A lead word read after the first window hit's word is read again
   always_comb begin
-    a_drop = first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer;
+    spec_drop = a_spec && a_kind == READ_STREAM && hold_next;
+    a_drop    = (first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer) || spec_drop;
   end
 
   // Peek at the word after the stream's next one
@@ -508,7 +523,7 @@ module htf_stream (
   // Address the bank
   always_comb begin
     if (stream_read) begin
-      x_read_address = first_found ? after_word : stream_word;
+      x_read_address = spec_drop ? a_word : first_found ? after_word : stream_word;
     end else if (change_read) begin
       x_read_address = later_start[9:1];
     end else if (peek_read) begin
@@ -624,6 +639,7 @@ module htf_stream (
       a_even_in <= 1'b0;
       a_odd_in  <= 1'b0;
       a_lead    <= 1'b0;
+      a_spec    <= 1'b0;
       a_last    <= 1'b0;
       a_low     <= '0;
       a_high    <= '0;
@@ -648,6 +664,7 @@ module htf_stream (
       b_high    <= a_high;
       a_word    <= x_read_address;
       a_lead    <= change_read ? later_lead : now_lead;
+      a_spec    <= change_read && !change_sure;
       if (change_read) begin
         a_even_in <= !later_start[0];
         a_odd_in  <= later_odd_in;

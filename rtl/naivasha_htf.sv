@@ -265,8 +265,8 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic [8:0]        x_read_address;
   logic [31:0]       x_read_data;
   logic              x_lookup_end;
-  logic [6*4-1:0]    x_region_low;
-  logic [6*4-1:0]    x_region_high;
+  logic [6*5-1:0]    x_region_low;
+  logic [6*5-1:0]    x_region_high;
   logic [6*10-1:0]   x_range_first;
   logic [6*10-1:0]   x_range_end;
   logic              uv_read;
