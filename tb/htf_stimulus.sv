@@ -654,6 +654,128 @@ package htf_tb_pkg;
           if (counts[j][b] != 0) foreach (hyps[h]) slot_vote(position, hyps[h], j, b, counts[j][b]);
     endfunction
 
+    // x windows of 3,300 units (WIN 1,100 either side of hypotheses 100 apart) and bins of 32 units
+    function void edge_geometry();
+      workload_geometry();
+      for (int j = 0; j < 6; j++) begin
+        target.dz[x_layer(j)] = 0;
+        target.cq[x_layer(j)] = 0;
+        target.step[x_layer(j)] = 100;
+        target.scale[x_layer(j)] = 'h20;
+        target.win[x_layer(j)] = 1100;
+      end
+    endfunction
+
+    function void ev_put(int layer, longint x);
+      if (!ev_has(layer, int'(x))) ev_add(layer, x);
+    endfunction
+
+    function bit ev_near(int layer, longint x, int distance);
+      foreach (hits[i])
+        if ((hits[i] >> 16) == layer && longint'(hits[i] & 'hFFFF) - x <= distance && x - longint'(hits[i] & 'hFFFF) <= distance)
+          return 1;
+      return 0;
+    endfunction
+
+    // X-bank address of an x hit, -1 when the event has none
+    function int x_address(int layer, int x);
+      bit [31:0] words[$];
+      int address;
+      ev_words(words);
+      address = 0;
+      foreach (words[i]) begin
+        if (!is_x_layer(words[i][19:16])) continue;
+        if (words[i][19:16] == layer && words[i][15:0] == x) return address;
+        address++;
+      end
+      return -1;
+    endfunction
+
+    // X-bank addresses of a seed's window hits in x layer j, or of its whole read range
+    function void seed_addresses(bit [63:0] seed, int j, bit window_only, ref int addresses[$]);
+      htf_event ev;
+      int unsigned reads[$];
+      longint lo;
+      longint hi;
+      addresses.delete();
+      ev = ev_model(0);
+      htf_model::x_window(target, x_layer(j), seed, lo, hi);
+      ev.read_range(x_layer(j), lo, hi, reads);
+      foreach (reads[i])
+        if (!window_only || (reads[i] >= lo && reads[i] <= hi)) addresses.push_back(x_address(x_layer(j), reads[i]));
+    endfunction
+
+    // fill a seed's layer up to 8 window hits, spacing apart, offset by layer and kept out of [skip_low, skip_high]
+    function void fill_window(bit [63:0] seed, int j, int spacing, longint skip_low = 1, longint skip_high = 0);
+      longint lo;
+      longint hi;
+      int count;
+      htf_model::x_window(target, x_layer(j), seed, lo, hi);
+      if (hi > 65535) hi = 65535;
+      count = 0;
+      foreach (hits[i])
+        if ((hits[i] >> 16) == x_layer(j) && (hits[i] & 'hFFFF) >= lo && (hits[i] & 'hFFFF) <= hi) count++;
+      for (longint x = lo + 20 + 23 * j; x <= hi - 20 && count < 8; x += spacing) begin
+        if ((x >= skip_low && x <= skip_high) || ev_near(x_layer(j), x, 40)) continue;
+        ev_add(x_layer(j), x);
+        count++;
+      end
+    endfunction
+
+    // Hits at boundary - 1 and boundary in every x layer, at edge_x - 1, edge_x and edge_x + 1 in x
+    // layers 3 to 5, and one unit inside the window edge (inward is +1 for a low edge) in x layers
+    // 0 to 2. At most 13 window hits share a bin, so their votes stay below saturation.
+    function void edge_cluster(int boundary, int edge_x, int inward);
+      for (int j = 0; j < 6; j++) begin
+        ev_put(x_layer(j), boundary - 1);
+        ev_put(x_layer(j), boundary);
+        if (j >= 3) ev_put(x_layer(j), edge_x + j - 4);
+        else ev_put(x_layer(j), edge_x + inward);
+      end
+    endfunction
+
+    // change area a reads regions 4a+1 and 4a+2, with its window from 600 to 3,900 units into them
+    function bit [63:0] change_seed(int area, int id);
+      return make_seed(2048 * (4 * area + 1) + 1700, 0, 0, id);
+    endfunction
+
+    // Leads below the window in the read range's first region, up to 8 window hits, a tail above the
+    // window in its last region and a hit above the range. The first two window hits share a bin in
+    // every lane, so the peak counts the words at each layer's start.
+    function void change_layer(int area, int j, int lead, int count, int tail, bit above);
+      int start;
+      int lo;
+      int hi;
+      int window_x[8];
+      start = 2048 * (4 * area + 1);
+      lo = start + 600;
+      hi = start + 3900;
+      window_x = '{lo + 10, lo + 11, lo + 400 + 37 * j, lo + 900 + 37 * j, lo + 1400 + 37 * j,
+                   lo + 1900 + 37 * j, lo + 2400 + 37 * j, hi - 20 - 3 * j};
+      for (int i = 0; i < lead; i++) ev_add(x_layer(j), start + 100 + 120 * i);
+      for (int i = 0; i < count && i < 8; i++) ev_add(x_layer(j), window_x[i]);
+      for (int i = 0; i < tail; i++) ev_add(x_layer(j), hi + 1 + 60 * i);
+      if (above) ev_add(x_layer(j), start + 4096 + 300 + 10 * j);
+    endfunction
+
+    // Change areas 1 to 4 for seeds 0 to 3. A hit below a layer's read range is added where needed, in
+    // address order, so that the layer's first window hit lands on an odd address exactly when first_odd.
+    function void change_areas(int lead[4][6], int count[4][6], int tail[4][6], bit above[4][6], bit first_odd[4][6]);
+      for (int s = 0; s < 4; s++)
+        for (int j = 0; j < 6; j++) change_layer(s + 1, j, lead[s][j], count[s][j], tail[s][j], above[s][j]);
+      for (int j = 0; j < 6; j++)
+        for (int s = 0; s < 4; s++) begin
+          int start;
+          int x_first;
+          int address;
+          start = 2048 * (4 * s + 5);
+          x_first = lead[s][j] > 0 ? start + 100 : count[s][j] > 0 ? start + 610 : -1;
+          if (x_first < 0) continue;
+          address = x_address(x_layer(j), x_first);
+          if (address % 2 != (first_odd[s][j] + lead[s][j]) % 2) ev_add(x_layer(j), start - 2048 + 500 + j);
+        end
+    endfunction
+
     function bit directed_lane_event(int number, int variant, int id, ref bit [63:0] seed, ref bit [31:0] words[$], ref bit [63:0] seeds[$]);
       bit ok;
       int hyp;

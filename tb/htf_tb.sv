@@ -1859,7 +1859,214 @@ module htf_tb;
       number++;
       wait_idle(10000, "case (f)");
     end
+
+    // (g) X-bank region edges
+    step("(g) x hits beside 2,048-unit region edges, window edges on and beside them, empty regions and region 31");
+    stop_run();
+    stim.edge_geometry();
+    start_run();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [63:0] seeds[$];
+      int boundary;
+
+      // Variant 1 adds a hit at the bottom of the bank, which moves every other hit to the
+      // other half of its word.
+      stim.ev_clear();
+      if (variant == 1) stim.ev_add(x_layer(0), 10);
+
+      // low window edges on a boundary and one unit either side
+      for (int d = -1; d <= 1; d++) begin
+        boundary = 2048 * (4 * (d + 2) + 1);
+        seeds.push_back(stim.make_seed(boundary + d + 1100, 0, 0, 71 + d));
+        stim.edge_cluster(boundary, boundary + d, 1);
+        for (int j = 0; j < 6; j++) begin
+          stim.ev_add(x_layer(j), boundary - 2048 + 700 + 10 * j);
+          stim.ev_add(x_layer(j), boundary + d + 3400 + 10 * j);
+          stim.fill_window(seeds[$], j, 353);
+        end
+      end
+
+      // a region empty inside the window, with hits on both sides of it
+      boundary = 2048 * 18;
+      seeds.push_back(stim.make_seed(boundary - 600 + 1100, 0, 0, 73));
+      for (int j = 0; j < 6; j++) begin
+        stim.ev_add(x_layer(j), boundary - 1);
+        stim.ev_add(x_layer(j), boundary + 2048);
+        stim.ev_add(x_layer(j), 2048 * 16 + 500 + 10 * j);
+        stim.ev_add(x_layer(j), boundary + 2048 + 750 + 10 * j);
+        stim.fill_window(seeds[$], j, 137, boundary, boundary + 2047);
+      end
+      check_windows(seeds, 48, "case (g) low edges");
+      edge_event(number, seeds, $sformatf("case (g) low edges, variant %0d", variant));
+      number++;
+
+      // high window edges on a boundary and one unit either side
+      seeds.delete();
+      stim.ev_clear();
+      if (variant == 1) stim.ev_add(x_layer(0), 10);
+      for (int d = -1; d <= 1; d++) begin
+        boundary = 2048 * (4 * (d + 2) + 3);
+        seeds.push_back(stim.make_seed(boundary + d - 2200, 0, 0, 75 + d));
+        stim.edge_cluster(boundary, boundary + d, -1);
+        for (int j = 0; j < 6; j++) begin
+          stim.ev_add(x_layer(j), boundary - 6144 + 500 + 10 * j);
+          stim.ev_add(x_layer(j), boundary - 4096 + 200 + 10 * j);
+          stim.ev_add(x_layer(j), boundary + 1000 + 10 * j);
+          stim.fill_window(seeds[$], j, 353);
+        end
+      end
+
+      // The window's first region is empty in the even x layers and its last region in the odd
+      // ones, so the window hits start or end on a region edge.
+      boundary = 2048 * 18;
+      seeds.push_back(stim.make_seed(boundary - 600 + 1100, 0, 0, 77));
+      for (int j = 0; j < 6; j++) begin
+        stim.ev_add(x_layer(j), 2048 * 16 + 500 + 10 * j);
+        if (j % 2 == 0) begin
+          stim.ev_add(x_layer(j), boundary);
+          stim.ev_add(x_layer(j), boundary + 2047);
+          stim.ev_add(x_layer(j), boundary + 2048);
+          stim.fill_window(seeds[$], j, 137, boundary - 2048, boundary - 1);
+        end else begin
+          stim.ev_add(x_layer(j), boundary - 1);
+          stim.ev_add(x_layer(j), boundary);
+          stim.ev_add(x_layer(j), boundary + 2047);
+          stim.fill_window(seeds[$], j, 137, boundary + 2048, boundary + 4095);
+        end
+      end
+      check_windows(seeds, 48, "case (g) high edges");
+      edge_event(number, seeds, $sformatf("case (g) high edges, variant %0d", variant));
+      number++;
+    end
+
+    // Region 31 is the last of every layer, so its hits are followed by the next layer's, and in
+    // the last x layer by the end of the bank. Variant 0 has a low seed whose hits lie between
+    // them, variants 1 and 2 have none, and variant 2 leaves x layer 2 without hits.
+    for (int variant = 0; variant < 3; variant++) begin
+      bit [63:0] seeds[$];
+      stim.ev_clear();
+      if (variant == 2) stim.ev_add(x_layer(0), 10);
+      seeds.push_back(stim.make_seed(64500, 0, 0, 80));
+      for (int j = 0; j < 6; j++) begin
+        if (variant == 2 && j == 2) continue;
+        stim.ev_add(x_layer(j), 2048 * 31 - 1);
+        stim.ev_add(x_layer(j), 2048 * 31);
+        stim.ev_add(x_layer(j), 65535);
+        stim.ev_add(x_layer(j), 61500 + 10 * j);
+        if (j % 2 == 1) stim.ev_add(x_layer(j), 59000 + 10 * j);
+        stim.fill_window(seeds[0], j, 211);
+      end
+      check_windows(seeds, variant == 2 ? 40 : 48, "case (g) region 31");
+      if (variant == 0) begin
+        seeds.push_back(stim.change_seed(1, 81));
+        for (int j = 0; j < 6; j++) stim.change_layer(1, j, j % 3, 8, j % 2, j % 2);
+        check_windows(seeds, 48, "case (g) region 31 and a low seed");
+      end else begin
+        seeds.push_back(stim.make_seed(64900, 0, 0, 82));
+      end
+      edge_event(number, seeds, $sformatf("case (g) region 31, variant %0d", variant));
+      number++;
+    end
+
+    // (h) layer changes: the old layer's last words, the next layer's first ones
+    step("(h) layer changes after two, one or no window hits in the old layer's last word, into odd, led, single and empty layers");
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [63:0] seeds[$];
+      int lead[4][6];
+      int count[4][6];
+      int tail[4][6];
+      bit above[4][6];
+      bit first_odd[4][6];
+      int counts[2][4][6] = '{'{'{8, 8, 8, 8, 8, 8}, '{8, 8, 8, 8, 8, 8}, '{8, 8, 8, 8, 8, 8}, '{8, 8, 8, 8, 8, 8}},
+                              '{'{8, 1, 8, 1, 8, 0}, '{1, 8, 0, 8, 1, 8}, '{0, 1, 1, 0, 2, 1}, '{8, 0, 0, 8, 3, 1}}};
+      bit odd_first[4][6] = '{'{0, 0, 1, 1, 0, 1}, '{1, 1, 0, 0, 1, 0}, '{0, 0, 0, 1, 1, 1}, '{1, 0, 1, 0, 1, 0}};
+      int uses[4] = '{0, 0, 0, 0};
+      bit full;
+      full = variant < 2;
+      count = counts[variant / 2];
+
+      // With 8 window hits a layer ends on an odd address exactly when it starts on an even one.
+      // Each pair of first-hit parities across a change meets every choice of a tail on the old
+      // layer and leads on the new one at least once.
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 0; j < 6; j++) begin
+          first_odd[s][j] = full ? odd_first[s][j] ^ variant[0] : (s + j + variant) % 2;
+          lead[s][j] = 0;
+          tail[s][j] = 0;
+          above[s][j] = (s + j + variant) % 2;
+        end
+        if (!full) begin
+          for (int j = 0; j < 6; j++) begin
+            lead[s][j] = (s + j + variant) % 3;
+            tail[s][j] = (s + 2 * j + variant) % 3 == 0;
+          end
+        end else begin
+          lead[s][0] = s % 2;
+          tail[s][5] = (s / 2) % 2;
+          for (int j = 0; j < 5; j++) begin
+            int pair;
+            pair = 2 * first_odd[s][j] + first_odd[s][j + 1];
+            if (uses[pair] % 2 == 1) tail[s][j] = 1 + (s + j) % 2;
+            if ((uses[pair] / 2) % 2 == 1) lead[s][j + 1] = 1 + (s + j + variant) % 3;
+            uses[pair]++;
+          end
+        end
+      end
+      stim.ev_clear();
+      stim.change_areas(lead, count, tail, above, first_odd);
+      for (int s = 0; s < 4; s++) begin
+        seeds.push_back(stim.change_seed(s + 1, 90 + s));
+        for (int j = 0; j < 6; j++)
+          check(window_shape(seeds[s], j, count[s][j], first_odd[s][j]),
+                $sformatf("case (h) variant %0d seed %0d layer %0d built wrong", variant, s, j));
+      end
+      if (full) begin
+        check_windows(seeds, 48, "case (h)");
+        foreach (uses[pair]) check(uses[pair] >= 4, "case (h) misses a layer change");
+      end
+      edge_event(number, seeds, $sformatf("case (h) %s, variant %0d", full ? "48-hit seeds" : "single and empty layers", variant));
+      number++;
+    end
   endtask
+
+  // send an event of steps (g) and (h), then compare the counters and log the 48-hit latencies
+  task automatic edge_event(int number, bit [63:0] seeds[$], string what);
+    bit [31:0] words[$];
+    int first;
+    longint records_before;
+    string text;
+    stim.add_stereo(seeds, number, 2, 3);
+    stim.ev_words(words);
+    reg_write(A_CNT_CTRL, 1);
+    records_before = records_seen;
+    first = log_latency.size();
+    push_event(number, words, seeds);
+    wait_idle(20000, what);
+    check_counters(records_before);
+    text = "";
+    for (int i = first; i < log_latency.size(); i++)
+      if (log_window[i] == 48) text = {text, $sformatf(" %0d", log_latency[i])};
+    $display("[%0t] %s: %0d records, seeds of 48 x-window hits out after%s cycles",
+             $time, what, log_latency.size() - first, text);
+  endtask
+
+  // a seed's window hits of x layer j: how many, and whether the first is at an odd address
+  function automatic bit window_shape(bit [63:0] seed, int j, int count, bit first_odd);
+    int addresses[$];
+    stim.seed_addresses(seed, j, 1, addresses);
+    if (addresses.size() != count) return 0;
+    return count == 0 || addresses[0] % 2 == first_odd;
+  endfunction
+
+  function automatic void check_windows(bit [63:0] seeds[$], int count, string what);
+    htf_event ev;
+    seed_result_t result;
+    ev = stim.ev_model(0);
+    foreach (seeds[i]) begin
+      result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+      check(result.x_window == count, $sformatf("%s seed %0d built wrong: %0d x-window hits", what, i, result.x_window));
+    end
+  endfunction
 
   // Event A ends with x tracks of 6 x hits and 24 stereo hits, so its lanes finish long before
   // its stereo passes. Event B loads a few hits at once, so the scrub of the stereo histogram
