@@ -118,7 +118,9 @@ word of the layer's first window hit, or from the start of its read range
 while that word is not known. The bank address is chosen from the word in
 the data register beside the bank, so a word steers the read two cycles
 after its own. Of the word read in the cycle before, nothing is known yet,
-and every half of it in the read range counts as a window hit. A read is
+and every half of it from the stream's start address to the end of the read
+range counts as a window hit, so a layer's first word that starts on an odd
+address counts as one. A read is
 made only when each window hit of its word can be launched within one cycle
 of the word's data, so a word of two window hits takes two cycles. Leading
 words below the window are read back to back, and a word read just after
@@ -139,8 +141,19 @@ flight, the first word is read all the same, since that word may lie past
 the window. In the next cycle the old word's data is known: if one of
 its window hits must then wait in the hold register, the first word's read
 is dropped and made again in that cycle, so that no hit waits more than a
-cycle. When the test fails for the hold register alone, the read follows in
-the next cycle.
+cycle. A layer whose first read is dropped is not finished until that read
+is made again. When the test fails for the hold register alone, the read
+follows in the next cycle.
+
+The next layer's first word can also be read a cycle before the change.
+When the stream's next read would be its layer's last word in the read
+range, the word in flight was read in the stream's own order (not as a
+layer's first word, and not as a leading word), and the scout's table holds
+the next layer's first word, that word is read in place of the last one.
+The read stands if the word in flight ends the layer in the next cycle with
+no hit left waiting in the hold register, and the layer changes without
+another read. Otherwise it is dropped, and the last word is read in that
+cycle instead.
 
 The scout reader uses the read cycles that the stream reader leaves free.
 It reads the layers ahead of the stream from the start of their read
@@ -233,7 +246,9 @@ A seed with an x candidate runs the stereo pass. For each stereo layer
     r     = clamp_16(x - px_L)
     sbin  = ((r * SCALE_L) >>> 10) + 128
 
-Window hits and read ranges in the UV bank follow the x rules. The stereo
+Window hits follow the x rules. The read range of stereo layer ``L`` is
+every address of the UV-bank regions from ``max(lo_L, 0) >> 12`` to
+``min(hi_L, 65535) >> 12``. The stereo
 stream reads the ranges of stereo layers 0 to 5 in that order and stops after
 24 reads, which sets the record's truncation flag when reads were left. Each
 window hit read with ``0 <= sbin <= 255`` votes into the seed's stereo
@@ -273,22 +288,21 @@ Records leave in seed order.
 Pipeline
 --------
 
-The X stream of a seed with 48 window hits, whose reads take no cycle beyond
-one a window hit, and up to 24 stereo reads takes, from accept to record
-out:
+The X stream of a seed with 48 window hits in 24 bank words, whose layers
+change without an idle broadcast cycle, and 24 stereo reads takes, from
+accept to record out:
 
-=============================================== ======
-Step                                            Cycles
-=============================================== ======
-Accept to first X-bank read (prediction, index) 8
-X stream, first read to last window hit's read  48
-Last read to last vote                          9
-Neighbour reads and partition report            7
-Merge and stereo prediction                     6
-Stereo stream, at most                          24
-Stereo vote, neighbour reads, record out        14
-Total                                           116
-=============================================== ======
+=================================================== ======
+Step                                                Cycles
+=================================================== ======
+Accept to first X-bank read (prediction, index)     8
+First to last X-bank read of window hits (24 words) 46
+Last read to the vote of its second window hit      10
+Neighbour reads, report, merge, stereo prediction   12
+First to last stereo read (24 reads)                23
+Last stereo read to record out                      14
+Total                                               113
+=================================================== ======
 
 The last step is 3 cycles for the UV read and its data register, 3 for the
 window test, multiply and bin, 1 to the histogram's finish, 6 for the slot
@@ -301,11 +315,13 @@ that the scout needed, and from a layer change whose first word is not yet
 known or is read only in the cycle in which the old layer's end shows. The
 second review's S3 event has windows 1.6 regions of 4,096 x units wide (3.2
 X-bank regions) over evenly spread hits and 24 stereo reads for each of its
-six seeds. Its seeds take 114 to 120 cycles from accept to record out, with
-0 to 6 idle broadcast cycles between their first and last window hits. In
-the worst of them each layer change costs one idle cycle: the old layer's
-end shows in the data of its last window word, and the next layer's first
-word, read in that cycle, launches three cycles later. A seed whose first
+six seeds. Its seeds take 114 to 120 cycles from accept to record out, 1 to
+7 above the table. In the slowest each layer change costs one idle
+broadcast cycle, because the old layer's end shows only in the data of its
+last window word, and the next layer's first word, read in that cycle,
+launches three cycles later. The same hits with the seed's x moved in steps
+of 64 over one period of 16,384 x units give 1,228 seeds with 48 window
+hits, of 114 to 120 cycles. A seed whose first
 layer has many hits below its window in the window's first X-bank region
 can exceed 120 cycles, because the scout cannot read ahead of the first
 layer.
@@ -327,7 +343,8 @@ Edge Step
 ==== ====================================================
 
 The timed read is the X-bank read whose word is launched. An earlier scout
-or peek read of the same word does not count.
+or peek read of the same word, or a stream read of it that was dropped, does
+not count.
 
 The vote at edge 9 writes a word computed from port B's read data without a
 register. A vote to the same bin at edge 9 reads a word that port A writes at

@@ -149,6 +149,8 @@ module htf_stream (
   logic       a_odd_in;
   logic       a_lead;
   logic       a_spec;
+  logic       a_ahead;
+  logic       a_plain;
   logic       a_last;
   logic [15:0] a_low;
   logic [15:0] a_high;
@@ -349,6 +351,10 @@ module htf_stream (
   logic [1:0]  a_halves;
   logic [1:0]  queue_later;
   logic        stream_read;
+  logic        stream_wants;
+  logic        ahead_read;
+  logic        ahead_keep;
+  logic        ahead_drop;
 
   // Compare the addresses ahead of the data
   // Each compare that the next read needs is made between registers, and
@@ -417,8 +423,24 @@ module htf_stream (
     queue_later = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
   end
 
-  assign stream_read = x_read && (now_even_in || now_odd_in) && reading_q &&
+  assign stream_wants = x_read && (now_even_in || now_odd_in) && reading_q &&
                        3'(queue_later) + 3'(now_halves) <= 3'd2;
+
+  // Read the next layer's first word ahead of the change
+  // When the word in flight, read in the stream's own order and not as a
+  // layer's first word, may end the layer and the stream's next read is the
+  // layer's last word, the next layer's first word, known from the
+  // scout's table, is read in its place. It stands only if the word in flight
+  // ends the layer with no hit left waiting, and is dropped otherwise, which
+  // delays the last word by a cycle but takes no free read from the scout.
+  logic stream_last_word;
+
+  assign stream_last_word = {stream_word + 9'd1, 1'b0} >= stream_end;
+  assign ahead_read = stream_wants && !layer_change && later_found && found_q[later_layer] &&
+                      a_kind == READ_STREAM && a_plain && !a_drop && !a_lead && a_layer == stream_layer &&
+                      !now_lead && !now_end_known && !first_found && !end_found && stream_last_word;
+  assign stream_read = stream_wants && !ahead_read;
+
 
   // Read the next layer's first word in the cycle of the layer change
   // A lead word in flight is counted here, because no later read of its own
@@ -449,12 +471,15 @@ module htf_stream (
   assign later_halves = later_start[0] ? 2'd1 : 2'd2;
   assign later_odd_in = {later_start[9:1], 1'b1} < end_of(later_layer);
   assign change_sure  = 3'(change_later) + 3'(later_halves) <= 3'd2;
-  assign change_read  = x_read && layer_change && (change_sure || 3'(change_later_spec) + 3'(later_halves) <= 3'd2);
+  assign ahead_keep   = a_ahead && a_kind == READ_STREAM && layer_change && !hold_next && a_layer == later_layer;
+  assign change_read  = x_read && layer_change && !ahead_keep &&
+                        (change_sure || 3'(change_later_spec) + 3'(later_halves) <= 3'd2);
 
   // A lead word read after the first window hit's word is read again
   always_comb begin
-    spec_drop = a_spec && a_kind == READ_STREAM && hold_next;
-    a_drop    = (first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer) || spec_drop;
+    spec_drop  = a_spec && a_kind == READ_STREAM && hold_next;
+    ahead_drop = a_ahead && a_kind == READ_STREAM && !ahead_keep;
+    a_drop    = (first_found && a_kind == READ_STREAM && a_lead && a_layer == b_layer) || spec_drop || ahead_drop;
   end
 
   // Peek at the word after the stream's next one
@@ -476,7 +501,7 @@ module htf_stream (
   assign peek_word   = first_found ? peek_after : peek_stream;
   assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
   assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
-  assign peek_read   = x_read && !stream_read && reading_q && !layer_change && !now_lead && !now_end_known &&
+  assign peek_read   = x_read && !stream_read && !ahead_read && reading_q && !layer_change && !now_lead && !now_end_known &&
                        now_near && peek_room && !peek_again;
 
   // Scout the layers ahead
@@ -498,7 +523,7 @@ module htf_stream (
   logic [9:0] scout_range_first;
 
   assign scout_range_first = layer_first[scout_layer];
-  assign scout_read        = x_read && !stream_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
+  assign scout_read        = x_read && !stream_read && !ahead_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
                              scout_address < scout_range_end;
 
   // Read what the scout's word shows
@@ -524,7 +549,7 @@ module htf_stream (
   always_comb begin
     if (stream_read) begin
       x_read_address = spec_drop ? a_word : first_found ? after_word : stream_word;
-    end else if (change_read) begin
+    end else if (change_read || ahead_read) begin
       x_read_address = later_start[9:1];
     end else if (peek_read) begin
       x_read_address = peek_word;
@@ -566,7 +591,7 @@ module htf_stream (
       if (x_read_q && layer_change) begin
         reading_q        <= 1'b1;
         stream_layer     <= later_layer;
-        stream_address   <= change_read ? later_after : later_start;
+        stream_address   <= (change_read || ahead_keep) ? later_after : later_start;
         stream_end       <= end_of(later_layer);
         stream_lead      <= later_lead;
         stream_end_known <= 1'b0;
@@ -640,6 +665,8 @@ module htf_stream (
       a_odd_in  <= 1'b0;
       a_lead    <= 1'b0;
       a_spec    <= 1'b0;
+      a_ahead   <= 1'b0;
+      a_plain   <= 1'b0;
       a_last    <= 1'b0;
       a_low     <= '0;
       a_high    <= '0;
@@ -663,9 +690,11 @@ module htf_stream (
       b_low     <= a_low;
       b_high    <= a_high;
       a_word    <= x_read_address;
-      a_lead    <= change_read ? later_lead : now_lead;
+      a_lead    <= change_read ? later_lead : ahead_read ? 1'b0 : now_lead;
       a_spec    <= change_read && !change_sure;
-      if (change_read) begin
+      a_ahead   <= ahead_read;
+      a_plain   <= stream_read;
+      if (change_read || ahead_read) begin
         a_even_in <= !later_start[0];
         a_odd_in  <= later_odd_in;
         a_last    <= 1'b0;
@@ -694,7 +723,7 @@ module htf_stream (
       if (stream_read) begin
         a_kind  <= READ_STREAM;
         a_layer <= now_layer;
-      end else if (change_read) begin
+      end else if (change_read || ahead_read) begin
         a_kind  <= READ_STREAM;
         a_layer <= later_layer;
       end else if (peek_read) begin
