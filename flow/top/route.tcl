@@ -77,29 +77,41 @@ report_top_stage groute
 repair_timing -setup -setup_margin 0.5
 repair_hold 0.25
 
-# Drive the banks' BIST enable strongly
-# One gate drives BIST_EN of both hit-buffer banks, 600 um apart, and the
-# banks' 1 ns input slew limit binds. The repairs pass over the net, whose
-# value the mode's case analysis fixes, so after the last of them its gate
-# takes the strongest size of its kind.
-set bank_enable [get_pins u_hit_buffer.u_x_bank.u_macro/A_BIST_EN]
-foreach driver [get_pins -of_objects [get_nets -of_objects $bank_enable] -filter "direction == output"] {
-  set gate [get_cells -of_objects $driver]
-  set master [get_property $gate ref_name]
-  set kind [regsub {_[0-9]+$} $master {}]
-  set strongest $master
-  set best 0
-  foreach cell [get_lib_cells */${kind}_*] {
-    set name [get_property $cell name]
-    if {[regexp "^${kind}_(\\d+)\$" $name -> size] && $size > $best} {
-      set best $size
-      set strongest $name
+# Buffer the macros' BIST enables beside their macros
+# One gate drives BIST_EN of both hit-buffer banks, 600 um apart, and one
+# the four BIST_EN pins of the stereo histograms. The macros' 1 ns input
+# slew limit binds, and the repairs pass over these nets, whose value the
+# mode's case analysis fixes, so each gets a strong buffer at the centre of
+# its macro pins.
+set enable_nets {}
+foreach pin [get_pins *u_macro/*_BIST_EN] {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[lsearch -exact $enable_nets $net] < 0} {
+    lappend enable_nets $net
+  }
+}
+set enable_index 0
+foreach net_name $enable_nets {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if {![string match *u_macro/*_BIST_EN [get_full_name $pin]]} {
+      continue
     }
+    lappend loads $pin
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
   }
-  if {$strongest ne $master} {
-    replace_cell $gate $strongest
-  }
-  puts "route: [get_full_name $gate] drives the banks' BIST enable as $strongest"
+  set count [llength $loads]
+  set location [list [expr {$sum_x / double($count) / $micron}] [expr {$sum_y / double($count) / $micron - 10.0}]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+    -buffer_name macro_bist_enable_$enable_index -net_name macro_bist_enable_$enable_index]
+  set_dont_touch $buffer
+  puts "route: $count macro BIST enables of $net_name buffered at $location"
+  incr enable_index
 }
 detailed_placement
 global_route -congestion_report_file $reports/5_route_congestion.rpt -verbose
