@@ -319,9 +319,9 @@ six seeds. Its seeds take 114 to 120 cycles from accept to record out, 1 to
 7 above the table. In the slowest each layer change costs one idle
 broadcast cycle, because the old layer's end shows only in the data of its
 last window word, and the next layer's first word, read in that cycle,
-launches three cycles later. The same hits with the seed's x moved in steps
-of 64 over one period of 16,384 x units give 1,228 seeds with 48 window
-hits, of 114 to 120 cycles. A seed whose first
+launches three cycles later. The same hits under five seeds 12,000 x units
+apart, moved together in steps of 64 over one period of 16,384 x units,
+give 1,190 seeds with 48 window hits, and they take 114 to 120 cycles. A seed whose first
 layer has many hits below its window in the window's first X-bank region
 can exceed 120 cycles, because the scout cannot read ahead of the first
 layer.

@@ -1823,6 +1823,60 @@ module htf_tb;
       number++;
       first = log_latency.size();
       wait_idle(10000, "case (c)");
+    end
+
+    // (i) the hits of (c) under five seeds moved together over one period
+    step("(i) the hits of (c) under five seeds 12,000 apart, moved in steps of 64 over 16,384 x units");
+    begin
+      int placed;
+      int logged;
+      int sweep_first;
+      int histogram[int];
+      longint records_before;
+      string text;
+      reg_write(A_CNT_CTRL, 1);
+      records_before = records_seen;
+      sweep_first = log_latency.size();
+      placed = 0;
+      for (int offset = 0; offset < 16384; offset += 64) begin
+        bit [31:0] words[$];
+        bit [63:0] seeds[$];
+        htf_event ev;
+        stim.ev_clear();
+        for (int j = 0; j < 6; j++)
+          for (int i = 0; i < 80; i++) stim.ev_add(x_layer(j), (i * 8192) / 10 + 100 + j);
+        for (int i = 0; i < 5; i++) seeds.push_back(stim.make_seed(2000 + 12000 * i + offset, 0, 0, 5 * (offset / 64) + i));
+        stim.add_stereo(seeds, number, 4, 3);
+        ev = stim.ev_model(number);
+        foreach (seeds[i]) begin
+          seed_result_t result;
+          result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+          check(!result.x_found || result.uv_reads == 24,
+                $sformatf("case (i) offset %0d seed %0d built wrong: %0d stereo reads", offset, i, result.uv_reads));
+          if (result.x_window == 48) placed++;
+        end
+        stim.ev_words(words);
+        push_event(number, words, seeds);
+        number++;
+      end
+      wait_idle(400000, "case (i)");
+      check_counters(records_before);
+      logged = 0;
+      for (int i = sweep_first; i < log_latency.size(); i++) logged += log_window[i] == 48;
+      check(placed > 0 && logged == placed, $sformatf("case (i): %0d seeds of 48 x-window hits logged, %0d placed", logged, placed));
+
+      // check the 48-hit seeds of (c) and (i) against the 120-cycle limit
+      for (int i = first; i < log_latency.size(); i++) begin
+        if (log_window[i] != 48 || log_held[i]) continue;
+        histogram[log_latency[i]]++;
+        check(log_latency[i] <= 120,
+              $sformatf("case (c) or (i): seed of event %0d accepted at cycle %0d out after %0d cycles, above 120",
+                        log_event[i], log_accept[i], log_latency[i]));
+      end
+      text = "";
+      foreach (histogram[latency]) text = {text, $sformatf(" %0dx%0d", latency, histogram[latency])};
+      $display("[%0t] case (i): %0d of %0d seeds with 48 x-window hits, those of (c) and (i) out after (cycles x seeds)%s",
+               $time, placed, 5 * 16384 / 64, text);
       $display("FIGURE wide_region_seed_cycles %0d", max_latency(48, first));
     end
 
