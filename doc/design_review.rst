@@ -146,3 +146,59 @@ U1    minor    the text said the early end-of-stream beat   the specification sa
 
 The checker read inside the design and is not a committed test; the bench
 checks every record and the latency figures.
+
+Review of the finer X index and the layer-change reads
+------------------------------------------------------
+
+The fourth answer to S3 changes the coarse index of the X bank to 32
+regions of 2,048 x units a layer and lets the stream read the next layer's
+first word while a word of unknown content is in flight. A reviewer with no
+part in it had only the requirements and the changed plan, worked the cases
+of the S3 event, an event of 1,024 hits, windows on region edges and odd
+addresses, back-to-back seeds, a bank-full event and a core reset or BIST
+run in mid-event through a cycle model of the plan's rules, and recomputed
+the latency table and the hit-to-vote path. The faults and the answers
+follow. A second pass by the same reviewer checked the answers in a model
+of the new rules, over 16,256 placements of the S3 seed and 20,000 random
+seeds with 48 window hits.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+V1    serious  a window whose upper edge lies just above a  the next layer's first word is read in place  cases (S3 sweep, limit
+               2,048 boundary cost two idle cycles at each  of the layer's last word when the word in     checked on each seed)
+               layer change, 126 cycles, and about half of  flight may end the layer, and dropped if the
+               all S3 placements exceeded 120               layer goes on; one idle cycle a change is
+                                                            left, the sweep's worst seed is 120
+V2    moderate the latency table (116) disagreed with the   the table counts a seed with no idle cycle,   specification
+               S3 figures and the hit path                  113 in all, the last vote at the second
+                                                            window hit's 10th edge
+V3    serious  hits below the window in a layer's first     not fixed: listed in the specification        listed (Pipeline)
+               region are read one word a cycle, 135        (Pipeline) with the share of such seeds
+               cycles with 40 of them in the first layer    over 120
+V4    moderate a dropped first read made again could meet   the layer cannot be found finished in the     cases (layer changes),
+               the next layer change in the same cycle      cycle of the read made again, which the RTL   stream probe runs
+                                                            already held
+V5    moderate the UV read range followed the X bank's      the UV bank's read range has its own rule     specification, cases
+               regions in the text                          (4,096 x units)
+V6    minor    the timed read of a word read twice was      a dropped read is not the timed read          specification, probe runs
+               unclear
+V7    minor    a first word on an odd address counted as    halves count from the stream's start          specification
+               two hits while in flight                     address
+W1    serious  a dropped early read delays the layer's      kept: in the RTL the early read only takes    listed (Pipeline)
+               last word, and in the plan's model it took   the stream's own read, and over 800 seeds
+               the scout's free reads, so seeds with        with 0 to 6 leading hits a layer it moved
+               leading hits in every layer got slower       the share over 120 from 16 to 19 (worst 122
+                                                            either way), against 13 to 0 of 1,190 S3
+                                                            placements
+W2    minor    "the layer changes without another read"     the text says no read in that cycle; the      specification
+               could forbid the new layer's second word     new layer's second word follows a cycle
+                                                            later
+===== ======== ============================================ ============================================ ==========================
+
+The reviewer's models are not committed tests. The bench checks each record,
+the counters and the 120-cycle limit on every seed of S3 and its sweep.
+Probe copies of the bench, which read inside the design, compared every
+broadcast beat with the exact window hits of its layer in 36 runs and saw no
+hit launched later than one cycle after its word's data, so no vote later
+than 10 cycles after its timed read.

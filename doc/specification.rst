@@ -141,8 +141,8 @@ flight, the first word is read all the same, since that word may lie past
 the window. In the next cycle the old word's data is known: if one of
 its window hits must then wait in the hold register, the first word's read
 is dropped and made again in that cycle, so that no hit waits more than a
-cycle. A layer whose first read is dropped is not finished until that read
-is made again. When the test fails for the hold register alone, the read
+cycle. A layer whose first read is dropped cannot be found finished in the
+cycle in which that read is made again. When the test fails for the hold register alone, the read
 follows in the next cycle.
 
 The next layer's first word can also be read a cycle before the change.
@@ -151,8 +151,8 @@ range, the word in flight was read in the stream's own order (not as a
 layer's first word, and not as a leading word), and the scout's table holds
 the next layer's first word, that word is read in place of the last one.
 The read stands if the word in flight ends the layer in the next cycle with
-no hit left waiting in the hold register, and the layer changes without
-another read. Otherwise it is dropped, and the last word is read in that
+no hit left waiting in the hold register, and the layer changes with no
+read in that cycle. Otherwise it is dropped, and the last word is read in that
 cycle instead.
 
 The scout reader uses the read cycles that the stream reader leaves free.
@@ -321,10 +321,12 @@ broadcast cycle, because the old layer's end shows only in the data of its
 last window word, and the next layer's first word, read in that cycle,
 launches three cycles later. The same hits under five seeds 12,000 x units
 apart, moved together in steps of 64 over one period of 16,384 x units,
-give 1,190 seeds with 48 window hits, and they take 114 to 120 cycles. A seed whose first
-layer has many hits below its window in the window's first X-bank region
-can exceed 120 cycles, because the scout cannot read ahead of the first
-layer.
+give 1,190 seeds with 48 window hits, and they take 114 to 120 cycles. A
+seed whose layers have many hits below their windows in the windows' first
+X-bank regions can exceed 120 cycles, because nothing reads ahead of the
+first layer and the scout's free reads cannot walk every later layer's
+leading words ahead of the stream. With 0 to 6 such hits in each layer of
+seeds like those of S3, about 2% of them took 121 or 122 cycles.
 
 A hit's path from the X-bank read of its word to its vote write:
 
