@@ -437,7 +437,7 @@ east end of the seed path: 3,640 um wide gives 1,820 um high, a core 20 um
 inside the die, and a strip of 658 um under the first partitions of 1,160.5
 um. The partitions have since been resized to 1,096.2 um (below), and the
 strip grew to 683 um. It holds a 512x32 bank of 191 um at its south edge and
-leaves about 475 um above it for the top's logic, which places at about 70%
+leaves about 475 um above it for the top's logic, which places at about 72%
 of the core's free area with the partitions and macros counted as fixed.
 
 .. image:: partition.png

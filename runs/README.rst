@@ -29,4 +29,6 @@ s3-stream      818b1c9 top       bench, synthesis, route +0.637  0       +0.032 
 release-1.0    a6bd842 both      PASS htf_part, OPEN top +0.637  0       +0.032  0        0     51,239 cells, 71%
 s3-latency     bbaa78c both      make signoff, scan fail +0.372  0       +0.068  0        0     51,593 cells, 71%
 release-1.1    8533ee5 both      PASS htf_part, OPEN top +0.565  0       +0.025  0        0     51,665 cells, 71%
+s3-index       8d4bb43 top       bench and probe runs    --      --      --      --       --    --
+release-1.2    3d86ff5 both      PASS htf_part, PASS top +0.501  0       +0.071  0        0     57,254 cells, 72%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -107,3 +107,28 @@ scripts outside the repository, so make does not rebuild these figures. The
 sign-off power figure (95.9 mW in release-1.0, whole top with partitions and
 SRAMs) comes from the sign-off command and is not corrected for the default
 groups.
+
+top-area-4: the finer X index
+-----------------------------
+
+The fourth answer to the second review's S3 case (runs/s3-index.rst) gives
+the X bank's coarse index 32 regions a layer instead of 16, which doubles
+its entries from 96 to 192 of 7 bits, and adds a few registers to the
+stream. The UV bank's index is unchanged. The figures are the sign-off
+runs of both releases (runs/release-1.1.rst, runs/release-1.2.rst).
+
+================================= ============= =============
+Figure                            release 1.1   release 1.2
+================================= ============= =============
+Synthesis cells (sign-off count)  42,242        46,026
+Registers                         6,410         7,089
+Top utilization after routing     71.0%         72.3%
+================================= ============= =============
+
+The 679 new registers are the 672 new index bits and seven flags of the
+stream. Each index bit is written with an enable, so it costs a flop and a
+multiplexer, and the range lookups choose among twice as many entries. The
+top stays at about 55% of its cell ceiling of 84,000. The index banks are
+written once an event, so clock gates on their entries, as on the geometry
+registers in top-area-3, would save most of the multiplexers; that was not
+measured or built.
