@@ -59,17 +59,22 @@ S2    serious  seeds with 6 x-window hits and 24 stereo      admission also wait
                the stereo pass                               cycles, counting 24 reads a seed ahead;
                                                              records stay in seed order
 S3    serious  480 evenly spread hits and a window 1.6       two hits a bank word, a stream reader that   cases
-               regions wide read 60 to 90 hits for 48        starts at the first window hit and a scout   (wide_region_seed_cycles)
-               window hits, so the seed took 140 cycles      that finds it ahead; with 24 stereo reads a
-                                                             seed still 126 cycles, not closed
+               regions wide read 60 to 90 hits for 48        starts at the first window hit and a scout   (wide_region_seed_cycles,
+               window hits, so the seed took 140 cycles      that finds it ahead, X-bank regions of       S3 sweep)
+                                                             2,048 x units and layer-change reads before
+                                                             the old layer's end is known; at most 120
+                                                             cycles with 24 stereo reads a seed
 ===== ======== ============================================ ============================================ ==========================
 
 S3 was answered by a change of the architecture, which had its own review
-below. The coarse index still finds whole regions of 4,096 x units, but the
-stream no longer reads every hit of them at one a cycle. The S3 seeds took
+below. The coarse index still found whole regions of 4,096 x units, but the
+stream no longer read every hit of them at one a cycle. The S3 seeds took
 116 cycles without stereo hits, and 132 once each had 24 stereo reads. A
-later change of the readers (reviewed at the end of this document) brought
-them to 115 to 126 cycles, so S3 stays open for two of its six seeds.
+later change of the readers (reviewed below) brought them to 115 to 126
+cycles. A fourth change, with X-bank regions of 2,048 x units and reads of
+the next layer's first word before the old layer's end is known (reviewed
+at the end of this document), brought them and a sweep of 1,190 placements
+of them to 114 to 120 cycles, which closes S3.
 
 Review of the two-hits-a-word stream
 ------------------------------------
