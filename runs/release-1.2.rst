@@ -135,8 +135,15 @@ Open items
 Release bars
 ------------
 
-``signoff run signoff/htf_part.toml --release`` then ran on the same build
-folder, with the figures just recorded::
+``signoff run --release`` then ran on each level on the same build folder,
+each into an output folder of its own, with the figures just recorded::
 
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS htf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS naivasha_htf: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make ci`` passed in a clean clone of the records commit c04ce8c with an
+empty HOME as well (9 steps, 494 seconds).
