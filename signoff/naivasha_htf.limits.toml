@@ -66,6 +66,11 @@ load_ff = 20
 figure = "bench_seed_cycles"
 max = 120
 
+# the same bound on the worst seed of every bench run, each of which prints its own worst seed_cycles
+[[goal]]
+figure = "bench_max_seed_cycles"
+max = 120
+
 # one vote per cycle in all twelve lanes during every seed's hit stream
 [[goal]]
 figure = "bench_vote_rate_pct"
