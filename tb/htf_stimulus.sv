@@ -30,6 +30,38 @@ package htf_tb_pkg;
     endfunction
   endclass
 
+  // From a sweep of 800 seeds drawn as in lead_event with the simulator's own random numbers, the 25
+  // events that held its seeds above 120 cycles, each seed with the other three of its event. A row
+  // is x_ref, then the hits below and above the window in x layers 0 to 5, one hex digit a layer.
+  localparam int LEAD_LIST_EVENTS = 25;
+  localparam int LEAD_LIST[4 * LEAD_LIST_EVENTS][3] = '{
+    '{5742, 24'h355655, 24'h200220}, '{20389, 24'h602512, 24'h201110}, '{35903, 24'h314141, 24'h100011}, '{47351, 24'h656145, 24'h010022},
+    '{7982, 24'h264061, 24'h122212}, '{19233, 24'h241231, 24'h112200}, '{32973, 24'h326524, 24'h212122}, '{46042, 24'h665422, 24'h221221},
+    '{5053, 24'h165065, 24'h221122}, '{21830, 24'h250546, 24'h012220}, '{34447, 24'h566204, 24'h002220}, '{46428, 24'h443305, 24'h111211},
+    '{6098, 24'h524323, 24'h100002}, '{21175, 24'h661661, 24'h022010}, '{32696, 24'h140301, 24'h210212}, '{46942, 24'h631350, 24'h010202},
+    '{7181, 24'h050023, 24'h121221}, '{18236, 24'h363255, 24'h022200}, '{34982, 24'h156066, 24'h102011}, '{48956, 24'h656252, 24'h112211},
+    '{4128, 24'h602201, 24'h022202}, '{20358, 24'h411612, 24'h112022}, '{32916, 24'h666412, 24'h021021}, '{46474, 24'h330234, 24'h020000},
+    '{5939, 24'h610551, 24'h100210}, '{18825, 24'h443526, 24'h120212}, '{33108, 24'h544404, 24'h120100}, '{46829, 24'h631661, 24'h212021},
+    '{7468, 24'h442455, 24'h020102}, '{18666, 24'h526110, 24'h021122}, '{35306, 24'h551665, 24'h101021}, '{48564, 24'h356235, 24'h010201},
+    '{6781, 24'h454152, 24'h112202}, '{19322, 24'h650566, 24'h222102}, '{32516, 24'h400401, 24'h100122}, '{46619, 24'h052425, 24'h022201},
+    '{5264, 24'h366640, 24'h021110}, '{20476, 24'h224243, 24'h120200}, '{33968, 24'h431365, 24'h110212}, '{47847, 24'h223510, 24'h001002},
+    '{6002, 24'h321042, 24'h001010}, '{21473, 24'h660000, 24'h201200}, '{32281, 24'h465456, 24'h102021}, '{46070, 24'h115261, 24'h011100},
+    '{6610, 24'h222663, 24'h210220}, '{19527, 24'h363531, 24'h012011}, '{35426, 24'h656641, 24'h000002}, '{47780, 24'h320466, 24'h011122},
+    '{6714, 24'h211063, 24'h022210}, '{20720, 24'h655626, 24'h001021}, '{33872, 24'h200026, 24'h222210}, '{47143, 24'h355135, 24'h111221},
+    '{5791, 24'h203130, 24'h010220}, '{19833, 24'h111215, 24'h101022}, '{33682, 24'h554145, 24'h001220}, '{49520, 24'h530423, 24'h222210},
+    '{5557, 24'h313056, 24'h010100}, '{19780, 24'h560425, 24'h201211}, '{33583, 24'h340606, 24'h221001}, '{46923, 24'h640323, 24'h201222},
+    '{5143, 24'h466240, 24'h000210}, '{20610, 24'h000000, 24'h022210}, '{33100, 24'h664110, 24'h120112}, '{48486, 24'h546544, 24'h101020},
+    '{7475, 24'h400251, 24'h010120}, '{21126, 24'h463556, 24'h101000}, '{34866, 24'h456356, 24'h202112}, '{49925, 24'h566504, 24'h100221},
+    '{6924, 24'h313532, 24'h011212}, '{18482, 24'h552140, 24'h002222}, '{35716, 24'h614052, 24'h121212}, '{49872, 24'h034601, 24'h002011},
+    '{7554, 24'h444362, 24'h100012}, '{18588, 24'h640256, 24'h022002}, '{33586, 24'h435460, 24'h110000}, '{48160, 24'h056526, 24'h112121},
+    '{4270, 24'h460132, 24'h122222}, '{18824, 24'h154103, 24'h022010}, '{35214, 24'h023460, 24'h001221}, '{46292, 24'h526412, 24'h211000},
+    '{7641, 24'h226046, 24'h200202}, '{20144, 24'h506452, 24'h100000}, '{32860, 24'h546461, 24'h022000}, '{49182, 24'h425261, 24'h001121},
+    '{4052, 24'h613030, 24'h200212}, '{20272, 24'h666424, 24'h112122}, '{34214, 24'h240262, 24'h001000}, '{48967, 24'h032306, 24'h002201},
+    '{6553, 24'h365546, 24'h122200}, '{18745, 24'h354103, 24'h200020}, '{32045, 24'h146566, 24'h011012}, '{47011, 24'h532621, 24'h011211},
+    '{5408, 24'h535150, 24'h020002}, '{20239, 24'h026664, 24'h212000}, '{33109, 24'h454416, 24'h202112}, '{47364, 24'h632124, 24'h210000},
+    '{6971, 24'h554466, 24'h210211}, '{19490, 24'h166160, 24'h000120}, '{33200, 24'h501333, 24'h001112}, '{47742, 24'h052420, 24'h201012}
+  };
+
   // events built layer by layer, and the configuration they are built for
   class htf_stimulus;
     htf_config target;
@@ -663,6 +695,100 @@ package htf_tb_pkg;
         target.step[x_layer(j)] = 100;
         target.scale[x_layer(j)] = 'h20;
         target.win[x_layer(j)] = 1100;
+      end
+    endfunction
+
+    // S3 x windows of 6,554 units (WIN 2,177 either side of hypotheses 200 apart) over 3.2 X-bank regions
+    function void wide_geometry();
+      target = new();
+      for (int j = 0; j < 6; j++) begin
+        target.step[x_layer(j)] = 200;
+        target.win[x_layer(j)] = 2177;
+        target.scale[x_layer(j)] = 'h20;
+      end
+      for (int s = 0; s < 6; s++) begin
+        int l;
+        l = uv_layer(s);
+        target.dz[l] = 64 * l;
+        target.cq[l] = 4 * l * l;
+        target.step[l] = 40 + 4 * s;
+        target.scale[l] = 'h100;
+        target.win[l] = 200;
+        target.dzb[l] = 32 + 8 * s;
+      end
+    endfunction
+
+    // Leads below the seed's window in the window's first X-bank region, 8 window hits spread over the
+    // window and tails above it in its last region, all in x layer j. Leads and tails are spread evenly
+    // between the region edge and the window edge, so they need that many x units there.
+    function void lead_layer(bit [63:0] seed, int j, int leads, int tails);
+      longint lo;
+      longint hi;
+      longint first;
+      longint last;
+      htf_model::x_window(target, x_layer(j), seed, lo, hi);
+      first = (lo >> 11) << 11;
+      last = ((hi >> 11) << 11) + 2047;
+      for (int n = 0; n < leads; n++) ev_add(x_layer(j), first + ((lo - 1 - first) * (n + 1)) / (leads + 1));
+      for (int n = 0; n < 8; n++) ev_add(x_layer(j), lo + 10 + ((hi - lo - 20) * n) / 7);
+      for (int n = 0; n < tails; n++) ev_add(x_layer(j), hi + 1 + ((last - hi - 1) * (n + 1)) / (tails + 1));
+    endfunction
+
+    // A fixed sequence in place of $urandom, so that every simulator builds the same lead seeds.
+    int unsigned lead_state;
+
+    function int lead_draw(int range);
+      lead_state = lead_state * 1664525 + 1013904223;
+      return (lead_state >> 8) % (range + 1);
+    endfunction
+
+    // One seed of the lead cases, with lead[j] hits below the window of x layer j and tail[j] above it.
+    // The seed adds its six lead counts to leads and its read-range hits to reads. A window edge within
+    // 8 units of its region's edge gets no leads or tails there.
+    function void lead_seed(longint x_ref, int id, int lead[6], int tail[6], ref bit [63:0] seeds[$], ref int leads[$],
+                            ref int reads[$]);
+      longint lo;
+      longint hi;
+      int count;
+      seeds.push_back(make_seed(x_ref, 0, 0, id));
+      count = 48;
+      for (int j = 0; j < 6; j++) begin
+        htf_model::x_window(target, x_layer(j), seeds[$], lo, hi);
+        if (lo - ((lo >> 11) << 11) < 8) lead[j] = 0;
+        if (((hi >> 11) << 11) + 2047 - hi < 8) tail[j] = 0;
+        lead_layer(seeds[$], j, lead[j], tail[j]);
+        leads.push_back(lead[j]);
+        count += lead[j] + tail[j];
+      end
+      reads.push_back(count);
+    endfunction
+
+    // lead event e: four seeds 14,000 x units apart, each layer with 0 to 6 leads and 0 to 2 tails
+    function void lead_event(int e, ref bit [63:0] seeds[$], ref int leads[$], ref int reads[$]);
+      lead_state = 32'h9E3779B9 * (e + 1);
+      for (int i = 0; i < 4; i++) begin
+        longint x_ref;
+        int lead[6];
+        int tail[6];
+        x_ref = 4000 + 14000 * i + lead_draw(4000);
+        for (int j = 0; j < 6; j++) begin
+          lead[j] = lead_draw(6);
+          tail[j] = lead_draw(2);
+        end
+        lead_seed(x_ref, (4 * e + i) % 256, lead, tail, seeds, leads, reads);
+      end
+    endfunction
+
+    // listed lead event e, from LEAD_LIST
+    function void lead_list_event(int e, ref bit [63:0] seeds[$], ref int leads[$], ref int reads[$]);
+      for (int i = 0; i < 4; i++) begin
+        int lead[6];
+        int tail[6];
+        for (int j = 0; j < 6; j++) begin
+          lead[j] = (LEAD_LIST[4 * e + i][1] >> (20 - 4 * j)) & 15;
+          tail[j] = (LEAD_LIST[4 * e + i][2] >> (20 - 4 * j)) & 15;
+        end
+        lead_seed(LEAD_LIST[4 * e + i][0], (4 * e + i) % 256, lead, tail, seeds, leads, reads);
       end
     endfunction
 

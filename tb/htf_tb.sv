@@ -147,6 +147,7 @@ module htf_tb;
   longint held_cycles;
   longint held_at_accept[longint];
   int  log_event[$];
+  int  log_seed[$];
   longint log_accept[$];
   longint log_delivered[$];
   longint last_record_cycle;
@@ -202,6 +203,7 @@ module htf_tb;
           log_window.push_back(expect_rec.x_window);
           log_held.push_back(!held_at_accept.exists(expect_rec.accepted) || held_at_accept[expect_rec.accepted] != held_cycles);
           log_event.push_back(expect_rec.event_number);
+          log_seed.push_back(expect_rec.seed_id);
           log_accept.push_back(expect_rec.accepted);
           log_delivered.push_back(cycle);
         end
@@ -514,6 +516,67 @@ module htf_tb;
     return worst;
   endfunction
 
+  // cycles from accept to record out allowed for a seed with 48 x-window hits
+  localparam int SEED_CYCLE_LIMIT = 120;
+
+  // the 48-hit seeds logged from first on, as cycles x seeds, with the worst and the count above the limit
+  function automatic void latency_histogram(int first, string what);
+    int histogram[int];
+    int late;
+    string text;
+    late = 0;
+    for (int i = first; i < log_latency.size(); i++) begin
+      if (log_window[i] != 48 || log_held[i]) continue;
+      histogram[log_latency[i]]++;
+      if (log_latency[i] > SEED_CYCLE_LIMIT) late++;
+    end
+    text = "";
+    foreach (histogram[latency]) text = {text, $sformatf(" %0dx%0d", latency, histogram[latency])};
+    $display("[%0t] %s: seeds of 48 x-window hits out after (cycles x seeds)%s, worst %0d, %0d above %0d",
+             $time, what, text, max_latency(48, first), late, SEED_CYCLE_LIMIT);
+  endfunction
+
+  // the run as its plusargs name it
+  function automatic string run_name();
+    string name;
+    string macro;
+    name = {"test=", test_name};
+    if ($test$plusargs("seed=")) name = {name, $sformatf(",seed=%0d", seed_value)};
+    if ($value$plusargs("fault_macro=%s", macro)) name = {name, ",fault_macro=", macro};
+    return name;
+  endfunction
+
+  int late_seeds;
+  int late_worst;
+
+  // Check every seed of the run with 48 x-window hits against the limit, and print the worst.
+  // Seeds whose records met a low cand_ready are left out, as in max_latency.
+  function automatic void check_seed_cycles();
+    int counted;
+    int held;
+    counted = 0;
+    held = 0;
+    late_seeds = 0;
+    late_worst = -1;
+    for (int i = 0; i < log_latency.size(); i++) begin
+      if (log_window[i] != 48) continue;
+      if (log_held[i]) begin
+        held++;
+        continue;
+      end
+      counted++;
+      if (log_latency[i] <= SEED_CYCLE_LIMIT) continue;
+      errors++;
+      late_seeds++;
+      if (late_worst < 0 || log_latency[i] > log_latency[late_worst]) late_worst = i;
+      $display("[%0t] ERROR %s: seed %0d of event %0d, accepted at cycle %0d, out after %0d cycles, above %0d",
+               $time, run_name(), log_seed[i], log_event[i], log_accept[i], log_latency[i], SEED_CYCLE_LIMIT);
+    end
+    $display("[%0t] %s: %0d seeds of 48 x-window hits checked, %0d above %0d cycles, %0d left out for a low cand_ready",
+             $time, run_name(), counted, late_seeds, SEED_CYCLE_LIMIT, held);
+    if (counted > 0) $display("FIGURE seed_cycles %0d", max_latency(48));
+  endfunction
+
   task automatic check_counters(longint records_before);
     int value;
     int stream;
@@ -570,6 +633,7 @@ module htf_tb;
     log_window.delete();
     log_held.delete();
     log_event.delete();
+    log_seed.delete();
     log_accept.delete();
     log_delivered.delete();
     records_seen = 0;
@@ -1492,6 +1556,9 @@ module htf_tb;
     push_event(number, words, seeds);
   endtask
 
+  // events of four seeds in the W1 sweep
+  localparam int LEAD_EVENTS = 200;
+
   task automatic test_review();
     int number;
     bit [63:0] seed;
@@ -1632,6 +1699,111 @@ module htf_tb;
     number++;
     wait_idle(20000, "R4");
     check(!first_after_resync, "no record after the R4 BIST run");
+
+    // use the S3 windows
+    stop_run();
+    stim.wide_geometry();
+    start_run();
+
+    // V3 hits below layer 0's window
+    step("V3 a seed with 40 hits below layer 0's window in the window's first X-bank region");
+    lead_seed_event(number, 120, '{40, 0, 0, 0, 0, 0}, "V3");
+    number++;
+
+    // W1 hits below every window, which the stream reads one word a cycle
+    step("W1 800 seeds with the S3 windows and 0 to 6 hits below each window in its first X-bank region");
+    lead_events(number, LEAD_EVENTS, 0, "W1");
+    number += LEAD_EVENTS;
+    step("W1 the listed lead events, each with a seed above 120 cycles in an earlier sweep");
+    lead_events(number, LEAD_LIST_EVENTS, 1, "W1 listed");
+    number += LEAD_LIST_EVENTS;
+
+    // fill the X bank below the windows
+    step("full X banks of one seed, with 464 hits below layer 0's window, below all six windows and below layer 5's window");
+    lead_seed_event(number, 121, '{464, 0, 0, 0, 0, 0}, "464 hits below layer 0's window");
+    number++;
+    lead_seed_event(number, 122, '{78, 78, 77, 77, 77, 77}, "464 hits below the six windows");
+    number++;
+    lead_seed_event(number, 123, '{0, 0, 0, 0, 0, 464}, "464 hits below layer 5's window");
+    number++;
+  endtask
+
+  // A seed with the S3 windows, leads[j] hits below the window of x layer j in the window's
+  // first X-bank region, 8 window hits a layer and 24 stereo reads, in an event of its own. The
+  // windows start 1,900 units into region 5, so up to 1,899 leads fit below each.
+  task automatic lead_seed_event(int number, int id, int leads[6], string what);
+    bit [31:0] words[$];
+    bit [63:0] seeds[$];
+    htf_event ev;
+    seed_result_t result;
+    longint records_before;
+    int first;
+    int total;
+    stim.ev_clear();
+    seeds.push_back(stim.make_seed(2048 * 5 + 1900 + 2177, 0, 0, id));
+    total = 48;
+    for (int j = 0; j < 6; j++) begin
+      stim.lead_layer(seeds[0], j, leads[j], 0);
+      total += leads[j];
+    end
+    stim.add_stereo(seeds, number, 4, 3);
+    ev = stim.ev_model(number);
+    result = htf_model::compute_seed(stim.target, ev, seeds[0]);
+    check(result.x_window == 48 && result.x_reads == total && result.uv_reads == 24 && ev.xbank.size() == total && !ev.full,
+          $sformatf("%s built wrong: %0d x-window hits, %0d x reads, %0d stereo reads, %0d x hits in the bank",
+                    what, result.x_window, result.x_reads, result.uv_reads, ev.xbank.size()));
+    stim.ev_words(words);
+    reg_write(A_CNT_CTRL, 1);
+    records_before = records_seen;
+    first = log_latency.size();
+    push_event(number, words, seeds);
+    wait_idle(20000, what);
+    check_counters(records_before);
+    latency_histogram(first, what);
+  endtask
+
+  // Send the W1 lead events, drawn or listed, compare the counters and name the seeds above the
+  // limit with their hits below each window.
+  task automatic lead_events(int number, int count, bit listed, string what);
+    int leads[$];
+    int reads[$];
+    int logged;
+    int first;
+    longint records_before;
+    reg_write(A_CNT_CTRL, 1);
+    records_before = records_seen;
+    first = log_latency.size();
+    for (int e = 0; e < count; e++) begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      htf_event ev;
+      stim.ev_clear();
+      if (listed) stim.lead_list_event(e, seeds, leads, reads);
+      else stim.lead_event(e, seeds, leads, reads);
+      stim.add_stereo(seeds, number + e, 4, 3);
+      ev = stim.ev_model(number + e);
+      foreach (seeds[i]) begin
+        seed_result_t result;
+        result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+        check(result.x_window == 48 && result.x_reads == reads[4 * e + i] && result.uv_reads == 24,
+              $sformatf("%s event %0d seed %0d built wrong: %0d x-window hits, %0d x reads, %0d stereo reads",
+                        what, e, i, result.x_window, result.x_reads, result.uv_reads));
+      end
+      stim.ev_words(words);
+      push_event(number + e, words, seeds);
+    end
+    wait_idle(400000, what);
+    check_counters(records_before);
+    logged = log_latency.size() - first;
+    check(logged == 4 * count, $sformatf("%s: %0d records of %0d seeds", what, logged, 4 * count));
+    if (logged == 4 * count)
+      for (int i = 0; i < logged; i++) begin
+        if (log_latency[first + i] <= SEED_CYCLE_LIMIT) continue;
+        $display("[%0t] %s: seed %0d of lead event %0d, %0d %0d %0d %0d %0d %0d hits below the windows, out after %0d cycles",
+                 $time, what, i % 4, i / 4, leads[6 * i], leads[6 * i + 1], leads[6 * i + 2], leads[6 * i + 3],
+                 leads[6 * i + 4], leads[6 * i + 5], log_latency[first + i]);
+      end
+    latency_histogram(first, what);
   endtask
 
   // ---------------------------------------------------------------- three cases
@@ -1774,22 +1946,7 @@ module htf_tb;
       bit [63:0] seeds[$];
       htf_event ev;
       stop_run();
-      stim.target = new();
-      for (int j = 0; j < 6; j++) begin
-        stim.target.step[x_layer(j)] = 200;
-        stim.target.win[x_layer(j)] = 2177;
-        stim.target.scale[x_layer(j)] = 'h20;
-      end
-      for (int s = 0; s < 6; s++) begin
-        int l;
-        l = uv_layer(s);
-        stim.target.dz[l] = 64 * l;
-        stim.target.cq[l] = 4 * l * l;
-        stim.target.step[l] = 40 + 4 * s;
-        stim.target.scale[l] = 'h100;
-        stim.target.win[l] = 200;
-        stim.target.dzb[l] = 32 + 8 * s;
-      end
+      stim.wide_geometry();
       start_run();
       stim.ev_clear();
       for (int j = 0; j < 6; j++)
@@ -2439,8 +2596,8 @@ module htf_tb;
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
 
-    // the worst seed with 48 x-window hits in this run
-    if (max_latency(48) > 0) $display("FIGURE seed_cycles %0d", max_latency(48));
+    // every seed with 48 x-window hits in this run
+    check_seed_cycles();
 
     errors += model.errors;
     $display("[%0t] records with track %0d, x found %0d, uv found %0d, x overflow %0d, uv overflow %0d, truncated %0d, bank full %0d",
@@ -2451,7 +2608,12 @@ module htf_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
-      $error("test %s failed with %0d errors", test_name, errors);
+      // Some simulators stop at the first $error, so the run's seeds above the limit share one.
+      if (late_seeds > 0)
+        $error("%s failed with %0d errors, %0d of them seeds of 48 x-window hits above %0d cycles, the worst seed %0d of event %0d out after %0d cycles",
+               run_name(), errors, late_seeds, SEED_CYCLE_LIMIT, log_seed[late_worst], log_event[late_worst], log_latency[late_worst]);
+      else
+        $error("test %s failed with %0d errors", test_name, errors);
     end
     $finish;
   end
