@@ -141,6 +141,44 @@ xcheck-rtl:
 xcheck-netlist: $(XCHECK_NETLIST)
 	$(call xcheck_sim,xcheck_netlist,$(XCHECK_NETLIST))
 
+# Hit-to-vote latency of every window hit
+# The test runs the bench with probes bound to the bank and lane macro pins
+# and to the partition inputs, once for each bench run that the design's
+# file lists, on the RTL or on the final netlists. A run passes on the test's
+# own verdict line, since the simulator's exit status also carries the
+# bench's verdict, which the bench runs of sign-off judge.
+LATENCY_TB    := tests/latency/latency_tb.sv
+LATENCY_BENCH := model/htf_model.sv tb/htf_stimulus.sv tb/htf_tb.sv
+LATENCY_RUNS  := designs/naivasha_htf.json
+
+define latency_sim
+	@mkdir -p $(CHECK_BUILD)/$(1) $(CHECK_BUILD)/logs
+	@$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LATENCY_RUNS) > $(CHECK_BUILD)/$(1)/runs.txt
+	@set -f; failed=""; count=0; \
+	while read -r args; do \
+	  count=$$((count + 1)); log=$(abspath $(CHECK_BUILD))/logs/$(1)_$$count.log; start=$$(date +%s); \
+	  echo "$(1): run $$count, $$args, log in $$log"; \
+	  (cd $(CHECK_BUILD)/$(1) && $(SIM) -nospecify --threads $(SIM_THREADS) --top latency_tb $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(2) $(LATENCY_BENCH) $(LATENCY_TB)) $$args) > $$log 2>&1; \
+	  verdict=$$(grep -h "^latency: \(PASS\|FAIL\)" $$log || echo "latency: FAIL, no verdict in the log"); \
+	  grep -h "^latency: \(worst\|read-to-vote\)\|^BENCH" $$log | sed 's/^/  /'; \
+	  echo "  $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	  case "$$verdict" in "latency: PASS"*) ;; *) failed="$$failed $$count"; grep -h -A1 "ERROR.*latency:\|FATAL" $$log | head -6;; esac; \
+	done < $(CHECK_BUILD)/$(1)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "$(1): FAIL, no bench run in $(LATENCY_RUNS)"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL in bench runs$$failed of $$count"; exit 1; fi; \
+	echo "$(1): PASS in all $$count bench runs"
+endef
+
+.PHONY: latency latency-rtl latency-netlist
+latency: latency-rtl latency-netlist
+
+latency-rtl:
+	$(call latency_sim,latency_rtl,$(TOP_RTL))
+
+latency-netlist: $(PART_FINAL_V) $(TOP_FINAL_V)
+	@echo "latency_netlist: netlists $(PART_FINAL_V) $(TOP_FINAL_V)"
+	$(call latency_sim,latency_netlist,$(PART_FINAL_V) $(TOP_FINAL_V))
+
 # Flat timing of both levels in every mode and corner
 # Each mode and corner runs in a session of its own, and the target fails
 # afterwards if any of them did.
@@ -193,6 +231,7 @@ signoff:
 	$(call signoff_step,partition scan shift,$(MAKE) --no-print-directory scan-sim-part)
 	$(call signoff_step,top scan shift,$(MAKE) --no-print-directory scan-sim-top)
 	$(call signoff_step,unknown values after reset,$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,hit-to-vote latency,$(MAKE) --no-print-directory latency)
 	$(call signoff_step,partition timing on the extracted layout,$(MAKE) --no-print-directory timing-part)
 	$(call signoff_step,top timing on the extracted layout,$(MAKE) --no-print-directory timing-top)
 	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
