@@ -104,6 +104,7 @@ endef
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED) $(CI_PASSED) && touch $(CI_FAILED) $(CI_PASSED)
 	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
+	$(call ci_step,hit-to-vote latency on the RTL,$(MAKE) --no-print-directory latency-rtl)
 	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
 	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
 	$(call ci_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)

@@ -49,3 +49,41 @@ project. On the design, the checks gave:
   +0.462 ns at slow and worst hold +0.069 ns at fast. Its parasitics come
   from the kit's extraction rules for one corner and without via
   resistance, so they are simpler than sign-off's.
+
+Hit-to-vote latency
+-------------------
+
+``make latency`` checks the hit path of the specification (section
+Pipeline) in every bench run that the design's file lists. ``latency-rtl``
+runs it on the RTL and ``latency-netlist`` on the final netlists of both
+levels. Probes are bound to the pins of the X bank and of the twelve lane
+macros and to the partition inputs, and they reach nothing else in the
+design. Each window hit taken by a partition gets the bin of each of its
+lanes, computed from the parameter bus and the start beats as the partition
+computes it. Every vote write on a lane's port A is matched to the oldest
+waiting hit of that lane with the written bin. A hit must get exactly one
+vote in every lane where its bin is 0 to 255, at most 10 edges after its
+timed read. The timed read is the last X-bank read of a word that holds the
+hit's x, taken at least three edges before the partition input register
+takes the hit. Scout and peek reads run ahead of the stream and a dropped
+read is made again, so this is the stream read whose word was launched. A
+run fails on a late, missing or unmatched vote, on a run without window
+hits, and when a probe finds no bank, partition or lane macro.
+
+On the bench of commit 474cc19 all twelve runs passed on the RTL and on the
+final netlists of release 1.2, with the same figures at both levels: 111,237
+window hits and 979,026 lane votes, 526,857 of them 9 edges after their read
+and 452,169 of them 10 edges after it. The RTL runs take 16 s and the netlist
+runs 44 s. A probe of the RTL stream, outside the project, gave the read whose
+data each hit was launched from. The match found that read for all but 1,045
+hits, which were second window hits whose x also lay in the word read one
+edge later. Those were measured one edge short, and no hit was measured
+long. A copy of the top with one more register on the broadcast launch
+register's outputs, which was not kept, failed every run, for example::
+
+   latency: hit x 5612 of x layer 0 (partition input at edge 2261), lane 0 (u_part0 g_lane[0]):
+     vote to bin 151 written at edge 2267, 11 edges after the X-bank read of word 1 at edge 2256, limit 10
+   latency: FAIL, 3072 window hits, 32212 lane votes matched of 32212 expected, ... worst 11 edges
+     from X-bank read to vote write (limit 10), 16046 violations
+
+The bench itself passed its workload and review runs with that fault.
