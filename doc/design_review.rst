@@ -207,3 +207,58 @@ Probe copies of the bench, which read inside the design, compared every
 broadcast beat with the exact window hits of its layer in 36 runs and saw no
 hit launched later than one cycle after its word's data, so no vote later
 than 10 cycles after its timed read.
+
+Review of the sampled index and the early reads
+-----------------------------------------------
+
+The fifth answer to requirement 1 bounds the hits that the stream reads
+outside a window. The X bank keeps the x of every fourth hit, a read range
+is cut to the last sample below its window and the first sample above it,
+and layer 0's first two words are read before the stream starts. A reviewer
+with no part in it had only the requirements and the changed plan and
+worked V3, the lead-heavy probe seeds, the full-bank events with 464 hits
+below the windows, an S3-like event and its sweep, back-to-back seeds, a
+bank-full event, windows at the layer and x-range edges, and a core reset
+or BIST start in mid-event through a cycle model of the plan's rules,
+searched for the worst seed, and recomputed the latency table and the hit
+path. The faults and the answers follow.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+X1    serious  window hits 2, 2, 2, 2, 2, 38 with four hits not fixed: no read order meets 120 for        review (W2), goal
+               below and two above each window need 23      such seeds on one read port; the             bench_max_seed_cycles
+               reads before layer 5's first launch, 121     specification states the bound on reads and
+               cycles at the least, 126 in the model        the figures; 128 in the bench, listed
+X2    moderate the table and text of Pipeline missed words  rewritten from the bench's figures, with      specification, review
+               above a window, empty-window layers and the  the extra-cycle sources and the short-layer   (W2, W3)
+               1, 1, 1, 1, 1, 43 row                        limit stated
+X3    serious  the end-of-stream beat can leave six cycles  the margin that matters is stated: the next   review, cases (assertion
+               after the next accept, so neighbour reads    start beat comes five cycles or more after    in the stream)
+               could meet the next seed's first vote        the last hit; an assertion checks it at
+                                                            every start beat and failed on a copy that
+                                                            admits with nine halves left
+X4    moderate peeks near a window's upper edge took the    tried in the RTL (peek only in the last four  review, cases
+               scout's free cycles in the model             addresses of the range): no seed of the
+                                                            bench changed, so the rule is kept
+X5    moderate 2,048 sample flip-flops and 512 compares     measured: top synthesis 46,026 to about      top-area, release-1.3
+               have no area or timing budget                67,000 cells; the compares' answers are
+                                                            registered beside them and joined a cycle
+                                                            later, the stream starts a cycle later with
+                                                            its first read unchanged, the X coarse index
+                                                            goes back to 16 regions
+X6    minor    first addresses of layers without hits      stated: a load writes every skipped layer's   cases (h), review
+               could keep stale values                      first address, and layers above the last      (full banks)
+                                                            hit's read as the hit count
+X7    minor    an early word with a window hit and a hit    stated: the first half in range at or above   review (W1, W2)
+               above it, or out-of-range halves, had no     the lower edge decides; halves at or beyond
+               stated precedence                            the sampled end are ignored
+X8    minor    the last layer's copy lacked what the peek   stated: the copy keeps the window's upper     specification
+               needs                                        edge, which gives its 2,048-unit region
+X9    minor    the scout's first read cycle was unstated    stated: from the stream's first read on       specification
+===== ======== ============================================ ============================================ ==========================
+
+The reviewer's model is not a committed test. The bench's review run holds
+the seeds of X1 and X2, and the hit-to-vote latency test checks every vote
+of every bench run against its timed read on the RTL and on the final
+netlists.
