@@ -68,18 +68,44 @@ histogram is scrubbed again, and the tags restart at 1.
 Coarse index
 ------------
 
-Each bank has a coarse index in flip-flops. In the UV bank, region ``r`` of a
-layer holds the hits whose x has ``x[15:12] = r``, 16 regions of 4,096 x
-units a layer. In the X bank, region ``r`` holds the hits whose x has
-``x[15:11] = r``, 32 regions of 2,048 x units a layer, so that a window
-reads at most one half-width region of hits below and above it. The index
-gives, for each layer of the bank and each region, the address of the first
+Each bank has a coarse index in flip-flops. In both banks, region ``r`` of
+a layer holds the hits whose x has ``x[15:12] = r``, 16 regions of 4,096 x
+units a layer. The index gives, for each layer of the bank and each region, the address of the first
 hit of the region. An empty region points at the next region's first address, and the
 end of a layer is the first address of the next layer. Entries past the last
 hit loaded read as the bank's hit count, which also expresses a full bank of
 512. Each entry holds 7 bits, and three keys per bank mark where addresses
 128, 256 and 384 begin. A load writes every entry up to its last hit before
 any lookup, so the index needs no clear.
+
+Sampled index
+-------------
+
+The X bank also keeps the x of every fourth hit, at addresses 0, 4, 8 to
+508, in 128 sample registers written as the hits load, and the first
+address of each of its six layers. A hit's load sets the first address of
+its own layer, if it is the layer's first hit, and of every layer between
+the last hit's layer and its own, which have no hits. A layer above the
+last hit's layer starts at the hit count. The samples of layer ``L`` are
+those at addresses from the layer's first address up to the next layer's
+first address (the hit count after layer 5). Because a layer is sorted by x, they
+are sorted too, and for a window ``[lo, hi]`` (clamped to 0 to 65535):
+
+* the sampled start is the address of the last sample of the layer with
+  ``x < lo``, or the layer's first address when there is none;
+* the sampled end is the address of the first sample of the layer with
+  ``x > hi``, or the next layer's first address when there is none.
+
+Every hit of the layer below the sampled start has ``x < lo`` and every hit
+from the sampled end on has ``x > hi``. Between the sampled start and the
+layer's first window hit lie at most four hits, however many hits of the
+layer lie below the window, and at most four lie between its last window hit
+and the sampled end. A sample is written at its hit's load and is read only
+after the load, so the samples need no clear. A core reset clears them with
+every other register of the top, and BIST does not touch them. The samples
+change only while hits load, and no seed is in its first eight cycles during
+a load or in the two cycles after it, so the paths from the samples to the
+lookup answers are timed over two cycles.
 
 Base prediction and windows
 ---------------------------
@@ -100,9 +126,19 @@ every hypothesis::
     hi_L = base_L + max(0, (N - 1) * STEP_L) + WIN_L
 
 computed without saturation. A hit of layer ``L`` is a window hit when
-``lo_L <= x <= hi_L``. The read range of layer ``L`` is every address of the
-X-bank regions from ``max(lo_L, 0) >> 11`` to ``min(hi_L, 65535) >> 11``, and
-it is empty when ``hi_L < 0`` or ``lo_L > 65535``.
+``lo_L <= x <= hi_L``. The read range of layer ``L`` is empty when
+``hi_L < 0`` or ``lo_L > 65535``. Otherwise it starts at the later of the
+first address of X-bank region ``max(lo_L, 0) >> 12`` and the sampled start,
+and ends before the earlier of the first address after region
+``min(hi_L, 65535) >> 12`` and the sampled end. So at most four hits of the
+read range lie below the window, in at most two bank words.
+
+The seed path computes the windows of two x layers a cycle and looks up
+both indexes for each pair in the next cycle: layers 0 and 1 three cycles
+after the accept, 2 and 3 four cycles after it, and 4 and 5 five cycles
+after it. The two indexes' answers are joined a cycle later, so every read
+range is known six cycles after the accept, and the stream starts in the
+seventh.
 
 X stream
 --------
@@ -125,9 +161,10 @@ made only when each window hit of its word can be launched within one cycle
 of the word's data, so a word of two window hits takes two cycles. Leading
 words below the window are read back to back, and a word read just after
 the first word with a window hit is read again at its turn. Once the
-stream's data reaches the index region of the window's upper edge, a free
-read cycle reads the word after the stream's next one, so that the layer's
-end is known before the stream would read past it. A layer ends at the end
+stream's data reaches the 2,048-unit region of x that holds the window's
+upper edge (``x[15:11]`` of the edge), a free read cycle reads the word after
+the stream's next one, so that the layer's end is known before the stream
+would read past it. A layer ends at the end
 of its read range or at its first hit above the window.
 
 In the cycle in which the stream reader finds its layer finished, it reads
@@ -155,7 +192,26 @@ no hit left waiting in the hold register, and the layer changes with no
 read in that cycle. Otherwise it is dropped, and the last word is read in that
 cycle instead.
 
-The scout reader uses the read cycles that the stream reader leaves free.
+Layer 0's first words are read before the stream starts. In the fourth and
+fifth cycles after the accept, layer 0's first two words are read, one a
+cycle from its sampled start, in each cycle in which the stream ahead does
+not read the bank and the word starts before layer 0's sampled end. Two
+words hold every hit between the sampled start and the first window hit.
+Their data is tested like the scout's, in address order, and a half at or
+beyond the sampled end is out of range. The first half in range at or above
+the window's lower edge decides: when it lies in the window, it is layer 0's
+first window hit, and when it lies above, layer 0 has no window hit. A word
+that reaches the sampled end without such a half also shows that layer 0 has
+no window hit, and a word whose halves in range all lie below the window
+moves layer 0's start past it. In the seventh cycle after the accept, when the stream starts, a stream
+that starts with layer 0 takes the found first window hit as its start, or
+the sampled end when layer 0 has none, or otherwise the word after the last
+one read early, as a leading word, unless that lies before layer 0's read
+range. Nothing read early is broadcast, and the early reads do not count in
+CNT_STREAM or CNT_READS.
+
+The scout reader uses the read cycles that the stream reader leaves free,
+from the stream's first read on.
 It reads the layers ahead of the stream from the start of their read
 ranges and notes, for each layer, the word of its first window hit or that
 the layer has none. It moves past a layer that it has found empty and stops
@@ -270,18 +326,30 @@ hold:
 * no X stream runs, or the current one is in its last layer with at most
   four window hits left to launch after this cycle (held, in flight or
   unread before the layer's end, which is the range end or the first hit
-  seen above the window), so that its end-of-stream beat leaves within five
-  cycles of the accept and the next seed's first votes come after the
-  lanes' neighbour reads;
+  seen above the window), so that the next seed's first votes come after
+  the lanes' neighbour reads;
 * the output queue has room for a record of every seed in flight and of
   this one;
 * the stereo pass is certain to take this seed's candidate within 80 cycles
   of its accept, counting 24 stereo reads for every seed ahead.
 
-The last rule keeps every seed within 120 cycles. A candidate can be ready 30
-cycles after its accept (a seed with no window reads), and the stereo pass of
-one seed takes at most 40 cycles, so a candidate that waits in the stereo
-queue still has its record out in time.
+The last rule keeps the wait for the stereo pass from adding to a seed's
+latency: a candidate can be ready 30 cycles after its accept (a seed with no
+window reads), and the stereo pass of one seed takes at most 40 cycles, so a
+candidate that waits in the stereo queue has its record out within 120
+cycles of its accept. How long a seed's own X stream takes is given under
+Pipeline.
+
+The second rule needs a margin of five cycles. A lane's neighbour reads end
+four edges after its last vote write, and a hit's vote reads port B six
+cycles after its broadcast beat, so a seed's start beat, which comes a cycle
+before its first hit, must follow the last hit of the seed before by five
+cycles or more. With four window hits left, the old stream's end-of-stream
+beat usually leaves within five cycles of the accept. It can leave a cycle
+later when the last layer began with the layer change that has no read of
+its own, but its last hit then still leaves within five cycles, and the next
+seed's start beat comes ten cycles after the accept. An assertion in the
+stream checks the five-cycle margin at every start beat.
 
 Records leave in seed order.
 
@@ -308,25 +376,48 @@ The last step is 3 cycles for the UV read and its data register, 3 for the
 window test, multiply and bin, 1 to the histogram's finish, 6 for the slot
 stage, neighbour reads and report, and 1 for the record register.
 
-A stream's extra cycles come from leading words below the window (one cycle
-for each two leading hits of a layer that the scout has not read ahead),
-from a word with a single window hit at a layer's start or end, from a peek
-that the scout needed, and from a layer change whose first word is not yet
-known or is read only in the cycle in which the old layer's end shows. The
-second review's S3 event has windows 1.6 regions of 4,096 x units wide (3.2
-X-bank regions) over evenly spread hits and 24 stereo reads for each of its
-six seeds. Its seeds take 114 to 120 cycles from accept to record out, 1 to
-7 above the table. In the slowest each layer change costs one idle
-broadcast cycle, because the old layer's end shows only in the data of its
-last window word, and the next layer's first word, read in that cycle,
-launches three cycles later. The same hits under five seeds 12,000 x units
-apart, moved together in steps of 64 over one period of 16,384 x units,
-give 1,190 seeds with 48 window hits, and they take 114 to 120 cycles. A
-seed whose layers have many hits below their windows in the windows' first
-X-bank regions can exceed 120 cycles, because nothing reads ahead of the
-first layer and the scout's free reads cannot walk every later layer's
-leading words ahead of the stream. With 0 to 6 such hits in each layer of
-seeds like those of S3, about 2% of them took 121 or 122 cycles.
+A stream's extra cycles are idle broadcast cycles. They come from a word
+with a single window hit at a layer's start or end, from a layer change whose
+first word is not yet known or is read only in the cycle in which the old
+layer's end shows, from a peek that the scout needed, from words of a read
+range below or above its window hits, and from leading words that neither
+the early reads nor the scout has read.
+
+The sampled index bounds the reads: a layer's read range holds at most two
+words below its first window word and at most two after its last, however
+many hits lie outside the window, and layer 0's two are read before the
+stream starts. A seed's extra cycles therefore do not grow with the hits
+outside its windows, but four extra reads a layer on one read port can still
+cost more than the table's seven spare cycles. Seeds whose window hits are
+spread over the six layers stay within 120 cycles. Seeds with several short
+layers (no, one or two window hits), each with hits around its window inside
+its read range, do not. Before the first window hit of a long last layer can
+launch, every word of the short layers' ranges must be read, one a cycle, and
+the short layers give too few broadcast cycles to hide them. For window hits
+of 2, 2, 2, 2, 2 and 38 over the x layers, with four hits below and two above
+each window, about 23 reads come before layer 5's first launch, so no read
+order gets such a seed out within 120 cycles (121 at the least), and this
+design takes 128. Requirement 1 is therefore not met for every seed.
+
+The bench's seeds give these figures (the review run holds the W1, W2 and W3
+cases, the cases run S3 and its sweep):
+
+=========================================================== ===========
+Seeds with 48 window hits and 24 stereo reads                Cycles
+=========================================================== ===========
+S3 event and its sweep of 1,190 seeds                       113 to 118
+V3, and full banks with 464 hits below the windows          113
+W1: S3 windows with 0 to 6 hits below each window in its    113 to 118
+first region (900 seeds)
+W3: window hits drawn over the six layers, 1 to 16 a layer, 113 to 120
+four hits read below each window
+W2: 4, 4, 4, 4, 16, 16                                      121
+W2: 1, 15, 1, 15, 1, 15                                     117 to 122
+W2: 3, 3, 3, 3, 3, 33                                       123
+W2: 1, 1, 1, 1, 22, 22                                      123 to 126
+W2: 1, 1, 1, 1, 1, 43                                       125 to 128
+W2: 2, 2, 2, 2, 2, 38                                       128
+=========================================================== ===========
 
 A hit's path from the X-bank read of its word to its vote write:
 
