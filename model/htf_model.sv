@@ -288,28 +288,51 @@ package htf_model_pkg;
       have_last = 0;
     endfunction
 
-    // hits of one layer whose index region lies in [first, last], in address order;
-    // the X bank's regions are 2,048 x units wide, the UV bank's 4,096
+    // hits of one layer's read range, in address order: every hit of the
+    // 4,096-unit regions from lo to hi, and in the X bank only those from the
+    // sampled start to the sampled end, which come from the hits at every
+    // fourth address
     function void read_range(int layer, longint lo, longint hi, ref int unsigned reads[$]);
       int bank_layer;
-      int shift;
       int first_region;
       int last_region;
+      longint low;
+      longint high;
+      int layer_first;
+      int layer_end;
+      int sample_first;
+      int sample_end;
       reads.delete();
       if (hi < 0 || lo > 65535) return;
-      shift = is_x_layer(layer) ? 11 : 12;
-      first_region = int'((lo < 0 ? 0 : lo) >> shift);
-      last_region = int'((hi > 65535 ? 65535 : hi) >> shift);
+      low = lo < 0 ? 0 : lo;
+      high = hi > 65535 ? 65535 : hi;
+      first_region = int'(low >> 12);
+      last_region = int'(high >> 12);
       if (is_x_layer(layer)) begin
+        layer_first = xbank.size();
+        layer_end = xbank.size();
         foreach (xbank[i]) begin
           bank_layer = (xbank[i] >> 16) & 'hF;
-          if (bank_layer == layer && ((xbank[i] & 'hFFFF) >> shift) >= first_region && ((xbank[i] & 'hFFFF) >> shift) <= last_region)
+          if (bank_layer == layer && layer_first == xbank.size()) layer_first = i;
+          if (bank_layer > layer && layer_end == xbank.size()) layer_end = i;
+        end
+        sample_first = layer_first;
+        sample_end = layer_end;
+        for (int a = 0; a < xbank.size(); a += 4) begin
+          if (a < layer_first || a >= layer_end) continue;
+          if ((xbank[a] & 'hFFFF) < low) sample_first = a;
+          if ((xbank[a] & 'hFFFF) > high && sample_end == layer_end) sample_end = a;
+        end
+        foreach (xbank[i]) begin
+          bank_layer = (xbank[i] >> 16) & 'hF;
+          if (bank_layer == layer && ((xbank[i] & 'hFFFF) >> 12) >= first_region && ((xbank[i] & 'hFFFF) >> 12) <= last_region &&
+              i >= sample_first && i < sample_end)
             reads.push_back(xbank[i] & 'hFFFF);
         end
       end else begin
         foreach (uvbank[i]) begin
           bank_layer = (uvbank[i] >> 16) & 'hF;
-          if (bank_layer == layer && ((uvbank[i] & 'hFFFF) >> shift) >= first_region && ((uvbank[i] & 'hFFFF) >> shift) <= last_region)
+          if (bank_layer == layer && ((uvbank[i] & 'hFFFF) >> 12) >= first_region && ((uvbank[i] & 'hFFFF) >> 12) <= last_region)
             reads.push_back(uvbank[i] & 'hFFFF);
         end
       end
