@@ -129,6 +129,19 @@ if {$mode eq "shift"} {
   set_false_path -hold -from $resets
 }
 
+# Sampled index
+# The samples of the X bank's sampled index change only
+# while hits load, and no seed is in its lookup steps during a load or in the
+# two cycles after it (an assertion in the top's RTL checks this), so their
+# paths to the lookup registers have two cycles. Shift mode times them as
+# single-cycle paths at its own period.
+if {$mode ne "shift"} {
+  set index_regs [get_cells {u_hit_buffer.u_x_samples.sample*}]
+  set lookup_regs [get_cells {u_hit_buffer.u_x_samples.lookup_first* u_hit_buffer.u_x_samples.lookup_end*}]
+  set_multicycle_path 2 -setup -from $index_regs -to $lookup_regs
+  set_multicycle_path 1 -hold -from $index_regs -to $lookup_regs
+}
+
 # Clock crossings
 # The APB bridge moves its request and acknowledge through synchronizers and
 # holds address and data stable across the handshake, so each crossing is

@@ -18,6 +18,7 @@
   "rtl/htf_regs.sv",
   "rtl/htf_reset_ctrl.sv",
   "rtl/htf_reset_sync.sv",
+  "rtl/htf_sample_index.sv",
   "rtl/htf_seed_path.sv",
   "rtl/htf_sequencer.sv",
   "rtl/htf_sp_ram.sv",

@@ -4,6 +4,7 @@ module htf_hit_buffer (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_mode,
+  input  logic              scan_en,
 
   // hits-in bus
   /* verilator lint_off UNUSEDSIGNAL */
@@ -28,10 +29,16 @@ module htf_hit_buffer (
   input  logic [8:0]        x_read_address,
   output logic [31:0]       x_read_data,
   input  logic              x_lookup_end,
-  input  logic [6*5-1:0]    x_region_low,
-  input  logic [6*5-1:0]    x_region_high,
+  input  logic [6*4-1:0]    x_region_low,
+  input  logic [6*4-1:0]    x_region_high,
   output logic [6*10-1:0]   x_range_first,
   output logic [6*10-1:0]   x_range_end,
+  input  logic              x_sample_load,
+  input  logic [2*3-1:0]    x_sample_layer,
+  input  logic [2*16-1:0]   x_sample_low,
+  input  logic [2*16-1:0]   x_sample_high,
+  output logic [2*10-1:0]   x_sample_first,
+  output logic [2*10-1:0]   x_sample_end,
 
   // stereo reads
   input  logic              uv_read,
@@ -189,29 +196,45 @@ module htf_hit_buffer (
   assign load_busy = in_valid || in_end || finish || x_write || uv_write;
 
   // Build the coarse indexes
-  logic [192*7-1:0] x_first;
+  logic [96*7-1:0] x_first;
   logic            x_seen;
-  logic [7:0]      x_seen_key;
-  logic [3*8-1:0]  x_quarter_key;
+  logic [6:0]      x_seen_key;
+  logic [3*7-1:0]  x_quarter_key;
   logic [96*7-1:0] uv_first;
   logic            uv_seen;
   logic [6:0]      uv_seen_key;
   logic [3*7-1:0]  uv_quarter_key;
 
-  htf_coarse_index #(
-    .REGION_BITS (5)
-  ) u_x_index (
+  htf_coarse_index u_x_index (
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (index_clear),
     .update         (x_update),
     .update_layer   (in_bank_layer),
-    .update_region  (in_x[15:11]),
+    .update_region  (in_x[15:12]),
     .update_address (x_count[8:0]),
     .first          (x_first),
     .seen           (x_seen),
     .seen_key       (x_seen_key),
     .quarter_key    (x_quarter_key)
+  );
+
+  htf_sample_index u_x_samples (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clear          (index_clear),
+    .update         (x_update),
+    .update_layer   (in_bank_layer),
+    .update_x       (in_x),
+    .update_address (x_count[8:0]),
+    .count          (x_count),
+    .lookup_load    (x_sample_load),
+    .lookup_layer   (x_sample_layer),
+    .lookup_low     (x_sample_low),
+    .lookup_high    (x_sample_high),
+    .lookup_first   (x_sample_first),
+    .lookup_end     (x_sample_end)
   );
 
   htf_coarse_index u_uv_index (
@@ -232,12 +255,12 @@ module htf_hit_buffer (
   // Entries past the last hit's key were never written and stand for the hit
   // count, which is also the end of the last layer. The two top address bits
   // come from the quarter keys.
-  function automatic logic [1:0] x_quarter(input logic [7:0] key);
-    if (key >= x_quarter_key[16 +: 8]) begin
+  function automatic logic [1:0] x_quarter(input logic [6:0] key);
+    if (key >= x_quarter_key[14 +: 7]) begin
       return 2'd3;
-    end else if (key >= x_quarter_key[8 +: 8]) begin
+    end else if (key >= x_quarter_key[7 +: 7]) begin
       return 2'd2;
-    end else if (key >= x_quarter_key[0 +: 8]) begin
+    end else if (key >= x_quarter_key[0 +: 7]) begin
       return 2'd1;
     end
     return 2'd0;
@@ -254,7 +277,7 @@ module htf_hit_buffer (
     return 2'd0;
   endfunction
 
-  function automatic logic [9:0] x_address(input logic [7:0] key, input logic [6:0] entry);
+  function automatic logic [9:0] x_address(input logic [6:0] key, input logic [6:0] entry);
     if (!x_seen || key > x_seen_key) begin
       return x_count;
     end
@@ -276,32 +299,32 @@ module htf_hit_buffer (
   // x_lookup_end, and shows the answer on both outputs.
   always_comb begin
     for (int j = 0; j < 6; j++) begin
-      logic [4:0] low;
-      logic [4:0] high;
-      logic [7:0] low_key;
-      logic [7:0] end_key;
-      logic [7:0] shared_key;
+      logic [3:0] low;
+      logic [3:0] high;
+      logic [6:0] low_key;
+      logic [6:0] end_key;
+      logic [6:0] shared_key;
       logic [6:0] low_entry;
       logic [6:0] end_entry;
       logic [6:0] shared_entry;
-      low          = x_region_low[5*j +: 5];
-      high         = x_region_high[5*j +: 5];
-      low_key      = 8'(32 * j) + 8'(low);
-      end_key      = 8'(32 * j) + 8'(high) + 8'd1;
+      low          = x_region_low[4*j +: 4];
+      high         = x_region_high[4*j +: 4];
+      low_key      = 7'(16 * j) + 7'(low);
+      end_key      = 7'(16 * j) + 7'(high) + 7'd1;
       shared_key   = x_lookup_end ? end_key : low_key;
       low_entry    = '0;
       end_entry    = '0;
       shared_entry = '0;
-      for (int r = 0; r < 33; r++) begin
-        if (32 * j + r < 192) begin
-          if (r < 32 && low == 5'(r)) begin
-            low_entry = x_first[7*(32*j + r) +: 7];
+      for (int r = 0; r < 17; r++) begin
+        if (16 * j + r < 96) begin
+          if (r < 16 && low == 4'(r)) begin
+            low_entry = x_first[7*(16*j + r) +: 7];
           end
-          if (r > 0 && high == 5'(r - 1)) begin
-            end_entry = x_first[7*(32*j + r) +: 7];
+          if (r > 0 && high == 4'(r - 1)) begin
+            end_entry = x_first[7*(16*j + r) +: 7];
           end
-          if (shared_key == 8'(32 * j + r)) begin
-            shared_entry = x_first[7*(32*j + r) +: 7];
+          if (shared_key == 7'(16 * j + r)) begin
+            shared_entry = x_first[7*(16*j + r) +: 7];
           end
         end
       end

@@ -36,13 +36,23 @@ module htf_seed_path #(parameter int LANES = 3) (
 
   // X index lookup
   output logic              x_lookup_end,
-  output logic [6*5-1:0]    x_region_low,
-  output logic [6*5-1:0]    x_region_high,
+  output logic [6*4-1:0]    x_region_low,
+  output logic [6*4-1:0]    x_region_high,
   input  logic [6*10-1:0]   x_range_first,
   input  logic [6*10-1:0]   x_range_end,
+  output logic              x_sample_load,
+  output logic [2*3-1:0]    x_sample_layer,
+  output logic [2*16-1:0]   x_sample_low,
+  output logic [2*16-1:0]   x_sample_high,
+  input  logic [2*10-1:0]   x_sample_first,
+  input  logic [2*10-1:0]   x_sample_end,
 
   // to the X stream
   output logic              launch,
+  output logic              early_start,
+  output logic              early_open,
+  output logic [9:0]        early_first,
+  output logic [9:0]        early_end,
   output logic [6*10-1:0]   range_first,
   output logic [6*10-1:0]   range_end,
   output logic [6*16-1:0]   window_low,
@@ -282,72 +292,154 @@ module htf_seed_path #(parameter int LANES = 3) (
   end
 
   // Form the x windows, clamped to the x range, and their regions
-  // A layer whose window misses 0 to 65535 has an empty read range, so no hit
-  // of it is ever tested against the clamped bounds.
+  // Each pair's windows are registered with its bases, so that the index
+  // lookups of the next cycle start from flops. A layer whose window misses
+  // 0 to 65535 has an empty read range, so no hit of it is ever tested
+  // against the clamped bounds.
   logic [15:0] low_next  [6];
   logic [15:0] high_next [6];
   logic [5:0]  range_empty;
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      logic signed [21:0] low;
-      logic signed [21:0] high;
-      low  = 22'(x_base[i]) + 22'(low_offset[i]);
-      high = 22'(x_base[i]) + 22'(high_offset[i]);
-      range_empty[i] = high < 0 || low > 22'sd65535;
-      if (low < 0) begin
-        low_next[i] = '0;
-      end else begin
-        low_next[i] = low[15:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_empty <= '0;
+      for (int i = 0; i < 6; i++) begin
+        low_next[i]  <= '0;
+        high_next[i] <= '0;
       end
-      if (high > 22'sd65535) begin
-        high_next[i] = 16'hffff;
-      end else begin
-        high_next[i] = high[15:0];
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        logic signed [21:0] low;
+        logic signed [21:0] high;
+        low  = 22'(base_sum[i % 2]) + 22'(low_offset[i]);
+        high = 22'(base_sum[i % 2]) + 22'(high_offset[i]);
+        if (step[i / 2 + 1]) begin
+          range_empty[i] <= high < 0 || low > 22'sd65535;
+          low_next[i]    <= low < 0 ? 16'd0 : low[15:0];
+          high_next[i]   <= high > 22'sd65535 ? 16'hffff : high[15:0];
+        end
       end
-      x_region_low[5*i +: 5]  = low_next[i][15:11];
-      x_region_high[5*i +: 5] = high_next[i][15:11];
     end
   end
 
-  // Register the windows and read ranges
-  // Layers 0 to 3 take their range starts a cycle before their ends, which
-  // share one index multiplexer with them.
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      x_region_low[4*i +: 4]  = low_next[i][15:12];
+      x_region_high[4*i +: 4] = high_next[i][15:12];
+    end
+  end
+
+  // Look up both indexes, a pair of layers a cycle
+  // Layers 0 and 1 are looked up at step 2, 2 and 3 at step 3, and 4 and 5
+  // at step 4, each as soon as its window is known. The coarse ends of
+  // layers 0 to 3 share one multiplexer with their starts and follow at
+  // step 4. Each index registers its answers where they are formed, and
+  // they are joined a cycle later, because the sampled index and the coarse
+  // index lie far apart.
+  logic [9:0] coarse_first [6];
+  logic [9:0] coarse_end   [6];
+  logic [9:0] fine_end     [4];
+  logic [9:0] early_first_q;
+
+  // Hand each pair's windows to the sampled index as they are formed
+  // The index registers them with the layers' bounds, so that its wide
+  // compares of the next cycle start from flops.
+  assign x_sample_load = step[1] || step[2] || step[3];
+
+  always_comb begin
+    x_sample_layer = '0;
+    x_sample_low   = '0;
+    x_sample_high  = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (step[k + 1]) begin
+        for (int p = 0; p < 2; p++) begin
+          logic signed [21:0] low;
+          logic signed [21:0] high;
+          low  = 22'(base_sum[p]) + 22'(low_offset[2 * k + p]);
+          high = 22'(base_sum[p]) + 22'(high_offset[2 * k + p]);
+          x_sample_layer[3*p +: 3]  = 3'(2 * k + p);
+          x_sample_low[16*p +: 16]  = low < 0 ? 16'd0 : low[15:0];
+          x_sample_high[16*p +: 16] = high > 22'sd65535 ? 16'hffff : high[15:0];
+        end
+      end
+    end
+  end
+
   assign x_lookup_end = step[4];
 
-  logic [15:0] low_q  [6];
-  logic [15:0] high_q [6];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_first_q <= '0;
+      for (int i = 0; i < 6; i++) begin
+        coarse_first[i] <= '0;
+        coarse_end[i]   <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        fine_end[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (step[i / 2 + 2]) begin
+          coarse_first[i] <= x_range_first[10*i +: 10];
+        end
+        if (step[4]) begin
+          coarse_end[i] <= x_range_end[10*i +: 10];
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (step[i / 2 + 3]) begin
+          fine_end[i] <= x_sample_end[10*(i % 2) +: 10];
+        end
+      end
+      if (step[3]) begin
+        early_first_q <= x_sample_first[9:0];
+      end
+    end
+  end
 
+  function automatic logic [9:0] max_of(input logic [9:0] a, input logic [9:0] b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic logic [9:0] min_of(input logic [9:0] a, input logic [9:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  // Join the answers into the read ranges
+  // The starts follow their lookups by a cycle, at steps 3 to 5, and the
+  // ends all come at step 5, a cycle before the launch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_first <= '0;
       range_end   <= '0;
-      for (int i = 0; i < 6; i++) begin
-        low_q[i]  <= '0;
-        high_q[i] <= '0;
-      end
     end else begin
       for (int i = 0; i < 6; i++) begin
-        if (step[4]) begin
-          low_q[i]  <= low_next[i];
-          high_q[i] <= high_next[i];
+        if (step[i / 2 + 3]) begin
+          range_first[10*i +: 10] <= range_empty[i] ? 10'd0 : max_of(coarse_first[i], x_sample_first[10*(i % 2) +: 10]);
         end
-        if (i < 4 ? step[3] : step[4]) begin
-          range_first[10*i +: 10] <= range_empty[i] ? 10'd0 : x_range_first[10*i +: 10];
-        end
-        if (step[4]) begin
-          range_end[10*i +: 10] <= range_empty[i] ? 10'd0 : x_range_end[10*i +: 10];
+        if (step[5]) begin
+          range_end[10*i +: 10] <= range_empty[i] ? 10'd0 :
+                                   min_of(coarse_end[i], i < 4 ? fine_end[i % 4] : x_sample_end[10*(i % 2) +: 10]);
         end
       end
     end
   end
 
-  assign launch = step[5];
+  assign launch = step[6];
+
+  // Let the stream read layer 0 ahead of its launch
+  // Layer 0's sampled start and end are known from step 3, so its first two
+  // words can be read at steps 3 and 4, and their data is known at the
+  // launch. The sampled end lies inside the layer.
+  assign early_start = step[2];
+  assign early_open  = step[3] || step[4];
+  assign early_first = step[3] ? x_sample_first[9:0] : early_first_q;
+  assign early_end   = range_empty[0] ? 10'd0 : step[3] ? x_sample_end[9:0] : fine_end[0];
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      window_low[16*i +: 16]  = low_q[i];
-      window_high[16*i +: 16] = high_q[i];
+      window_low[16*i +: 16]  = low_next[i];
+      window_high[16*i +: 16] = high_next[i];
     end
   end
 

@@ -6,6 +6,10 @@ module htf_stream (
 
   // next seed from the seed path
   input  logic              launch,
+  input  logic              early_start,
+  input  logic              early_open,
+  input  logic [9:0]        early_first,
+  input  logic [9:0]        early_end,
   input  logic [6*10-1:0]   range_first,
   input  logic [6*10-1:0]   range_end,
   input  logic [6*16-1:0]   window_low,
@@ -142,6 +146,7 @@ module htf_stream (
   // Reads in flight
   // Tag a is the read at the macro pins last cycle, tag b the one whose word
   // is in the data register now.
+  logic       x_read_q;
   logic [1:0] a_kind;
   logic [2:0] a_layer;
   logic [8:0] a_word;
@@ -423,7 +428,7 @@ module htf_stream (
     queue_later = (pending == 3'd0) ? 2'd0 : 2'(pending - 3'd1);
   end
 
-  assign stream_wants = x_read && (now_even_in || now_odd_in) && reading_q &&
+  assign stream_wants = x_read_q && (now_even_in || now_odd_in) && reading_q &&
                        3'(queue_later) + 3'(now_halves) <= 3'd2;
 
   // Read the next layer's first word ahead of the change
@@ -472,7 +477,7 @@ module htf_stream (
   assign later_odd_in = {later_start[9:1], 1'b1} < end_of(later_layer);
   assign change_sure  = 3'(change_later) + 3'(later_halves) <= 3'd2;
   assign ahead_keep   = a_ahead && a_kind == READ_STREAM && layer_change && !hold_next && a_layer == later_layer;
-  assign change_read  = x_read && layer_change && !ahead_keep &&
+  assign change_read  = x_read_q && layer_change && !ahead_keep &&
                         (change_sure || 3'(change_later_spec) + 3'(later_halves) <= 3'd2);
 
   // A lead word read after the first window hit's word is read again
@@ -501,7 +506,7 @@ module htf_stream (
   assign peek_word   = first_found ? peek_after : peek_stream;
   assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
   assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
-  assign peek_read   = x_read && !stream_read && !ahead_read && reading_q && !layer_change && !now_lead && !now_end_known &&
+  assign peek_read   = x_read_q && !stream_read && !ahead_read && reading_q && !layer_change && !now_lead && !now_end_known &&
                        now_near && peek_room && !peek_again;
 
   // Scout the layers ahead
@@ -523,7 +528,7 @@ module htf_stream (
   logic [9:0] scout_range_first;
 
   assign scout_range_first = layer_first[scout_layer];
-  assign scout_read        = x_read && !stream_read && !ahead_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
+  assign scout_read        = x_read_q && !stream_read && !ahead_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
                              scout_address < scout_range_end;
 
   // Read what the scout's word shows
@@ -545,6 +550,105 @@ module htf_stream (
     scout_done = scout_result && (scout_first || scout_empty);
   end
 
+  // Read layer 0 ahead of the launch
+  // From step 3 to step 5 the bank is free once the stream ahead is over,
+  // and layer 0's range start and window are known. Words read then are
+  // tested like scout words, and the stream starts layer 0 at the first
+  // window hit found or past the words that held only hits below the window.
+  // Nothing read early is broadcast, since the start beat has not left.
+  logic       early_q;
+  logic       early_moved;
+  logic [1:0] early_left;
+  logic [9:0] early_address;
+  logic [9:0] early_now;
+  logic       early_read;
+  logic       early_done;
+  logic       early_found;
+  logic [9:0] early_found_address;
+  logic       a_early;
+  logic       b_early;
+  logic       early_result;
+  logic       early_first_hit;
+  logic       early_none;
+  logic [9:0] early_first_address;
+
+  assign early_now  = early_moved ? early_address : early_first;
+  assign early_read = early_q && early_open && !early_done && early_left != 2'd0 && !x_read_q && early_now < early_end;
+
+  always_comb begin
+    logic even_in;
+    logic odd_in;
+    even_in             = even_address < early_end;
+    odd_in              = odd_address < early_end;
+    early_result        = b_early && early_q && !early_done;
+    early_first_hit     = 1'b0;
+    early_none          = 1'b0;
+    early_first_address = even_address;
+    if (even_in && above(even_x, layer_low[0], 1'b1)) begin
+      early_first_hit = !above(even_x, layer_high[0], 1'b0);
+      early_none  = above(even_x, layer_high[0], 1'b0);
+    end else if (odd_in && above(odd_x, layer_low[0], 1'b1)) begin
+      early_first_hit     = !above(odd_x, layer_high[0], 1'b0);
+      early_none          = above(odd_x, layer_high[0], 1'b0);
+      early_first_address = odd_address;
+    end else if (!odd_in) begin
+      early_none = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_q             <= 1'b0;
+      early_moved         <= 1'b0;
+      early_left          <= '0;
+      early_address       <= '0;
+      early_done          <= 1'b0;
+      early_found         <= 1'b0;
+      early_found_address <= '0;
+    end else if (early_start) begin
+      early_q     <= 1'b1;
+      early_moved <= 1'b0;
+      early_left  <= 2'd2;
+      early_done  <= 1'b0;
+      early_found <= 1'b0;
+    end else if (launch) begin
+      early_q <= 1'b0;
+    end else begin
+      if (early_read) begin
+        early_moved   <= 1'b1;
+        early_address <= {early_now[9:1] + 9'd1, 1'b0};
+        early_left    <= early_left - 2'd1;
+      end
+      if (early_result && (early_first_hit || early_none)) begin
+        early_done          <= 1'b1;
+        early_found         <= early_first_hit;
+        early_found_address <= early_none ? early_end : early_first_address;
+      end
+    end
+  end
+
+  // Hand the early results to the stream at its launch
+  // The second early read's word is in the data register then.
+  logic       early_take;
+  logic       early_take_found;
+  logic [9:0] early_take_address;
+  logic [9:0] early_proven;
+
+  assign early_proven = early_moved ? early_address : early_first;
+
+  always_comb begin
+    early_take_found   = 1'b0;
+    early_take_address = early_proven;
+    if (early_done) begin
+      early_take_found   = early_found;
+      early_take_address = early_found_address;
+    end else if (early_result && (early_first_hit || early_none)) begin
+      early_take_found   = early_first_hit;
+      early_take_address = early_none ? early_end : early_first_address;
+    end
+    early_take = early_q && next_layer == 3'd0 && early_take_address >= layer_first[0];
+  end
+
   // Address the bank
   always_comb begin
     if (stream_read) begin
@@ -553,16 +657,16 @@ module htf_stream (
       x_read_address = later_start[9:1];
     end else if (peek_read) begin
       x_read_address = peek_word;
+    end else if (early_read) begin
+      x_read_address = early_now[9:1];
     end else begin
       x_read_address = scout_address[9:1];
     end
   end
 
   // Step the readers
-  logic       start_1;
-  logic       x_read_q;
 
-  assign x_read = x_read_q;
+  assign x_read = x_read_q || early_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -577,17 +681,17 @@ module htf_stream (
       peeked_q         <= 1'b0;
       peeked_word      <= '0;
     end else if (launch) begin
-      x_read_q         <= 1'b0;
+      x_read_q         <= |next_filled;
       reading_q        <= |next_filled;
       stream_layer     <= next_layer;
-      stream_address   <= layer_first[next_layer];
+      stream_address   <= early_take ? early_take_address : layer_first[next_layer];
       stream_end       <= layer_end[next_layer];
-      stream_lead      <= 1'b1;
+      stream_lead      <= !(early_take && early_take_found);
       stream_end_known <= 1'b0;
       stream_near      <= 1'b0;
       peeked_q         <= 1'b0;
     end else begin
-      x_read_q <= start_1 ? reading_q : (x_read_q && now_reading);
+      x_read_q <= x_read_q && now_reading;
       if (x_read_q && layer_change) begin
         reading_q        <= 1'b1;
         stream_layer     <= later_layer;
@@ -661,6 +765,8 @@ module htf_stream (
       a_kind    <= READ_NONE;
       a_layer   <= '0;
       a_word    <= '0;
+      a_early   <= 1'b0;
+      b_early   <= 1'b0;
       a_even_in <= 1'b0;
       a_odd_in  <= 1'b0;
       a_lead    <= 1'b0;
@@ -690,6 +796,8 @@ module htf_stream (
       b_low     <= a_low;
       b_high    <= a_high;
       a_word    <= x_read_address;
+      a_early   <= early_read;
+      b_early   <= a_early;
       a_lead    <= change_read ? later_lead : ahead_read ? 1'b0 : now_lead;
       a_spec    <= change_read && !change_sure;
       a_ahead   <= ahead_read;
@@ -753,13 +861,11 @@ module htf_stream (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_1   <= 1'b0;
       start_2   <= 1'b0;
       start_3   <= 1'b0;
       seed_open <= 1'b0;
     end else begin
-      start_1 <= launch;
-      start_2 <= start_1;
+      start_2 <= launch;
       start_3 <= start_2;
       if (start_3) begin
         seed_open <= 1'b1;
@@ -797,6 +903,14 @@ module htf_stream (
       end
     end
   end
+
+  // Keep the next seed's first votes after the lanes' neighbour reads
+  // A lane's neighbour reads end four edges after its last vote write, and a
+  // hit's vote reads port B six cycles after its beat, so a start beat, one
+  // cycle ahead of the seed's first hit, must come five or more cycles after
+  // the last hit of the seed before.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    bc_start |-> !$past(bc_vote, 1) && !$past(bc_vote, 2) && !$past(bc_vote, 3) && !$past(bc_vote, 4));
 
   // No hit is left behind in the hold register
   assert property (@(posedge clk) disable iff (!rst_n) !(hold_q && even_window && odd_window));
@@ -854,7 +968,7 @@ module htf_stream (
     end
   end
 
-  assign busy = reading_q || x_read_q || seed_open || start_1 || start_2 || start_3 || hold_q ||
+  assign busy = reading_q || x_read_q || seed_open || start_2 || start_3 || hold_q ||
                 a_kind != READ_NONE || b_kind != READ_NONE || bc_eos || settle_q != 4'd0;
 
   // Queue parameter bus commands

@@ -265,10 +265,16 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic [8:0]        x_read_address;
   logic [31:0]       x_read_data;
   logic              x_lookup_end;
-  logic [6*5-1:0]    x_region_low;
-  logic [6*5-1:0]    x_region_high;
+  logic [6*4-1:0]    x_region_low;
+  logic [6*4-1:0]    x_region_high;
   logic [6*10-1:0]   x_range_first;
   logic [6*10-1:0]   x_range_end;
+  logic              x_sample_load;
+  logic [2*3-1:0]    x_sample_layer;
+  logic [2*16-1:0]   x_sample_low;
+  logic [2*16-1:0]   x_sample_high;
+  logic [2*10-1:0]   x_sample_first;
+  logic [2*10-1:0]   x_sample_end;
   logic              uv_read;
   logic [8:0]        uv_address;
   logic              uv_grant;
@@ -283,6 +289,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .hit_data          (hit_data),
     .hit_valid         (hit_valid),
     .hit_ready         (hit_ready),
@@ -303,6 +310,12 @@ module naivasha_htf #(parameter int LANES = 3) (
     .x_region_high     (x_region_high),
     .x_range_first     (x_range_first),
     .x_range_end       (x_range_end),
+    .x_sample_load     (x_sample_load),
+    .x_sample_layer    (x_sample_layer),
+    .x_sample_low      (x_sample_low),
+    .x_sample_high     (x_sample_high),
+    .x_sample_first    (x_sample_first),
+    .x_sample_end      (x_sample_end),
     .uv_read           (uv_read),
     .uv_address        (uv_address),
     .uv_grant          (uv_grant),
@@ -338,6 +351,10 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              records_pending;
   logic [15:0]       stereo_free_in;
   logic              launch;
+  logic              early_start;
+  logic              early_open;
+  logic [9:0]        early_first;
+  logic [9:0]        early_end;
   logic [6*10-1:0]   range_first;
   logic [6*10-1:0]   range_end;
   logic [6*16-1:0]   window_low;
@@ -380,7 +397,17 @@ module naivasha_htf #(parameter int LANES = 3) (
     .x_region_high      (x_region_high),
     .x_range_first      (x_range_first),
     .x_range_end        (x_range_end),
+    .x_sample_load      (x_sample_load),
+    .x_sample_layer     (x_sample_layer),
+    .x_sample_low       (x_sample_low),
+    .x_sample_high      (x_sample_high),
+    .x_sample_first     (x_sample_first),
+    .x_sample_end       (x_sample_end),
     .launch             (launch),
+    .early_start        (early_start),
+    .early_open         (early_open),
+    .early_first        (early_first),
+    .early_end          (early_end),
     .range_first        (range_first),
     .range_end          (range_end),
     .window_low         (window_low),
@@ -396,6 +423,13 @@ module naivasha_htf #(parameter int LANES = 3) (
     .stereo_base        (stereo_base)
   );
 
+  // Keep the sampled index still around its lookups
+  // The samples are written only while hits load, and the constraints time
+  // their paths to the lookup registers over two cycles, so no seed may be
+  // in its steps during a load or in the two cycles after one.
+  assert property (@(posedge clk) disable iff (!core_rst_n)
+    seed_busy |-> !load_busy && !$past(load_busy) && !$past(load_busy, 2));
+
   // Stream the X bank and drive the parameter bus
   logic stream_busy;
   logic part_scrub_request;
@@ -408,6 +442,10 @@ module naivasha_htf #(parameter int LANES = 3) (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .launch             (launch),
+    .early_start        (early_start),
+    .early_open         (early_open),
+    .early_first        (early_first),
+    .early_end          (early_end),
     .range_first        (range_first),
     .range_end          (range_end),
     .window_low         (window_low),
