@@ -62,6 +62,14 @@ package htf_tb_pkg;
     '{6971, 24'h554466, 24'h210211}, '{19490, 24'h166160, 24'h000120}, '{33200, 24'h501333, 24'h001112}, '{47742, 24'h052420, 24'h201012}
   };
 
+  // window hits a layer in the skewed cases of the sampled-index bound
+  localparam int BOUND_SKEWS = 7;
+  localparam int BOUND_SKEW[BOUND_SKEWS][6] = '{
+    '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{3, 3, 3, 3, 3, 33},
+    '{1, 1, 1, 1, 22, 22}, '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15},
+    '{0, 0, 0, 0, 0, 48}
+  };
+
   // events built layer by layer, and the configuration they are built for
   class htf_stimulus;
     htf_config target;
@@ -743,28 +751,23 @@ package htf_tb_pkg;
     endfunction
 
     // One seed of the lead cases, with lead[j] hits below the window of x layer j and tail[j] above it.
-    // The seed adds its six lead counts to leads and its read-range hits to reads. A window edge within
-    // 8 units of its region's edge gets no leads or tails there.
-    function void lead_seed(longint x_ref, int id, int lead[6], int tail[6], ref bit [63:0] seeds[$], ref int leads[$],
-                            ref int reads[$]);
+    // The seed adds its six lead counts to leads. A window edge within 8 units of its region's edge
+    // gets no leads or tails there.
+    function void lead_seed(longint x_ref, int id, int lead[6], int tail[6], ref bit [63:0] seeds[$], ref int leads[$]);
       longint lo;
       longint hi;
-      int count;
       seeds.push_back(make_seed(x_ref, 0, 0, id));
-      count = 48;
       for (int j = 0; j < 6; j++) begin
         htf_model::x_window(target, x_layer(j), seeds[$], lo, hi);
         if (lo - ((lo >> 11) << 11) < 8) lead[j] = 0;
         if (((hi >> 11) << 11) + 2047 - hi < 8) tail[j] = 0;
         lead_layer(seeds[$], j, lead[j], tail[j]);
         leads.push_back(lead[j]);
-        count += lead[j] + tail[j];
       end
-      reads.push_back(count);
     endfunction
 
     // lead event e: four seeds 14,000 x units apart, each layer with 0 to 6 leads and 0 to 2 tails
-    function void lead_event(int e, ref bit [63:0] seeds[$], ref int leads[$], ref int reads[$]);
+    function void lead_event(int e, ref bit [63:0] seeds[$], ref int leads[$]);
       lead_state = 32'h9E3779B9 * (e + 1);
       for (int i = 0; i < 4; i++) begin
         longint x_ref;
@@ -775,12 +778,12 @@ package htf_tb_pkg;
           lead[j] = lead_draw(6);
           tail[j] = lead_draw(2);
         end
-        lead_seed(x_ref, (4 * e + i) % 256, lead, tail, seeds, leads, reads);
+        lead_seed(x_ref, (4 * e + i) % 256, lead, tail, seeds, leads);
       end
     endfunction
 
     // listed lead event e, from LEAD_LIST
-    function void lead_list_event(int e, ref bit [63:0] seeds[$], ref int leads[$], ref int reads[$]);
+    function void lead_list_event(int e, ref bit [63:0] seeds[$], ref int leads[$]);
       for (int i = 0; i < 4; i++) begin
         int lead[6];
         int tail[6];
@@ -788,8 +791,94 @@ package htf_tb_pkg;
           lead[j] = (LEAD_LIST[4 * e + i][1] >> (20 - 4 * j)) & 15;
           tail[j] = (LEAD_LIST[4 * e + i][2] >> (20 - 4 * j)) & 15;
         end
-        lead_seed(LEAD_LIST[4 * e + i][0], (4 * e + i) % 256, lead, tail, seeds, leads, reads);
+        lead_seed(LEAD_LIST[4 * e + i][0], (4 * e + i) % 256, lead, tail, seeds, leads);
       end
+    endfunction
+
+    // A layout of 48 window hits over the six x layers, 1 to 16 a layer, drawn from eight a layer.
+    function void bound_draw_counts(output int counts[6]);
+      counts = '{8, 8, 8, 8, 8, 8};
+      for (int move = 0; move < 60; move++) begin
+        int from;
+        int to;
+        from = lead_draw(5);
+        to = lead_draw(5);
+        if (counts[from] > 1 && counts[to] < 16) begin
+          counts[from]--;
+          counts[to]++;
+        end
+      end
+    endfunction
+
+    // Bound event e of skew s (drawn layouts when s is negative): two or three seeds 20,000 x units
+    // apart. In every x layer with window hits the first window hit lands on an address divisible by
+    // 4, after 8 to 11 hits below the window in its first region, so the sampled start is the sample
+    // 4 addresses lower and exactly 4 hits below the window are read. The window hits sit 1/47 of the
+    // window apart from its low edge, or in about one seed of three spread over the whole window, and
+    // 1 to 8 hits follow each window. Each seed adds its window counts, the hits read below each
+    // window and the hits above it to shapes.
+    //
+    // An empty window reads the 4 hits from the last sample below it to the next sample, so 1 to 4 of
+    // them are placed just below the window and the rest just above it, and 1 to 4 more hits above it
+    // follow past the sampled end. The seeds of such a layout keep their window's upper edge 40 units
+    // or more below a multiple of 2,048, so that the hits above it stay in its last region and are read.
+    function void bound_event(int s, int e, ref bit [63:0] seeds[$], ref int shapes[$]);
+      int seed_count;
+      int counts[3][6];
+      int below[3][6];
+      int tails[3][6];
+      bit spread[3];
+      bit empty;
+      longint lo[3][6];
+      longint hi[3][6];
+      int address;
+      lead_state = 32'h2545F491 * (e + 1) + 32'h1000193 * (s + 2);
+      empty = 0;
+      for (int j = 0; j < 6; j++) if (s >= 0 && BOUND_SKEW[s][j] == 0) empty = 1;
+      seed_count = 2 + lead_draw(1);
+      for (int i = 0; i < seed_count; i++) begin
+        longint x_ref;
+        x_ref = 4000 + 20000 * i + lead_draw(4000);
+        htf_model::x_window(target, x_layer(0), make_seed(x_ref, 0, 0, 0), lo[i][0], hi[i][0]);
+        if (lo[i][0] - ((lo[i][0] >> 11) << 11) < 40) x_ref += 64;
+        else if (empty && ((hi[i][0] >> 11) << 11) + 2047 - hi[i][0] < 40) x_ref -= 64;
+        seeds.push_back(make_seed(x_ref, 0, 0, (3 * e + i) % 256));
+        if (s >= 0) begin
+          for (int j = 0; j < 6; j++) counts[i][j] = BOUND_SKEW[s][j];
+        end else begin
+          int drawn[6];
+          bound_draw_counts(drawn);
+          for (int j = 0; j < 6; j++) counts[i][j] = drawn[j];
+        end
+        spread[i] = lead_draw(2) == 0;
+        for (int j = 0; j < 6; j++) begin
+          tails[i][j] = 1 + lead_draw(7);
+          below[i][j] = 4;
+          if (counts[i][j] == 0) begin
+            below[i][j] = 1 + lead_draw(3);
+            tails[i][j] = 5 - below[i][j] + lead_draw(3);
+          end
+          htf_model::x_window(target, x_layer(j), seeds[i], lo[i][j], hi[i][j]);
+        end
+        for (int j = 0; j < 6; j++) shapes.push_back(counts[i][j]);
+        for (int j = 0; j < 6; j++) shapes.push_back(below[i][j]);
+        for (int j = 0; j < 6; j++) shapes.push_back(tails[i][j]);
+      end
+
+      // place the hits in bank order, layer by layer and seed by seed
+      address = 0;
+      for (int j = 0; j < 6; j++)
+        for (int i = 0; i < seed_count; i++) begin
+          int leads;
+          longint span;
+          leads = 8 + (below[i][j] - address % 4 + 4) % 4;
+          span = hi[i][j] - lo[i][j] - 20;
+          for (int n = 0; n < leads; n++) ev_add(x_layer(j), lo[i][j] - 3 * (leads - n));
+          for (int n = 0; n < counts[i][j]; n++)
+            ev_add(x_layer(j), lo[i][j] + 10 + (spread[i] ? (span * n) / (counts[i][j] > 1 ? counts[i][j] - 1 : 1) : (span * n) / 47));
+          for (int n = 0; n < tails[i][j]; n++) ev_add(x_layer(j), hi[i][j] + 1 + 3 * n);
+          address += leads + counts[i][j] + tails[i][j];
+        end
     endfunction
 
     function void ev_put(int layer, longint x);
