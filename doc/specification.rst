@@ -412,6 +412,8 @@ first region (900 seeds)
 W3: window hits drawn over the six layers, 1 to 16 a layer, 113 to 120
 four hits read below each window
 W2: 4, 4, 4, 4, 16, 16                                      121
+W2: 0, 0, 0, 0, 0, 48, four hits read around each empty      123
+window (x threshold 1)
 W2: 1, 15, 1, 15, 1, 15                                     117 to 122
 W2: 3, 3, 3, 3, 3, 33                                       123
 W2: 1, 1, 1, 1, 22, 22                                      123 to 126
