@@ -124,6 +124,27 @@ clean-part:
 check-tm2-top: $(TOP_BUILD)/eco.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
 
+# Partition files against release 1.2
+# The top's changes since release 1.2 leave the partition alone, so its
+# rebuilt files must equal the release's, listed in runs/. The GDS and the
+# SPEF files record when they were written, so the GDS is compared with its
+# dates zeroed and the SPEF files without their DATE line.
+PART_HASHED := $(PART_NETLIST) $(PART_BUILD)/final.def $(PART_VIEWS) \
+  $(foreach corner,slow typ fast,$(PART_BUILD)/views/htf_part_$(corner).lib) \
+  $(PART_FINAL_V) $(foreach corner,slow typ fast,$(CHECK_BUILD)/htf_part_final_$(corner).spef)
+PART_RELEASE_HASHES := runs/release-1.2-partition.sha256
+
+.PHONY: check-part-release
+check-part-release: $(PART_HASHED) $(PART_GDS)
+	@mkdir -p $(CHECK_BUILD)
+	@cd $(BUILD) && for file in $(patsubst $(BUILD)/%,%,$(PART_HASHED)); do \
+	  sed '/^\*DATE /d' $$file | sha256sum | sed "s|-$$|$$file|"; \
+	done > $(abspath $(CHECK_BUILD))/partition.sha256
+	@cd $(BUILD) && python3 $(abspath scripts/gds_hash.py) $(patsubst $(BUILD)/%,%,$(PART_GDS)) | sed 's/  (.*//' >> $(abspath $(CHECK_BUILD))/partition.sha256
+	@if grep -v '^#' $(PART_RELEASE_HASHES) | diff - $(CHECK_BUILD)/partition.sha256; then \
+	  echo "partition: all $$(wc -l < $(CHECK_BUILD)/partition.sha256) files equal release 1.2's"; \
+	else echo "partition: FAIL, files differ from release 1.2's"; exit 1; fi
+
 # Layout pictures of both levels
 # The top shows the partitions with their own macros and pins, read from the
 # partition's final DEF. Both pictures are committed under doc/.
