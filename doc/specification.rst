@@ -414,7 +414,7 @@ four hits read below each window
 W2: 4, 4, 4, 4, 16, 16                                      121
 W2: 0, 0, 0, 0, 0, 48, four hits read around each empty      123
 window (x threshold 1)
-W2: 1, 15, 1, 15, 1, 15                                     117 to 122
+W2: 1, 15, 1, 15, 1, 15                                     117 to 118
 W2: 3, 3, 3, 3, 3, 33                                       123
 W2: 1, 1, 1, 1, 22, 22                                      123 to 126
 W2: 1, 1, 1, 1, 1, 43                                       125 to 128
