@@ -519,12 +519,38 @@ module htf_tb;
   // cycles from accept to record out allowed for a seed with 48 x-window hits
   localparam int SEED_CYCLE_LIMIT = 120;
 
-  // the 48-hit seeds logged from first on, as cycles x seeds, with the worst and the count above the limit
-  function automatic int latency_histogram(int first, string what);
+  // Worst cycles that the Naivasha-HTF specification gives for each case under Pipeline, in the
+  // table of the bench's seeds and, for the workload, as the step table's total. A case above its
+  // figure is an error because the design has slowed, while a seed above SEED_CYCLE_LIMIT alone is
+  // only named.
+  function automatic int case_cycle_limit(string name);
+    case (name)
+      "workload":          return 113;  // step table, Total
+      "S3":                return 118;  // S3 event and its sweep of 1,190 seeds
+      "V3 and full banks": return 113;  // V3, and full banks with 464 hits below the windows
+      "W1":                return 118;  // W1: S3 windows with 0 to 6 hits below each window
+      "W3":                return 120;  // W3: window hits drawn over the six layers
+      "W2 4 4 4 4 16 16":  return 121;  // W2: 4, 4, 4, 4, 16, 16
+      "W2 0 0 0 0 0 48":   return 123;  // W2: 0, 0, 0, 0, 0, 48
+      "W2 1 15 1 15 1 15": return 118;  // W2: 1, 15, 1, 15, 1, 15
+      "W2 3 3 3 3 3 33":   return 123;  // W2: 3, 3, 3, 3, 3, 33
+      "W2 1 1 1 1 22 22":  return 126;  // W2: 1, 1, 1, 1, 22, 22
+      "W2 1 1 1 1 1 43":   return 128;  // W2: 1, 1, 1, 1, 1, 43
+      "W2 2 2 2 2 2 38":   return 128;  // W2: 2, 2, 2, 2, 2, 38
+      default:             return -1;
+    endcase
+  endfunction
+
+  // the 48-hit seeds logged from first on, as cycles x seeds, with the worst, the count above the
+  // limit and the worst held to its case's figure
+  function automatic int latency_histogram(int first, string what, string name);
     int histogram[int];
     int late;
     int worst;
+    int limit;
     string text;
+    limit = case_cycle_limit(name);
+    check(limit > 0, $sformatf("%s: no stated cycles for case %s", what, name));
     late = 0;
     worst = -1;
     for (int i = first; i < log_latency.size(); i++) begin
@@ -537,8 +563,15 @@ module htf_tb;
     foreach (histogram[latency]) text = {text, $sformatf(" %0dx%0d", latency, histogram[latency])};
     if (worst < 0) text = " none";
     else text = {text, $sformatf(", worst %0d (seed %0d of event %0d)", log_latency[worst], log_seed[worst], log_event[worst])};
-    $display("[%0t] %s: seeds of 48 x-window hits out after (cycles x seeds)%s, %0d above %0d",
-             $time, what, text, late, SEED_CYCLE_LIMIT);
+    $display("[%0t] %s: seeds of 48 x-window hits out after (cycles x seeds)%s, %0d above %0d, case %s at most %0d",
+             $time, what, text, late, SEED_CYCLE_LIMIT, name, limit);
+
+    // hold the worst seed to the case's figure
+    check(worst >= 0, $sformatf("%s: no seed of 48 x-window hits timed for case %s", what, name));
+    if (worst >= 0 && limit > 0)
+      check(log_latency[worst] <= limit,
+            $sformatf("%s: worst seed %0d of event %0d out after %0d cycles, above the limit of %0d for case %s",
+                      what, log_seed[worst], log_event[worst], log_latency[worst], limit, name));
     return worst;
   endfunction
 
@@ -559,8 +592,8 @@ module htf_tb;
 
   // Name every seed of the run with 48 x-window hits above the limit, and print the worst as the
   // run's figure. A late seed is reported but not counted as an error, so that the run still passes
-  // and sign-off judges its true worst seed against the goal. Seeds whose records met a low
-  // cand_ready are left out, as in max_latency.
+  // and sign-off judges its true worst seed against the goal. The cases' own figures are errors in
+  // latency_histogram. Seeds whose records met a low cand_ready are left out, as in max_latency.
   function automatic void check_seed_cycles();
     int counted;
     int held;
@@ -656,6 +689,7 @@ module htf_tb;
     for (int e = 1; e <= events; e++) workload_event(e);
     wait_idle(4000 * events, "workload");
     $display("[%0t] workload: %0d records in %0d cycles", $time, records_seen, last_record_cycle - start_cycle);
+    void'(latency_histogram(0, "workload", "workload"));
 
     // figures from the registers and the bench's own count
     check_counters(0);
@@ -1755,9 +1789,7 @@ module htf_tb;
       layers = 0;
       for (int j = 0; j < 6; j++) layers += BOUND_SKEW[skew][j] > 0;
       x_threshold(layers < 4 ? layers : 4);
-      bound_events(number, skew, BOUND_EVENTS,
-                   $sformatf("W2 %0d %0d %0d %0d %0d %0d", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
-                             BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5]));
+      bound_events(number, skew, BOUND_EVENTS, skew_name(skew));
       number += BOUND_EVENTS;
     end
     x_threshold(4);
@@ -1776,6 +1808,12 @@ module htf_tb;
     start_run();
     $display("[%0t] x threshold %0d", $time, threshold);
   endtask
+
+  // a W2 case named by its window hits a layer
+  function automatic string skew_name(int skew);
+    return $sformatf("W2 %0d %0d %0d %0d %0d %0d", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
+                     BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5]);
+  endfunction
 
   // Send the bound events of one skew (drawn layouts when skew is negative), check every layer's
   // window hits and the hits read below and above its window, and name the worst seed with its
@@ -1829,7 +1867,7 @@ module htf_tb;
     check_counters(records_before);
     check(log_latency.size() - first == seeds_sent,
           $sformatf("%s: %0d records of %0d seeds", what, log_latency.size() - first, seeds_sent));
-    worst = latency_histogram(first, what);
+    worst = latency_histogram(first, what, skew < 0 ? "W3" : skew_name(skew));
     if (worst >= 0 && log_latency.size() - first == seeds_sent) begin
       int at;
       at = 18 * (worst - first);
@@ -1912,7 +1950,7 @@ module htf_tb;
     push_event(number, words, seeds);
     wait_idle(20000, what);
     check_counters(records_before);
-    void'(latency_histogram(first, what));
+    void'(latency_histogram(first, what, "V3 and full banks"));
   endtask
 
   // Send the W1 lead events, drawn or listed, compare the counters and name the seeds above the
@@ -1958,7 +1996,7 @@ module htf_tb;
                  $time, what, i % 4, i / 4, leads[6 * i], leads[6 * i + 1], leads[6 * i + 2], leads[6 * i + 3],
                  leads[6 * i + 4], leads[6 * i + 5], log_latency[first + i]);
       end
-    void'(latency_histogram(first, what));
+    void'(latency_histogram(first, what, "W1"));
   endtask
 
   // ---------------------------------------------------------------- three cases
@@ -2177,7 +2215,7 @@ module htf_tb;
 
       // time the 48-hit seeds of (c) and (i); those above the limit are named at the end of the run
       $display("[%0t] case (i): %0d of %0d seeds with 48 x-window hits", $time, placed, 5 * 16384 / 64);
-      void'(latency_histogram(first, "cases (c) and (i)"));
+      void'(latency_histogram(first, "cases (c) and (i)", "S3"));
       $display("FIGURE wide_region_seed_cycles %0d", max_latency(48, first));
     end
 
