@@ -100,6 +100,25 @@ timing-part: $(PART_FINAL_SPEF) scripts/report_timing.tcl
 timing-top: $(TOP_FINAL_SPEF) scripts/report_timing.tcl
 	$(call report_level,TOP,naivasha_htf,$(TOP_FINAL_DEF),$(TOP_SDC))
 
+# Reset distribution of the top in func
+# Levels, insertion delay, recovery and removal of both resets, from their
+# synchronizers, at each corner in a session of its own.
+.PHONY: reset-top
+reset-top: $(TOP_FINAL_SPEF) scripts/report_reset.tcl
+	@mkdir -p $(CHECK_BUILD)/logs $(CHECK_BUILD)/timing
+	@failed=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac; \
+	  log=$(CHECK_BUILD)/logs/reset_naivasha_htf_func_$$corner.log; \
+	  REPORT_MODE=func REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$(TOP_LEFS)" \
+	    REPORT_DEF=$(TOP_FINAL_DEF) REPORT_SPEF=$(CHECK_BUILD)/naivasha_htf_final_$$corner.spef REPORT_SDC=$(TOP_SDC) \
+	    REPORT_OUT=$(CHECK_BUILD)/timing/naivasha_htf_reset_func_$$corner.rpt \
+	    $(OPENROAD) scripts/report_reset.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
+	  grep -h "^reset: " $$log || tail -20 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset naivasha_htf: FAIL in func at$$failed"; exit 1; fi; \
+	echo "reset naivasha_htf: PASS in func at every corner"
+
 # Scan shift through every chain
 # The chain lengths come from the segment reports that the stitch steps write.
 PART_SEGMENTS := $(PART_BUILD)/scan_segments.txt
