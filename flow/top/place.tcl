@@ -42,14 +42,24 @@ foreach inst $launch {
 }
 puts "place: [llength $launch] broadcast launch and reset registers held at the strip centre"
 
-# Give the partitions' reset a branch of its own
-# The released core reset reaches every flop of the top, and its tree would
-# otherwise put the partitions' rst_n pins at the end of a long chain. The
-# buffer is kept through placement, which would else take it out again.
-set reset_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins u_part*/rst_n] \
-  -location [list [expr {$centre / double($micron)}] [expr {($row_bottom - 20 * $micron) / double($micron)}]] \
-  -buffer_name partition_reset -net_name partition_reset]
-set_dont_touch $reset_buffer
+# Give each reset one net for its tree
+# A reset's registers and partition pins hang on one net behind a root
+# buffer, and the net is kept through placement, whose timing-driven repair
+# would else build a chain on it. The tree is built once the sinks stand.
+# Until then the root buffers pass no timing, because an unbuffered net of
+# 7,000 sinks shows the placer a recovery miss of over 100 ns, and its
+# timing weights would follow that miss alone.
+source $flow/reset_tree.tcl
+set reset_trees [list [reset_root u_reset_ctrl.u_core_reset_sync core_reset] \
+  [reset_root u_reset_ctrl.u_apb_reset_sync apb_reset]]
+set reset_roots {}
+foreach net $reset_trees {
+  set root [[$net getFirstOutput] getInst]
+  $net setDoNotTouch 1
+  $root setDoNotTouch 1
+  lappend reset_roots [$root getName]
+}
+set_disable_timing [get_cells $reset_roots]
 
 # Set the routing layers
 # Metal1 holds the rails and the cells' pins, and Metal5 is the highest
@@ -62,6 +72,23 @@ global_placement -timing_driven -density 0.6
 # Stitch the scan chains by location
 source $flow/scan_stitch.tcl
 global_placement -incremental -density 0.6
+
+# Build the reset trees
+# The tree builder takes the resets as it takes clocks: balanced, with at most
+# eight sinks a leaf, as the fanout limit asks. Leaves aim at a slew of 0.2 ns
+# at the slow corner, because a reset pin needs no sharper edge, and the clocks
+# stay ideal until their own tree is built.
+foreach net $reset_trees {
+  $net setDoNotTouch 0
+}
+clock_tree_synthesis -clk_nets [lmap net $reset_trees {$net getName}] \
+  -sink_clustering_size 8 -max_slew 0.2 -apply_ndr none
+unset_propagated_clock [all_clocks]
+unset_disable_timing [get_cells $reset_roots]
+foreach net $reset_trees {
+  set levels [reset_keep $net]
+  puts "place: [$net getName] tree, cells by level: $levels"
+}
 
 # Buffer the ports
 # scan_mode and scan_en are held by case analysis in this mode, so the port

@@ -13,7 +13,8 @@ file mkdir $reports
 # a pin joins on which layer, so the top's wires to its pins can break the
 # antenna rule in the GDS while the check here passes. Each partition input
 # gets a diode beside its pin, and each top gate that a partition output
-# drives gets one beside it.
+# drives gets one beside it. The reset trees' nets are kept from repair, and
+# take their diodes all the same.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set micron [$block getDbUnitsPerMicron]
@@ -22,7 +23,10 @@ proc add_diode {name net x y} {
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set input_diodes 0
 set gate_diodes 0
