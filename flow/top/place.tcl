@@ -100,6 +100,30 @@ foreach name {scan_mode scan_en} {
     -buffer_name ${name}_port_buffer -net_name ${name}_buffered
 }
 
+# Buffer the partitions' outputs beside their pins
+# A partition output drives the strip through its view's weak output stage.
+# The repairs, which go by estimated wires, left some BIST status outputs on
+# long nets driven by the pin alone, where the pin's own delay grew from 2.3
+# to 3.2 ns. Each output that drives a load gets a buffer under its pin, kept
+# from later repairs.
+set part_buffers 0
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "htf_part"} continue
+  set part_bottom [[$part getBBox] yMin]
+  foreach iterm [$part getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] < 2} continue
+    set x [lindex [$iterm getAvgXY] 1]
+    set name [string map {[ _ ] _} "[$part getName]_[[$iterm getMTerm] getName]"]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+      -location [list [expr {double($x) / $micron}] [expr {double($part_bottom) / $micron - 8.0}]] \
+      -buffer_name ${name}_out -net_name ${name}_out]
+    set_dont_touch $buffer
+    incr part_buffers
+  }
+}
+puts "place: $part_buffers partition outputs buffered beside their pins"
+
 # Repair slew, load and fanout
 # scan_en reaches every flop of the top, and its tree is built here too.
 estimate_parasitics -placement
