@@ -8,6 +8,22 @@ source $flow/stages.tcl
 set reports $build/reports
 file mkdir $reports
 
+# Scale the corners' wire capacitance
+# Sign-off extracts with 12% more capacitance at the slow corner and 12% less
+# at the fast one, while the platform's values, which the global routes'
+# estimates take, hold for both. The corners get the extraction's scales.
+source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    foreach corner {slow fast} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * [dict get $::extraction_scales $corner]}]
+    }
+  }
+}
+close $channel
+
 # Protect the nets across the partitions' edges
 # The partition's abstract does not show which of its gates and diffusions
 # a pin joins on which layer, so the top's wires to its pins can break the
@@ -75,9 +91,8 @@ report_top_stage groute
 
 # Repair timing on the global routes
 # The design is routed anew afterwards, as in the partition. The margin
-# covers the extracted wires' 12% of extra capacitance at the slow corner,
-# which the global routes' estimate leaves out, and which took the long
-# APB read paths 0.5 ns below their estimate.
+# covers the spread from the global routes' estimate to the extracted wires,
+# which took the long APB read paths 0.5 ns below their estimate.
 repair_timing -setup -setup_margin 0.5
 repair_hold 0.25
 
@@ -149,7 +164,6 @@ write_def $build/final.def
 puts "route: written to $build/final.odb"
 
 # Report timing on extracted wires
-source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
 read_extracted_parasitics $build/parasitics
 report_clock_skew -include_internal_latency -scenes slow > $reports/5_route_skew.rpt
 report_clock_skew -include_internal_latency -scenes fast >> $reports/5_route_skew.rpt
