@@ -91,8 +91,7 @@ report_top_stage groute
 
 # Repair timing on the global routes
 # The design is routed anew afterwards, as in the partition. The margin
-# covers the spread from the global routes' estimate to the extracted wires,
-# which took the long APB read paths 0.5 ns below their estimate.
+# covers the spread from the global routes' estimate to the extracted wires.
 repair_timing -setup -setup_margin 0.5
 repair_hold 0.25
 
