@@ -56,7 +56,7 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/rails.tcl flow/top/clock_trunk.tcl flow/top/cts.tcl)
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/route.tcl)
+	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/common/parasitics.tcl flow/top/route.tcl)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.odb FORCE
 	$(call stamp,$(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/eco.tcl)
