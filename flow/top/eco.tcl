@@ -12,7 +12,12 @@ source [file join [file dirname [file normalize [info script]]] .. common parasi
 # The earlier stages repair hold in func only, so scan paths that reach a
 # register on a later branch of the tree can miss in shift. Each mode gets
 # its scenes and the extracted wires ahead of its constraints, whose port
-# budgets count from the clock's mean arrival at the registers.
+# budgets count from a reference register near the clock's mean arrival.
+# That register is picked over every scene that has its clocks when the
+# constraints are read. Shift is read first, so that its budgets come from
+# its own scenes as in a session of its own. The budgets of func and mbist
+# follow the read order, so this session uses those modes only to guard the
+# repair, and the stage's report times each mode in a session of its own.
 set modes {shift func mbist}
 set_mode shift
 foreach mode {func mbist} {
@@ -28,33 +33,27 @@ foreach mode $modes {
   read_sdc $::env(TOP_SDC)
 }
 
-proc mode_scene {mode corner} {
-  return [expr {$mode eq "shift" ? $corner : "${mode}_$corner"}]
-}
-proc report_modes {stage} {
-  global modes reports
-  foreach mode $modes {
-    foreach corner {slow fast} {
-      set scene [mode_scene $mode $corner]
-      puts [format "eco: %s %s %s setup %.3f ns, hold %.3f ns, hold TNS %.3f ns" $stage $mode $corner \
-        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene] \
-        [sta::total_negative_slack -min -scene $scene]]
-      report_checks -path_delay min -group_path_count 10 -scenes $scene \
-        > $reports/7_eco_${stage}_${mode}_hold_$corner.rpt
-    }
+# Sum up the repaired mode
+proc report_shift {stage} {
+  global reports
+  foreach corner {slow fast} {
+    puts [format "eco: shift %s %s hold %.3f ns, hold TNS %.3f ns, nominal wires" $corner $stage \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    report_checks -path_delay min -group_path_count 10 -scenes $corner \
+      > $reports/7_eco_${stage}_shift_hold_$corner.rpt
   }
 }
-report_modes before
+report_shift before
 
 # List the ends under the hold margin at either corner
 # The margin covers the corners' capacitance scaling, which this nominal
 # extraction leaves out, and the spread to sign-off's extraction.
-set hold_margin 0.05
+set hold_margin 0.1
 proc hold_misses {margin} {
   set pins {}
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-        -slack_max [expr {$margin * 1e-9}]] {
+        -slack_max $margin] {
       set pin [get_full_name [$path pin]]
       if {[lsearch -exact $pins $pin] < 0} {
         lappend pins $pin
@@ -64,27 +63,58 @@ proc hold_misses {margin} {
   return $pins
 }
 
+# Give the setup slack of an end over every scene of the other modes
+proc other_setup {pin} {
+  set worst ""
+  foreach mode {func mbist} {
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -to $pin -path_delay max -scenes ${mode}_$corner] {
+        set slack [expr {[$path slack] * 1e9}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
 # Pad each missing end with a delay cell beside it
 # Only the shift scenes are searched. One cell goes in per round and end,
 # and the next round is timed first, so that an end takes no more delay
 # than it needs. The new nets are timed without wire until the route, which
-# is close for a cell placed beside its load.
+# is close for a cell placed beside its load. An end whose setup slack in
+# func or mbist is under the cell's slow delay and a margin of 0.5 ns keeps
+# its miss, because the cell would move the miss into another mode; the
+# margin covers those modes' read-order budgets.
 set_mode shift
 remove_fillers
 global_route -start_incremental
 set micron [$block getDbUnitsPerMicron]
+set delay_cell sg13g2_dlygate4sd1_1
+set setup_guard [expr {0.23 + 0.5}]
 set added {}
 set touched {}
+set refused {}
 for {set round 0} {$round < 4} {incr round} {
-  set misses [hold_misses $hold_margin]
+  set misses [lmap pin [hold_misses $hold_margin] {
+    if {$pin in $refused} continue
+    set pin
+  }]
   if {![llength $misses]} break
   foreach pin $misses {
+    set other [other_setup [get_pins $pin]]
+    if {$other ne "" && $other < $setup_guard} {
+      puts [format "eco: round %d, %s left, setup slack %.3f ns in func or mbist" $round $pin $other]
+      lappend refused $pin
+      continue
+    }
     set load [get_pins $pin]
     set net [[sta::sta_to_db_pin $load] getNet]
     set inst [[sta::sta_to_db_pin $load] getInst]
     lassign [$inst getLocation] x y
     set prefix eco_hold_[llength $added]
-    set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $load \
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name $prefix -net_name $prefix]
     if {[catch {get_full_name $buffer} buffer_name]} {
@@ -92,9 +122,10 @@ for {set round 0} {$round < 4} {incr round} {
     }
     lappend added $buffer_name
     lappend touched [$net getName]
-    puts "eco: round $round, $buffer_name (sg13g2_dlygate4sd1_1) before $pin"
+    puts "eco: round $round, $buffer_name ($delay_cell) before $pin"
   }
 }
+
 foreach buffer_name $added {
   set inst [$block findInst $buffer_name]
   foreach iterm [$inst getITerms] {
@@ -147,6 +178,6 @@ write_db $build/7_eco.odb
 write_def $build/7_eco.def
 puts "eco: written to $build/7_eco.odb"
 
-# Time the modes again on extracted wires
+# Time the repaired mode again on extracted wires
 read_nominal_parasitics $build/parasitics
-report_modes after
+report_shift after
