@@ -126,6 +126,30 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Repair the loads with the slow corner's share in hand
+# Sign-off times the slow corner with 12% more capacitance than this nominal
+# extraction, so a driver just under its cell's limit here can be over it
+# there. The repair keeps that share of each limit in hand, and the cells it
+# adds or resizes are legalized and routed with the delay cells.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -cap_margin 12
+set removed [dict size $masters]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    incr removed -1
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  }
+  lappend added $name
+  puts "eco: load repair, $name now [[$inst getMaster] getName]"
+}
+if {$removed > 0} {
+  error "eco: the load repair took out $removed cells, whose nets this stage does not route again"
+}
+
 foreach buffer_name $added {
   set inst [$block findInst $buffer_name]
   foreach iterm [$inst getITerms] {
@@ -136,7 +160,7 @@ foreach buffer_name $added {
   }
 }
 set touched [lsort -unique $touched]
-puts "eco: [llength $added] delay cells, [llength $touched] nets to route again: $touched"
+puts "eco: [llength $added] cells added or resized, [llength $touched] nets to route again: $touched"
 
 # Legalize the new cells alone
 set locked {}
