@@ -59,7 +59,7 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/common/parasitics.tcl flow/top/route.tcl)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/final.odb FORCE
-	$(call stamp,$(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/eco.tcl)
+	$(call stamp,$(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/eco.tcl scripts/extract_spef.tcl flow/common/parasitics.tcl scripts/report_timing.tcl)
 
 $(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.odb $(PART_GDS) FORCE
 	$(call stamp,$(TOP_BUILD)/final.def $(PART_GDS) $(TOP_PART_LEF) flow/top/gds.py tools/top.mk)
@@ -96,10 +96,35 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
 	@grep -h "Number of violations" $(TOP_BUILD)/logs/5_route.log | tail -1 | sed 's/.*=/route: router violations left:/'
 
 # Top hold ECO in shift, on the routed design
+# The repair session holds all three modes, and the stage's report times
+# each mode and corner in a session of its own on the extracted ECO, as
+# sign-off and make timing-top do, since a shared session sets the port
+# budgets of a mode by the order the modes are read in. The six sessions
+# run side by side.
+TOP_ECO_SPEF := $(TOP_BUILD)/parasitics/7_eco
+define eco_report
+	$(call run_logged,SPEF_DEF=$(TOP_BUILD)/7_eco.def SPEF_PREFIX=$(TOP_ECO_SPEF) SPEF_LEFS="$(TOP_LEFS)" SPEF_RULES=$(RC_RULES) KIT_TECH_LEF=$(KIT_TECH_LEF) $(OPENROAD) scripts/extract_spef.tcl,$(TOP_BUILD)/logs/7_eco_spef.log,top eco extraction)
+	@failed=""; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac; \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$(TOP_LEFS)" \
+	    REPORT_DEF=$(TOP_BUILD)/7_eco.def REPORT_SPEF=$(TOP_ECO_SPEF)_$$corner.spef REPORT_SDC=$(TOP_SDC) \
+	    REPORT_OUT=$(TOP_BUILD)/reports/7_eco_$${mode}_$$corner.rpt \
+	    $(OPENROAD) scripts/report_timing.tcl > $(TOP_BUILD)/logs/7_eco_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  log=$(TOP_BUILD)/logs/7_eco_$${mode}_$$corner.log; \
+	  if grep -q "^timing: " $$log; then grep -h "^timing: " $$log | sed 's/^timing:/eco: report/'; else tail -20 $$log; fi; \
+	  grep -q "^timing: .* setup .* hold " $$log && ! grep -q "FAIL" $$log || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "eco: report FAIL in$$failed"; exit 1; fi
+endef
+
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call run_logged,$(TOP_LATE_ENV) $(PNR) flow/top/eco.tcl,$(TOP_BUILD)/logs/7_eco.log,top eco)
 	@grep -h "^eco:" $(TOP_BUILD)/logs/7_eco.log
 	@grep -h "Number of violations" $(TOP_BUILD)/logs/7_eco.log | tail -1 | sed 's/.*=/eco: router violations left:/'
+	$(eco_report)
 
 # Top GDS, the routed design with the partitions', SRAMs' and cells' layouts
 TOP_GDS_FILES := $(CELL_GDS) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(PART_GDS)
