@@ -221,3 +221,30 @@ signoff:
 	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
+
+# Workload power of the top's own cells
+# The bench's workload test runs on the top's synthesis netlist with the
+# partitions from their RTL, without delays. The window from the write of
+# CTRL.RUN to the first counter read is timed in OpenSTA at the typical
+# corner, without parasitics, against a copy of the cell Liberty whose default
+# internal power groups leave out the conditioned states. The partitions and
+# SRAMs are left out of the figure.
+POWER_BUILD   := $(BUILD)/power
+POWER_SIM     := $(POWER_BUILD)/sim
+POWER_CELL_LIB := $(POWER_BUILD)/lib/$(notdir $(CELL_TYP))
+POWER_LIBS    := $(POWER_CELL_LIB) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+  $(PART_BUILD)/views/htf_part_typ.lib
+POWER_BENCH   := $(PART_RTL) $(TOP_NETLIST) model/htf_model.sv tb/htf_stimulus.sv tb/htf_tb.sv \
+  scripts/power/workload_window.sv
+
+.PHONY: power-workload
+power-workload: $(TOP_NETLIST) $(PART_BUILD)/views/htf_part_typ.lib
+	@mkdir -p $(POWER_SIM) $(dir $(POWER_CELL_LIB))
+	$(PYTHON_EXE) scripts/power/liberty_default_when.py $(CELL_TYP) $(POWER_CELL_LIB)
+	$(call run_logged,cd $(POWER_SIM) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb --top workload_window $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)) +test=workload +period_ns=8.695 +vcd=$(abspath $(POWER_SIM))/workload.vcd,$(CURDIR)/$(POWER_BUILD)/logs/workload_sim.log,workload simulation)
+	@grep -h "workload window:\|^BENCH" $(POWER_BUILD)/logs/workload_sim.log
+	@grep -q "^BENCH PASS" $(POWER_BUILD)/logs/workload_sim.log
+	$(PYTHON_EXE) scripts/power/vcd_window.py $(POWER_SIM)/workload.vcd $(POWER_SIM)/window.vcd
+	$(call run_logged,POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(TOP_NETLIST) POWER_SDC=$(TOP_SDC) POWER_VCD=$(POWER_SIM)/window.vcd POWER_OUT=$(POWER_BUILD)/reports sta -no_init -no_splash -exit scripts/power/workload_power.tcl,$(POWER_BUILD)/logs/workload_power.log,workload power)
+	@grep -h "^power:" $(POWER_BUILD)/logs/workload_power.log
+	@rm -f $(POWER_SIM)/workload.vcd
