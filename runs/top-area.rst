@@ -82,16 +82,18 @@ clk cycles) was read into OpenSTA at the typical corner, without parasitics
 or a clock tree. Both runs ended in BENCH PASS. The figures count the top's
 own cells only, without the partitions and SRAMs.
 
-================================= ========== ========== ==========
-Top's own cells, typical corner   Before     After      Change
-================================= ========== ========== ==========
-Total (mW)                        18.06      15.50      -2.56
-Internal (mW)                     17.78      15.22      -2.56
-Switching (mW)                    0.271      0.272      +0.001
-Leakage (uW)                      7.41       7.16       -0.25
-Flop clock pins (mW)              17.43      14.75      -2.67
-Clock gates (mW)                  0.013      0.129      +0.116
-================================= ========== ========== ==========
+================================= ================ ================ ==========
+Top's own cells, typical corner   Before           After            Change
+                                  (not rebuildable (not rebuildable
+                                  by make)         by make)
+================================= ================ ================ ==========
+Total (mW)                        18.06            15.50            -2.56
+Internal (mW)                     17.78            15.22            -2.56
+Switching (mW)                    0.271            0.272            +0.001
+Leakage (uW)                      7.41             7.16             -0.25
+Flop clock pins (mW)              17.43            14.75            -2.67
+Clock gates (mW)                  0.013            0.129            +0.116
+================================= ================ ================ ==========
 
 The saving is the clock power of the 1,008 geometry flops, whose gates stay
 closed through the workload. This OpenSTA adds an input pin's default
@@ -103,10 +105,13 @@ conditional groups leave out. With the Liberty as shipped the totals read
 both netlists; its load fell from about 16 to 14 pF, which a clock tree
 would turn into a further saving of the order of 0.4 mW. The simulation had
 no delays, so glitches are not counted. The analysis ran from scratch
-scripts outside the repository, so make does not rebuild these figures. The
-sign-off power figure (95.9 mW in release-1.0, whole top with partitions and
-SRAMs) comes from the sign-off command and is not corrected for the default
-groups.
+scripts outside the repository on the netlists of 743db39^ and 743db39, so
+make does not rebuild these figures. ``make power-workload`` runs the same
+steps on the current top's synthesis netlist (the top-reset run record), and
+its timer step gives the same 15.501 mW on the scratch inputs of the after
+column. The sign-off power figure (95.9 mW in release-1.0, whole top with
+partitions and SRAMs) comes from the sign-off command and is not corrected
+for the default groups.
 
 top-area-4: the finer X index
 -----------------------------
