@@ -103,7 +103,12 @@ shift, fast    +15.541        +16.455        +0.071         +0.106
 Sign-off's figures are setup_slack_ns=0.6193 and hold_slack_ns=0.10648
 (0.50109 and 0.070789 in release 1.2). Hold in func and mbist at the fast
 corner is 7 ps lower than in release 1.2, on a register-to-register path
-of the X index.
+of the X index. ``make flat-timing``, on both levels' final netlists,
+passed in every mode and corner with func setup +0.526 ns (+0.501 ns in
+release 1.2) and hold at worst +0.083 ns in shift at the fast corner
+(+0.040 ns). ``make scan-sim-top`` shifted every bit through all 16 chains
+(964 or 965 flops) on the final netlist, with the partition output buffers
+in the chains' paths.
 
 The ECO stage's report
 ----------------------
@@ -172,9 +177,10 @@ step gives again from its scratch inputs.
 Not checked
 -----------
 
-Only the slack and electrical checks of sign-off ran, on the top alone. The
-DRC, LVS, equivalence, gate-level simulation, scan shift, flat timing and
-power checks did not run on this layout. The reset report follows a reset
+Only the slack and electrical checks of sign-off ran, on the top alone. Its
+DRC, LVS, equivalence, gate-level simulation, IR drop and power checks did
+not run on this layout, nor did the partition's sign-off, whose inputs did
+not change. The reset report follows a reset
 through buffers, inverters and the bypass multiplexer only, so the two
 registers behind the acknowledge synchronizer's gate count for recovery and
 removal but not for levels and insertion.
