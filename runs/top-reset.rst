@@ -174,13 +174,23 @@ The figure counts the top's own cells without the partitions and SRAMs, as
 in the top-area run record, whose after column (15.50 mW) the same timer
 step gives again from its scratch inputs.
 
+Sign-off without DRC
+--------------------
+
+A sign-off run of the top with every check but drc and record then passed
+28 checks, among them equiv, rtl, lvs, gatesim, crossings, structure,
+clocks and mutants, in 10.5 minutes. The lock check failed, because the
+locked limits of the top changed after release 1.2 and this branch, which
+starts from the release, does not carry the new copy (main has it since
+d41750d). Against release 1.2 the cell area grew from 909,930 to 922,330
+um2 (+1.4%, mostly the 372 partition output buffers), and sign-off's power
+went from 100.56 to 100.25 mW.
+
 Not checked
 -----------
 
-Only the slack and electrical checks of sign-off ran, on the top alone. Its
-DRC, LVS, equivalence, gate-level simulation, IR drop and power checks did
-not run on this layout, nor did the partition's sign-off, whose inputs did
-not change. The reset report follows a reset
-through buffers, inverters and the bypass multiplexer only, so the two
-registers behind the acknowledge synchronizer's gate count for recovery and
-removal but not for levels and insertion.
+The DRC deck and the record check did not run on this layout, nor did the
+partition's sign-off, whose inputs did not change. The reset report follows
+a reset through buffers, inverters and the bypass multiplexer only, so the
+two registers behind the acknowledge synchronizer's gate count for recovery
+and removal but not for levels and insertion.
