@@ -100,6 +100,25 @@ timing-part: $(PART_FINAL_SPEF) scripts/report_timing.tcl
 timing-top: $(TOP_FINAL_SPEF) scripts/report_timing.tcl
 	$(call report_level,TOP,naivasha_htf,$(TOP_FINAL_DEF),$(TOP_SDC))
 
+# Reset distribution of the top in func
+# Levels, insertion delay, recovery and removal of both resets, from their
+# synchronizers, at each corner in a session of its own.
+.PHONY: reset-top
+reset-top: $(TOP_FINAL_SPEF) scripts/report_reset.tcl
+	@mkdir -p $(CHECK_BUILD)/logs $(CHECK_BUILD)/timing
+	@failed=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac; \
+	  log=$(CHECK_BUILD)/logs/reset_naivasha_htf_func_$$corner.log; \
+	  REPORT_MODE=func REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$(TOP_LEFS)" \
+	    REPORT_DEF=$(TOP_FINAL_DEF) REPORT_SPEF=$(CHECK_BUILD)/naivasha_htf_final_$$corner.spef REPORT_SDC=$(TOP_SDC) \
+	    REPORT_OUT=$(CHECK_BUILD)/timing/naivasha_htf_reset_func_$$corner.rpt \
+	    $(OPENROAD) scripts/report_reset.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
+	  grep -h "^reset: " $$log || tail -20 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset naivasha_htf: FAIL in func at$$failed"; exit 1; fi; \
+	echo "reset naivasha_htf: PASS in func at every corner"
+
 # Scan shift through every chain
 # The chain lengths come from the segment reports that the stitch steps write.
 PART_SEGMENTS := $(PART_BUILD)/scan_segments.txt
@@ -242,3 +261,30 @@ signoff:
 	$(call signoff_step,partition equal to release 1.2,$(MAKE) --no-print-directory check-part-release)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
+
+# Workload power of the top's own cells
+# The bench's workload test runs on the top's synthesis netlist with the
+# partitions from their RTL, without delays. The window from the write of
+# CTRL.RUN to the first counter read is timed in OpenSTA at the typical
+# corner, without parasitics, against a copy of the cell Liberty whose default
+# internal power groups leave out the conditioned states. The partitions and
+# SRAMs are left out of the figure.
+POWER_BUILD   := $(BUILD)/power
+POWER_SIM     := $(POWER_BUILD)/sim
+POWER_CELL_LIB := $(POWER_BUILD)/lib/$(notdir $(CELL_TYP))
+POWER_LIBS    := $(POWER_CELL_LIB) $(foreach macro,$(TOP_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+  $(PART_BUILD)/views/htf_part_typ.lib
+POWER_BENCH   := $(PART_RTL) $(TOP_NETLIST) model/htf_model.sv tb/htf_stimulus.sv tb/htf_tb.sv \
+  scripts/power/workload_window.sv
+
+.PHONY: power-workload
+power-workload: $(TOP_NETLIST) $(PART_BUILD)/views/htf_part_typ.lib
+	@mkdir -p $(POWER_SIM) $(dir $(POWER_CELL_LIB))
+	$(PYTHON_EXE) scripts/power/liberty_default_when.py $(CELL_TYP) $(POWER_CELL_LIB)
+	$(call run_logged,cd $(POWER_SIM) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb --top workload_window $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)) +test=workload +period_ns=8.695 +vcd=$(abspath $(POWER_SIM))/workload.vcd,$(CURDIR)/$(POWER_BUILD)/logs/workload_sim.log,workload simulation)
+	@grep -h "workload window:\|^BENCH" $(POWER_BUILD)/logs/workload_sim.log
+	@grep -q "^BENCH PASS" $(POWER_BUILD)/logs/workload_sim.log
+	$(PYTHON_EXE) scripts/power/vcd_window.py $(POWER_SIM)/workload.vcd $(POWER_SIM)/window.vcd
+	$(call run_logged,POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(TOP_NETLIST) POWER_SDC=$(TOP_SDC) POWER_VCD=$(POWER_SIM)/window.vcd POWER_OUT=$(POWER_BUILD)/reports sta -no_init -no_splash -exit scripts/power/workload_power.tcl,$(POWER_BUILD)/logs/workload_power.log,workload power)
+	@grep -h "^power:" $(POWER_BUILD)/logs/workload_power.log
+	@rm -f $(POWER_SIM)/workload.vcd

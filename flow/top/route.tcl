@@ -8,12 +8,29 @@ source $flow/stages.tcl
 set reports $build/reports
 file mkdir $reports
 
+# Scale the corners' wire capacitance
+# Sign-off extracts with 12% more capacitance at the slow corner and 12% less
+# at the fast one, while the platform's values, which the global routes'
+# estimates take, hold for both. The corners get the extraction's scales.
+source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
+set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    foreach corner {slow fast} {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * [dict get $::extraction_scales $corner]}]
+    }
+  }
+}
+close $channel
+
 # Protect the nets across the partitions' edges
 # The partition's abstract does not show which of its gates and diffusions
 # a pin joins on which layer, so the top's wires to its pins can break the
 # antenna rule in the GDS while the check here passes. Each partition input
 # gets a diode beside its pin, and each top gate that a partition output
-# drives gets one beside it.
+# drives gets one beside it. The reset trees' nets are kept from repair, and
+# take their diodes all the same.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set micron [$block getDbUnitsPerMicron]
@@ -22,7 +39,10 @@ proc add_diode {name net x y} {
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set input_diodes 0
 set gate_diodes 0
@@ -71,9 +91,7 @@ report_top_stage groute
 
 # Repair timing on the global routes
 # The design is routed anew afterwards, as in the partition. The margin
-# covers the extracted wires' 12% of extra capacitance at the slow corner,
-# which the global routes' estimate leaves out, and which took the long
-# APB read paths 0.5 ns below their estimate.
+# covers the spread from the global routes' estimate to the extracted wires.
 repair_timing -setup -setup_margin 0.5
 repair_hold 0.25
 
@@ -145,7 +163,6 @@ write_def $build/final.def
 puts "route: written to $build/final.odb"
 
 # Report timing on extracted wires
-source [file join [file dirname [file normalize [info script]]] .. common parasitics.tcl]
 read_extracted_parasitics $build/parasitics
 report_clock_skew -include_internal_latency -scenes slow > $reports/5_route_skew.rpt
 report_clock_skew -include_internal_latency -scenes fast >> $reports/5_route_skew.rpt
