@@ -148,25 +148,35 @@ module htf_sample_index (
     end
 
     // Pick the last sample below and the first above
-    // The answers are registered here, beside the compares, and the seed
-    // path joins them with the coarse index's answers a cycle later.
+    // Within a layer the samples below the window form one run from the
+    // layer's first sample and those above it one run to its last, so the
+    // last below and the first above are each marked by a single edge, and
+    // an OR of the marked addresses replaces a priority chain. The answers
+    // are registered here, beside the compares, and the seed path joins them
+    // with the coarse index's answers a cycle later.
+    logic [SAMPLES-1:0] last_below;
+    logic [SAMPLES-1:0] first_above;
+    logic [9:0]         below_address;
+    logic [9:0]         above_address;
+
+    always_comb begin
+      below_address = '0;
+      above_address = '0;
+      for (int j = 0; j < SAMPLES; j++) begin
+        last_below[j]  = below[j] && (j == SAMPLES - 1 || !below[(j + 1) % SAMPLES]);
+        first_above[j] = above[j] && (j == 0 || !above[(j + SAMPLES - 1) % SAMPLES]);
+        below_address  = below_address | (last_below[j] ? 10'(SPACING * j) : 10'd0);
+        above_address  = above_address | (first_above[j] ? 10'(SPACING * j) : 10'd0);
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lookup_first[10*p +: 10] <= '0;
         lookup_end[10*p +: 10]   <= '0;
       end else begin
-        lookup_first[10*p +: 10] <= first_address;
-        lookup_end[10*p +: 10]   <= end_address;
-        for (int j = 0; j < SAMPLES; j++) begin
-          if (below[j]) begin
-            lookup_first[10*p +: 10] <= 10'(SPACING * j);
-          end
-        end
-        for (int j = SAMPLES - 1; j >= 0; j--) begin
-          if (above[j]) begin
-            lookup_end[10*p +: 10] <= 10'(SPACING * j);
-          end
-        end
+        lookup_first[10*p +: 10] <= |below ? below_address : first_address;
+        lookup_end[10*p +: 10]   <= |above ? above_address : end_address;
       end
     end
   end

@@ -155,6 +155,75 @@ set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
 puts "route: $antennas antenna violations after the detailed route"
 check_placement
 
+# Repair the last setup misses on the extracted wires
+# The repair on the global routes leaves some drivers too weak for the wires
+# that the detailed route gives them, most of them on the long read paths
+# into the APB read data. The extracted wires are timed in func, the misses
+# are repaired by resizing and buffering, and only the cells that the repair
+# adds or resizes are legalized and their nets routed again.
+read_extracted_parasitics $build/parasitics
+report_top_stage detailed
+remove_fillers
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_gate_cloning
+set changed {}
+set removed [dict size $masters]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name]} {
+    incr removed -1
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  }
+  lappend changed $name
+}
+if {$removed > 0} {
+  error "route: the setup repair took out $removed cells, whose nets this stage does not route again"
+}
+set touched {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+puts "route: setup repair changed [llength $changed] cells and [llength $touched] nets"
+
+# Legalize the changed cells alone and route their nets again
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/5_route_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
+puts "route: $antennas antenna violations after the setup repair's route"
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement
+
 # Save the routed design
 # The DEF is written before extraction, which drops the router's patches.
 global_connect
