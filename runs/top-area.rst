@@ -137,3 +137,37 @@ top stays at about 55% of its cell ceiling of 84,000. The index banks are
 written once an event, so clock gates on their entries, as on the geometry
 registers in top-area-3, would save most of the multiplexers; that was not
 measured or built.
+
+top-area-5: the sampled X index
+-------------------------------
+
+The fifth answer to requirement 1 (the design review's X1 to X9) adds the
+sampled index of the X bank: 2,048 sample flops behind 128 clock gates, two
+lookup ports that compare a pair of windows with all 128 samples for both
+edges (512 comparisons of 16 bits), their registered answers and the seed
+path's join registers. The X coarse index goes back from 32 to 16 regions a
+layer, which takes out 672 of its flops. The figures are those of the
+layout runs of commit 9035a47 (the synthesis estimate's cell count and the
+placed design without fill) against release 1.2.
+
+================================= ============= =============
+Figure                            release 1.2   9035a47
+================================= ============= =============
+Synthesis cells (estimate)        46,034        63,856
+Registers                         7,089         9,035
+Placed cells, no fill             57,254        80,840
+Standard-cell area (um2)          909,930       1,280,531
+Strip rows' area in cells         42.3%         54.1%
+Band rows' area in cells          0%            31.5%
+Top utilization after routing     72.3%         78%
+================================= ============= =============
+
+The strip is the core below the partition row, 2,150,935 um2 of rows, and
+the bands are the rows beside the outer partitions, 370,428 um2, which the
+placer now uses as well. The top's own area grew by 41%, most of it the
+samples (about 141,000 um2 of flops) and the compares. The top stays under
+its cell ceiling of 84,000 at synthesis. The first layouts missed setup by
+up to 0.49 ns on the lookup paths, whose compares and priority chains spread
+over the east end of the strip; registering the answers beside the compares,
+joining them a cycle later, and picking the answers by an OR of one-hot
+edges took those paths out of the worst list.
