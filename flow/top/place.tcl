@@ -86,6 +86,12 @@ clock_tree_synthesis -clk_nets [lmap net $reset_trees {$net getName}] \
 unset_propagated_clock [all_clocks]
 unset_disable_timing [get_cells $reset_roots]
 foreach net $reset_trees {
+  set split [reset_split $net]
+  if {$split} {
+    puts "place: [$net getName] tree, $split buffers added under nets of more than eight loads"
+  }
+}
+foreach net $reset_trees {
   set levels [reset_keep $net]
   puts "place: [$net getName] tree, cells by level: $levels"
 }

@@ -124,6 +124,62 @@ proc reset_root {sync name} {
   return $tree
 }
 
+# Split the nets of a reset tree that drive more than eight loads
+# The tree builder keeps each leaf to eight sinks but can leave more than
+# eight buffers on the root, against the cells' fanout limit of eight. The
+# loads of such a net are sorted by x and shared out in groups of at most
+# eight, each behind a new buffer at the group's centre.
+proc reset_split {tree} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  set front [list $tree]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+          if {[reset_passes $iterm]} {
+            lappend next [output_net [$iterm getInst]]
+          }
+        }
+      }
+      if {[llength $loads] <= 8} continue
+      set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+      }}} $loads]
+      set groups [expr {([llength $sorted] + 7) / 8}]
+      set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+      for {set g 0} {$g < $groups} {incr g} {
+        set group [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set name [$net getName]_split$g
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block $name]
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        incr added
+      }
+    }
+    set front $next
+  }
+  return $added
+}
+
 # Keep a reset tree from later repairs
 # The tree builder marks the tree's nets as clock nets, and they become
 # signal nets again. Returns the cells of each level.
