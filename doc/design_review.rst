@@ -241,12 +241,14 @@ X3    serious  the end-of-stream beat can leave six cycles  the margin that matt
 X4    moderate peeks near a window's upper edge took the    tried in the RTL (peek only in the last four  review, cases
                scout's free cycles in the model             addresses of the range): no seed of the
                                                             bench changed, so the rule is kept
-X5    moderate 2,048 sample flip-flops and 512 compares     measured: top synthesis 46,026 to about      top-area, release-1.3
-               have no area or timing budget                67,000 cells; the compares' answers are
-                                                            registered beside them and joined a cycle
-                                                            later, the stream starts a cycle later with
-                                                            its first read unchanged, the X coarse index
-                                                            goes back to 16 regions
+X5    moderate 2,048 sample flip-flops and 512 compares     measured: the top's cell area grows 41% and   top-area (top-area-5),
+               have no area or timing budget                its synthesis estimate from 46,034 to 63,856  release-1.3
+                                                            cells, under the 84,000 ceiling; the
+                                                            compares' answers are registered beside
+                                                            them and joined a cycle later, the stream
+                                                            starts a cycle later with its first read
+                                                            unchanged, the X coarse index goes back to
+                                                            16 regions
 X6    minor    first addresses of layers without hits      stated: a load writes every skipped layer's   cases (h), review
                could keep stale values                      first address, and layers above the last      (full banks)
                                                             hit's read as the hit count
