@@ -146,8 +146,8 @@ X stream
 The X stream broadcasts exactly the window hits of x layers 0 to 5, in hit
 address order, one a cycle. A layer's window hits are the hits of its read
 range whose x lies in its window, and they stand at consecutive addresses,
-because the layer is sorted by x. Two readers share the X bank's port, and
-the stream reader has priority.
+because the layer is sorted by x. While a stream runs, two readers share
+the X bank's port, and the stream reader has priority.
 
 The stream reader covers one layer at a time, one word a read, from the
 word of the layer's first window hit, or from the start of its read range
@@ -164,8 +164,8 @@ the first word with a window hit is read again at its turn. Once the
 stream's data reaches the 2,048-unit region of x that holds the window's
 upper edge (``x[15:11]`` of the edge), a free read cycle reads the word after
 the stream's next one, so that the layer's end is known before the stream
-would read past it. A layer ends at the end
-of its read range or at its first hit above the window.
+would read past it. A layer ends at the end of its read range or at its
+first hit above the window.
 
 In the cycle in which the stream reader finds its layer finished, it reads
 the next layer's first word at once, if each window hit of that word can
@@ -203,16 +203,15 @@ the window's lower edge decides: when it lies in the window, it is layer 0's
 first window hit, and when it lies above, layer 0 has no window hit. A word
 that reaches the sampled end without such a half also shows that layer 0 has
 no window hit, and a word whose halves in range all lie below the window
-moves layer 0's start past it. In the seventh cycle after the accept, when the stream starts, a stream
-that starts with layer 0 takes the found first window hit as its start, or
+moves layer 0's start past it. In the seventh cycle after the accept, when
+the stream starts, a stream that starts with layer 0 takes the found first window hit as its start, or
 the sampled end when layer 0 has none, or otherwise the word after the last
 one read early, as a leading word, unless that lies before layer 0's read
 range. Nothing read early is broadcast, and the early reads do not count in
 CNT_STREAM or CNT_READS.
 
 The scout reader uses the read cycles that the stream reader leaves free,
-from the stream's first read on.
-It reads the layers ahead of the stream from the start of their read
+from the stream's first read on. It reads the layers ahead of the stream from the start of their read
 ranges and notes, for each layer, the word of its first window hit or that
 the layer has none. It moves past a layer that it has found empty and stops
 at the seed's last layer with a read range.
