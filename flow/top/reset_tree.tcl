@@ -162,7 +162,7 @@ proc reset_split {tree} {
           incr sum_y $y
         }
         set name [$net getName]_split$g
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
         set branch [odb::dbNet_create $block $name]

@@ -144,6 +144,39 @@ set partitions [lmap entry [lsort -dictionary -index 0 $partitions] {lindex $ent
 set segments 16
 set total [llength $chain]
 puts "scan stitch: $total of [expr {$total + $other_clock}] scan flops in $segments segments"
+
+# Give every segment an ungated flop to start on
+# The sampled index's gated flops lie together at the east end of the strip,
+# enough of them for a whole segment. Where a segment's first flop is gated
+# or a synchronizer stage, the nearest ungated flop that is no synchronizer
+# stage, and no other segment's first, trades places with it.
+proc opener {inst gated} {
+  return [expr {[[$inst findITerm CLK] getNet] ni $gated && ![regexp {\.stage[12]_q\$} [$inst getName]]}]
+}
+set firsts {}
+for {set index 0} {$index < $segments} {incr index} {
+  lappend firsts [expr {$index * $total / $segments}]
+}
+foreach first $firsts {
+  if {[opener [lindex $chain $first] $gated_nets]} continue
+  for {set step 1} {$step < $total} {incr step} {
+    set found -1
+    foreach position [list [expr {$first + $step}] [expr {$first - $step}]] {
+      if {$position < 0 || $position >= $total || $position in $firsts} continue
+      if {[opener [lindex $chain $position] $gated_nets]} {
+        set found $position
+        break
+      }
+    }
+    if {$found >= 0} {
+      set inst [lindex $chain $found]
+      set chain [lreplace $chain $found $found [lindex $chain $first]]
+      set chain [lreplace $chain $first $first $inst]
+      puts "scan stitch: chain position $first opens with [$inst getName] from position $found"
+      break
+    }
+  }
+}
 set report [open $::env(TOP_BUILD)/scan_segments.txt w]
 set start 0
 for {set index 0} {$index < $segments} {incr index} {
