@@ -106,6 +106,24 @@ foreach name {scan_mode scan_en} {
     -buffer_name ${name}_port_buffer -net_name ${name}_buffered
 }
 
+# Keep the scan enable's network from the repairs
+# Timing-driven placement has buffered scan_en to every scan flop and the
+# test enable of every clock gate. In this mode scan_en is left free with the
+# data buses' budget, so the setup and hold repairs would chain buffers on it
+# that shift mode, with its 20 ns budget, then misses by several ns. The
+# network is kept as placement built it and split where a net drives more
+# than eight loads.
+set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_tree NULL
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set scan_tree [output_net [$iterm getInst]]
+  }
+}
+set split [reset_split $scan_tree]
+set levels [reset_keep $scan_tree]
+puts "place: scan_en network, $split split buffers, cells by level: $levels"
+
 # Buffer the partitions' outputs beside their pins
 # A partition output drives the strip through its view's weak output stage.
 # The repairs, which go by estimated wires, left some BIST status outputs on
