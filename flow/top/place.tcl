@@ -111,8 +111,8 @@ foreach name {scan_mode scan_en} {
 # test enable of every clock gate. In this mode scan_en is left free with the
 # data buses' budget, so the setup and hold repairs would chain buffers on it
 # that shift mode, with its 20 ns budget, then misses by several ns. The
-# network is kept as placement built it and split where a net drives more
-# than eight loads.
+# network's nets are kept as placement built them, split where a net drives
+# more than eight loads, and its cells may still be resized.
 set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_tree NULL
 foreach iterm [$scan_port_net getITerms] {
@@ -121,7 +121,7 @@ foreach iterm [$scan_port_net getITerms] {
   }
 }
 set split [reset_split $scan_tree]
-set levels [reset_keep $scan_tree]
+set levels [reset_keep $scan_tree 1]
 puts "place: scan_en network, $split split buffers, cells by level: $levels"
 
 # Buffer the partitions' outputs beside their pins

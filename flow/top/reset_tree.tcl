@@ -182,8 +182,9 @@ proc reset_split {tree} {
 
 # Keep a reset tree from later repairs
 # The tree builder marks the tree's nets as clock nets, and they become
-# signal nets again. Returns the cells of each level.
-proc reset_keep {tree} {
+# signal nets again. With sizing set, the cells stay free to be resized and
+# only the nets are kept. Returns the cells of each level.
+proc reset_keep {tree {sizing 0}} {
   set levels {}
   set front [list $tree]
   set depth 0
@@ -196,7 +197,9 @@ proc reset_keep {tree} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![reset_passes $iterm]} continue
         set inst [$iterm getInst]
-        $inst setDoNotTouch 1
+        if {!$sizing} {
+          $inst setDoNotTouch 1
+        }
         dict incr levels "$depth [[$inst getMaster] getName]"
         lappend next [output_net $inst]
       }
