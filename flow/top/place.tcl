@@ -112,7 +112,8 @@ foreach name {scan_mode scan_en} {
 # data buses' budget, so the setup and hold repairs would chain buffers on it
 # that shift mode, with its 20 ns budget, then misses by several ns. The
 # network's nets are kept as placement built them, split where a net drives
-# more than eight loads, and its cells may still be resized.
+# more than eight loads, with no cell smaller than size 2, and its cells may
+# still be resized.
 set scan_port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 set scan_tree NULL
 foreach iterm [$scan_port_net getITerms] {
@@ -121,8 +122,9 @@ foreach iterm [$scan_port_net getITerms] {
   }
 }
 set split [reset_split $scan_tree]
+set upsized [reset_upsize $scan_tree]
 set levels [reset_keep $scan_tree 1]
-puts "place: scan_en network, $split split buffers, cells by level: $levels"
+puts "place: scan_en network, $split split buffers, $upsized smallest cells upsized, cells by level: $levels"
 
 # Buffer the partitions' outputs beside their pins
 # A partition output drives the strip through its view's weak output stage.
