@@ -374,7 +374,7 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 35;
+    localparam int SLOT_CASES = 36;
 
     function int slot_case_threshold(int which);
       if (which >= 34) return 2;
@@ -514,6 +514,13 @@ package htf_tb_pkg;
           slot_vote(position, hyp, 1, 121, 2);
           slot_track(position, hyp, 30, 0, 3);
           slot_track(position, hyp, 150, 0, 2);
+        end
+        // a tie beside a slot below the threshold keeps it, so a fifth bin overflows
+        35: begin
+          slot_bins = '{20, 60, 100, 140};
+          foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 1);
+          slot_vote(position, hyp, 2, 21, 2);
+          slot_track(position, hyp, 200, 3, 4);
         end
       endcase
     endfunction
