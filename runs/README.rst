@@ -31,4 +31,8 @@ s3-latency     bbaa78c both      make signoff, scan fail +0.372  0       +0.068 
 release-1.1    8533ee5 both      PASS htf_part, OPEN top +0.565  0       +0.025  0        0     51,665 cells, 71%
 s3-index       8d4bb43 top       bench and probe runs    --      --      --      --       --    --
 release-1.2    3d86ff5 both      PASS htf_part, PASS top +0.501  0       +0.071  0        0     57,254 cells, 72%
+lead-seeds     244d655 top       bench, release 1.2 RTL  --      --      --      --       --    --
+top-reset      0448d95 top       make signoff, no DRC    +0.619  0       +0.106  0        --    922,330 um2 of cells
+top-area-5     9035a47 top       synthesis, route        +0.090  0       +0.106  0        0     63,856 cells
+release-1.3    3a1bc63 both      PASS htf_part, OPEN top +0.143  0       +0.086  0        0     79,026 cells, 78%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -87,3 +87,24 @@ register's outputs, which was not kept, failed every run, for example::
      from X-bank read to vote write (limit 10), 16046 violations
 
 The bench itself passed its workload and review runs with that fault.
+
+Assertions and the partition comparison of release 1.3
+------------------------------------------------------
+
+Two assertions in the top's RTL back timing and admission rules that
+sign-off does not prove. The one beside the stream checks that a start beat
+follows the last hit of the seed before by five cycles or more; a copy of
+the stream that admits the next seed with nine halves left instead of four
+failed it in the workload run, with record mismatches after it. The one in
+the top checks that no seed is in its first eight cycles during a hit load
+or in the two cycles after one, which the sampled index's two-cycle paths
+need; a copy of the sequencer that admits seeds while hits load failed it in
+the workload run. Neither copy was kept.
+
+``make check-part-release`` compares the partition's rebuilt files with
+release 1.2's hashes (runs/release-1.2-partition.sha256). It passed on a
+copy of release 1.2's build and on release 1.3's, and failed when one
+reference line was changed. scripts/gds_hash.py, which hashes a GDS with
+its dates zeroed, gave the same hash for three builds of release 1.2's
+partition, another for a copy with one coordinate changed, and failed on a
+truncated file.

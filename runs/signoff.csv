@@ -3,7 +3,7 @@ htf_part,bench_bist_cycles,5254
 htf_part,bench_seed_cycles,113
 htf_part,bench_seed_interval_cycles,54
 htf_part,bench_vote_rate_pct,100
-htf_part,bench_wide_region_seed_cycles,120
+htf_part,bench_wide_region_seed_cycles,118
 htf_part,bench_workload_hit_rate_pct,46
 htf_part,cell_area_um2,267372
 htf_part,core_area_um2,843914
@@ -21,18 +21,19 @@ naivasha_htf,bench_bist_cycles,5254
 naivasha_htf,bench_seed_cycles,113
 naivasha_htf,bench_seed_interval_cycles,54
 naivasha_htf,bench_vote_rate_pct,100
-naivasha_htf,bench_wide_region_seed_cycles,120
+naivasha_htf,bench_wide_region_seed_cycles,118
 naivasha_htf,bench_workload_hit_rate_pct,46
-naivasha_htf,cell_area_um2,909929
+naivasha_htf,cell_area_um2,1.26879e+06
 naivasha_htf,core_area_um2,6.39491e+06
 naivasha_htf,die_area_um2,6.6248e+06
-naivasha_htf,excepted_endpoints,304
-naivasha_htf,exceptions,11
-naivasha_htf,hold_slack_ns,0.070789
+naivasha_htf,excepted_endpoints,492
+naivasha_htf,exceptions,13
+naivasha_htf,hold_slack_ns,0.086319
 naivasha_htf,max_delays_ns,8
+naivasha_htf,multicycles,3
 naivasha_htf,period_ns,8.695
-naivasha_htf,power_mw,100.555
-naivasha_htf,setup_slack_ns,0.501085
-naivasha_htf,synth_cells,46026
-naivasha_htf,timed_endpoints,72781
-naivasha_htf,wire_length_um,3.59583e+06
+naivasha_htf,power_mw,102.428
+naivasha_htf,setup_slack_ns,0.143176
+naivasha_htf,synth_cells,63848
+naivasha_htf,timed_endpoints,92753
+naivasha_htf,wire_length_um,5.61438e+06
