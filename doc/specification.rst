@@ -398,6 +398,19 @@ each window, about 23 reads come before layer 5's first launch, so no read
 order gets such a seed out within 120 cycles (121 at the least), and this
 design takes 128. Requirement 1 is therefore not met for every seed.
 
+The most hits that an event can hold below one seed's windows follow from
+the event's definition. The X bank holds at most 512 hits, so beside the
+seed's 48 window hits at most 464 can lie below its windows. Hits below a
+window in lower 4,096-unit regions lie outside the read range and cost no
+read, and the order check accepts equal x values in a layer, so any number
+of hits fits between a region's start and a window's lower edge: all 464
+can lie below one layer's window, in its first region, or be shared out
+over the six layers. Without the sampled index the stream read such hits
+one word a cycle, up to 232 leading words and 345 cycles for a full bank
+below layer 0's window. With it, at most two words of each layer lie below
+the first window word whatever the count, and the bench's full banks take
+113 cycles.
+
 The bench's seeds give these figures (the review run holds the W1, W2 and W3
 cases, the cases run S3 and its sweep):
 
