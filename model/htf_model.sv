@@ -717,15 +717,34 @@ package htf_model_pkg;
       int uv_votes;
       int stereo_count;
       int layer_window;
+      int range_length[6];
+      int order[6];
 
       result = '{default: 0};
       result.seed_id = seed[55:48];
       result.event_number = ev.number;
       foreach (lanes[k]) lanes[k] = new();
 
-      // X stream
+      // X stream order: the longest read range first, the lower x layer
+      // first among equal ones
       for (int j = 0; j < 6; j++) begin
+        x_window(c, x_layer(j), seed, lo, hi);
+        ev.read_range(x_layer(j), lo, hi, reads);
+        range_length[j] = reads.size();
+      end
+      for (int j = 0; j < 6; j++) begin
+        int rank;
+        rank = 0;
+        for (int i = 0; i < 6; i++)
+          if (i != j && (i == 0 || (j != 0 && (range_length[i] > range_length[j] || (range_length[i] == range_length[j] && i < j))))) rank++;
+        order[rank] = j;
+      end
+
+      // X stream
+      for (int p = 0; p < 6; p++) begin
         int layer;
+        int j;
+        j = order[p];
         layer = x_layer(j);
         x_window(c, layer, seed, lo, hi);
         ev.read_range(layer, lo, hi, reads);

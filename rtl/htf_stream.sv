@@ -76,16 +76,66 @@ module htf_stream (
   logic        next_second_found;
   logic [2:0]  next_last;
 
+  // Order the layers
+  // The stream covers the x layers in the order of their read ranges, the
+  // longest first and the lower layer first among equal ones, so that the
+  // read cycles that long layers leave free let the scout find where the
+  // short layers' window hits start. Inside the stream a layer is named by
+  // its place in this order, and the broadcast names its x layer.
+  logic [9:0] range_length [6];
+  logic [2:0] next_order   [6];
+  logic [2:0] order_q      [6];
+  logic [2:0] order        [6];
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      range_length[j] = range_end[10*j +: 10] > range_first[10*j +: 10] ?
+                        range_end[10*j +: 10] - range_first[10*j +: 10] : 10'd0;
+    end
+    for (int p = 0; p < 6; p++) begin
+      next_order[p] = '0;
+    end
+    for (int j = 0; j < 6; j++) begin
+      logic [2:0] rank;
+      rank = '0;
+      for (int i = 0; i < 6; i++) begin
+        if (i != j && (i == 0 || (j != 0 && (range_length[i] > range_length[j] || (range_length[i] == range_length[j] && i < j))))) begin
+          rank = rank + 3'd1;
+        end
+      end
+      for (int p = 0; p < 6; p++) begin
+        if (rank == 3'(p)) begin
+          next_order[p] = 3'(j);
+        end
+      end
+    end
+    for (int p = 0; p < 6; p++) begin
+      order[p] = launch ? next_order[p] : order_q[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 6; p++) begin
+        order_q[p] <= 3'(p);
+      end
+    end else if (launch) begin
+      for (int p = 0; p < 6; p++) begin
+        order_q[p] <= next_order[p];
+      end
+    end
+  end
+
   always_comb begin
     next_layer        = '0;
     next_last         = '0;
     next_second       = '0;
     next_second_found = 1'b0;
     for (int j = 0; j < 6; j++) begin
-      layer_first[j] = range_first[10*j +: 10];
-      layer_end[j]   = range_end[10*j +: 10];
-      layer_low[j]   = window_low[16*j +: 16];
-      layer_high[j]  = window_high[16*j +: 16];
+      layer_first[j] = range_first[10*order[j] +: 10];
+      layer_end[j]   = range_end[10*order[j] +: 10];
+      layer_low[j]   = window_low[16*order[j] +: 16];
+      layer_high[j]  = window_high[16*order[j] +: 16];
       next_filled[j] = layer_end[j] > layer_first[j];
     end
     for (int j = 5; j >= 0; j--) begin
@@ -267,10 +317,21 @@ module htf_stream (
   // Scout table
   // The scout reads ahead of the stream in the cycles that the stream leaves
   // free, and notes for each layer where its window hits start or that it has
-  // none.
+  // none. Once it has found a layer's first window hit, it also reads the
+  // word after that hit's word, and notes where the layer ends when that
+  // word shows it.
   logic [5:0] found_q;
   logic [9:0] found_address [6];
   logic [5:0] empty_q;
+  logic [5:0] end_known_q;
+  logic [9:0] end_address [6];
+  logic       scout_tail;
+  logic [8:0] scout_tail_word;
+  logic       tail_result;
+  logic       tail_end;
+  logic [9:0] tail_end_address;
+  logic       first_tail;
+  logic [9:0] first_end_address;
   logic       scout_q;
   logic [2:0] scout_layer;
   logic [9:0] scout_address;
@@ -290,6 +351,8 @@ module htf_stream (
   logic [9:0] later_start;
   logic [9:0] later_after;
   logic       later_lead;
+  logic [9:0] later_end;
+  logic       later_end_known;
   logic [9:0] found_after [6];
   logic [9:0] first_after [6];
 
@@ -309,7 +372,9 @@ module htf_stream (
         later_layer = 3'(j);
       end
     end
-    later_lead  = !found_q[later_layer];
+    later_lead      = !found_q[later_layer];
+    later_end_known = end_known_q[later_layer];
+    later_end       = end_known_q[later_layer] ? end_address[later_layer] : end_of(later_layer);
     if (found_q[later_layer]) begin
       later_start = found_address[later_layer];
       later_after = found_after[later_layer];
@@ -474,7 +539,7 @@ module htf_stream (
   // layer is then read at once, and read again in the next cycle when the
   // old word shows a hit that would still wait then.
   assign later_halves = later_start[0] ? 2'd1 : 2'd2;
-  assign later_odd_in = {later_start[9:1], 1'b1} < end_of(later_layer);
+  assign later_odd_in = {later_start[9:1], 1'b1} < later_end;
   assign change_sure  = 3'(change_later) + 3'(later_halves) <= 3'd2;
   assign ahead_keep   = a_ahead && a_kind == READ_STREAM && layer_change && !hold_next && a_layer == later_layer;
   assign change_read  = x_read_q && layer_change && !ahead_keep &&
@@ -529,11 +594,11 @@ module htf_stream (
 
   assign scout_range_first = layer_first[scout_layer];
   assign scout_read        = x_read_q && !stream_read && !ahead_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
-                             scout_address < scout_range_end;
+                             scout_address < scout_range_end && (!scout_tail || scout_address[9:1] == scout_tail_word);
 
   // Read what the scout's word shows
   always_comb begin
-    scout_result        = b_kind == READ_SCOUT && scout_q && b_layer == scout_layer;
+    scout_result        = b_kind == READ_SCOUT && scout_q && b_layer == scout_layer && !scout_tail;
     scout_first         = 1'b0;
     scout_empty         = 1'b0;
     scout_first_address = even_address;
@@ -548,6 +613,34 @@ module htf_stream (
       scout_empty = 1'b1;
     end
     scout_done = scout_result && (scout_first || scout_empty);
+  end
+
+  // A first window hit in the even half shows the layer's end at once when
+  // the odd half lies above the window. Otherwise the word after it is read,
+  // unless the read range ends before it.
+  always_comb begin
+    logic even_first;
+    logic odd_end;
+    even_first        = scout_first_address[0] == 1'b0;
+    odd_end           = even_first && odd_ranged && odd_above_high;
+    first_tail        = scout_first && !odd_end && {b_word + 9'd1, 1'b0} < scout_range_end;
+    first_end_address = odd_end ? odd_address : scout_range_end;
+  end
+
+  // The word after the first window hit's word ends the layer at its first
+  // half above the window or out of range. When both halves are window hits,
+  // the end stays unknown.
+  always_comb begin
+    tail_result      = b_kind == READ_SCOUT && scout_q && scout_tail && b_layer == scout_layer && b_word == scout_tail_word;
+    tail_end         = 1'b1;
+    tail_end_address = scout_range_end;
+    if (even_ranged && even_above_high) begin
+      tail_end_address = even_address;
+    end else if (even_ranged && odd_ranged && odd_above_high) begin
+      tail_end_address = odd_address;
+    end else if (even_ranged && odd_ranged) begin
+      tail_end = 1'b0;
+    end
   end
 
   // Read layer 0 ahead of the launch
@@ -584,12 +677,12 @@ module htf_stream (
     early_first_hit     = 1'b0;
     early_none          = 1'b0;
     early_first_address = even_address;
-    if (even_in && above(even_x, layer_low[0], 1'b1)) begin
-      early_first_hit = !above(even_x, layer_high[0], 1'b0);
-      early_none  = above(even_x, layer_high[0], 1'b0);
-    end else if (odd_in && above(odd_x, layer_low[0], 1'b1)) begin
-      early_first_hit     = !above(odd_x, layer_high[0], 1'b0);
-      early_none          = above(odd_x, layer_high[0], 1'b0);
+    if (even_in && above(even_x, window_low[15:0], 1'b1)) begin
+      early_first_hit = !above(even_x, window_high[15:0], 1'b0);
+      early_none  = above(even_x, window_high[15:0], 1'b0);
+    end else if (odd_in && above(odd_x, window_low[15:0], 1'b1)) begin
+      early_first_hit     = !above(odd_x, window_high[15:0], 1'b0);
+      early_none          = above(odd_x, window_high[15:0], 1'b0);
       early_first_address = odd_address;
     end else if (!odd_in) begin
       early_none = 1'b1;
@@ -646,7 +739,7 @@ module htf_stream (
       early_take_found   = early_first_hit;
       early_take_address = early_none ? early_end : early_first_address;
     end
-    early_take = early_q && next_layer == 3'd0 && early_take_address >= layer_first[0];
+    early_take = early_q && next_layer == 3'd0 && next_order[0] == 3'd0 && early_take_address >= range_first[9:0];
   end
 
   // Address the bank
@@ -696,9 +789,9 @@ module htf_stream (
         reading_q        <= 1'b1;
         stream_layer     <= later_layer;
         stream_address   <= (change_read || ahead_keep) ? later_after : later_start;
-        stream_end       <= end_of(later_layer);
+        stream_end       <= later_end;
         stream_lead      <= later_lead;
-        stream_end_known <= 1'b0;
+        stream_end_known <= later_end_known;
         stream_near      <= 1'b0;
         peeked_q         <= 1'b0;
       end else if (x_read_q) begin
@@ -725,8 +818,12 @@ module htf_stream (
       scout_range_end <= '0;
       found_q         <= '0;
       empty_q         <= '0;
+      end_known_q     <= '0;
+      scout_tail      <= 1'b0;
+      scout_tail_word <= '0;
       for (int j = 0; j < 6; j++) begin
         found_address[j] <= '0;
+        end_address[j]   <= '0;
       end
     end else if (launch) begin
       scout_q         <= next_second_found;
@@ -736,23 +833,38 @@ module htf_stream (
       scout_range_end <= layer_end[next_second];
       found_q         <= '0;
       empty_q         <= '0;
+      end_known_q     <= '0;
+      scout_tail      <= 1'b0;
     end else begin
       // note the scout's result
       if (scout_done) begin
         found_q[b_layer]       <= scout_first;
         empty_q[b_layer]       <= scout_empty;
         found_address[b_layer] <= scout_first_address;
+        end_known_q[b_layer]   <= scout_first && !first_tail;
+        end_address[b_layer]   <= first_end_address;
       end else if (scout_result && {b_word + 9'd1, 1'b0} > scout_proven) begin
         scout_proven <= {b_word + 9'd1, 1'b0};
       end
+      if (tail_result) begin
+        end_known_q[b_layer] <= tail_end;
+        end_address[b_layer] <= tail_end_address;
+      end
 
-      // move the scout on
-      if (scout_done || (scout_q && x_read_q && layer_change && later_layer == scout_layer)) begin
+      // move the scout on, or to the word after the first window hit's word
+      if ((scout_done && !first_tail) || tail_result || (scout_q && x_read_q && layer_change && later_layer == scout_layer)) begin
         scout_q         <= scout_next_found;
         scout_layer     <= scout_next_layer;
         scout_address   <= layer_first[scout_next_layer];
         scout_proven    <= layer_first[scout_next_layer];
         scout_range_end <= end_of(scout_next_layer);
+        scout_tail      <= 1'b0;
+      end else if (scout_done) begin
+        scout_tail      <= 1'b1;
+        scout_tail_word <= b_word + 9'd1;
+        if (scout_read) begin
+          scout_address <= {scout_address[9:1] + 9'd1, 1'b0};
+        end
       end else if (scout_read) begin
         scout_address <= {scout_address[9:1] + 9'd1, 1'b0};
       end
@@ -899,7 +1011,7 @@ module htf_stream (
       end
       if (send) begin
         bc_x     <= send_x;
-        bc_layer <= send_layer;
+        bc_layer <= order_q[send_layer];
       end
     end
   end
