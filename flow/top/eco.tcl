@@ -114,9 +114,18 @@ for {set round 0} {$round < 4} {incr round} {
     set inst [[sta::sta_to_db_pin $load] getInst]
     lassign [$inst getLocation] x y
     set prefix eco_hold_[llength $added]
+
+    # A load of the kept scan enable network is padded all the same. Its net
+    # is opened for the insertion, and both nets are kept again after it.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load \
       -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
       -buffer_name $prefix -net_name $prefix]
+    $net setDoNotTouch $kept
+    if {$kept} {
+      [[sta::sta_to_db_pin $load] getNet] setDoNotTouch 1
+    }
     if {[catch {get_full_name $buffer} buffer_name]} {
       set buffer_name [$buffer getName]
     }
