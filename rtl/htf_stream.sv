@@ -571,8 +571,16 @@ module htf_stream (
   assign peek_word   = first_found ? peek_after : peek_stream;
   assign peek_room   = first_found ? {peek_after, 1'b0} < stream_end : {peek_stream, 1'b0} < stream_end;
   assign peek_again  = peeked_q && (first_found ? peeked_word == peek_after : peeked_word == peek_stream);
+  // The scout goes first
+  // A window inside one 2,048-unit region puts the stream near its upper
+  // edge from its first word, and peeks would then take every free cycle
+  // that the scout needs for the layers ahead.
+  logic scout_wants;
+
+  assign scout_wants = scout_q && scout_layer != stream_layer && scout_address < scout_range_end &&
+                       (!scout_tail || scout_address[9:1] == scout_tail_word);
   assign peek_read   = x_read_q && !stream_read && !ahead_read && reading_q && !layer_change && !now_lead && !now_end_known &&
-                       now_near && peek_room && !peek_again;
+                       now_near && peek_room && !peek_again && !scout_wants;
 
   // Scout the layers ahead
   logic       scout_read;
@@ -593,8 +601,7 @@ module htf_stream (
   logic [9:0] scout_range_first;
 
   assign scout_range_first = layer_first[scout_layer];
-  assign scout_read        = x_read_q && !stream_read && !ahead_read && !change_read && !peek_read && scout_q && scout_layer != stream_layer &&
-                             scout_address < scout_range_end && (!scout_tail || scout_address[9:1] == scout_tail_word);
+  assign scout_read        = x_read_q && !stream_read && !ahead_read && !change_read && scout_wants;
 
   // Read what the scout's word shows
   always_comb begin
