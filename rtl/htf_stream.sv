@@ -1031,6 +1031,13 @@ module htf_stream (
   assert property (@(posedge clk) disable iff (!rst_n)
     bc_start |-> !$past(bc_vote, 1) && !$past(bc_vote, 2) && !$past(bc_vote, 3) && !$past(bc_vote, 4));
 
+  // The stream ahead never takes the bank from layer 0's early reads
+  // The admission rule leaves the old stream at most four halves to read,
+  // which it reads by the third cycle after the accept, and the latency
+  // figures count on both early reads.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    early_q && early_open && !early_done && early_left != 2'd0 && early_now < early_end |-> !x_read_q);
+
   // No hit is left behind in the hold register
   assert property (@(posedge clk) disable iff (!rst_n) !(hold_q && even_window && odd_window));
 
