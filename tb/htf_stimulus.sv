@@ -62,13 +62,19 @@ package htf_tb_pkg;
     '{6971, 24'h554466, 24'h210211}, '{19490, 24'h166160, 24'h000120}, '{33200, 24'h501333, 24'h001112}, '{47742, 24'h052420, 24'h201012}
   };
 
-  // window hits a layer in the skewed cases of the sampled-index bound
-  localparam int BOUND_SKEWS = 7;
+  // window hits a layer in the skewed cases of the sampled-index bound, and whether they sit at the
+  // top of the window
+  localparam int BOUND_SKEWS = 18;
   localparam int BOUND_SKEW[BOUND_SKEWS][6] = '{
     '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{3, 3, 3, 3, 3, 33},
     '{1, 1, 1, 1, 22, 22}, '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15},
-    '{0, 0, 0, 0, 0, 48}
+    '{0, 0, 0, 0, 0, 48},
+    '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{38, 2, 2, 2, 2, 2},
+    '{43, 1, 1, 1, 1, 1}, '{2, 2, 38, 2, 2, 2}, '{1, 1, 43, 1, 1, 1},
+    '{1, 1, 1, 1, 5, 39}, '{3, 3, 3, 3, 3, 33}, '{1, 1, 1, 1, 22, 22},
+    '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15}
   };
+  localparam bit BOUND_TOP[BOUND_SKEWS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
 
   // events built layer by layer, and the configuration they are built for
   class htf_stimulus;
@@ -825,11 +831,15 @@ package htf_tb_pkg;
     // 1 to 8 hits follow each window. Each seed adds its window counts, the hits read below each
     // window and the hits above it to shapes.
     //
+    // With top set the window hits are instead spread evenly over the part of the window in the
+    // 2,048-unit region of its upper edge, where the stream reads ahead of its next word. Such a seed
+    // keeps its upper edge 100 units or more above a multiple of 2,048, so that its 48 hits fit there.
+    //
     // An empty window reads the 4 hits from the last sample below it to the next sample, so 1 to 4 of
     // them are placed just below the window and the rest just above it, and 1 to 4 more hits above it
     // follow past the sampled end. The seeds of such a layout keep their window's upper edge 40 units
     // or more below a multiple of 2,048, so that the hits above it stay in its last region and are read.
-    function void bound_event(int s, int e, ref bit [63:0] seeds[$], ref int shapes[$]);
+    function void bound_event(int s, int e, bit top, ref bit [63:0] seeds[$], ref int shapes[$]);
       int seed_count;
       int counts[3][6];
       int below[3][6];
@@ -849,6 +859,8 @@ package htf_tb_pkg;
         htf_model::x_window(target, x_layer(0), make_seed(x_ref, 0, 0, 0), lo[i][0], hi[i][0]);
         if (lo[i][0] - ((lo[i][0] >> 11) << 11) < 40) x_ref += 64;
         else if (empty && ((hi[i][0] >> 11) << 11) + 2047 - hi[i][0] < 40) x_ref -= 64;
+        htf_model::x_window(target, x_layer(0), make_seed(x_ref, 0, 0, 0), lo[i][0], hi[i][0]);
+        if (top && hi[i][0] - ((hi[i][0] >> 11) << 11) < 100) x_ref -= 160;
         seeds.push_back(make_seed(x_ref, 0, 0, (3 * e + i) % 256));
         if (s >= 0) begin
           for (int j = 0; j < 6; j++) counts[i][j] = BOUND_SKEW[s][j];
@@ -878,11 +890,16 @@ package htf_tb_pkg;
         for (int i = 0; i < seed_count; i++) begin
           int leads;
           longint span;
+          longint edge_region;
+          int last;
           leads = 8 + (below[i][j] - address % 4 + 4) % 4;
           span = hi[i][j] - lo[i][j] - 20;
+          edge_region = (hi[i][j] >> 11) << 11;
+          last = counts[i][j] > 1 ? counts[i][j] - 1 : 1;
           for (int n = 0; n < leads; n++) ev_add(x_layer(j), lo[i][j] - 3 * (leads - n));
           for (int n = 0; n < counts[i][j]; n++)
-            ev_add(x_layer(j), lo[i][j] + 10 + (spread[i] ? (span * n) / (counts[i][j] > 1 ? counts[i][j] - 1 : 1) : (span * n) / 47));
+            if (top) ev_add(x_layer(j), edge_region + ((hi[i][j] - 10 - edge_region) * n) / last);
+            else ev_add(x_layer(j), lo[i][j] + 10 + (spread[i] ? (span * n) / last : (span * n) / 47));
           for (int n = 0; n < tails[i][j]; n++) ev_add(x_layer(j), hi[i][j] + 1 + 3 * n);
           address += leads + counts[i][j] + tails[i][j];
         end

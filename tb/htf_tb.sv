@@ -113,7 +113,7 @@ module htf_tb;
   // watchdog
   real watchdog_us;
   initial begin
-    watchdog_us = 3000.0;
+    watchdog_us = 6000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("[%0t] ERROR watchdog expired in test %s", $time, test_name);
@@ -519,25 +519,36 @@ module htf_tb;
   // cycles from accept to record out allowed for a seed with 48 x-window hits
   localparam int SEED_CYCLE_LIMIT = 120;
 
-  // Worst cycles that the Naivasha-HTF specification gives for each case under Pipeline, in the
-  // table of the bench's seeds and, for the workload, as the step table's total. A case above its
-  // figure is an error because the design has slowed, while a seed above SEED_CYCLE_LIMIT alone is
-  // only named.
+  // Worst cycles allowed for each case. A case above its figure is an error because the design has
+  // slowed, while a seed above SEED_CYCLE_LIMIT alone is only named. The cases whose window hits sit
+  // at the top of the window are held to figures above SEED_CYCLE_LIMIT, so their late seeds show.
   function automatic int case_cycle_limit(string name);
     case (name)
-      "workload":          return 113;  // step table, Total
-      "S3":                return 118;  // S3 event and its sweep of 1,190 seeds
-      "V3 and full banks": return 113;  // V3, and full banks with 464 hits below the windows
-      "W1":                return 118;  // W1: S3 windows with 0 to 6 hits below each window
-      "W3":                return 120;  // W3: window hits drawn over the six layers
-      "W2 4 4 4 4 16 16":  return 121;  // W2: 4, 4, 4, 4, 16, 16
-      "W2 0 0 0 0 0 48":   return 123;  // W2: 0, 0, 0, 0, 0, 48
-      "W2 1 15 1 15 1 15": return 118;  // W2: 1, 15, 1, 15, 1, 15
-      "W2 3 3 3 3 3 33":   return 123;  // W2: 3, 3, 3, 3, 3, 33
-      "W2 1 1 1 1 22 22":  return 126;  // W2: 1, 1, 1, 1, 22, 22
-      "W2 1 1 1 1 1 43":   return 128;  // W2: 1, 1, 1, 1, 1, 43
-      "W2 2 2 2 2 2 38":   return 128;  // W2: 2, 2, 2, 2, 2, 38
-      default:             return -1;
+      "workload":                  return 113;
+      "S3":                        return 118;
+      "V3 and full banks":         return 113;
+      "W1":                        return 117;
+      "W3":                        return 119;
+      "W3 top":                    return 124;
+      "W2 2 2 2 2 2 38":           return 118;
+      "W2 1 1 1 1 1 43":           return 116;
+      "W2 3 3 3 3 3 33":           return 118;
+      "W2 1 1 1 1 22 22":          return 118;
+      "W2 4 4 4 4 16 16":          return 116;
+      "W2 1 15 1 15 1 15":         return 116;
+      "W2 0 0 0 0 0 48":           return 115;
+      "W2 2 2 2 2 2 38 top":       return 127;
+      "W2 1 1 1 1 1 43 top":       return 127;
+      "W2 38 2 2 2 2 2 top":       return 127;
+      "W2 43 1 1 1 1 1 top":       return 127;
+      "W2 2 2 38 2 2 2 top":       return 127;
+      "W2 1 1 43 1 1 1 top":       return 127;
+      "W2 1 1 1 1 5 39 top":       return 126;
+      "W2 3 3 3 3 3 33 top":       return 123;
+      "W2 1 1 1 1 22 22 top":      return 126;
+      "W2 4 4 4 4 16 16 top":      return 121;
+      "W2 1 15 1 15 1 15 top":     return 125;
+      default:                     return -1;
     endcase
   endfunction
 
@@ -1779,8 +1790,8 @@ module htf_tb;
     lead_seed_event(number, 123, '{0, 0, 0, 0, 0, 464}, "464 hits below layer 5's window");
     number++;
 
-    // W2 short or empty early layers, each reading the 4 hits that the sampled index leaves below or around its window
-    step("W2 seeds of 48 x-window hits skewed toward short or empty early layers, 4 hits read below every window or around an empty one");
+    // W2 short or empty layers, each reading the 4 hits that the sampled index leaves below or around its window
+    step("W2 seeds of 48 x-window hits skewed toward short or empty layers, 4 hits read below every window or around an empty one");
     for (int skew = 0; skew < BOUND_SKEWS; skew++) begin
       int layers;
 
@@ -1789,14 +1800,17 @@ module htf_tb;
       layers = 0;
       for (int j = 0; j < 6; j++) layers += BOUND_SKEW[skew][j] > 0;
       x_threshold(layers < 4 ? layers : 4);
-      bound_events(number, skew, BOUND_EVENTS, skew_name(skew));
+      bound_events(number, skew, BOUND_TOP[skew], BOUND_EVENTS, skew_name(skew));
       number += BOUND_EVENTS;
     end
     x_threshold(4);
 
     // W3 drawn layouts with the same leads
     step("W3 seeds of 48 x-window hits drawn 1 to 16 a layer, 4 hits read below every window");
-    bound_events(number, -1, BOUND_DRAWN_EVENTS, "W3 drawn");
+    bound_events(number, -1, 0, BOUND_DRAWN_EVENTS, "W3 drawn");
+    number += BOUND_DRAWN_EVENTS;
+    step("W3 the same layouts with the window hits at the top of every window");
+    bound_events(number, -1, 1, BOUND_DRAWN_EVENTS, "W3 drawn top");
     number += BOUND_DRAWN_EVENTS;
   endtask
 
@@ -1809,16 +1823,16 @@ module htf_tb;
     $display("[%0t] x threshold %0d", $time, threshold);
   endtask
 
-  // a W2 case named by its window hits a layer
+  // a W2 case named by its window hits a layer and their place in the window
   function automatic string skew_name(int skew);
-    return $sformatf("W2 %0d %0d %0d %0d %0d %0d", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
-                     BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5]);
+    return $sformatf("W2 %0d %0d %0d %0d %0d %0d%s", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
+                     BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5], BOUND_TOP[skew] ? " top" : "");
   endfunction
 
   // Send the bound events of one skew (drawn layouts when skew is negative), check every layer's
   // window hits and the hits read below and above its window, and name the worst seed with its
   // window hits, hits read below and tails.
-  task automatic bound_events(int number, int skew, int count, string what);
+  task automatic bound_events(int number, int skew, bit top, int count, string what);
     int shapes[$];
     int seeds_sent;
     int first;
@@ -1833,7 +1847,7 @@ module htf_tb;
       bit [63:0] seeds[$];
       htf_event ev;
       stim.ev_clear();
-      stim.bound_event(skew, e, seeds, shapes);
+      stim.bound_event(skew, e, top, seeds, shapes);
       stim.add_stereo(seeds, number + e, 4, 3);
       ev = stim.ev_model(number + e);
       foreach (seeds[i]) begin
@@ -1867,7 +1881,7 @@ module htf_tb;
     check_counters(records_before);
     check(log_latency.size() - first == seeds_sent,
           $sformatf("%s: %0d records of %0d seeds", what, log_latency.size() - first, seeds_sent));
-    worst = latency_histogram(first, what, skew < 0 ? "W3" : skew_name(skew));
+    worst = latency_histogram(first, what, skew >= 0 ? skew_name(skew) : top ? "W3 top" : "W3");
     if (worst >= 0 && log_latency.size() - first == seeds_sent) begin
       int at;
       at = 18 * (worst - first);
