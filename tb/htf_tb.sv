@@ -519,9 +519,9 @@ module htf_tb;
   // cycles from accept to record out allowed for a seed with 48 x-window hits
   localparam int SEED_CYCLE_LIMIT = 120;
 
-  // Worst cycles allowed for each case. A case above its figure is an error because the design has
-  // slowed, while a seed above SEED_CYCLE_LIMIT alone is only named. The cases whose window hits sit
-  // at the top of the window are held to figures above SEED_CYCLE_LIMIT, so their late seeds show.
+  // Worst cycles allowed for each case, each the worst that the case measures. A case above its
+  // figure is an error because the design has slowed, while a seed above SEED_CYCLE_LIMIT alone is
+  // only named.
   function automatic int case_cycle_limit(string name);
     case (name)
       "workload":                  return 113;
@@ -529,25 +529,28 @@ module htf_tb;
       "V3 and full banks":         return 113;
       "W1":                        return 117;
       "W3":                        return 119;
-      "W3 top":                    return 124;
-      "W2 2 2 2 2 2 38":           return 118;
+      "W3 top":                    return 118;
+      "W2 2 2 2 2 2 38":           return 117;
       "W2 1 1 1 1 1 43":           return 116;
-      "W2 3 3 3 3 3 33":           return 118;
+      "W2 3 3 3 3 3 33":           return 117;
       "W2 1 1 1 1 22 22":          return 118;
       "W2 4 4 4 4 16 16":          return 116;
       "W2 1 15 1 15 1 15":         return 116;
       "W2 0 0 0 0 0 48":           return 115;
-      "W2 2 2 2 2 2 38 top":       return 127;
-      "W2 1 1 1 1 1 43 top":       return 127;
-      "W2 38 2 2 2 2 2 top":       return 127;
-      "W2 43 1 1 1 1 1 top":       return 127;
-      "W2 2 2 38 2 2 2 top":       return 127;
-      "W2 1 1 43 1 1 1 top":       return 127;
-      "W2 1 1 1 1 5 39 top":       return 126;
-      "W2 3 3 3 3 3 33 top":       return 123;
-      "W2 1 1 1 1 22 22 top":      return 126;
-      "W2 4 4 4 4 16 16 top":      return 121;
-      "W2 1 15 1 15 1 15 top":     return 125;
+      "W2 2 10 6 6 18 6":          return 120;
+      "W2 2 6 18 6 6 10":          return 120;
+      "W2 2 2 2 2 2 38 top":       return 117;
+      "W2 1 1 1 1 1 43 top":       return 116;
+      "W2 38 2 2 2 2 2 top":       return 117;
+      "W2 43 1 1 1 1 1 top":       return 113;
+      "W2 2 2 38 2 2 2 top":       return 117;
+      "W2 1 1 43 1 1 1 top":       return 116;
+      "W2 1 1 1 1 5 39 top":       return 116;
+      "W2 3 3 3 3 3 33 top":       return 117;
+      "W2 1 1 1 1 22 22 top":      return 117;
+      "W2 4 4 4 4 16 16 top":      return 116;
+      "W2 1 15 1 15 1 15 top":     return 116;
+      "W2 2 10 6 6 18 6 top":      return 120;
       default:                     return -1;
     endcase
   endfunction
