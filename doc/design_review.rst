@@ -226,10 +226,10 @@ path. The faults and the answers follow.
 ===== ======== ============================================ ============================================ ==========================
 Id    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ==========================
-X1    serious  window hits 2, 2, 2, 2, 2, 38 with four hits not fixed: no read order meets 120 for        review (W2), goal
-               below and two above each window need 23      such seeds on one read port; the             bench_max_seed_cycles
-               reads before layer 5's first launch, 121     specification states the bound on reads and
-               cycles at the least, 126 in the model        the figures; 128 in the bench, listed
+X1    serious  window hits 2, 2, 2, 2, 2, 38 with four hits not fixed with the layers in address order,  review (W2), goal
+               below and two above each window need 23      where no read order meets 120 on one read    bench_max_seed_cycles
+               reads before layer 5's first launch, 121     port; the stream's layer order (Y section)
+               cycles at the least, 126 in the model        takes such seeds to 117 in the bench
 X2    moderate the table and text of Pipeline missed words  rewritten from the bench's figures, with      specification, review
                above a window, empty-window layers and the  the extra-cycle sources and the short-layer   (W2, W3)
                1, 1, 1, 1, 1, 43 row                        limit stated
@@ -249,7 +249,7 @@ X5    moderate 2,048 sample flip-flops and 512 compares     measured: the top's 
                                                             starts a cycle later with its first read
                                                             unchanged, the X coarse index goes back to
                                                             16 regions
-X6    minor    first addresses of layers without hits      stated: a load writes every skipped layer's   cases (h), review
+X6    minor    first addresses of layers without hits       stated: a load writes every skipped layer's  cases (h), review
                could keep stale values                      first address, and layers above the last      (full banks)
                                                             hit's read as the hit count
 X7    minor    an early word with a window hit and a hit    stated: the first half in range at or above   review (W1, W2)
@@ -264,3 +264,59 @@ The reviewer's model is not a committed test. The bench's review run holds
 the seeds of X1 and X2, and the hit-to-vote latency test checks every vote
 of every bench run against its timed read on the RTL and on the final
 netlists.
+
+Review of the stream's layer order
+----------------------------------
+
+The sixth answer to requirement 1 changes the order in which the stream
+covers the x layers. Layer 0 stays first, for its early reads, and the
+other five follow by read-range length, longest first, so that the free read
+cycles of a long layer let the scout find the shorter layers ahead; the
+scout also reads one word past a layer's first window hit to note where the
+layer ends. X1 no longer holds, since it assumed the layers in address
+order. A reviewer with no part in the change had only the requirements and
+the changed plan, adapted the previous review's cycle model to the new
+rules, worked the cases of the previous review with hits below, around and
+above the windows, searched for the worst seed under each reading of the
+text, ran 10,500 back-to-back pairs and recomputed the latency table and the
+hit path. The faults and the answers follow.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+Y1    serious  a window inside one 2,048-unit region keeps  the scout's reads go ahead of peeks; the     review (W2 and W3 "top"
+               the stream near its upper edge from its      bench's layouts with the window hits at the  cases)
+               first word, so peeks took every free cycle   top of each window took up to 127 cycles
+               and the scout found nothing: 2,2,2,2,2,38    before and 113 to 118 after
+               took 127 in the model
+Y2    serious  with the model's accept in the flag's own    not a fault of the RTL: the accept follows   cases (assertion in the
+               cycle, an idle launch cycle after a layer    the flag by a cycle (seeds-in's ready is a   stream), probe of 96,000
+               change without its own read left the next    register), which absorbs the idle cycle;     back-to-back pairs
+               start beat four cycles after the old last    the least margin in 96,000 back-to-back
+               hit                                          pairs, 3,008 of them entered that way, was
+                                                            five, with no cycle to spare
+Y3    moderate "last layer" under Admission of seeds was    stated: the order's last layer that the      specification, cases
+               not tied to the layer order, and skipped     stream reads; a layer that the scout found
+               empty layers and the stream's copy were      empty is skipped; the copy holds the order
+               unstated                                     and the last layer's bounds
+Y4    moderate the scout starts with the stream's first     not changed: the order is known only in the  review (W2, W3), goal
+               read, so a layer 0 of one or two window      stream's first cycle; the bench's worst such bench_max_seed_cycles
+               hits leaves the second layer's first words   seed takes 119, and the model's worst 120;
+               to the stream (three idle cycles); 122 in    an assertion shows that the early reads are
+               the model if the early reads were skipped    never skipped
+Y5    minor    a scout note that arrives after the stream   stated: notes are read only at the change,   specification
+               reaches its layer had no stated use          and the stream finds such a layer's end
+Y6    minor    Pipeline kept the previous design's figures  rewritten from the bench's figures           specification
+Y7    minor    a read range of length 0 was not empty by    stated: such a range is empty                specification
+               definition
+Y8    minor    the cycle that computes the order was not    stated: the stream's first cycle, from the   specification
+               placed                                       read ranges known then
+===== ======== ============================================ ============================================ ==========================
+
+The reviewer's model is not a committed test. Verification searches on the
+RTL, by probe copies of the bench, drew layouts of every split of the 48
+window hits with the hits at the bottom, the top or spread in each window,
+zero to four hits below and up to three read above, seeds alone and back to
+back, and x thresholds 1 to 4; the worst layouts they found are bench cases
+(W2, W3), and the assertion at every start beat and the one on the early
+reads held in all of them.

@@ -130,8 +130,9 @@ computed without saturation. A hit of layer ``L`` is a window hit when
 ``hi_L < 0`` or ``lo_L > 65535``. Otherwise it starts at the later of the
 first address of X-bank region ``max(lo_L, 0) >> 12`` and the sampled start,
 and ends before the earlier of the first address after region
-``min(hi_L, 65535) >> 12`` and the sampled end. So at most four hits of the
-read range lie below the window, in at most two bank words.
+``min(hi_L, 65535) >> 12`` and the sampled end, and it is empty too when it
+ends at or before its start. So at most four hits of the read range lie
+below the window, in at most two bank words.
 
 The seed path computes the windows of two x layers a cycle and looks up
 both indexes for each pair in the next cycle: layers 0 and 1 three cycles
@@ -143,11 +144,27 @@ seventh.
 X stream
 --------
 
-The X stream broadcasts exactly the window hits of x layers 0 to 5, in hit
-address order, one a cycle. A layer's window hits are the hits of its read
-range whose x lies in its window, and they stand at consecutive addresses,
-because the layer is sorted by x. While a stream runs, two readers share
-the X bank's port, and the stream reader has priority.
+The X stream broadcasts exactly the window hits of the six x layers, one a
+cycle, layer by layer in the stream's layer order and in address order
+within a layer. A layer's window hits are the hits of its read range whose
+x lies in its window, and they stand at consecutive addresses, because the
+layer is sorted by x. While a stream runs, two readers share the X bank's
+port, and the stream reader has priority.
+
+The stream's layer order starts with x layer 0. The other five x layers
+follow by the length of their read ranges (the range's end address less
+its start address, 0 for an empty range), the longest first and the lower
+layer first among equal lengths. Layers with an empty read range have no
+place in the stream. The order is computed from the read ranges in the
+cycle in which the stream starts, six cycles after the accept, and kept with
+the stream until its end-of-stream beat. Each broadcast hit carries its x
+layer, so the lanes need no order, but the candidate slots see the votes in
+this order. Here and under Admission of seeds and Pipeline, "next",
+"ahead", "first" and "last" layer follow the stream's layer order, and a
+seed's last layer is the last one with a read range. A long read range holds many window hits, since at
+most four hits of a range lie on either side of its window hits (Sampled
+index). Its words of two window hits leave read cycles free, and the scout
+uses them to find the first window word of the shorter layers that follow.
 
 The stream reader covers one layer at a time, one word a read, from the
 word of the layer's first window hit, or from the start of its read range
@@ -162,9 +179,11 @@ of the word's data, so a word of two window hits takes two cycles. Leading
 words below the window are read back to back, and a word read just after
 the first word with a window hit is read again at its turn. Once the
 stream's data reaches the 2,048-unit region of x that holds the window's
-upper edge (``x[15:11]`` of the edge), a free read cycle reads the word after
-the stream's next one, so that the layer's end is known before the stream
-would read past it. A layer ends at the end of its read range or at its
+upper edge (``x[15:11]`` of the edge), a read cycle that neither reader
+needs reads the word after the stream's next one, so that the layer's end is
+known before the stream would read past it. The scout goes ahead of these
+peeks, since a window inside one such region would else give every free
+cycle to them. A layer ends at the end of its read range or at its
 first hit above the window.
 
 In the cycle in which the stream reader finds its layer finished, it reads
@@ -213,14 +232,29 @@ CNT_STREAM or CNT_READS.
 The scout reader uses the read cycles that the stream reader leaves free,
 from the stream's first read on. It reads the layers ahead of the stream from the start of their read
 ranges and notes, for each layer, the word of its first window hit or that
-the layer has none. It moves past a layer that it has found empty and stops
-at the seed's last layer with a read range.
+the layer has none. Once it has found a layer's first window hit, it also
+notes where the layer's window hits end, when it can tell with one more word
+at most: a first window hit in the even half of a word whose odd half lies
+above the window ends the layer at that odd half; a word that ends the read
+range ends the layer at the range end; otherwise the scout reads the next
+word, and the layer ends at its first half above the window or beyond the
+range, or stays open when both halves are window hits. It then moves to the
+next layer, or sooner when the stream reaches the layer that it is
+scouting. It moves past a layer that it has found empty and stops at the
+seed's last layer with a read range. When the stream changes to a layer
+whose end the scout noted, it ends the layer there and needs no read past
+its last window hit, and no peek. The notes are read only at the change: a
+note that comes later is not used, and the stream finds that layer's end
+itself. The stream skips a layer that the scout found without window hits,
+so a seed's last layer with a read range may end the stream before it is
+reached.
 
 The launch register takes at most one window hit a cycle. The second window
 hit of a word waits one cycle in a hold register. Non-window hits are never
-broadcast. When the stream starts, it keeps its own copy of the bounds, end
-address and number of its last layer with a read range, because the next
-seed's lookup rewrites the seed path's ranges while the stream finishes.
+broadcast. When the stream starts, it keeps its own copy of its layer order
+and of the bounds, end address and place of its last layer with a read
+range, because the next seed's lookup rewrites the seed path's ranges while
+the stream finishes.
 The end-of-stream beat leaves in the cycle in which the last layer's end is
 found, when no stream read is in flight and no window hit is launched or
 held in that cycle. A last layer that ends at its range end still has its
@@ -322,8 +356,8 @@ Seeds-in accepts a seed (or the end-of-event word) only when all of these
 hold:
 
 * the event's hits are loaded and every histogram that it uses is scrubbed;
-* no X stream runs, or the current one is in its last layer with at most
-  four window hits left to launch after this cycle (held, in flight or
+* no X stream runs, or the current one is in the last layer that it reads,
+  in its layer order, with at most four window hits left to launch after this cycle (held, in flight or
   unread before the layer's end, which is the range end or the first hit
   seen above the window), so that the next seed's first votes come after
   the lanes' neighbour reads;
@@ -378,25 +412,40 @@ stage, neighbour reads and report, and 1 for the record register.
 A stream's extra cycles are idle broadcast cycles. They come from a word
 with a single window hit at a layer's start or end, from a layer change whose
 first word is not yet known or is read only in the cycle in which the old
-layer's end shows, from a peek that the scout needed, from words of a read
-range below or above its window hits, and from leading words that neither
-the early reads nor the scout has read.
+layer's end shows, from reads past a layer's last window hit and peeks where
+the scout noted no end, and from leading words that neither the early reads
+nor the scout has read.
 
-The sampled index bounds the reads: a layer's read range holds at most two
-words below its first window word and at most two after its last, however
-many hits lie outside the window, and layer 0's two are read before the
-stream starts. A seed's extra cycles therefore do not grow with the hits
-outside its windows, but four extra reads a layer on one read port can still
-cost more than the table's seven spare cycles. Seeds whose window hits are
-spread over the six layers stay within 120 cycles. Seeds with several short
-layers (no, one or two window hits), each with hits around its window inside
-its read range, do not. Before the first window hit of a long last layer can
-launch, every word of the short layers' ranges must be read, one a cycle, and
-the short layers give too few broadcast cycles to hide them. For window hits
-of 2, 2, 2, 2, 2 and 38 over the x layers, with four hits below and two above
-each window, about 23 reads come before layer 5's first launch, so no read
-order gets such a seed out within 120 cycles (121 at the least), and this
-design takes 128. Requirement 1 is therefore not met for every seed.
+The sampled index bounds the reads outside the window hits: a layer's read
+range holds at most two words below its first window word and at most two
+after its last, however many hits lie outside the window, and layer 0's two
+are read before the stream starts. The layer order hides most of the other
+layers' extra reads. A layer whose window hits fill their words leaves about
+one free read cycle for every two hits, and the layers after layer 0 come
+longest first, so the scout reads the shorter layers ahead (at most four
+reads each: two below the window, the first window word and the word after
+it) while a long layer streams. A short layer whose start and end the scout
+has noted costs no more reads than its window words. What remains is the
+change from layer 0 to the second layer when layer 0 is too short to leave
+the scout a free cycle (up to three idle cycles), and about one cycle at each
+later change. Seeds with several short layers and one long one, which took
+up to 128 cycles in address order, now take 113 to 118. The slowest seeds
+have a layer 0 of one or two window hits with hits around them and the
+other hits spread over the five other layers, such as 2, 10, 6, 6, 18 and 6,
+which takes 120 cycles.
+
+These figures are measured, not a proven bound, and the worst leaves no
+cycle to spare. A cycle model of these rules found no seed above 120, with
+its worst at 120 (2, 10, 10, 13, 6 and 7 window hits over the x layers, four
+hits below and two above most windows), and a search of about 700,000 drawn
+seeds on the RTL, with hill climbs from the slowest, found none above 120.
+
+The figures count on both of layer 0's early reads. The admission rule
+leaves the old stream at most four halves to read, and an assertion in the
+stream checks at every seed that the early reads find the bank free. It has
+held in every bench run and search, and it failed on a copy that admits the
+next seed with twelve halves left. Without the early reads the slowest seeds
+would take up to two cycles more.
 
 The most hits that an event can hold below one seed's windows follow from
 the event's definition. The X bank holds at most 512 hits, so beside the
@@ -412,25 +461,29 @@ the first window word whatever the count, and the bench's full banks take
 113 cycles.
 
 The bench's seeds give these figures (the review run holds the W1, W2 and W3
-cases, the cases run S3 and its sweep):
+cases, the cases run S3 and its sweep; "top" places each layer's window hits
+in the 2,048-unit region of its window's upper edge):
 
 =========================================================== ===========
 Seeds with 48 window hits and 24 stereo reads                Cycles
 =========================================================== ===========
 S3 event and its sweep of 1,190 seeds                       113 to 118
 V3, and full banks with 464 hits below the windows          113
-W1: S3 windows with 0 to 6 hits below each window in its    113 to 118
+W1: S3 windows with 0 to 6 hits below each window in its    113 to 117
 first region (900 seeds)
-W3: window hits drawn over the six layers, 1 to 16 a layer, 113 to 120
-four hits read below each window
-W2: 4, 4, 4, 4, 16, 16                                      121
-W2: 0, 0, 0, 0, 0, 48, four hits read around each empty      123
+W3: window hits drawn over the six layers, 1 to 16 a layer, 113 to 119
+four hits read below each window, at the bottom or the top
+W2: 2, 2, 2, 2, 2, 38 and 38, 2, 2, 2, 2, 2 and              116 to 117
+2, 2, 38, 2, 2, 2, bottom or top
+W2: 1, 1, 1, 1, 1, 43 and 1, 1, 43, 1, 1, 1 and              113 to 116
+43, 1, 1, 1, 1, 1 and 1, 1, 1, 1, 5, 39
+W2: 3, 3, 3, 3, 3, 33, bottom or top                        116 to 117
+W2: 1, 1, 1, 1, 22, 22, bottom or top                       116 to 118
+W2: 4, 4, 4, 4, 16, 16 and 1, 15, 1, 15, 1, 15               115 to 116
+W2: 0, 0, 0, 0, 0, 48, four hits read around each empty      115
 window (x threshold 1)
-W2: 1, 15, 1, 15, 1, 15                                     117 to 118
-W2: 3, 3, 3, 3, 3, 33                                       123
-W2: 1, 1, 1, 1, 22, 22                                      123 to 126
-W2: 1, 1, 1, 1, 1, 43                                       125 to 128
-W2: 2, 2, 2, 2, 2, 38                                       128
+W2: 2, 10, 6, 6, 18, 6 and 2, 6, 18, 6, 6, 10, bottom or     118 to 120
+top
 =========================================================== ===========
 
 A hit's path from the X-bank read of its word to its vote write:
