@@ -382,10 +382,10 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 36;
+    localparam int SLOT_CASES = 37;
 
     function int slot_case_threshold(int which);
-      if (which >= 34) return 2;
+      if (which == 34 || which == 35) return 2;
       return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
@@ -529,6 +529,12 @@ package htf_tb_pkg;
           foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 1);
           slot_vote(position, hyp, 2, 21, 2);
           slot_track(position, hyp, 200, 3, 4);
+        end
+        // Bin 255 ties bin 0's slot and takes a slot of its own, the two not neighbours. Bin 0 votes in
+        // layer 0, which the stream reads first, so its slot is there when bin 255 votes.
+        36: begin
+          slot_vote(position, hyp, 0, 0);
+          slot_vote(position, hyp, 1, 255);
         end
       endcase
     endfunction

@@ -2018,6 +2018,14 @@ module htf_tb;
 
   // ---------------------------------------------------------------- three cases
 
+  // seeds and votes of the slot cases, gathered until an event is sent
+  bit [63:0] slot_seeds[$];
+  int        slot_number;
+  int        slot_position;
+
+  // slot cases of step (j), all at a threshold of 1
+  localparam int EDGE_SLOT_CASES[8] = '{3, 4, 5, 27, 28, 29, 30, 36};
+
   task automatic test_cases();
     int number;
     int first;
@@ -2437,6 +2445,22 @@ module htf_tb;
       edge_event(number, seeds, $sformatf("case (h) %s, variant %0d", full ? "48-hit seeds" : "single and empty layers", variant));
       number++;
     end
+
+    // (j) slots of bins 0 and 255, which are not neighbours
+    step("(j) slots of bins 0 and 255 in every lane, the two bins not neighbours");
+    slot_number = number;
+    slot_position = 0;
+    slot_seeds.delete();
+    stim.ev_clear();
+    slot_threshold(1);
+    foreach (EDGE_SLOT_CASES[k])
+      for (int lane = 0; lane < NHYP; lane++) begin
+        stim.slot_case(EDGE_SLOT_CASES[k], slot_take(EDGE_SLOT_CASES[k]), lane);
+        if (slot_position == 5) slot_flush();
+      end
+    slot_flush();
+    wait_idle(40000, "case (j)");
+    number = slot_number;
   endtask
 
   // send an event of steps (g) and (h), then compare the counters and log the 48-hit latencies
@@ -2572,10 +2596,6 @@ module htf_tb;
   endtask
 
   // ---------------------------------------------------------------- candidate slots
-
-  bit [63:0] slot_seeds[$];
-  int        slot_number;
-  int        slot_position;
 
   // send the votes and seeds gathered so far as one event
   task automatic slot_flush();
