@@ -66,7 +66,8 @@ package htf_tb_pkg;
   // top of the window
   // The 2, 10, 6, 6, 18, 6 and 2, 6, 18, 6, 6, 10 layouts, with a short layer 0 ahead of three
   // layers of equal length, take the most cycles of all the layouts tried, 120 a seed.
-  localparam int BOUND_SKEWS = 21;
+  // The cases run sends the last layout again, whose later layers each end in their first word.
+  localparam int BOUND_SKEWS = 22;
   localparam int BOUND_SKEW[BOUND_SKEWS][6] = '{
     '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{3, 3, 3, 3, 3, 33},
     '{1, 1, 1, 1, 22, 22}, '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15},
@@ -74,9 +75,10 @@ package htf_tb_pkg;
     '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{38, 2, 2, 2, 2, 2},
     '{43, 1, 1, 1, 1, 1}, '{2, 2, 38, 2, 2, 2}, '{1, 1, 43, 1, 1, 1},
     '{1, 1, 1, 1, 5, 39}, '{3, 3, 3, 3, 3, 33}, '{1, 1, 1, 1, 22, 22},
-    '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15}, '{2, 10, 6, 6, 18, 6}
+    '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15}, '{2, 10, 6, 6, 18, 6},
+    '{43, 1, 1, 1, 1, 1}
   };
-  localparam bit BOUND_TOP[BOUND_SKEWS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  localparam bit BOUND_TOP[BOUND_SKEWS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0};
 
   // events built layer by layer, and the configuration they are built for
   class htf_stimulus;

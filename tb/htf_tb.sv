@@ -551,6 +551,7 @@ module htf_tb;
       "W2 4 4 4 4 16 16 top":      return 116;
       "W2 1 15 1 15 1 15 top":     return 116;
       "W2 2 10 6 6 18 6 top":      return 120;
+      "W2 43 1 1 1 1 1":           return 113;
       default:                     return -1;
     endcase
   endfunction
@@ -2461,6 +2462,14 @@ module htf_tb;
     slot_flush();
     wait_idle(40000, "case (j)");
     number = slot_number;
+
+    // (k) one window hit in each layer after layer 0, so the scout finds each layer's end in its first word
+    step("(k) W2 seeds of 43 window hits in layer 0 and one in each later layer, the hit in an even half below a tail");
+    stop_run();
+    stim.wide_geometry();
+    start_run();
+    bound_events(number, BOUND_SKEWS - 1, 0, BOUND_EVENTS, skew_name(BOUND_SKEWS - 1));
+    number += BOUND_EVENTS;
   endtask
 
   // send an event of steps (g) and (h), then compare the counters and log the 48-hit latencies
