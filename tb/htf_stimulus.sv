@@ -66,7 +66,8 @@ package htf_tb_pkg;
   // top of the window
   // The 2, 10, 6, 6, 18, 6 and 2, 6, 18, 6, 6, 10 layouts, with a short layer 0 ahead of three
   // layers of equal length, take the most cycles of all the layouts tried, 120 a seed.
-  localparam int BOUND_SKEWS = 21;
+  // The cases run sends the last layout again, whose later layers each end in their first word.
+  localparam int BOUND_SKEWS = 22;
   localparam int BOUND_SKEW[BOUND_SKEWS][6] = '{
     '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{3, 3, 3, 3, 3, 33},
     '{1, 1, 1, 1, 22, 22}, '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15},
@@ -74,9 +75,10 @@ package htf_tb_pkg;
     '{2, 2, 2, 2, 2, 38}, '{1, 1, 1, 1, 1, 43}, '{38, 2, 2, 2, 2, 2},
     '{43, 1, 1, 1, 1, 1}, '{2, 2, 38, 2, 2, 2}, '{1, 1, 43, 1, 1, 1},
     '{1, 1, 1, 1, 5, 39}, '{3, 3, 3, 3, 3, 33}, '{1, 1, 1, 1, 22, 22},
-    '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15}, '{2, 10, 6, 6, 18, 6}
+    '{4, 4, 4, 4, 16, 16}, '{1, 15, 1, 15, 1, 15}, '{2, 10, 6, 6, 18, 6},
+    '{43, 1, 1, 1, 1, 1}
   };
-  localparam bit BOUND_TOP[BOUND_SKEWS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  localparam bit BOUND_TOP[BOUND_SKEWS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0};
 
   // events built layer by layer, and the configuration they are built for
   class htf_stimulus;
@@ -382,10 +384,10 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 36;
+    localparam int SLOT_CASES = 37;
 
     function int slot_case_threshold(int which);
-      if (which >= 34) return 2;
+      if (which == 34 || which == 35) return 2;
       return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
@@ -529,6 +531,12 @@ package htf_tb_pkg;
           foreach (slot_bins[i]) slot_track(position, hyp, slot_bins[i], 0, 1);
           slot_vote(position, hyp, 2, 21, 2);
           slot_track(position, hyp, 200, 3, 4);
+        end
+        // Bin 255 ties bin 0's slot and takes a slot of its own, the two not neighbours. Bin 0 votes in
+        // layer 0, which the stream reads first, so its slot is there when bin 255 votes.
+        36: begin
+          slot_vote(position, hyp, 0, 0);
+          slot_vote(position, hyp, 1, 255);
         end
       endcase
     endfunction

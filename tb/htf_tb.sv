@@ -551,6 +551,7 @@ module htf_tb;
       "W2 4 4 4 4 16 16 top":      return 116;
       "W2 1 15 1 15 1 15 top":     return 116;
       "W2 2 10 6 6 18 6 top":      return 120;
+      "W2 43 1 1 1 1 1":           return 113;
       default:                     return -1;
     endcase
   endfunction
@@ -2018,6 +2019,14 @@ module htf_tb;
 
   // ---------------------------------------------------------------- three cases
 
+  // seeds and votes of the slot cases, gathered until an event is sent
+  bit [63:0] slot_seeds[$];
+  int        slot_number;
+  int        slot_position;
+
+  // slot cases of step (j), all at a threshold of 1
+  localparam int EDGE_SLOT_CASES[8] = '{3, 4, 5, 27, 28, 29, 30, 36};
+
   task automatic test_cases();
     int number;
     int first;
@@ -2437,6 +2446,30 @@ module htf_tb;
       edge_event(number, seeds, $sformatf("case (h) %s, variant %0d", full ? "48-hit seeds" : "single and empty layers", variant));
       number++;
     end
+
+    // (j) slots of bins 0 and 255, which are not neighbours
+    step("(j) slots of bins 0 and 255 in every lane, the two bins not neighbours");
+    slot_number = number;
+    slot_position = 0;
+    slot_seeds.delete();
+    stim.ev_clear();
+    slot_threshold(1);
+    foreach (EDGE_SLOT_CASES[k])
+      for (int lane = 0; lane < NHYP; lane++) begin
+        stim.slot_case(EDGE_SLOT_CASES[k], slot_take(EDGE_SLOT_CASES[k]), lane);
+        if (slot_position == 5) slot_flush();
+      end
+    slot_flush();
+    wait_idle(40000, "case (j)");
+    number = slot_number;
+
+    // (k) one window hit in each layer after layer 0, so the scout finds each layer's end in its first word
+    step("(k) W2 seeds of 43 window hits in layer 0 and one in each later layer, the hit in an even half below a tail");
+    stop_run();
+    stim.wide_geometry();
+    start_run();
+    bound_events(number, BOUND_SKEWS - 1, 0, BOUND_EVENTS, skew_name(BOUND_SKEWS - 1));
+    number += BOUND_EVENTS;
   endtask
 
   // send an event of steps (g) and (h), then compare the counters and log the 48-hit latencies
@@ -2572,10 +2605,6 @@ module htf_tb;
   endtask
 
   // ---------------------------------------------------------------- candidate slots
-
-  bit [63:0] slot_seeds[$];
-  int        slot_number;
-  int        slot_position;
 
   // send the votes and seeds gathered so far as one event
   task automatic slot_flush();
