@@ -1829,8 +1829,14 @@ module htf_tb;
 
   // a W2 case named by its window hits a layer and their place in the window
   function automatic string skew_name(int skew);
-    return $sformatf("W2 %0d %0d %0d %0d %0d %0d%s", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
-                     BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5], BOUND_TOP[skew] ? " top" : "");
+    string name;
+    name = $sformatf("W2 %0d %0d %0d %0d %0d %0d", BOUND_SKEW[skew][0], BOUND_SKEW[skew][1], BOUND_SKEW[skew][2],
+                     BOUND_SKEW[skew][3], BOUND_SKEW[skew][4], BOUND_SKEW[skew][5]);
+
+    // Append the suffix in a statement of its own. Verilator types a ternary of two string literals
+    // as a 32-bit vector, so an empty branch printed with %s comes out as four spaces.
+    if (BOUND_TOP[skew]) name = {name, " top"};
+    return name;
   endfunction
 
   // Send the bound events of one skew (drawn layouts when skew is negative), check every layer's
