@@ -103,13 +103,28 @@ for {set round 0} {$round < 4} {incr round} {
   }]
   if {![llength $misses]} break
   foreach pin $misses {
-    set other [other_setup [get_pins $pin]]
+    set endpoint [get_pins -quiet $pin]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $pin]
+    }
+    set other [other_setup $endpoint]
     if {$other ne "" && $other < $setup_guard} {
       puts [format "eco: round %d, %s left, setup slack %.3f ns in func or mbist" $round $pin $other]
       lappend refused $pin
       continue
     }
-    set load [get_pins $pin]
+
+    # An output port is padded ahead of the buffer that drives it
+    set load $endpoint
+    if {[get_pins -quiet $pin] eq ""} {
+      set driver [get_pins -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"]
+      set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $load] != 1} {
+        puts "eco: round $round, $pin left, its driver has [llength $load] inputs"
+        lappend refused $pin
+        continue
+      }
+    }
     set net [[sta::sta_to_db_pin $load] getNet]
     set inst [[sta::sta_to_db_pin $load] getInst]
     lassign [$inst getLocation] x y
