@@ -31,6 +31,56 @@ lappend local_nets [[$apb_mux findITerm X] getNet]
 lappend local_nets [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [lmap net $local_nets {$net getName}] \
   -sink_clustering_size 8 -max_skew 0.15
+
+# Hold every clock driver to the fanout limit
+# The builder clusters the leaves by eight, but a tap can still drive more
+# branches than that. The branches beyond the first seven from the west go
+# behind one more buffer of the driver's kind, at their centre.
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer_cell [[[$driver getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $buffer_cell]} {
+    set buffer_cell sg13g2_buf_8
+  }
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+      }
+    }
+    if {[llength $loads] <= 8} break
+    set moved [lrange [lsort -real -index 0 $loads] 7 end]
+    set moved_iterms {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+      lassign $load x y iterm
+      lappend moved_iterms $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[sta::sta_to_db_pin $pin] in $moved_iterms} {
+        lappend pins $pin
+      }
+    }
+    set count [llength $moved]
+    if {[llength $pins] != $count} {
+      error "cts: found [llength $pins] of the $count loads of [$net getName] to move"
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+      -buffer_name clock_split_$split_index -net_name clock_split_$split_index
+    puts "cts: [llength $loads] loads of [$net getName], $count of them moved behind clock_split_$split_index"
+    incr split_index
+  }
+}
+detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
