@@ -220,6 +220,43 @@ detailed_route -output_drc $reports/5_route_drc.rpt \
   -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
 puts "route: $antennas antenna violations after the setup repair's route"
+
+# Repair the antennas that the detailed route left
+# A long wire from an input port can break the rule only once it is routed
+# in detail. The ports' nets are kept from other repairs, so they are opened
+# for this one, which puts a diode beside the gate, and kept again after it.
+# The router then wires the changes, and only the new diodes are legalized.
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set opened {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      $net setDoNotTouch 0
+      lappend opened $net
+    }
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  foreach net $opened {
+    $net setDoNotTouch 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement
+  detailed_route -output_drc $reports/5_route_drc.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set antennas [check_antennas -report_file $reports/5_route_antennas.rpt]
+  puts "route: $antennas antenna violations after antenna repair round $round"
+}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
