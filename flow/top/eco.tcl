@@ -161,11 +161,17 @@ foreach inst [$block getInsts] {
 }
 repair_design -cap_margin 12
 set removed [dict size $masters]
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name]} {
     incr removed -1
     if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  } elseif {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    # The repair sizes a new buffer for the global route's wire, and the
+    # detailed route can lengthen it: a size 1 buffer came out 2% over its
+    # capacitance limit at sign-off's slow corner, so new buffers start at 4.
+    $inst swapMaster $strong_buffer
   }
   lappend added $name
   puts "eco: load repair, $name now [[$inst getMaster] getName]"
