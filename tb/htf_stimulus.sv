@@ -384,10 +384,10 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 37;
+    localparam int SLOT_CASES = 38;
 
     function int slot_case_threshold(int which);
-      if (which == 34 || which == 35) return 2;
+      if (which == 34 || which == 35 || which == 37) return 2;
       return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
@@ -537,6 +537,18 @@ package htf_tb_pkg;
         36: begin
           slot_vote(position, hyp, 0, 0);
           slot_vote(position, hyp, 1, 255);
+        end
+        // With every slot taken, the stream's last vote takes slot 0 beside it while the best is in
+        // slot 3. The hit counts set the layer order 0 to 5, so that vote comes last, in layer 5.
+        37: begin
+          slot_track(position, hyp, 200, 0, 1);
+          slot_track(position, hyp, 230, 0, 1);
+          slot_vote(position, hyp, 0, 20);
+          slot_vote(position, hyp, 2, 20);
+          slot_track(position, hyp, 140, 1, 3, 2);
+          slot_vote(position, hyp, 4, 140);
+          slot_vote(position, hyp, 1, 201, 2);
+          slot_vote(position, hyp, 5, 201);
         end
       endcase
     endfunction
