@@ -384,10 +384,10 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 38;
+    localparam int SLOT_CASES = 39;
 
     function int slot_case_threshold(int which);
-      if (which == 34 || which == 35 || which == 37) return 2;
+      if (which == 34 || which == 35 || which >= 37) return 2;
       return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
@@ -549,6 +549,17 @@ package htf_tb_pkg;
           slot_vote(position, hyp, 4, 140);
           slot_vote(position, hyp, 1, 201, 2);
           slot_vote(position, hyp, 5, 201);
+        end
+        // A hidden fifth bin beats every slot but replaces only the lowest, so the best stays in
+        // slot 1. The hit counts set the layer order 0 to 5 and the slots fill as 100, 40, 160, 220.
+        38: begin
+          foreach (slot_bins[i]) slot_vote(position, hyp, 0, 40 + 60 * i);
+          slot_vote(position, hyp, 1, 100);
+          slot_vote(position, hyp, 1, 31, 2);
+          slot_vote(position, hyp, 2, 40);
+          slot_vote(position, hyp, 2, 160);
+          slot_vote(position, hyp, 3, 220);
+          slot_track(position, hyp, 30, 4, 5);
         end
       endcase
     endfunction
