@@ -384,10 +384,10 @@ package htf_tb_pkg;
     endfunction
 
     // directed slot cases, the thresholds they need in slot_case_threshold
-    localparam int SLOT_CASES = 39;
+    localparam int SLOT_CASES = 42;
 
     function int slot_case_threshold(int which);
-      if (which == 34 || which == 35 || which >= 37) return 2;
+      if (which == 34 || which == 35 || which == 37 || which == 38) return 2;
       return which < 19 || which >= 27 ? 1 : which < 25 ? 2 : 3;
     endfunction
 
@@ -560,6 +560,13 @@ package htf_tb_pkg;
           slot_vote(position, hyp, 2, 160);
           slot_vote(position, hyp, 3, 220);
           slot_track(position, hyp, 30, 4, 5);
+        end
+        // Case 36 again with bin 0 in slots 1 to 3, behind one to three bins of layer 0. With every
+        // slot taken, bin 255 ranks below them all and overflows.
+        39, 40, 41: begin
+          for (int k = 0; k < which - 38; k++) slot_vote(position, hyp, 0, 60 + 40 * k);
+          slot_vote(position, hyp, 1, 0);
+          slot_vote(position, hyp, 2, 255);
         end
       endcase
     endfunction

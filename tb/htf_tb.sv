@@ -2031,7 +2031,7 @@ module htf_tb;
   int        slot_position;
 
   // slot cases of step (j), all at a threshold of 1
-  localparam int EDGE_SLOT_CASES[8] = '{3, 4, 5, 27, 28, 29, 30, 36};
+  localparam int EDGE_SLOT_CASES[11] = '{3, 4, 5, 27, 28, 29, 30, 36, 39, 40, 41};
 
   task automatic test_cases();
     int number;
