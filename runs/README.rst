@@ -35,4 +35,6 @@ lead-seeds     244d655 top       bench, release 1.2 RTL  --      --      --     
 top-reset      0448d95 top       make signoff, no DRC    +0.619  0       +0.106  0        --    922,330 um2 of cells
 top-area-5     9035a47 top       synthesis, route        +0.090  0       +0.106  0        0     63,856 cells
 release-1.3    3a1bc63 both      PASS htf_part, OPEN top +0.143  0       +0.086  0        0     79,026 cells, 78%
+layer-order    39a925e top       bench, route, trial     +0.146  0       +0.090  0        --    82,646 cells
+release-1.4    bdd056c both      PASS htf_part, PASS top +0.136  0       +0.093  0        0     84,327 cells, 79%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -27,6 +27,13 @@ a2b4b90   assertion that the early reads always find the bank free
           window hits at the top of each window
 6b749bb   bench: every W case held to its worst, the 120-cycle layouts
 a963428   specification and the sixth design review (Y1 to Y8)
+8655061   bench: a slot case that kills a mutant of the slots' adjacency
+360a73a   bench: a W2 case that kills a mutant of the scout's end notes
+3fa19d0   bench: W2 case names that Verilator forms like the simulator
+8d9f54a   the hold ECO pads an output port ahead of its driver
+ea2f500   clock tree: every clock driver within the fanout limit
+462d3bb   route: antenna repair after the detailed route, on port nets too
+bdd056c   hold ECO: the load repair's new buffers start at size 4
 ========= ============================================================
 
 Bench figures
@@ -104,5 +111,16 @@ shift, and the ECO stopped on the kept scan enable net, hence commit
 39a925e. A trial sign-off of that layout without DRC passed every check it
 ran but two: the goal check, which found bench_max_seed_cycles met and asked
 for its pending row to be removed, and the levels check, which found the
-partition's report older than the changed stream. The release run
-(runs/release-1.4.rst) gives the figures of the final design.
+partition's report older than the changed stream.
+
+The final RTL's layout needed four more changes to the layout scripts,
+found by a first clean ``make signoff`` of commit 8d9f54a that was stopped
+in the top's sign-off: five candidate outputs came within the hold ECO's
+margin in shift, and the ECO looked them up as pins (8d9f54a); a tap of the
+clock trunk drove 11 branches against the fanout limit of 8 (ea2f500); five
+seed_data wires broke the antenna rule on Metal5 after the detailed route,
+on port nets that the repair passed over (462d3bb); and a size 1 buffer that
+the ECO's load repair added drove 306.5 fF against 300 at the slow corner
+(bdd056c). A partial sign-off of the layout with all four passed antenna,
+electrical, slack, corners, clocks, parasitics, placement and routing. The
+release run (runs/release-1.4.rst) gives the figures of the final design.

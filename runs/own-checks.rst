@@ -88,8 +88,8 @@ register's outputs, which was not kept, failed every run, for example::
 
 The bench itself passed its workload and review runs with that fault.
 
-Assertions and the partition comparison of release 1.3
-------------------------------------------------------
+Assertions and the partition comparison
+---------------------------------------
 
 Two assertions in the top's RTL back timing and admission rules that
 sign-off does not prove. The one beside the stream checks that a start beat
@@ -100,6 +100,13 @@ the top checks that no seed is in its first eight cycles during a hit load
 or in the two cycles after one, which the sampled index's two-cycle paths
 need; a copy of the sequencer that admits seeds while hits load failed it in
 the workload run. Neither copy was kept.
+
+A third assertion, added with the stream's layer order (commit a2b4b90),
+checks that the stream ahead never takes the X bank from layer 0's early
+reads, on which the latency figures count. It held in all twelve bench runs
+and in the searches of runs/layer-order.rst, and a copy of the stream that
+admits the next seed with twelve halves left failed it in the workload run,
+with record mismatches after it. The copy was not kept.
 
 ``make check-part-release`` compares the partition's rebuilt files with
 release 1.2's hashes (runs/release-1.2-partition.sha256). It passed on a
