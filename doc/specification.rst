@@ -637,6 +637,142 @@ the clock, and the lookup registers, which launch the top's longest paths,
 lost the time of a gate and a branch. The engines sit in ``htf_vote_hist``,
 which the partition shares.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells, so that a change of function found after
+tape-out can be made in the metal layers alone. The spares hold no function
+and change no unit or schedule. They stand in sites, each a cluster of the
+cells that one small fix of control logic takes.
+
+The fixes that the control logic of either level could need, and their
+cells, set the site's mix:
+
+=================================== ===============================================
+Fix                                 Cells
+=================================== ===============================================
+Sticky status bit                   a scan flop, OR2 to set it, AND2 to clear it
+Changed condition in a state        NAND2 or NOR2, NAND3 or NOR3, AOI21 or OAI21,
+machine or handshake                an inverter
+Register field of two bits          two scan flops, two MUX2 for the load enable,
+                                    AND3 for the address decode
+Extra term in a compare             XOR2 or XNOR2, and an AND3, OR3 or NOR3 to merge
+                                    it with the others
+New gated group                     a clock gate, OR2 for its enable, a size 4
+                                    buffer for its branch
+Wire longer than about 150 um       a size 4 buffer or inverter
+=================================== ===============================================
+
+A site takes the largest count of each cell over these fixes, and both
+polarities where a fix may need either. The flop is the kit's scan flop with
+reset (``sg13g2_sdfrbpq_1``), as the chains use, and the gate is the kit's
+latch-based gate with a test enable (``sg13g2_slgcp_1``), as the register
+gates use.
+
+============================= ================== ===== ========
+Kind                          Cell               Count Area um2
+============================= ================== ===== ========
+Scan flop with reset          sg13g2_sdfrbpq_1   2     127.01
+2:1 multiplexer               sg13g2_mux2_1      2     36.29
+NAND2, NAND3                  sg13g2_nand2_1/3_1 1, 1  16.33
+NOR2, NOR3                    sg13g2_nor2_1/3_1  1, 1  16.33
+AND2, AND3                    sg13g2_and2_1/3_1  1, 1  21.77
+OR2, OR3                      sg13g2_or2_1/3_1   1, 1  21.77
+AOI21, OAI21                  sg13g2_a21oi_1,    1, 1  18.14
+                              sg13g2_o21ai_1
+XOR2, XNOR2                   sg13g2_xor2_1,     1, 1  29.03
+                              sg13g2_xnor2_1
+Inverters, size 1 and 4       sg13g2_inv_1/4     2, 1  21.77
+Buffers, size 2 and 4         sg13g2_buf_2/4     1, 1  23.59
+Clock gate                    sg13g2_slgcp_1     1     30.84
+Tie low                       sg13g2_tielo       7     50.80
+Site                                             29    413.68
+============================= ================== ===== ========
+
+The 22 logic cells have 54 inputs. Every input is tied low through one of
+the site's own ties, eight inputs to a tie at most (the fanout limit), so
+that nothing floats and no tie serves two sites. Outputs stay open. The
+combinational cells and the ties are kept from the repairs. The flops are
+not, because the tree builder stops on a kept flop, but their clock and
+reset are tied, so no tree reaches them, and each holds 0 from its reset.
+The spare flops are on no scan chain, so the 16 chains keep their lengths
+and balance. Every spare's instance name holds ``spare``, as
+``spare_<site>_<kind>_<copy>``, and the ties' nets are
+``spare_<site>_low_<n>``.
+
+Reach
+~~~~~
+
+A metal fix wires a signal from its source to a spare and on to its load. A
+site within the reach R of both gives a wire of at most 2R. The plan gives
+that wire about 0.5 ns of the 8.695 ns cycle at the slow corner (6%), which
+a control path with a few nanoseconds of slack can afford. A weak spare gate
+(NOR2 of size 1) drives the site's size 4 buffer beside it in about 0.15 ns,
+and the buffer drives the wire. At the platform's wire parasitics
+(2.07 ohm/um and 0.173 fF/um), 700 um of wire and a pin load 0.126 pF, for
+which the slow Liberty gives the buffer 0.27 ns, and the wire's own RC adds
+0.09 ns. R is therefore 350 um (Manhattan), and every standard cell of
+either level must lie within it of a complete site.
+
+Places
+~~~~~~
+
+The sites are inserted after global placement and legalized with the rest
+of the cells, by the flow's spare step at each level, which finds its
+places by query:
+
+#. Each group of control registers gets a site at the middle of its cells.
+   At the top, where the count allows, more sites stand on a lattice of
+   half the reach over the middle half of each group's cells, where at
+   least ten of its cells lie within a quarter of the reach. The groups are
+   the register file, APB bridge, BIST controller, sequencer, stream,
+   stereo pass and output queue at the top, and each lane's histogram
+   control and peak extractor, the report and the march engine in the
+   partition.
+#. The rest of the level is covered greedily. Of the candidate places on
+   the rows (every tenth row, every 40 um), the one that reaches the most
+   20 um bins of cells not yet covered is taken, until every bin lies
+   within 85% of the reach of a site. The margin leaves room for the cells
+   that the repairs and the clock tree add or move.
+
+The partition and the top then hold the sites given in Floorplan, between 1%
+and 2% of each level's standard-cell area. ``make spares-part`` and ``make
+spares-top`` report each level's sites, their cells by kind, their share of
+the area and the largest distance from a standard cell to a complete site,
+and fail where a site is incomplete, an input is not tied by its own site
+or a cell lies beyond the reach.
+
+Using a site
+~~~~~~~~~~~~
+
+A metal-only change keeps every base layer: wells, implants, Activ,
+GatPoly and Cont stay as released, and so do the cells and their places,
+fill included. It may change Metal1 to Metal5 and Via1 to Via4 in the
+signal area. The power grids on TopMetal1 and TopMetal2 and the pins stay
+as they are. To use a spare input, cut its Metal1 or Metal2 stub from the
+site's tie net and wire it to the new signal. An output is wired from its
+pin.
+
+A spare flop joins a clock by a wire from its CLK pin to a leaf of the tree
+near it, or to the output of the site's clock gate, within the fanout limit
+of eight. Its reset is taken from the nearest leaf of the core reset's tree.
+To join a scan chain, the flop is wired between two flops of one chain:
+its SCD from the first flop's Q, its Q to the second flop's SCD, and its SCE
+to the nearest leaf of the scan_en tree. The chain then grows by one. A
+second flop goes onto another chain of the same partition or top segment,
+so that the chains stay within two flops of each other, and the scan
+segment files written by the stitch are changed to match, as the scan shift
+test reads them.
+
+Each metal-only change owes its own sign-off configuration with the same
+limits and a ``[frozen]`` table that starts from the released database and
+keeps its base layers, pins, pin order and outline, with the metal layers
+that it changes named. The RTL change stands as a patch that make applies to
+a copy of the released RTL, so that make still rebuilds the released
+database. The change has its own targets, and the spare report is run on
+its layout, where a used site is no longer complete and the reach is judged
+over the sites left.
+
 Floorplan
 ---------
 
@@ -671,7 +807,20 @@ clock gates, and 75,409 cells of 1,263,022 um2 placed after the ECO, by
 sign-off's figures. The strip's 2,150,935 um2 of rows hold 54.0% of their
 area in cells and the bands beside the outer partitions, 370,428 um2 of
 rows, 27.6%. With the partitions and macros counted as fixed, the top fills
-77.9% of the core's free area.
+77.9% of the core's free area. The strip's share is printed by ``make
+check-floorplan-top-routed`` on the final layout.
+
+The spare sites take between 1% and 2% of each level's standard-cell area.
+At release 1.5's sizes, about 267,000 um2 in the partition and 1,282,000 um2
+at the top, a site of 413.7 um2 allows 7 to 12 sites in the partition and
+31 to 61 at the top. Covering every cell within the reach takes about 8
+sites in the partition, whose macro column leaves two strips of rows
+beside it, and about 30 at the top, so the top has room for sites at half
+the pitch over its control logic and the partition has room for a site at
+the middle of each lane's control only. The partition's utilization rises
+by about 0.5 of a point with its spares and must stay within 51% to 53%.
+The check at global placement projects the cells without the spares, which
+are inserted after it, and the check on the routed partition counts them.
 
 .. image:: partition.png
    :width: 300
