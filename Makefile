@@ -1,6 +1,6 @@
 # Naivasha-HTF build
 
-.PHONY: all ci pictures check-floorplan-part check-floorplan-part-routed check-floorplan-top synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
+.PHONY: all ci pictures check-floorplan-part check-floorplan-part-routed check-floorplan-top check-floorplan-top-routed synth-part equiv-part equiv-gplace-part floorplan-part gplace-part place-part cts-part route-part gds-part views-part clean-part FORCE
 all: views-part
 
 BUILD      := build
@@ -50,7 +50,7 @@ $(PART_BUILD)/gplace.inputs: $(PART_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(PART_BUILD)/2_floorplan.odb $(PART_SDC) flow/common/corners.tcl flow/part/gplace.tcl flow/part/scan_stitch.tcl tools/tools.mk)
 
 $(PART_BUILD)/place.inputs: $(PART_BUILD)/3_1_gplace.odb FORCE
-	$(call stamp,$(PART_BUILD)/3_1_gplace.odb $(PART_SDC) flow/common/corners.tcl flow/part/place.tcl tools/tools.mk)
+	$(call stamp,$(PART_BUILD)/3_1_gplace.odb $(PART_SDC) flow/common/corners.tcl flow/part/place.tcl flow/part/spares.tcl flow/common/spares.tcl tools/tools.mk)
 
 $(PART_BUILD)/cts.inputs: $(PART_BUILD)/3_place.odb FORCE
 	$(call stamp,$(PART_BUILD)/3_place.odb $(PART_SDC) flow/common/corners.tcl flow/part/cts.tcl flow/part/stages.tcl tools/tools.mk)
@@ -88,6 +88,9 @@ check-floorplan-part-routed: $(PART_BUILD)/final.odb
 check-floorplan-top: $(TOP_CHECK_DB)
 	$(call check_floorplan,$(TOP_CHECK_DB),flow/top/place.tcl,$(BUILD)/top/logs/check_floorplan.log)
 
+check-floorplan-top-routed: $(TOP_FINAL_INPUT)
+	$(call check_floorplan,$(TOP_FINAL_DB),flow/top/place.tcl,$(BUILD)/top/logs/check_floorplan_routed.log)
+
 # Continuous integration
 # Every step runs even when an earlier one failed, so that one run shows all
 # failures. A step whose input is missing fails too.
@@ -119,31 +122,72 @@ ci:
 clean-part:
 	rm -rf $(PART_BUILD)
 
+# Spare sites of each level, on the final layouts
+define report_spares
+	@mkdir -p $(CHECK_BUILD)/logs
+	@echo "spares $(1): running, log in $(CHECK_BUILD)/logs/spares_$(1).log"
+	@SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_LEFS="$(3)" SPARE_OUT=$(CHECK_BUILD)/spares_$(1).rpt \
+	  $(OPENROAD) scripts/report_spares.tcl > $(CHECK_BUILD)/logs/spares_$(1).log 2>&1; status=$$?; \
+	  grep -h "^spares:" $(CHECK_BUILD)/logs/spares_$(1).log || tail -20 $(CHECK_BUILD)/logs/spares_$(1).log; \
+	  grep -q "^spares: $(1) PASS" $(CHECK_BUILD)/logs/spares_$(1).log && [ $$status -eq 0 ]
+endef
+
+.PHONY: spares-part spares-top
+spares-part: $(PART_BUILD)/final.odb
+	$(call report_spares,htf_part,$(PART_BUILD)/final.def,$(PART_LEFS))
+
+spares-top: $(TOP_FINAL_INPUT)
+	$(call report_spares,naivasha_htf,$(TOP_FINAL_DEF),$(TOP_LEFS))
+
 # TopMetal2 spacing of the top (TM2.bR)
 .PHONY: check-tm2-top
 check-tm2-top: $(TOP_BUILD)/eco.gds
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
 
-# Partition files against release 1.2
-# The top's changes since release 1.2 leave the partition alone, so its
-# rebuilt files must equal the release's, listed in runs/. The GDS and the
-# SPEF files record when they were written, so the GDS is compared with its
-# dates zeroed and the SPEF files without their DATE line.
+# Files of both levels against the release's
+# A clean build at the pinned thread count gives every file of both levels
+# back bit for bit, and runs/ holds the hashes of release 1.6's build. The
+# GDS and the SPEF files record when they were written, so the GDS is
+# compared with its dates zeroed and the SPEF files without their DATE line.
+# make release-hashes writes the hashes of the current build into
+# $(CHECK_BUILD), from where a release copies them into runs/.
 PART_HASHED := $(PART_NETLIST) $(PART_BUILD)/final.def $(PART_VIEWS) \
   $(foreach corner,slow typ fast,$(PART_BUILD)/views/htf_part_$(corner).lib) \
   $(PART_FINAL_V) $(foreach corner,slow typ fast,$(CHECK_BUILD)/htf_part_final_$(corner).spef)
-PART_RELEASE_HASHES := runs/release-1.2-partition.sha256
+PART_HASHED_GDS := $(PART_GDS)
+TOP_HASHED := $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_FINAL_V) \
+  $(foreach corner,slow typ fast,$(CHECK_BUILD)/naivasha_htf_final_$(corner).spef)
+TOP_HASHED_GDS := $(TOP_BUILD)/eco.gds
+PART_RELEASE_HASHES := runs/release-1.6-partition.sha256
+TOP_RELEASE_HASHES := runs/release-1.6-top.sha256
 
-.PHONY: check-part-release
-check-part-release: $(PART_HASHED) $(PART_GDS)
+define hash_files
 	@mkdir -p $(CHECK_BUILD)
-	@cd $(BUILD) && for file in $(patsubst $(BUILD)/%,%,$(PART_HASHED)); do \
+	@cd $(BUILD) && for file in $(patsubst $(BUILD)/%,%,$(2)); do \
 	  sed '/^\*DATE /d' $$file | sha256sum | sed "s|-$$|$$file|"; \
-	done > $(abspath $(CHECK_BUILD))/partition.sha256
-	@cd $(BUILD) && python3 $(abspath scripts/gds_hash.py) $(patsubst $(BUILD)/%,%,$(PART_GDS)) | sed 's/  (.*//' >> $(abspath $(CHECK_BUILD))/partition.sha256
-	@if grep -v '^#' $(PART_RELEASE_HASHES) | diff - $(CHECK_BUILD)/partition.sha256; then \
-	  echo "partition: all $$(wc -l < $(CHECK_BUILD)/partition.sha256) files equal release 1.2's"; \
-	else echo "partition: FAIL, files differ from release 1.2's"; exit 1; fi
+	done > $(abspath $(CHECK_BUILD))/$(1).sha256
+	@cd $(BUILD) && python3 $(abspath scripts/gds_hash.py) $(patsubst $(BUILD)/%,%,$(3)) | sed 's/  (.*//' >> $(abspath $(CHECK_BUILD))/$(1).sha256
+endef
+
+define compare_hashes
+	@if grep -v '^#' $(2) | diff - $(CHECK_BUILD)/$(1).sha256; then \
+	  echo "$(1): all $$(wc -l < $(CHECK_BUILD)/$(1).sha256) files equal release 1.6's"; \
+	else echo "$(1): FAIL, files differ from release 1.6's"; exit 1; fi
+endef
+
+.PHONY: check-part-release check-top-release release-hashes
+check-part-release: $(PART_HASHED) $(PART_HASHED_GDS)
+	$(call hash_files,partition,$(PART_HASHED),$(PART_HASHED_GDS))
+	$(call compare_hashes,partition,$(PART_RELEASE_HASHES))
+
+check-top-release: $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
+	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
+	$(call compare_hashes,top,$(TOP_RELEASE_HASHES))
+
+release-hashes: $(PART_HASHED) $(PART_HASHED_GDS) $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
+	$(call hash_files,partition,$(PART_HASHED),$(PART_HASHED_GDS))
+	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
+	@cat $(CHECK_BUILD)/partition.sha256 $(CHECK_BUILD)/top.sha256
 
 # Layout pictures of both levels
 # The top shows the partitions with their own macros and pins, read from the

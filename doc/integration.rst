@@ -126,6 +126,23 @@ each ``m``, the instance, kind and ports. ``bist_fail`` stays high from the
 first miscompare until the next start. A run takes 5,133 core cycles by
 BIST_CYCLES once the core has drained.
 
+Spare cells
+-----------
+
+From release 1.6 both levels carry spare cells for metal-only changes. The
+flat netlist, the GDS and the DEF of each level hold them. They carry no
+function: every spare input is tied low through a tie cell of its own site,
+their outputs are open, and the spare flops have their clock and reset tied
+and are on no scan chain. You can recognize them by name: every spare
+instance is ``spare_<site>_<kind>_<copy>``, and its ties' nets are
+``spare_<site>_low_<n>``, so a pattern of ``*spare*`` finds them in either
+level (in the flat netlist under ``u_part0`` to ``u_part3`` for the
+partitions). Keep them when you compare netlists, count cells or run
+checks that flag constant outputs or unread cells. Each site holds 29 cells
+of 413.7 um2, and the Naivasha-HTF specification (section Spare cells and
+metal-only changes) gives their mix, their places and how a metal-only
+change uses them.
+
 What is open
 ------------
 

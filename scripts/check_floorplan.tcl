@@ -92,10 +92,25 @@ proc bus_bits {name width} {
   return $bits
 }
 
+# Count the spare flops on a chain
+# A spare flop keeps its scan input tied, so that no chain passes it.
+proc chained_spares {flops} {
+  set chained 0
+  foreach inst $flops {
+    set net [[$inst findITerm SCD] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      incr chained
+    }
+  }
+  return $chained
+}
+
 # Collect the macros and the scan flops
 set cells_area 0.0
 set macros {}
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
@@ -107,7 +122,11 @@ foreach inst [$block getInsts] {
     set cells_area [expr {$cells_area + $area}]
   }
   if {[$inst findITerm SCD] ne "NULL"} {
-    incr scan_flops
+    if {[string match *spare* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
+      incr scan_flops
+    }
   }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -187,6 +206,7 @@ if {$level eq "htf_part"} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   judge [expr {$spread <= 2}] "segments differ by $spread flops, at most 2"
   judge [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a segment"
+  judge [expr {[chained_spares $spare_flops] == 0}] "[chained_spares $spare_flops] of [llength $spare_flops] spare flops off a tie"
   judge [expr {[$block findBTerm "scan_in\[4\]"] eq "NULL"}] "4 segments"
   set signal_top Metal5
   set supply_top TopMetal1
@@ -334,6 +354,46 @@ if {$level eq "htf_part"} {
   judge [expr {$spread <= 2}] "top segments differ by $spread flops, at most 2"
   judge [expr {[$block findBTerm "scan_in\[16\]"] eq "NULL"}] "16 chains"
   judge [expr {$chained == $scan_flops}] "$chained of $scan_flops top scan flops on a chain"
+  judge [expr {[chained_spares $spare_flops] == 0}] "[chained_spares $spare_flops] of [llength $spare_flops] spare flops off a tie"
+
+  # Measure the strip's fill
+  # The strip is the rows under the partition row, and the bands are the rows
+  # beside it. Fill and decap cells do not count.
+  puts "top strip"
+  set row_bottom [[lindex $partitions 0] getBBox]
+  set row_bottom [$row_bottom yMin]
+  set strip_rows 0.0
+  set band_rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+    if {[$box yMax] <= $row_bottom} {
+      set strip_rows [expr {$strip_rows + $area}]
+    } else {
+      set band_rows [expr {$band_rows + $area}]
+    }
+  }
+  set strip_cells 0.0
+  set band_cells 0.0
+  set strip_spares 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[[$inst getBBox] yMax] <= $row_bottom} {
+      set strip_cells [expr {$strip_cells + $area}]
+      if {[string match *spare* [$inst getName]]} {
+        set strip_spares [expr {$strip_spares + $area}]
+      }
+    } else {
+      set band_cells [expr {$band_cells + $area}]
+    }
+  }
+  puts [format "  note  strip rows %.0f um2 hold %.1f%% of their area in cells, %.1f%% without the spares" \
+    $strip_rows [expr {100.0 * $strip_cells / $strip_rows}] [expr {100.0 * ($strip_cells - $strip_spares) / $strip_rows}]]
+  puts [format "  note  band rows %.0f um2 beside the partitions hold %.1f%% of their area in cells" \
+    $band_rows [expr {100.0 * $band_cells / $band_rows}]]
   set signal_top Metal5
   set supply_top TopMetal2
 }

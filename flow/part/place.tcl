@@ -9,6 +9,11 @@ source $flow/../common/corners.tcl
 read_sdc $::env(PART_SDC)
 set_routing_layers -signal Metal2-Metal5
 
+# Insert the spare sites
+# They stand among the globally placed cells until detailed placement
+# legalizes them with the rest.
+source $flow/spares.tcl
+
 # Buffer the ports
 # The test and BIST inputs are held by case analysis in this mode, so the
 # port buffering passes them over and they get their buffer one by one.
@@ -27,6 +32,7 @@ repair_design -case_ports
 # Repair setup
 repair_timing -setup
 detailed_placement
+spare_hold_places
 
 # Pad the macro inputs for hold
 # Every address, data and enable pin of the lane macros, functional and

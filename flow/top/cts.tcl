@@ -120,7 +120,7 @@ set branch_buffers 0
 set branch_cells {}
 set large_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match *spare* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {[lsearch -exact [lmap branch $gate_branches {lindex $branch 1}] $inst] >= 0} {
     lappend large_gates $net

@@ -106,6 +106,11 @@ global_placement -timing_driven -density 0.6
 source $flow/scan_stitch.tcl
 global_placement -incremental -density 0.6
 
+# Insert the spare sites
+# They stand among the globally placed cells until detailed placement
+# legalizes them with the rest, and they stay off the scan chains.
+source $flow/spares.tcl
+
 # Build the reset trees
 # The tree builder takes the resets as it takes clocks: balanced, with at most
 # eight sinks a leaf, as the fanout limit asks. Leaves aim at a slew of 0.2 ns
@@ -190,6 +195,7 @@ repair_design -case_ports
 # Repair setup
 repair_timing -setup
 detailed_placement
+spare_hold_places
 
 # Pad the SRAM inputs for hold
 # Every address, data and enable pin of the top's macros, functional and
