@@ -96,7 +96,7 @@ proc repair_hold {setup_margin} {
 # The repairs may take out a port buffer or hang loads on the port's net.
 # Each input but the clock then gets one buffer again, and the buffers and
 # port nets are kept from later repairs. Antenna diodes on a port's net do
-# not count as loads.
+# not count as loads, and an input that nothing reads gets no buffer.
 proc buffer_input_ports {} {
   set block [ord::get_db_block]
   set inserted 0
@@ -111,6 +111,7 @@ proc buffer_input_ports {} {
       if {[$master getType] eq "CORE_ANTENNACELL"} continue
       lappend loads $iterm
     }
+    if {![llength $loads]} continue
     set buffer ""
     if {[llength $loads] == 1} {
       set inst [[lindex $loads 0] getInst]

@@ -30,7 +30,9 @@ close $channel
 # antenna rule in the GDS while the check here passes. Each partition input
 # gets a diode beside its pin, and each top gate that a partition output
 # drives gets one beside it. The reset trees' nets are kept from repair, and
-# take their diodes all the same.
+# take their diodes all the same. A tied input's net is kept too, because the
+# repair gives a tie cell with a second load a tie of its own, and the first
+# tie would then drive the diode alone.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set micron [$block getDbUnitsPerMicron]
@@ -46,6 +48,7 @@ proc add_diode {name net x y} {
 }
 set input_diodes 0
 set gate_diodes 0
+set kept_ties 0
 foreach part {u_part0 u_part1 u_part2 u_part3} {
   set inst [$block findInst $part]
   set row_bottom [[$inst getBBox] yMin]
@@ -57,6 +60,11 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
       set x [lindex [$iterm getAvgXY] 1]
       add_diode ${part}_${pin}_diode $net $x [expr {$row_bottom - round(4 * $micron)}]
       incr input_diodes
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr kept_ties
+      }
       continue
     }
     set index 0
@@ -70,7 +78,7 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     }
   }
 }
-puts "route: $input_diodes diodes at partition inputs, $gate_diodes at gates that partitions drive"
+puts "route: $input_diodes diodes at partition inputs, $gate_diodes at gates that partitions drive, $kept_ties tied inputs kept"
 global_connect
 detailed_placement
 check_placement
