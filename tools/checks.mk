@@ -278,8 +278,12 @@ signoff:
 	$(call signoff_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
 	$(call signoff_step,partition utilization as routed,$(MAKE) --no-print-directory check-floorplan-part-routed)
 	$(call signoff_step,top floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-top)
+	$(call signoff_step,top floorplan and scan check as routed,$(MAKE) --no-print-directory check-floorplan-top-routed)
+	$(call signoff_step,partition spare sites,$(MAKE) --no-print-directory spares-part)
+	$(call signoff_step,top spare sites,$(MAKE) --no-print-directory spares-top)
 	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
-	$(call signoff_step,partition equal to release 1.2,$(MAKE) --no-print-directory check-part-release)
+	$(call signoff_step,partition equal to release 1.6,$(MAKE) --no-print-directory check-part-release)
+	$(call signoff_step,top equal to release 1.6,$(MAKE) --no-print-directory check-top-release)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
 

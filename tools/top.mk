@@ -51,7 +51,7 @@ $(TOP_BUILD)/pdn.inputs: $(TOP_BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW) flow/top/pdn.tcl)
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_2_pdn.odb FORCE
-	$(call stamp,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/part/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/reset_tree.tcl flow/top/place.tcl)
+	$(call stamp,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_FLOW) flow/part/scan_swap.tcl flow/top/scan_stitch.tcl flow/top/reset_tree.tcl flow/top/place.tcl flow/top/spares.tcl flow/common/spares.tcl)
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
 	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_LATE_FLOW) flow/top/rails.tcl flow/top/clock_trunk.tcl flow/top/cts.tcl)
