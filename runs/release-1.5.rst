@@ -11,19 +11,19 @@ Baseline: release 1.4
 ---------------------
 
 Every figure in this section is of release 1.4 (commit bdd056c), from the
-build of the release-1.4 run record under /var/cache/naivasha-htf/rel4build.
+clean build of that commit, in build/ of its own checkout.
 The tables were printed by scripts/top_breakdown.py from the top's
 synthesis netlist, its final DEF, the LEFs, and sign-off's per-instance
 power of the final layout at workload activity and the typical corner::
 
     python3 scripts/top_breakdown.py \
-      --synth /var/cache/naivasha-htf/rel4build/top/synth/naivasha_htf.v \
-      --layout /var/cache/naivasha-htf/rel4build/top/7_eco.def \
-      --lef /opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-        /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-        /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
-        /var/cache/naivasha-htf/rel4build/part/views/htf_part.lef \
-      --power /var/cache/naivasha-htf/rel4build/signoff/naivasha_htf/power/instances.tsv
+      --synth build/top/synth/naivasha_htf.v \
+      --layout build/top/7_eco.def \
+      --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+        $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+        build/part/views/htf_part.lef \
+      --power build/signoff/naivasha_htf/power/instances.tsv
 
 It takes about 11 seconds. A later build's files go in the same way, and
 the final Verilog netlist in place of the DEF gives the same tables. It stops with an error on any line that it cannot read and on
