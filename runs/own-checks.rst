@@ -163,10 +163,45 @@ and in the searches of runs/layer-order.rst, and a copy of the stream that
 admits the next seed with twelve halves left failed it in the workload run,
 with record mismatches after it. The copy was not kept.
 
-``make check-part-release`` compares the partition's rebuilt files with
-release 1.2's hashes (runs/release-1.2-partition.sha256). It passed on a
+Until release 1.6, ``make check-part-release`` compared the partition's
+rebuilt files with release 1.2's hashes (runs/release-1.2-partition.sha256). It passed on a
 copy of release 1.2's build and on release 1.3's, and failed when one
 reference line was changed. scripts/gds_hash.py, which hashes a GDS with
 its dates zeroed, gave the same hash for three builds of release 1.2's
 partition, another for a copy with one coordinate changed, and failed on a
 truncated file.
+
+Spare sites and the release hashes
+----------------------------------
+
+``make spares-part`` and ``make spares-top`` run scripts/report_spares.tcl
+on each level's final DEF. On a trial build of the scripts that commit
+07739a7 holds it passed at both levels: the partition held 11 complete sites, 4,550.5 um2 or 1.68% of its
+standard cells, with the farthest cell 271.6 um from a complete site, and
+the top 44, 18,202.1 um2 or 1.40%, with 281.2 um, against a reach of 350 um.
+The report was then run on copies of the partition's final DEF, each
+written by an OpenROAD session that read the DEF, planted one fault and
+wrote it again:
+
+=============================================== ==========================================================
+Fault in the copy                               Message
+=============================================== ==========================================================
+``spare_3_nand2_0`` taken out                   site 3 incomplete: 0 of 1 nand2
+input A of ``spare_3_xor_0`` disconnected       site 3 incomplete: spare_3_xor_0/A floats
+sites 0, 2 and 9 taken out                      farthest cell 588.2 um from a complete site, a cell lies
+                                                beyond the reach
+a DEF that does not exist                       missing input
+=============================================== ==========================================================
+
+Each of these exited 1 with ``spares: htf_part FAIL``. Taking out site 5
+alone left every cell within 271.1 um of another site, and the report
+passed, as it should. The session that planted the faults is not part of
+the project.
+
+``make check-part-release`` and ``make check-top-release`` compare the
+rebuilt files of each level with release 1.6's hashes in runs/ (11 files of
+the partition, 7 of the top: synthesis netlist, final DEF, final netlist,
+SPEF at three corners and GDS). Both passed on the trial build above
+against the hashes of a clean build of commit 437aff5, and the top's
+failed, naming the synthesis netlist, when the first digit of its hash in
+a copy of the reference was changed.
