@@ -263,16 +263,21 @@ proc spare_choose_sites {block groups group_lattice} {
   }
 
   # Cover the rest, the candidate that reaches most first
+  # A candidate within a quarter of the reach of a site is passed over while
+  # another one still reaches a cell not yet covered.
   while {$uncovered > 0} {
     set best -1
-    set best_gain 0
-    set index 0
-    foreach value $gain {
-      if {$value > $best_gain} {
-        set best $index
-        set best_gain $value
+    foreach spacing [list [expr {$reach / 4}] 0] {
+      set best_gain 0
+      set index 0
+      foreach value $gain {
+        if {$value > $best_gain && ($spacing == 0 || [spare_distance $sites {*}[lindex $candidates $index]] >= $spacing)} {
+          set best $index
+          set best_gain $value
+        }
+        incr index
       }
-      incr index
+      if {$best >= 0} break
     }
     if {$best < 0} {
       break
