@@ -38,6 +38,7 @@ STYLES = {
     "sram_2p": ("#c2a5de", "#4a148c", 2),
     "pin_input": ("#d62728", "#d62728", 0),
     "pin_output": ("#111111", "#111111", 0),
+    "spare": ("#e6007e", "#7a0043", 1),
     "block_label": ("#1b5e20", "#1b5e20", 0),
     "label": ("#202020", "#202020", 0),
 }
@@ -48,6 +49,7 @@ LEGEND_NAMES = {
     "block": "partition htf_part",
     "pin_input": "input pin",
     "pin_output": "output pin",
+    "spare": "spare site",
 }
 
 
@@ -203,6 +205,7 @@ def main():
     # Sort components into macros and the cells that count for density
     macros = []
     cells = []
+    spare_sites = {}
     for instance, macro, x, y, orient in design["components"]:
         place, box = place_macro(macro, orient, x, y)
         cell_class = lef_macros[macro]["class"]
@@ -210,6 +213,9 @@ def main():
             macros.append((instance, macro, place, box))
         elif cell_class.startswith("CORE") and cell_class != "CORE SPACER":
             cells.append(box)
+        site = re.match(r"spare_(\d+)_", instance)
+        if site:
+            spare_sites.setdefault(site.group(1), []).append(box.center())
 
     # Bin the cell area into squares a whole number of rows high
     pixel = die.width() / arguments.width
@@ -272,6 +278,24 @@ def main():
         for direction, shape in inner[macro]["pins"]:
             marker = pin_tick(place * shape, box, tick // 2, least)
             top.shapes(layers["pin_output" if direction == "OUTPUT" else "pin_input"]).insert(marker)
+        inner_sites = {}
+        for inner_instance, inner_macro, x, y, orient in inner[macro]["components"]:
+            site = re.match(r"spare_(\d+)_", inner_instance)
+            if site:
+                inner_box = place * place_macro(inner_macro, orient, x, y)[1]
+                inner_sites.setdefault(site.group(1), []).append(inner_box.center())
+        for number, centres in inner_sites.items():
+            spare_sites[f"{instance}/{number}"] = centres
+
+    # Mark the spare sites at the centres of their cells
+    marker = round(5 * pixel)
+    for centres in spare_sites.values():
+        centre_x = sum(point.x for point in centres) // len(centres)
+        centre_y = sum(point.y for point in centres) // len(centres)
+        top.shapes(layers["spare"]).insert(db.Box(centre_x - marker, centre_y - marker, centre_x + marker, centre_y + marker))
+    if spare_sites:
+        kinds.add("spare")
+    print(f"picture: {len(spare_sites)} spare sites marked")
 
     # Draw the design's own pins
     for direction, shape in design["pins"]:
