@@ -204,4 +204,6 @@ the partition, 7 of the top: synthesis netlist, final DEF, final netlist,
 SPEF at three corners and GDS). Both passed on the trial build above
 against the hashes of a clean build of commit 437aff5, and the top's
 failed, naming the synthesis netlist, when the first digit of its hash in
-a copy of the reference was changed.
+a copy of the reference was changed. The reference was written again from
+a build of commit e57d52b's scripts after the greedy cover was changed to keep
+sites apart, which moved one partition site and gave the top 47 sites.
