@@ -733,7 +733,14 @@ places by query:
    the rows (every tenth row, every 40 um), the one that reaches the most
    20 um bins of cells not yet covered is taken, until every bin lies
    within 85% of the reach of a site. The margin leaves room for the cells
-   that the repairs and the clock tree add or move.
+   that the repairs and the clock tree add or move. A candidate within a
+   quarter of the reach of a site is passed over while another still
+   reaches a cell not yet covered.
+
+Once detailed placement has legalized them, the spare cells are held in
+place, because the later repairs move cells off sagging rails and along late
+paths, and a site whose cells drift apart no longer gives its reach. The
+report holds every cell of a site within 50 um of the site's centre.
 
 The partition and the top then hold the sites given in Floorplan, between 1%
 and 2% of each level's standard-cell area. ``make spares-part`` and ``make
@@ -819,6 +826,11 @@ beside it, and about 30 at the top, so the top has room for sites at half
 the pitch over its control logic and the partition has room for a site at
 the middle of each lane's control only. The partition's utilization rises
 by about 0.5 of a point with its spares and must stay within 51% to 53%.
+With the spares in place the tree builder clustered the partition's flops
+differently and the repairs after it spent about 3,000 um2 more than in
+release 1.5, which put the routed partition at 53.07%, so the partition now
+gives slack beyond the target back for area during its repairs, as the top
+does.
 The check at global placement projects the cells without the spares, which
 are inserted after it, and the check on the routed partition counts them.
 

@@ -14,6 +14,12 @@ set_routing_layers -signal Metal2-Metal5
 # legalizes them with the rest.
 source $flow/spares.tcl
 
+# Give slack beyond the target back for area
+# The partition closes with half a nanosecond in hand, and without this the
+# repairs after the tree spent about 3,000 um2 more on the layout with the
+# spare sites than on release 1.5's, which put the utilization over 53%.
+set_opt_config -spend_slack 1
+
 # Buffer the ports
 # The test and BIST inputs are held by case analysis in this mode, so the
 # port buffering passes them over and they get their buffer one by one.
