@@ -206,4 +206,7 @@ against the hashes of a clean build of commit 437aff5, and the top's
 failed, naming the synthesis netlist, when the first digit of its hash in
 a copy of the reference was changed. The reference was written again from
 a build of commit e57d52b's scripts after the greedy cover was changed to keep
-sites apart, which moved one partition site and gave the top 47 sites.
+sites apart, which moved one partition site and gave the top 47 sites,
+and once more from a clean build of commit e5c265a, whose partition gives
+slack back for area. An incremental build of the same scripts gave the same
+18 hashes.
