@@ -110,8 +110,8 @@ Hold ``scan_mode`` high for the whole test and use ``scan_en`` to shift. In
 ``scan_mode`` the APB side runs from ``clk``, the reset synchronizers are
 bypassed, the register clock gates are open while ``scan_en`` is high, and no
 SRAM is clocked, so shift and capture both run on ``clk`` at up to 25 MHz. In
-the final netlists of release 1.5 each chain holds 1,091 or 1,092 flops, 521 of
-them in the partition's segment.
+the final netlists of release 1.6 each chain holds 1,091 or 1,092 flops, 521 of
+them in the partition's segment. The spare flops are on no chain.
 
 Memory BIST
 -----------

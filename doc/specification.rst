@@ -834,6 +834,13 @@ does.
 The check at global placement projects the cells without the spares, which
 are inserted after it, and the check on the routed partition counts them.
 
+In release 1.6 (runs/release-1.6.rst, commit 6a9ff68) the partition holds
+11 sites, 4,550.5 um2 or 1.66% of its standard-cell area, with every cell
+within 272.5 um of a site, and routes at 52.88%. The top holds 44 sites, 14
+of them over its control logic, 18,202.1 um2 or 1.41%, with every cell
+within 280.4 um. The top's strip then holds 55.2% of its rows' area in
+cells (54.5% without the spares) and the bands 28.7%.
+
 .. image:: partition.png
    :width: 300
 

@@ -44,4 +44,7 @@ tree-13        4574b70 top       routed, ECO             +0.134  0       +0.046 
 scan-15        b715628 top       routed, ECO             +0.021  0       +0.081  0        --    1,247,458 um2
 spend-c        6ac1099 top       routed, ECO             +0.239  0       +0.078  0        --    1,245,636 um2
 release-1.5    b273672 both      PASS htf_part, PASS top +0.219  0       +0.106  0        0     1,263,022 um2, 78%
+spares-trial   07739a7 both      sign-off, record aside  +0.309  0       +0.091  0        0     1,303,313 um2, 44 sites
+release-1.6a   600c4fb both      PASS both, util. miss   +0.228  0       +0.102  0        0     1,284,942 um2, 53.07%
+release-1.6    6a9ff68 both      PASS htf_part, PASS top +0.273  0       +0.098  0        0     1,294,148 um2, 78%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
