@@ -320,3 +320,29 @@ zero to four hits below and up to three read above, seeds alone and back to
 back, and x thresholds 1 to 4; the worst layouts they found are bench cases
 (W2, W3), and the assertion at every start beat and the one on the early
 reads held in all of them.
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (two sticky overflow bits in STATUS, made in the metal
+layers of release 1.6's top) was reviewed in the same way before its scripts
+were written.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+R15   serious  a spare flop clocked from a leaf of the      each flop takes an ungated leaf of the core  overflow (lone record),
+               output queue's head gate misses a lone       clock with room, shared with its chain       scan shift through both
+               flagged record: the head loads at t-1 and    neighbours, and no leaf, reset or scan_en    grown chains, the ECO's
+               take is 0 at t, so no edge comes; a macro    net that it joins exceeds eight loads        edit log
+               gate's leaf stops in scan_mode, and a full
+               leaf of eight would exceed the fanout limit
+R16   serious  the new bits ORed in at the D pin of         the read enters through a spare AND2 (or a   the ECO's timing per mode
+               acc_rdata[5] or [6] meet the read path's     MUX2) on the read mux's leg with the most    and corner with the new
+               deep legs, about -0.1 ns; after acc_rdata    slack, before acc_rdata, and loads only      paths named, crossings
+               a clk flop would reach a pclk capture        nets with 0.3 ns of slack                    of the ECO's sign-off
+               unsynchronized
+R17   moderate a chain already at the top of the two-flop   each flop joins one of the shortest chains   the floorplan and scan
+               spread would grow to three                   (570 flops) within reach, and the two flops  check on the ECO's layout
+                                                            go to two chains
+===== ======== ============================================ ============================================ ==========================

@@ -163,6 +163,15 @@ core reset during a transfer on   the word is not taken; the bus drops words
 hits-in or seeds-in               up to its next end-of-event word
 core reset with a record in the   the record is lost, and cand_valid falls at
 queue                             once
+set and clear of a sticky STATUS  the bit is set: a record or event that sets
+bit in one cycle                  it wins over the write of 1 that clears it
+record delivered in the first     never happens: the queue is empty after the
+cycle after a core reset          reset and cand_valid is low, so X_OVERFLOW
+                                  and UV_OVERFLOW read 0 until a flagged
+                                  record is delivered
+STATUS write during a core reset  the access waits and completes after the
+                                  reset, so the write of 1 meets bits that
+                                  are already 0 and sets none
 ================================= =============================================
 
 APB registers
@@ -178,7 +187,7 @@ Address     Name          Type Reset      Fields
 =========== ============= ==== ========== =========================================================================================================
 0x000       ID            RO   0x48544631 constant
 0x004       CTRL          RW   0          [0] RUN: accept hits and seeds
-0x008       STATUS        RW1C 0          [0] ORDER, [1] BANK_FULL, [2] MISMATCH (sticky, write 1 to clear), [3] RUNNING, [4] BIST_BUSY (read-only)
+0x008       STATUS        RW1C 0          flags, in the table below; [6:5] added by ECO 1
 0x00C       THRESH        RWC  0x34       [2:0] x layer threshold, [6:4] uv layer threshold
 0x010       BIST_CTRL     WO   0          [0] START, a request
 0x014       BIST_STATUS   RO   0          [0] DONE, [1] FAIL, [2] PENDING, [3] RUNNING
@@ -198,6 +207,28 @@ Address     Name          Type Reset      Fields
 0x110+0x20L GEOM_WIN_L    RWC  0          [15:0] WIN, unsigned
 0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed; reads 0 on x layers, which ignore writes
 =========== ============= ==== ========== =========================================================================================================
+
+STATUS holds five sticky flags and two levels. A sticky flag is set in the
+``clk`` cycle of its event and stays set until an APB write of 1 to it; a
+write of 0 leaves it. When the event and the clearing write fall in one
+cycle, the flag stays set. A core reset clears every flag, and an APB reset
+alone leaves them.
+
+====== ============ ========= ==============================================================
+Bit    Name         Type      Set by, or meaning
+====== ============ ========= ==============================================================
+[0]    ORDER        sticky    a hit dropped for its order or layer
+[1]    BANK_FULL    sticky    a hit dropped for a full bank
+[2]    MISMATCH     sticky    an event whose two end-of-event numbers differ
+[3]    RUNNING      read-only an event is being loaded or its seeds finished
+[4]    BIST_BUSY    read-only a BIST run is pending or running
+[5]    X_OVERFLOW   sticky    a record with x_overflow (bit 3) delivered, that is with
+                              ``cand_valid`` and ``cand_ready`` high; added by ECO 1
+[6]    UV_OVERFLOW  sticky    a record with uv_overflow (bit 4) delivered; added by ECO 1
+====== ============ ========= ==============================================================
+
+A record held at the port with ``cand_ready`` low sets nothing until it is
+taken. Release 1.6, without ECO 1, reads 0 in [6:5].
 
 RWC registers are configuration: writable only while CTRL.RUN is 0. ``m`` is
 the macro number below, ``k`` runs from 0 to ``N - 1`` and ``L`` from 0 to 11.

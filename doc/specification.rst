@@ -773,12 +773,79 @@ test reads them.
 
 Each metal-only change owes its own sign-off configuration with the same
 limits and a ``[frozen]`` table that starts from the released database and
-keeps its base layers, pins, pin order and outline, with the metal layers
-that it changes named. The RTL change stands as a patch that make applies to
+keeps its base layers, pins, pin order and outline, with the layers that it
+must not touch named (TopMetal1, TopVia1, TopMetal2 and TopVia2). The RTL change stands as a patch that make applies to
 a copy of the released RTL, so that make still rebuilds the released
 database. The change has its own targets, and the spare report is run on
 its layout, where a used site is no longer complete and the reach is judged
 over the sites left.
+
+ECO 1
+~~~~~
+
+ECO 1 adds two sticky bits to STATUS, [5] X_OVERFLOW and [6] UV_OVERFLOW,
+as the Naivasha-HTF interface describes them. Each is set in the cycle in
+which a record with its flag (record bit 3 or 4) is delivered, with
+``cand_valid`` and ``cand_ready`` high, and is cleared by a write of 1 to it
+in the same way as the other sticky bits. In the RTL (the patch in ``eco/``)
+the register file holds them as ``status_overflow[1:0]``. The change is made
+on release 1.6's final top database by ``make eco1``, whose edit step finds
+every object by query and prints what it found. Each bit is built as
+follows, with ``q`` the bit's flop and ``W`` the write select that the three
+old sticky bits share.
+
+====================== ============================================ =====================================
+Term                   Logic                                        Spare cells
+====================== ============================================ =====================================
+delivery of a flag     AND3 of cand_valid, cand_ready and the head  site 13: AND3 and a size 4 buffer
+                       register's record bit                        (X), NAND3 and a size 4 inverter (UV)
+clear                  NAND2 of ``W`` and the bit's write data      NAND2 of the bit's register site
+next state             ``delivered | (q & clear_n)``, an AOI21 and  AOI21 and inverter of the site
+                       an inverter
+STATUS read decode     NOR2 of acc_write and the net that misses    NOR2 of site 42, shared
+                       the STATUS address
+read term              NAND3 of acc_valid, the read decode and      NAND3 of the site
+                       ``q``
+read leg               the read mux's leg with the most slack,      site 42: AND2 (X); site 4: MUX2 with
+                       ANDed with the read term                     A0 tied low (UV), since the AND2's
+                                                                    output is shut in on Metal2
+====================== ============================================ =====================================
+
+The register sites are the two complete sites nearest the write select, 42
+(X) and 4 (UV), and both delivery terms share site 13 beside the output
+queue, so that every standard cell still lies within 329.2 um of a
+complete site. The read of each bit enters the read register's D through
+the leg of its NAND4 with the most slack at the slow corner, before
+``acc_rdata``, in the ``clk`` domain: leg D (5.22 ns) for bit 5 and leg C
+(5.17 ns) for bit 6, both the lane-count legs.
+
+Each flop shares the ungated leaf of its two chain neighbours, so that the
+shift path has no skew to hold against, and joins the nearest core reset
+leaf and scan_en leaf with room:
+
+========== ================================= ====================== ====================== ================================
+Bit        Clock leaf (loads before, after)  Reset leaf             scan_en leaf           Chain and neighbours
+========== ================================= ====================== ====================== ================================
+X [5]      clock_plain_134_branch_0_out 4, 5 clknet_leaf_331, 7, 8  clknet_leaf_398, 2, 3  4, after u_bist_ctrl.fail, 570 to
+                                                                                           571 flops
+UV [6]     clock_plain_100_branch_0_out 4, 5 clknet_leaf_202, 7, 8  clknet_leaf_398, 3, 4  2, after u_regs.count_value[0][17],
+                                                                                           570 to 571 flops
+========== ================================= ====================== ====================== ================================
+
+The edit uses 17 spare cells and changes N = 49 nets: 17 new nets, 13 tie
+nets that lose the inputs now in use, the two read legs that it cuts, the
+two chain nets that now end at the new flops, and the 15 nets that gain a
+load (the head register's bits 3 and 4, cand_valid, cand_ready, the write
+select, the address decode, acc_valid, acc_write, the write data bits 5 and
+6, and the clock, reset and scan_en leaves). The edit's log lists them.
+Only these nets are routed anew: the router
+runs in a scratch session from the edit's DEF, where every other net is
+made special with its wires as fixed boxes, and the routed nets are spliced
+into the edit's DEF.
+
+The release 1.7 run record gives the worst setup and hold path through each
+changed net in every mode and corner. At the slow corner in func the new
+paths have at least 1.86 ns of setup slack and 0.64 ns of hold slack.
 
 Floorplan
 ---------
