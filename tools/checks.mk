@@ -284,6 +284,22 @@ signoff:
 	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
 	$(call signoff_step,partition equal to release 1.6,$(MAKE) --no-print-directory check-part-release)
 	$(call signoff_step,top equal to release 1.6,$(MAKE) --no-print-directory check-top-release)
+	$(call signoff_step,spare marks on both levels' final databases,$(MAKE) --no-print-directory dont-touch)
+	$(call signoff_step,ECO 1 synthesis of the patched RTL,$(MAKE) --no-print-directory eco1-synth)
+	$(call signoff_step,ECO 1 to GDS,$(MAKE) --no-print-directory eco1)
+	$(call signoff_step,ECO 1 sign-off,$(call signoff_level,signoff/naivasha_htf_eco1.toml,$(BUILD)/signoff/naivasha_htf_eco1))
+	$(call signoff_step,ECO 1 synthesis netlist proved against the patched RTL,$(MAKE) --no-print-directory eco1-equiv)
+	$(call signoff_step,ECO 1 top scan shift,$(ECO1_CHECK_MAKE) scan-sim-top)
+	$(call signoff_step,ECO 1 unknown values after reset,$(ECO1_CHECK_MAKE) xcheck)
+	$(call signoff_step,ECO 1 hit-to-vote latency,$(ECO1_CHECK_MAKE) latency-netlist)
+	$(call signoff_step,ECO 1 timing on the extracted layout,$(ECO1_CHECK_MAKE) timing-top)
+	$(call signoff_step,ECO 1 flat timing,$(ECO1_CHECK_MAKE) flat-timing)
+	$(call signoff_step,ECO 1 scan enable tree in shift,$(ECO1_CHECK_MAKE) scan-enable-top)
+	$(call signoff_step,ECO 1 floorplan and scan check,$(ECO1_CHECK_MAKE) check-floorplan-top-routed)
+	$(call signoff_step,ECO 1 spare sites,$(ECO1_CHECK_MAKE) spares-top)
+	$(call signoff_step,ECO 1 TopMetal2 spacing,$(ECO1_CHECK_MAKE) check-tm2-top)
+	$(call signoff_step,ECO 1 mask list,$(MAKE) --no-print-directory mask-list)
+	$(call signoff_step,ECO 1 equal to release 1.7,$(MAKE) --no-print-directory check-eco1-release)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
 

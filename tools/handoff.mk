@@ -9,9 +9,13 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func mbist shift
 
 # Final databases of both levels
-HANDOFF_TOP_DB     ?= $(TOP_BUILD)/7_eco.odb
+# The top is release 1.6's with ECO 1, whose netlist and parasitics stand in
+# the ECO's check folder.
+HANDOFF_TOP_DB     ?= $(ECO1_BUILD)/3_eco1.odb
 HANDOFF_TOP_DEF    ?= $(basename $(HANDOFF_TOP_DB)).def
-HANDOFF_TOP_GDS    ?= $(TOP_BUILD)/eco.gds
+HANDOFF_TOP_GDS    ?= $(ECO1_BUILD)/eco1.gds
+HANDOFF_TOP_CHECKS ?= $(ECO1_CHECKS)
+HANDOFF_MASK_LIST  ?= $(ECO1_BUILD)/mask_list.txt
 HANDOFF_PART_DB    ?= $(PART_BUILD)/final.odb
 HANDOFF_PART_DEF   ?= $(basename $(HANDOFF_PART_DB)).def
 HANDOFF_PART_GDS   ?= $(PART_GDS)
@@ -40,7 +44,7 @@ HANDOFF_VIEWS := \
   $(HANDOFF)/naivasha_htf_flat.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/naivasha_htf_$(corner).spef $(HANDOFF)/htf_part_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/naivasha_htf_$(mode).sdc $(HANDOFF)/htf_part_$(mode).sdc) \
-  $(HANDOFF)/pin_order.rst
+  $(HANDOFF)/pin_order.rst $(HANDOFF)/mask_list.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -74,9 +78,9 @@ $(HANDOFF)/htf_part.lef: $(HANDOFF_PART_VIEWS)/htf_part.lef scripts/handoff/chec
 
 # Parasitics of both levels at every corner
 # The extraction writes every corner's file at once, as sign-off extracts.
-$(HANDOFF)/naivasha_htf_%.spef: $(TOP_FINAL_SPEF)
+$(HANDOFF)/naivasha_htf_%.spef: $(HANDOFF_TOP_CHECKS)/naivasha_htf_final_slow.spef
 	@mkdir -p $(@D)
-	cp $(CHECK_BUILD)/naivasha_htf_final_$*.spef $@
+	cp $(HANDOFF_TOP_CHECKS)/naivasha_htf_final_$*.spef $@
 
 $(HANDOFF)/htf_part_%.spef: $(PART_FINAL_SPEF)
 	@mkdir -p $(@D)
@@ -118,6 +122,11 @@ $(HANDOFF)/naivasha_htf_%.sdc: $(HANDOFF)/naivasha_htf_slow.spef $(HANDOFF_TOP_D
 
 $(HANDOFF)/htf_part_%.sdc: $(HANDOFF)/htf_part_slow.spef $(HANDOFF_PART_DB) $(PART_SDC) flow/common/corners.tcl scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl
 	$(call handoff_sdc,$(HANDOFF_PART_DB),$(HANDOFF_PART_LIBS),$<,$(PART_SDC),$*,$@)
+
+# Mask list of the top against release 1.6
+$(HANDOFF)/mask_list.txt: $(HANDOFF_MASK_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Pin order of both levels, checked against the specification
 $(HANDOFF)/pin_order.rst: $(HANDOFF_TOP_DB) $(HANDOFF_PART_DB) scripts/handoff/pin_table.py
