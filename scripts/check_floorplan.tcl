@@ -107,6 +107,15 @@ proc chained_spares {flops} {
 }
 
 # Collect the macros and the scan flops
+# A spare flop that a metal-only change has used (CHECK_USED_SPARES names a
+# file of such cells) joins a chain and counts with the scan flops.
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  set used_spares [split [string trim [read $channel]] "\n"]
+  close $channel
+  puts "  note  [llength $used_spares] spare cells used by a metal-only change, from $::env(CHECK_USED_SPARES)"
+}
 set cells_area 0.0
 set macros {}
 set scan_flops 0
@@ -122,7 +131,7 @@ foreach inst [$block getInsts] {
     set cells_area [expr {$cells_area + $area}]
   }
   if {[$inst findITerm SCD] ne "NULL"} {
-    if {[string match *spare* [$inst getName]]} {
+    if {[string match *spare* [$inst getName]] && [$inst getName] ni $used_spares} {
       lappend spare_flops $inst
     } else {
       incr scan_flops

@@ -59,6 +59,34 @@ if {![dict size $sites]} {
   fault "no spare site"
 }
 
+# Read the cells that a metal-only change used
+# SPARE_USED names a file of them. Their sites are no longer complete and
+# are left out of the reach, and every other site must still be complete.
+set used_cells {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file exists $::env(SPARE_USED)]} {
+    puts "spares: $level FAIL, missing input $::env(SPARE_USED)"
+    exit 1
+  }
+  set channel [open $::env(SPARE_USED)]
+  set used_cells [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {![llength $used_cells]} {
+    fault "no used cell in $::env(SPARE_USED)"
+  }
+  puts "spares: $level, [llength $used_cells] cells used by a metal-only change"
+}
+set used_sites {}
+foreach name $used_cells {
+  if {![regexp {^spare_(\d+)_} $name -> site] || ![dict exists $sites $site]} {
+    fault "used cell $name belongs to no site"
+    continue
+  }
+  if {$site ni $used_sites} {
+    lappend used_sites $site
+  }
+}
+
 # Check each site
 # A site is complete when it holds the whole mix, every input of its cells
 # is tied by one of its own ties, no tie drives more than the limit, no
@@ -151,11 +179,15 @@ foreach site [lsort -integer [dict keys $sites]] {
     lappend problems [format "cells spread %.1f um from the centre" [expr {double($spread) / $micron}]]
   }
   set state [expr {[llength $problems] ? "incomplete" : "complete"}]
+  if {$site in $used_sites} {
+    set state used
+    set problems {}
+  }
   puts $report [format "%-5s %10.1f %10.1f %6d %9.1f %9.1f  %s" $site [expr {double($centre_x) / $micron}] \
     [expr {double($centre_y) / $micron}] [llength $members] $area [expr {double($spread) / $micron}] $state]
   if {[llength $problems]} {
     fault "site $site incomplete: [join $problems {; }]"
-  } else {
+  } elseif {$state eq "complete"} {
     lappend complete [list $centre_x $centre_y]
   }
 }
@@ -167,8 +199,8 @@ puts $report "cells by kind"
 dict for {master count} $kinds {
   puts $report [format "  %-18s %5d" $master $count]
 }
-puts [format "spares: %s %d sites, %d complete, %d cells, %.1f um2" $level [dict size $sites] [llength $complete] \
-  [tcl::mathop::+ 0 {*}[dict values $kinds]] $spare_area]
+puts [format "spares: %s %d sites, %d complete, %d used, %d cells, %.1f um2" $level [dict size $sites] [llength $complete] \
+  [llength $used_sites] [tcl::mathop::+ 0 {*}[dict values $kinds]] $spare_area]
 puts [format "spares: %s standard cells %d of %.1f um2 without the spares, %.1f um2 with them, spares %.2f%%" \
   $level $level_cells $level_area $total [expr {$total > 0 ? 100.0 * $spare_area / $total : 0.0}]]
 puts $report [format "spare area %.1f um2 of %.1f um2 of standard cells, %.2f%%" $spare_area $total \

@@ -23,6 +23,7 @@ def expected(top, part):
             views[f"{cell}_{mode}.sdc"] = ("SDC", level, mode)
     views[f"{top}_flat.v"] = ("Verilog netlist", "top and partition", "-")
     views["pin_order.rst"] = ("pin order", "top and partition", "-")
+    views["mask_list.txt"] = ("mask list against release 1.6", "top", "-")
     return views
 
 
