@@ -74,6 +74,28 @@ include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
 
+# ECO 1 on the released top
+# The RTL and bench changes stand as patches, applied to a copy of the
+# released files under the build folder, so that the released sources and
+# their database stay as they are. The copy is made anew when a source or a
+# patch changes.
+ECO1_BUILD    := $(BUILD)/eco1
+ECO1_SRC      := $(ECO1_BUILD)/src
+ECO1_PATCHES  := eco/rtl.patch eco/bench.patch
+ECO1_SOURCES  := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/htf_model.sv
+ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
+ECO1_BENCH    := $(ECO1_SRC)/model/htf_model.sv $(ECO1_SRC)/tb/htf_stimulus.sv $(ECO1_SRC)/tb/htf_tb.sv
+ECO1_DESIGN   := designs/naivasha_htf_eco1.json
+ECO1_TOP      := $(ECO1_BUILD)/top
+ECO1_CHECKS   := $(ECO1_BUILD)/checks
+
+# Files of the ECO that a rebuild must give back
+ECO1_HASHED := $(ECO1_TOP)/synth/naivasha_htf.v $(ECO1_BUILD)/3_eco1.def $(ECO1_CHECKS)/naivasha_htf_final.v \
+  $(foreach corner,slow typ fast,$(ECO1_CHECKS)/naivasha_htf_final_$(corner).spef)
+ECO1_HASHED_GDS := $(ECO1_BUILD)/eco1.gds
+ECO1_RELEASE_HASHES := runs/release-1.7-eco1.sha256
+
+
 # Floorplan and scan targets, on the global placement and the top's placement
 PART_CHECK_DB ?= $(PART_BUILD)/3_1_gplace.odb
 TOP_CHECK_DB  ?= $(BUILD)/top/3_place.odb
@@ -108,6 +130,7 @@ ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED) $(CI_PASSED) && touch $(CI_FAILED) $(CI_PASSED)
 	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
 	$(call ci_step,hit-to-vote latency on the RTL,$(MAKE) --no-print-directory latency-rtl)
+	$(call ci_step,ECO 1 patches and the patched bench on the patched RTL,$(MAKE) --no-print-directory eco1-bench)
 	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
 	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
 	$(call ci_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
@@ -141,7 +164,8 @@ spares-top: $(TOP_FINAL_INPUT)
 
 # TopMetal2 spacing of the top (TM2.bR)
 .PHONY: check-tm2-top
-check-tm2-top: $(TOP_BUILD)/eco.gds
+TM2_GDS ?= $(TOP_BUILD)/eco.gds
+check-tm2-top: $(TM2_GDS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $<
 
 # Files of both levels against the release's
@@ -171,8 +195,8 @@ endef
 
 define compare_hashes
 	@if grep -v '^#' $(2) | diff - $(CHECK_BUILD)/$(1).sha256; then \
-	  echo "$(1): all $$(wc -l < $(CHECK_BUILD)/$(1).sha256) files equal release 1.6's"; \
-	else echo "$(1): FAIL, files differ from release 1.6's"; exit 1; fi
+	  echo "$(1): all $$(wc -l < $(CHECK_BUILD)/$(1).sha256) files equal release $(or $(3),1.6)'s"; \
+	else echo "$(1): FAIL, files differ from release $(or $(3),1.6)'s"; exit 1; fi
 endef
 
 .PHONY: check-part-release check-top-release release-hashes
@@ -184,10 +208,18 @@ check-top-release: $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
 	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
 	$(call compare_hashes,top,$(TOP_RELEASE_HASHES))
 
-release-hashes: $(PART_HASHED) $(PART_HASHED_GDS) $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
+release-hashes: $(PART_HASHED) $(PART_HASHED_GDS) $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS) $(ECO1_HASHED) $(ECO1_HASHED_GDS)
 	$(call hash_files,partition,$(PART_HASHED),$(PART_HASHED_GDS))
 	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
-	@cat $(CHECK_BUILD)/partition.sha256 $(CHECK_BUILD)/top.sha256
+	$(call hash_files,eco1,$(ECO1_HASHED),$(ECO1_HASHED_GDS))
+	@cat $(CHECK_BUILD)/partition.sha256 $(CHECK_BUILD)/top.sha256 $(CHECK_BUILD)/eco1.sha256
+
+# Files of ECO 1 against release 1.7's
+# The ECO comes back bit for bit from a clean build, as both levels do.
+.PHONY: check-eco1-release
+check-eco1-release: $(ECO1_HASHED) $(ECO1_HASHED_GDS)
+	$(call hash_files,eco1,$(ECO1_HASHED),$(ECO1_HASHED_GDS))
+	$(call compare_hashes,eco1,$(ECO1_RELEASE_HASHES),1.7)
 
 # Layout pictures of both levels
 # The top shows the partitions with their own macros and pins, read from the
@@ -199,6 +231,86 @@ pictures: $(TOP_BUILD)/7_eco.def $(PART_BUILD)/final.def $(PART_VIEWS)
 	  --inside $(PART_BUILD)/final.def --png doc/layout.png
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PART_BUILD)/final.def --lef $(CELL_LEF) $(LANE_LEF) \
 	  --png doc/partition.png
+
+# ECO 1 rules
+$(ECO1_BUILD)/src.inputs: FORCE
+	$(call stamp,$(ECO1_SOURCES) $(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied: $(ECO1_BUILD)/src.inputs
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@tar cf - $(ECO1_SOURCES) | tar xf - -C $(ECO1_SRC)
+	@for patch in $(ECO1_PATCHES); do \
+	  patch --quiet -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco1: $(ECO1_PATCHES) applied to a copy in $(ECO1_SRC)"
+	@touch $@
+
+.PHONY: eco1-source eco1-synth eco1-equiv eco1-bench
+eco1-source: $(ECO1_SRC)/applied
+
+# Synthesis and equivalence of the patched RTL
+# The top's own rules run on the copy, in a folder of their own.
+ECO1_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_TOP) TOP_RTL="$(ECO1_RTL)"
+eco1-synth: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) synth-top
+
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO1_TOP)))
+$(ECO1_TOP)/synth/naivasha_htf.v: $(ECO1_SRC)/applied FORCE
+	$(ECO1_MAKE) synth-top
+endif
+
+eco1-equiv: $(ECO1_SRC)/applied
+	$(ECO1_MAKE) equiv-top
+
+# The patched bench on the patched RTL, every run of the ECO's design file
+eco1-bench: $(ECO1_SRC)/applied
+	signoff run signoff/naivasha_htf_eco1.toml --only bench --out $(BUILD)/signoff/eco1_bench
+
+# The project's own checks on the ECO's layout
+# The checks of the released top run again with the ECO's database, DEF,
+# GDS, scan segments and netlist in place of the released ones, in a check
+# folder of their own, with the patched RTL and bench where they simulate.
+ECO1_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO1_CHECKS) \
+  TOP_FINAL_DB=$(ECO1_BUILD)/3_eco1.odb TOP_FINAL_DEF=$(ECO1_BUILD)/3_eco1.def \
+  TOP_SEGMENTS=$(ECO1_BUILD)/scan_segments.txt TM2_GDS=$(ECO1_BUILD)/eco1.gds \
+  CHECK_USED_SPARES=$(abspath $(ECO1_BUILD)/used_cells.txt) SPARE_USED=$(abspath $(ECO1_BUILD)/used_cells.txt) \
+  LATENCY_BENCH="$(ECO1_BENCH)" LATENCY_RUNS=$(ECO1_DESIGN) \
+  XCHECK_RTL="$(ECO1_RTL)" XCHECK_NETLIST="$(PART_NETLIST) $(ECO1_CHECKS)/naivasha_htf_final.v"
+
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_BUILD)/eco1.gds
+	$(ECO1_CHECK_MAKE) scan-sim-top xcheck latency-netlist timing-top flat-timing scan-enable-top \
+	  check-floorplan-top-routed spares-top check-tm2-top
+
+# Worst paths through each net that the ECO changed, every mode and corner
+# The six sessions run side by side on the ECO's extracted layout.
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_CHECKS)/naivasha_htf_final_slow.spef scripts/report_through.tcl
+	@mkdir -p $(ECO1_CHECKS)/logs $(ECO1_CHECKS)/timing
+	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac; \
+	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$(TOP_LEFS)" \
+	    REPORT_DEF=$(ECO1_BUILD)/3_eco1.def REPORT_SPEF=$(ECO1_CHECKS)/naivasha_htf_final_$$corner.spef \
+	    REPORT_SDC=$(TOP_SDC) REPORT_THROUGH=$(ECO1_BUILD)/changed_nets.txt \
+	    REPORT_OUT=$(ECO1_CHECKS)/timing/eco1_paths_$${mode}_$$corner.rpt \
+	    $(OPENROAD) scripts/report_through.tcl > $(ECO1_CHECKS)/logs/eco1_paths_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait; \
+	failed=""; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  log=$(ECO1_CHECKS)/logs/eco1_paths_$${mode}_$$corner.log; \
+	  grep -h "^timing: " $$log || tail -20 $$log; \
+	  grep -q "^timing: .* worst paths through" $$log && ! grep -q "FAIL" $$log || failed="$$failed $$mode/$$corner"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "eco1 paths: FAIL in$$failed"; exit 1; fi; \
+	echo "eco1 paths: PASS, no negative slack through a changed net in any mode and corner"
+
+# Mask list of the ECO against the released top
+.PHONY: mask-list
+mask-list: $(ECO1_BUILD)/mask_list.txt
+$(ECO1_BUILD)/mask_list.txt: $(TOP_BUILD)/eco.gds $(ECO1_BUILD)/eco1.gds scripts/mask_list.py
+	$(PYTHON_EXE) scripts/mask_list.py $(TOP_BUILD)/eco.gds $(ECO1_BUILD)/eco1.gds --out $@
+
+include tools/eco1.mk
 
 # Hand-off views
 include tools/handoff.mk
