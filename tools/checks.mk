@@ -293,6 +293,7 @@ signoff:
 	$(call signoff_step,ECO 1 unknown values after reset,$(ECO1_CHECK_MAKE) xcheck)
 	$(call signoff_step,ECO 1 hit-to-vote latency,$(ECO1_CHECK_MAKE) latency-netlist)
 	$(call signoff_step,ECO 1 timing on the extracted layout,$(ECO1_CHECK_MAKE) timing-top)
+	$(call signoff_step,ECO 1 paths through the changed nets,$(MAKE) --no-print-directory eco1-paths)
 	$(call signoff_step,ECO 1 flat timing,$(ECO1_CHECK_MAKE) flat-timing)
 	$(call signoff_step,ECO 1 scan enable tree in shift,$(ECO1_CHECK_MAKE) scan-enable-top)
 	$(call signoff_step,ECO 1 floorplan and scan check,$(ECO1_CHECK_MAKE) check-floorplan-top-routed)
