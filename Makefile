@@ -278,7 +278,7 @@ ECO1_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO1_CHECKS) \
   XCHECK_RTL="$(ECO1_RTL)" XCHECK_NETLIST="$(PART_NETLIST) $(ECO1_CHECKS)/naivasha_htf_final.v"
 
 .PHONY: eco1-checks
-eco1-checks: $(ECO1_BUILD)/eco1.gds
+eco1-checks: $(ECO1_SRC)/applied $(ECO1_BUILD)/eco1.gds
 	$(ECO1_CHECK_MAKE) scan-sim-top xcheck latency-netlist timing-top flat-timing scan-enable-top \
 	  check-floorplan-top-routed spares-top check-tm2-top
 

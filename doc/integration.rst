@@ -35,6 +35,9 @@ naivasha_htf_{func,mbist,shift} plain constraints of the top, one mode each
 htf_part_{func,mbist,shift}.sdc plain constraints of the partition
 pin_order.rst                   every port of both levels with its edge,
                                 layer and position
+mask_list.txt                   the layers of the top's GDS that ECO 1
+                                changed against release 1.6, with their
+                                shape counts
 =============================== ==============================================
 
 Each timing view is written in a session with its corner alone, from
@@ -142,6 +145,33 @@ checks that flag constant outputs or unread cells. Each site holds 29 cells
 of 413.7 um2, and the Naivasha-HTF specification (section Spare cells and
 metal-only changes) gives their mix, their places and how a metal-only
 change uses them.
+
+Release 1.7 and ECO 1
+---------------------
+
+Release 1.7 is release 1.6 with ECO 1, a metal-only change of the top that
+adds STATUS [5] X_OVERFLOW and [6] UV_OVERFLOW (Naivasha-HTF interface, APB
+registers). Software that reads STATUS sees the two sticky bits set by
+delivered records with an overflow flag and clears them by writing 1, as it
+clears MISMATCH. Release 1.6 reads 0 in these bits, so code that masks them
+works with both.
+
+If you hold release 1.6's database, this is what changes:
+
+* The top's GDS differs from release 1.6's in Metal1 to Metal5 and Via1 to
+  Via4 alone, as ``mask_list.txt`` lists: every base layer, the cells and
+  their places, the pins, the outline and the TopMetal1 and TopMetal2
+  grid are as released, so only those nine masks are made again.
+* 17 of the top's spare cells now carry the function, in sites 4, 13 and
+  42; the specification's section on ECO 1 lists them. Keep them, like the
+  other spares, in every netlist comparison.
+* The two spare flops are on scan chains 2 and 4, which grow from 1,091 to
+  1,092 flops; the 16 chains now hold 1,091 or 1,092 flops.
+* The top's abstract, timing views, parasitics, flat netlist and plain
+  constraints are written from the ECO's layout. The pins, the pin order and
+  the port budgets are unchanged.
+* The partition is unchanged: its GDS, abstract and timing views are
+  release 1.6's, equal by hash.
 
 What is open
 ------------
