@@ -304,6 +304,11 @@ eco1-paths: $(ECO1_CHECKS)/naivasha_htf_final_slow.spef scripts/report_through.t
 	if [ -n "$$failed" ]; then echo "eco1 paths: FAIL in$$failed"; exit 1; fi; \
 	echo "eco1 paths: PASS, no negative slack through a changed net in any mode and corner"
 
+# Bench figures of the ECO's sign-off run against the released top's
+.PHONY: figures-eco1
+figures-eco1:
+	python3 scripts/compare_figures.py $(BUILD)/signoff/naivasha_htf/bench $(BUILD)/signoff/naivasha_htf_eco1/bench
+
 # Mask list of the ECO against the released top
 .PHONY: mask-list
 mask-list: $(ECO1_BUILD)/mask_list.txt

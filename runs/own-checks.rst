@@ -218,38 +218,42 @@ The checks that ECO 1 brought were run on the ECO's layout of commit
 824df54's scripts and on copies with one fault each. Every bad case exited
 1 with a FAIL line.
 
-========================================= ===================================== ==========================================================
-Check                                     Input                                 Result
-========================================= ===================================== ==========================================================
-mask list (scripts/mask_list.py)          release 1.6's top GDS against itself  PASS, no layer differs
-\                                         against a copy with one Metal3 box    PASS, Metal3 listed
-\                                         against a copy with one GatPoly or    FAIL, the layer named as outside Metal1 to Metal5 and
-                                          TopMetal1 box                         Via1 to Via4
-\                                         against a copy with one NAND2 moved   FAIL, its base layers (Activ, GatPoly, Cont, pSD, NWell)
-                                          by one site                           listed
-\                                         a file that does not exist            FAIL, missing file
-\                                         the ECO's GDS                         PASS, 9 layers differ: Metal1 to Metal5 and Via1 to Via4
-spare marks (scripts/check_dont_touch.tcl) release 1.6's final databases        PASS, 220 spare cells and 77 tie nets (partition), 880 and
-                                                                                308 (top)
-\                                         the top with the mark of              FAIL, the cell named
-                                          ``spare_7_nand2_0`` cleared
-\                                         the top with the mark of the tie net  FAIL, the net named
-                                          ``spare_12_low_3`` cleared
-\                                         a database that does not exist        FAIL, missing database
-spare report with used cells              the ECO's DEF with its 17 used cells  PASS, 40 complete sites, 4 used, farthest cell 329.2 um
-\                                         the list without site 4's cells       FAIL, site 4 incomplete
-\                                         no list                               FAIL, sites 4, 13 and 42 incomplete
-\                                         a list that does not exist            FAIL, missing input
-floorplan and scan check with used        the ECO's database with the list      PASS, 9,131 of 9,131 top scan flops on a chain
+============================================ ===================================== ==========================================================
+Check                                        Input                                 Result
+============================================ ===================================== ==========================================================
+mask list (scripts/mask_list.py)             release 1.6's top GDS against itself  PASS, no layer differs
+\                                            against a copy with one Metal3 box    PASS, Metal3 listed
+\                                            against a copy with one GatPoly or    FAIL, the layer named as outside Metal1 to Metal5 and
+                                             TopMetal1 box                         Via1 to Via4
+\                                            against a copy with one NAND2 moved   FAIL, its base layers (Activ, GatPoly, Cont, pSD, NWell)
+                                             by one site                           listed
+\                                            a file that does not exist            FAIL, missing file
+\                                            the ECO's GDS                         PASS, 9 layers differ: Metal1 to Metal5 and Via1 to Via4
+spare marks (scripts/check_dont_touch.tcl)   release 1.6's final databases         PASS, 220 spare cells and 77 tie nets (partition), 880 and
+                                                                                   308 (top)
+\                                            the top with the mark of              FAIL, the cell named
+                                             ``spare_7_nand2_0`` cleared
+\                                            the top with the mark of the tie net  FAIL, the net named
+                                             ``spare_12_low_3`` cleared
+\                                            a database that does not exist        FAIL, missing database
+spare report with used cells                 the ECO's DEF with its 17 used cells  PASS, 40 complete sites, 4 used, farthest cell 329.2 um
+\                                            the list without site 4's cells       FAIL, site 4 incomplete
+\                                            no list                               FAIL, sites 4, 13 and 42 incomplete
+\                                            a list that does not exist            FAIL, missing input
+floorplan and scan check with used           the ECO's database with the list      PASS, 9,131 of 9,131 top scan flops on a chain
 spares
-\                                         the same database without the list    FAIL, 9,131 of 9,129 top scan flops on a chain and 2 spare
-                                                                                flops off a tie
-paths through changed nets                the ECO's 49 changed nets             PASS in every mode and corner
+\                                            the same database without the list    FAIL, 9,131 of 9,129 top scan flops on a chain and 2 spare
+                                                                                   flops off a tie
+paths through changed nets                   the ECO's 49 changed nets             PASS in every mode and corner
 (scripts/report_through.tcl)
-\                                         a list with a net that is missing     FAIL, the net named
-worst paths (scripts/worst_paths.py)      a report that does not exist, or a    FAIL
-                                          file with no path
-========================================= ===================================== ==========================================================
+\                                            a list with a net that is missing     FAIL, the net named
+worst paths (scripts/worst_paths.py)         a report that does not exist, or a    FAIL
+                                             file with no path
+bench figures (scripts/compare_figures.py)   release 1.6's bench logs against the  PASS, 12 runs, 15 FIGURE lines
+                                             ECO's
+\                                            a copy with the workload's            FAIL, both lines shown
+                                             seed_cycles changed from 113 to 114
+============================================ ===================================== ==========================================================
 
 The tie cells themselves carry no dont_touch mark in either level, since
 the flow marks the tie nets and the combinational spares (specification,
