@@ -288,6 +288,7 @@ signoff:
 	$(call signoff_step,ECO 1 synthesis of the patched RTL,$(MAKE) --no-print-directory eco1-synth)
 	$(call signoff_step,ECO 1 to GDS,$(MAKE) --no-print-directory eco1)
 	$(call signoff_step,ECO 1 sign-off,$(call signoff_level,signoff/naivasha_htf_eco1.toml,$(BUILD)/signoff/naivasha_htf_eco1))
+	$(call signoff_step,ECO 1 bench figures equal to release 1.6's,$(MAKE) --no-print-directory figures-eco1)
 	$(call signoff_step,ECO 1 synthesis netlist proved against the patched RTL,$(MAKE) --no-print-directory eco1-equiv)
 	$(call signoff_step,ECO 1 top scan shift,$(ECO1_CHECK_MAKE) scan-sim-top)
 	$(call signoff_step,ECO 1 unknown values after reset,$(ECO1_CHECK_MAKE) xcheck)
