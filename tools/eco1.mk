@@ -51,9 +51,11 @@ $(ECO1_BUILD)/eco1.gds: $(ECO1_BUILD)/gds.inputs
 # Netlist and parasitics of the ECO, for the hand-off and the checks
 ifneq ($(abspath $(CHECK_BUILD)),$(abspath $(ECO1_CHECKS)))
 $(ECO1_CHECKS)/naivasha_htf_final.v: $(ECO1_BUILD)/3_eco1.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
 	$(call write_netlist,$<,$@)
 
 $(ECO1_CHECKS)/naivasha_htf_final_slow.spef: $(ECO1_BUILD)/3_eco1.odb $(EXTRACT_FILES)
+	@mkdir -p $(@D)
 	$(call extract_spef,$(ECO1_BUILD)/3_eco1.def,$(ECO1_CHECKS)/naivasha_htf_final,$(TOP_LEFS))
 endif
 
