@@ -236,7 +236,7 @@ spare marks (scripts/check_dont_touch.tcl)   release 1.6's final databases      
 \                                            the top with the mark of the tie net  FAIL, the net named
                                              ``spare_12_low_3`` cleared
 \                                            a database that does not exist        FAIL, missing database
-spare report with used cells                 the ECO's DEF with its 17 used cells  PASS, 40 complete sites, 4 used, farthest cell 329.2 um
+spare report with used cells                 the ECO's DEF with its 17 used cells  PASS, 41 complete sites, 3 used, farthest cell 329.2 um
 \                                            the list without site 4's cells       FAIL, site 4 incomplete
 \                                            no list                               FAIL, sites 4, 13 and 42 incomplete
 \                                            a list that does not exist            FAIL, missing input
