@@ -47,4 +47,6 @@ release-1.5    b273672 both      PASS htf_part, PASS top +0.219  0       +0.106 
 spares-trial   07739a7 both      sign-off, record aside  +0.309  0       +0.091  0        0     1,303,313 um2, 44 sites
 release-1.6a   600c4fb both      PASS both, util. miss   +0.228  0       +0.102  0        0     1,284,942 um2, 53.07%
 release-1.6    6a9ff68 both      PASS htf_part, PASS top +0.273  0       +0.098  0        0     1,294,148 um2, 78%
+eco1-trial     ef25e64 eco1      sign-off, design fail   +0.260  0       +0.098  0        0     17 spares, 49 nets
+release-1.7    c53a831 all three PASS part, top, eco1    +0.260  0       +0.098  0        0     1,294,148 um2, 78%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -37,3 +37,23 @@ naivasha_htf,setup_slack_ns,0.273317
 naivasha_htf,synth_cells,60132
 naivasha_htf,timed_endpoints,94753
 naivasha_htf,wire_length_um,5.57764e+06
+naivasha_htf_eco1,bench_bist_cycles,5254
+naivasha_htf_eco1,bench_seed_cycles,113
+naivasha_htf_eco1,bench_seed_interval_cycles,54
+naivasha_htf_eco1,bench_vote_rate_pct,100
+naivasha_htf_eco1,bench_wide_region_seed_cycles,118
+naivasha_htf_eco1,bench_workload_hit_rate_pct,46
+naivasha_htf_eco1,cell_area_um2,1.29415e+06
+naivasha_htf_eco1,core_area_um2,6.39491e+06
+naivasha_htf_eco1,die_area_um2,6.6248e+06
+naivasha_htf_eco1,excepted_endpoints,500
+naivasha_htf_eco1,exceptions,13
+naivasha_htf_eco1,hold_slack_ns,0.097889
+naivasha_htf_eco1,max_delays_ns,8
+naivasha_htf_eco1,multicycles,3
+naivasha_htf_eco1,period_ns,8.695
+naivasha_htf_eco1,power_mw,90.1992
+naivasha_htf_eco1,setup_slack_ns,0.260282
+naivasha_htf_eco1,synth_cells,60040
+naivasha_htf_eco1,timed_endpoints,94773
+naivasha_htf_eco1,wire_length_um,5.58268e+06
