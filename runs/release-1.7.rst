@@ -53,14 +53,15 @@ three runs under the release bars:
     SIGNOFF PASS htf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS naivasha_htf: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF FAIL naivasha_htf_eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
-    (the second run of the ECO under the release bars, started once its figures were on record, is still running)
+    SIGNOFF PASS naivasha_htf_eco1: 32 passed; not applicable: rebuilt, faults
 
 The record checks under the release bars compared 20 figures of the
 partition and 22 of the released top with runs/signoff.csv. The ECO's
 sign-off alone wrote its 20 figures there. The first run of the ECO under
 the release bars was started before those figures existed, passed its other
 31 checks and failed the record check ("runs/signoff.csv has no row for
-naivasha_htf_eco1"); it was run again once they were written.
+naivasha_htf_eco1"); it was run again once they were written, alone, and
+passed with its record check comparing 22 figures.
 
 Every own check of ``make signoff`` passed, the ECO's among them: the ECO's synthesis netlist proved against the patched
 RTL, scan shift through all 16 chains of the ECO's final netlist (chains 2
