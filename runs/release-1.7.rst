@@ -408,4 +408,8 @@ Not run or open
   did not draw: the lane's upper clamp bound lowered from 2^19 - 1 to
   2^18 - 1, which no hit x of 16 bits can tell apart (README, Known limits).
   The locked bench was not changed.
+* Sign-off's rtl check left 1,068 of the ECO's 28,394 compare points to
+  random cycles in its sign-off run and 406 in its run under the release
+  bars (319 of 28,388 for the released top); the ECO's own equivalence
+  proof and sign-off's equiv check cover the netlists with scan_en at 0.
 * The top's cell area target of release 1.5 stays pending (signoff/pending).
