@@ -70,7 +70,7 @@
    "+test=bist_fault +fault_macro=u_stereo.,g_hist[1]. +fault_port=B +fault_addr=200 +fault_bit=12 +fault_m=3",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=registers +seed=4 +fault_macro=u_hit_buffer.,u_x_bank. +fault_bist_only +fault_addr=300 +fault_bit=17 +fault_m=0",
+   "+test=registers +seed=4 +fault_macro=u_hit_buffer.,u_x_bank. +fault_bist_only +fault_addr=300 +fault_bit=17 +fault_m=0 +overflow",
    "+test=resets +seed=3",
    "+test=review +seed=5",
    "+test=cases +seed=6",

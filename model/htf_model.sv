@@ -348,6 +348,8 @@ package htf_model_pkg;
     bit st_order;
     bit st_bank_full;
     bit st_mismatch;
+    bit st_x_overflow;
+    bit st_uv_overflow;
     longint cnt_seeds;
     // CNT_STREAM and CNT_READS follow the read schedule, so the model keeps
     // only their least value, one read for each bank word of window hits.
@@ -419,6 +421,8 @@ package htf_model_pkg;
       st_order = 0;
       st_bank_full = 0;
       st_mismatch = 0;
+      st_x_overflow = 0;
+      st_uv_overflow = 0;
       clear_counters();
       hit_pending.delete();
       seed_pending.delete();
@@ -442,6 +446,8 @@ package htf_model_pkg;
         if (data[0]) st_order = 0;
         if (data[1]) st_bank_full = 0;
         if (data[2]) st_mismatch = 0;
+        if (data[5]) st_x_overflow = 0;
+        if (data[6]) st_uv_overflow = 0;
         return 0;
       end
       if (addr == A_BIST_CTRL) return 0;
@@ -495,7 +501,7 @@ package htf_model_pkg;
       if (addr == A_CTRL) return int'(run);
       if (addr == A_STATUS) begin
         mask = 'hFFFFFFE7;
-        return {st_mismatch, st_bank_full, st_order};
+        return {st_uv_overflow, st_x_overflow, 2'b00, st_mismatch, st_bank_full, st_order};
       end
       if (addr == A_THRESH) return (cfg.uvthr << 4) | cfg.xthr;
       if (addr == A_CNT_SEEDS) return int'(cnt_seeds);
@@ -518,6 +524,12 @@ package htf_model_pkg;
       end
       known = 0;
       return 0;
+    endfunction
+
+    // a record taken on the output bus
+    function void record_out(bit [63:0] rec);
+      if (rec[3]) st_x_overflow = 1;
+      if (rec[4]) st_uv_overflow = 1;
     endfunction
 
     // a word taken on hits-in

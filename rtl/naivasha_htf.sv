@@ -146,6 +146,8 @@ module naivasha_htf #(parameter int LANES = 3) (
     .status_mismatch    (status_mismatch),
     .status_running     (status_running),
     .status_bist_busy   (bist_pending || bist_running),
+    .status_x_overflow  (cand_valid && cand_ready && cand_data[3]),
+    .status_uv_overflow (cand_valid && cand_ready && cand_data[4]),
     .count_seed         (seed_taken),
     .count_record       (record_delivered),
     .count_read         (count_read),

@@ -747,6 +747,43 @@ package htf_tb_pkg;
           if (counts[j][b] != 0) foreach (hyps[h]) slot_vote(position, hyps[h], j, b, counts[j][b]);
     endfunction
 
+    // slot geometry at an x threshold of 1, with stereo windows of 200 units, bins of 4 units and a
+    // stereo threshold of 1
+    function void overflow_geometry();
+      slot_geometry(1);
+      for (int s = 0; s < 6; s++) begin
+        target.scale[uv_layer(s)] = 'h100;
+        target.win[uv_layer(s)] = 200;
+      end
+      target.uvthr = 1;
+    endfunction
+
+    // A seed with a track of six x layers in bin 128 of one lane and a stereo hit in bin 128 of
+    // three stereo layers. An x overflow adds four lone bins to x layer 0 of the track's lane, and a
+    // stereo overflow puts five stereo layers in five bins, so that five bins need the four slots.
+    function bit [63:0] overflow_seed(int position, int id, bit x_overflow, bit uv_overflow);
+      bit [63:0] seed;
+      seed_result_t result;
+      int hyp;
+      int x_bins[4] = '{30, 90, 170, 230};
+      int stereo_bins[5] = '{100, 112, 124, 136, 148};
+      seed = slot_seed(position, id);
+      hyp = id % NHYP;
+      slot_track(position, hyp, 128, 0, 5);
+      if (x_overflow) foreach (x_bins[k]) slot_vote(position, hyp, 0, x_bins[k]);
+
+      // place the stereo hits around the x candidate's prediction
+      result = htf_model::compute_seed(target, ev_model(0), seed);
+      if (!result.x_found) return seed;
+      for (int s = 0; s < 6; s++) begin
+        longint px;
+        px = htf_model::stereo_pred(target, uv_layer(s), result.hyp, result.x_bin, seed);
+        if (uv_overflow && s < 5) ev_add(uv_layer(s), px + 4 * (stereo_bins[s] - 128));
+        else if (!uv_overflow && s < 3) ev_add(uv_layer(s), px);
+      end
+      return seed;
+    endfunction
+
     // x windows of 3,300 units (WIN 1,100 either side of hypotheses 100 apart) and bins of 32 units
     function void edge_geometry();
       workload_geometry();
