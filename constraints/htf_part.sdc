@@ -17,7 +17,7 @@ set views [expr {[info exists ::env(PART_VIEWS)] && $::env(PART_VIEWS) eq "1"}]
 if {$mode eq "shift"} {
   set period 40.0
 } else {
-  set period 8.695
+  set period 8.000
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
@@ -77,7 +77,7 @@ set_load 0.020 [all_outputs]
 #   fanout to the four partition pins      0.35 ns
 #   clock skew, top strip to partition     0.50 ns
 #   sum, rounded up                        3.50 ns outside
-# That leaves 8.695 - 3.5 - 0.26 = 4.9 ns inside, where the path is one
+# That leaves 8.000 - 3.5 - 0.26 = 4.24 ns inside, where the path is one
 # port buffer and the wire to an edge register. part_id is tied at the top
 # and rst_n comes from the top's reset synchronizer near the same launch
 # point, so both take the same budget. The pk_* outputs come from registers
@@ -89,7 +89,7 @@ set_load 0.020 [all_outputs]
 # in the cycles before and after, so no transfer depends on one cycle. They
 # run to the BIST controller at the west end of the top strip, up to about
 # 4 mm of repeated wire from the farthest partition (4.5 ns), plus clock to
-# output and skew: 5.5 ns outside, which leaves 2.9 ns for the edge register
+# output and skew: 5.5 ns outside, which leaves 2.24 ns for the edge register
 # inside. The scan ports take the top level's scan budget of 20 ns at the
 # 40 ns shift period. In func and mbist scan_in only reaches scan data pins
 # and scan_out leaves a functional register, so they take the data budget.

@@ -18,7 +18,7 @@ set views [expr {[info exists ::env(TOP_VIEWS)] && $::env(TOP_VIEWS) eq "1"}]
 if {$mode eq "shift"} {
   set clk_period 40.0
 } else {
-  set clk_period 8.695
+  set clk_period 8.000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]

@@ -12,8 +12,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 8.695,
-   "target_ns": 8.695
+   "period_ns": 8.0,
+   "target_ns": 8.0
   }
  ],
  "reset": {
@@ -52,18 +52,18 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload",
+   "+test=workload +period_ns=8.000",
    "+test=bist",
    "+test=bist_fault +fault_macro=u_part2.,g_lane[1]. +fault_addr=77 +fault_bit=5 +fault_m=11 +fault_coupling",
    "+test=bist_fault +fault_macro=u_stereo.,g_hist[1]. +fault_port=B +fault_addr=200 +fault_bit=12 +fault_m=3",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
+   "+test=random +seed=1 +period_ns=8.000",
+   "+test=random +seed=2 +period_ns=8.000",
    "+test=registers +seed=4 +fault_macro=u_hit_buffer.,u_x_bank. +fault_bist_only +fault_addr=300 +fault_bit=17 +fault_m=0 +overflow",
    "+test=resets +seed=3",
-   "+test=review +seed=5",
-   "+test=cases +seed=6",
-   "+test=backpressure +seed=7",
-   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1"
+   "+test=review +seed=5 +period_ns=8.000",
+   "+test=cases +seed=6 +period_ns=8.000",
+   "+test=backpressure +seed=7 +period_ns=8.000",
+   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1 +period_ns=8.000"
   ]
  },
  "spec": "doc/specification.rst",

@@ -2,7 +2,8 @@ Naivasha-HTF specification
 ==========================
 
 Naivasha-HTF is the Hough track-finding core of the fibre-tracker trigger
-ASIC, one chip per tracker sector, in IHP SG13G2 at 115 MHz. For every
+ASIC, one chip per tracker sector, in IHP SG13G2 at 115 MHz, built as a
+125 MHz speed grade (the section Clocks and modes). For every
 upstream seed it predicts the track's x position in the six x layers for 16
 curvature hypotheses at most, votes the event's hits into one slope histogram
 per hypothesis, finds the best peak, confirms it with the stereo layers and
@@ -705,7 +706,7 @@ Reach
 
 A metal fix wires a signal from its source to a spare and on to its load. A
 site within the reach R of both gives a wire of at most 2R. The plan gives
-that wire about 0.5 ns of the 8.695 ns cycle at the slow corner (6%), which
+that wire about 0.5 ns of the 8.000 ns cycle at the slow corner (6%), which
 a control path with a few nanoseconds of slack can afford. A weak spare gate
 (NOR2 of size 1) drives the site's size 4 buffer beside it in about 0.15 ns,
 and the buffer drives the wire. At the platform's wire parasitics
@@ -965,10 +966,14 @@ Clocks and modes
 ======= ========= ====================== ================================
 Mode    clk       pclk                   Held by case analysis
 ======= ========= ====================== ================================
-func    8.695 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST off
-mbist   8.695 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST on
+func    8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST off
+mbist   8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST on
 shift   40 ns     from clk               scan_mode 1, scan_en free
 ======= ========= ====================== ================================
+
+The core clock is closed at 8.000 ns, the 125 MHz speed grade, since a layout
+that meets it meets the required 115 MHz (8.695 ns) as well. Release 1.7,
+the last layout closed at 8.695 ns, rebuilds from its own commit.
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode, with
 5% derates. Every crossing and asynchronous input is bounded by
@@ -1051,12 +1056,16 @@ Port budgets
 The partition is timed alone against budgets at its ports, counted from the
 mean clock arrival at its registers. The broadcast and parameter buses
 leave registers at the centre of the top strip and the reports are captured
-there, so the 8.695 ns period is split evenly: 3.5 ns outside the
-partition's edge, 3.5 ns inside, and about 1.7 ns for the clock's spread,
-uncertainty and setup. The BIST ports are levels that change only with every
+there. At the 8.000 ns period of the speed grade each side of the edge
+keeps 3.5 ns: outside, 0.45 ns of clock to output, 1.70 ns of repeated wire
+over the 1.5 mm to the farthest partition, 0.35 ns of fanout to the four
+pins and 0.50 ns of clock skew between the strip and the partition; inside,
+8.000 - 3.5 - 0.26 = 4.24 ns for the port buffer, the wire to an edge
+register and its setup. The BIST ports are levels that change only with every
 macro enable low in the cycles before and after, and they run up to about
 4 mm of repeated wire to the controller at the west end of the strip, so
-they take 5.5 ns outside. In shift the scan ports take half of the 40 ns
+they take 5.5 ns outside, which leaves 8.000 - 5.5 - 0.26 = 2.24 ns for the
+edge register inside. No transfer on them depends on one cycle. In shift the scan ports take half of the 40 ns
 period, and outside shift they carry no data and take the buses' budget.
 The fastest launch at the top (clock to output and a short wire at the fast
 corner) gives every input 0.3 ns of hold.

@@ -52,7 +52,7 @@ load_ff = 20
 
 # The broadcast and parameter buses leave a register at the top strip's
 # centre and the reports are captured there, so each side of the partition
-# edge gets 3.5 ns of the 8.695 ns period. Scan ports outside shift take the
+# edge gets 3.5 ns of the 8.000 ns period. Scan ports outside shift take the
 # same budget.
 [[timing.port]]
 name = "*"

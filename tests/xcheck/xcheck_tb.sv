@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module xcheck_tb;
-  localparam real CLK_NS = 8.695;
+  localparam real CLK_NS = 8.000;
   localparam real PCLK_NS = 20.0;
   localparam real RESET_NS = 200.0;
 
