@@ -282,28 +282,33 @@ signoff:
 	$(call signoff_step,partition spare sites,$(MAKE) --no-print-directory spares-part)
 	$(call signoff_step,top spare sites,$(MAKE) --no-print-directory spares-top)
 	$(call signoff_step,top TopMetal2 spacing,$(MAKE) --no-print-directory check-tm2-top)
-	$(call signoff_step,partition equal to release 1.6,$(MAKE) --no-print-directory check-part-release)
-	$(call signoff_step,top equal to release 1.6,$(MAKE) --no-print-directory check-top-release)
+	$(call signoff_step,partition equal to release $(RELEASE),$(MAKE) --no-print-directory check-part-release)
+	$(call signoff_step,top equal to release $(RELEASE),$(MAKE) --no-print-directory check-top-release)
 	$(call signoff_step,spare marks on both levels' final databases,$(MAKE) --no-print-directory dont-touch)
-	$(call signoff_step,ECO 1 synthesis of the patched RTL,$(MAKE) --no-print-directory eco1-synth)
-	$(call signoff_step,ECO 1 to GDS,$(MAKE) --no-print-directory eco1)
-	$(call signoff_step,ECO 1 sign-off,$(call signoff_level,signoff/naivasha_htf_eco1.toml,$(BUILD)/signoff/naivasha_htf_eco1))
-	$(call signoff_step,ECO 1 bench figures equal to release 1.6's,$(MAKE) --no-print-directory figures-eco1)
-	$(call signoff_step,ECO 1 synthesis netlist proved against the patched RTL,$(MAKE) --no-print-directory eco1-equiv)
-	$(call signoff_step,ECO 1 top scan shift,$(ECO1_CHECK_MAKE) scan-sim-top)
-	$(call signoff_step,ECO 1 unknown values after reset,$(ECO1_CHECK_MAKE) xcheck)
-	$(call signoff_step,ECO 1 hit-to-vote latency,$(ECO1_CHECK_MAKE) latency-netlist)
-	$(call signoff_step,ECO 1 timing on the extracted layout,$(ECO1_CHECK_MAKE) timing-top)
-	$(call signoff_step,ECO 1 paths through the changed nets,$(MAKE) --no-print-directory eco1-paths)
-	$(call signoff_step,ECO 1 flat timing,$(ECO1_CHECK_MAKE) flat-timing)
-	$(call signoff_step,ECO 1 scan enable tree in shift,$(ECO1_CHECK_MAKE) scan-enable-top)
-	$(call signoff_step,ECO 1 floorplan and scan check,$(ECO1_CHECK_MAKE) check-floorplan-top-routed)
-	$(call signoff_step,ECO 1 spare sites,$(ECO1_CHECK_MAKE) spares-top)
-	$(call signoff_step,ECO 1 TopMetal2 spacing,$(ECO1_CHECK_MAKE) check-tm2-top)
-	$(call signoff_step,ECO 1 mask list,$(MAKE) --no-print-directory mask-list)
-	$(call signoff_step,ECO 1 equal to release 1.7,$(MAKE) --no-print-directory check-eco1-release)
+	$(if $(ECO),@$(MAKE) --no-print-directory signoff-eco-steps)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
+
+# Sign-off steps of a metal-only change, run by signoff when ECO names one
+.PHONY: signoff-eco-steps
+signoff-eco-steps: eco-named
+	$(call signoff_step,$(ECO) synthesis of the patched RTL,$(MAKE) --no-print-directory eco-synth)
+	$(call signoff_step,$(ECO) to GDS,$(MAKE) --no-print-directory eco)
+	$(call signoff_step,$(ECO) sign-off,$(call signoff_level,$(ECO_SIGNOFF),$(BUILD)/signoff/naivasha_htf_$(ECO)))
+	$(call signoff_step,$(ECO) bench figures equal to the released top's,$(MAKE) --no-print-directory figures-eco)
+	$(call signoff_step,$(ECO) synthesis netlist proved against the patched RTL,$(MAKE) --no-print-directory eco-equiv)
+	$(call signoff_step,$(ECO) top scan shift,$(ECO_CHECK_MAKE) scan-sim-top)
+	$(call signoff_step,$(ECO) unknown values after reset,$(ECO_CHECK_MAKE) xcheck)
+	$(call signoff_step,$(ECO) hit-to-vote latency,$(ECO_CHECK_MAKE) latency-netlist)
+	$(call signoff_step,$(ECO) timing on the extracted layout,$(ECO_CHECK_MAKE) timing-top)
+	$(call signoff_step,$(ECO) paths through the changed nets,$(MAKE) --no-print-directory eco-paths)
+	$(call signoff_step,$(ECO) flat timing,$(ECO_CHECK_MAKE) flat-timing)
+	$(call signoff_step,$(ECO) scan enable tree in shift,$(ECO_CHECK_MAKE) scan-enable-top)
+	$(call signoff_step,$(ECO) floorplan and scan check,$(ECO_CHECK_MAKE) check-floorplan-top-routed)
+	$(call signoff_step,$(ECO) spare sites,$(ECO_CHECK_MAKE) spares-top)
+	$(call signoff_step,$(ECO) TopMetal2 spacing,$(ECO_CHECK_MAKE) check-tm2-top)
+	$(call signoff_step,$(ECO) mask list,$(MAKE) --no-print-directory mask-list)
+	$(call signoff_step,$(ECO) equal to its release,$(MAKE) --no-print-directory check-eco-release)
 
 # Workload power of the top's own cells
 # The bench's workload test runs on the top's synthesis netlist with the
@@ -324,7 +329,7 @@ POWER_BENCH   := $(PART_RTL) $(TOP_NETLIST) model/htf_model.sv tb/htf_stimulus.s
 power-workload: $(TOP_NETLIST) $(PART_BUILD)/views/htf_part_typ.lib
 	@mkdir -p $(POWER_SIM) $(dir $(POWER_CELL_LIB))
 	$(PYTHON_EXE) scripts/power/liberty_default_when.py $(CELL_TYP) $(POWER_CELL_LIB)
-	$(call run_logged,cd $(POWER_SIM) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb --top workload_window $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)) +test=workload +period_ns=8.695 +vcd=$(abspath $(POWER_SIM))/workload.vcd,$(CURDIR)/$(POWER_BUILD)/logs/workload_sim.log,workload simulation)
+	$(call run_logged,cd $(POWER_SIM) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb --top workload_window $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(POWER_BENCH)) +test=workload +period_ns=8.000 +vcd=$(abspath $(POWER_SIM))/workload.vcd,$(CURDIR)/$(POWER_BUILD)/logs/workload_sim.log,workload simulation)
 	@grep -h "workload window:\|^BENCH" $(POWER_BUILD)/logs/workload_sim.log
 	@grep -q "^BENCH PASS" $(POWER_BUILD)/logs/workload_sim.log
 	$(PYTHON_EXE) scripts/power/vcd_window.py $(POWER_SIM)/workload.vcd $(POWER_SIM)/window.vcd

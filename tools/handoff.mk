@@ -9,13 +9,20 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func mbist shift
 
 # Final databases of both levels
-# The top is release 1.6's with ECO 1, whose netlist and parasitics stand in
-# the ECO's check folder.
-HANDOFF_TOP_DB     ?= $(ECO1_BUILD)/3_eco1.odb
+# The top's come from a metal-only change when ECO names one, and from the
+# released top's final database otherwise.
+ifneq ($(ECO),)
+HANDOFF_TOP_DB     ?= $(ECO_BUILD)/3_eco.odb
+HANDOFF_TOP_GDS    ?= $(ECO_BUILD)/eco.gds
+HANDOFF_TOP_CHECKS ?= $(ECO_CHECKS)
+HANDOFF_MASK_LIST  ?= $(ECO_BUILD)/mask_list.txt
+else
+HANDOFF_TOP_DB     ?= $(TOP_FINAL_DB)
+HANDOFF_TOP_GDS    ?= $(TOP_BUILD)/eco.gds
+HANDOFF_TOP_CHECKS ?= $(CHECK_BUILD)
+HANDOFF_MASK_LIST  ?=
+endif
 HANDOFF_TOP_DEF    ?= $(basename $(HANDOFF_TOP_DB)).def
-HANDOFF_TOP_GDS    ?= $(ECO1_BUILD)/eco1.gds
-HANDOFF_TOP_CHECKS ?= $(ECO1_CHECKS)
-HANDOFF_MASK_LIST  ?= $(ECO1_BUILD)/mask_list.txt
 HANDOFF_PART_DB    ?= $(PART_BUILD)/final.odb
 HANDOFF_PART_DEF   ?= $(basename $(HANDOFF_PART_DB)).def
 HANDOFF_PART_GDS   ?= $(PART_GDS)
@@ -44,7 +51,7 @@ HANDOFF_VIEWS := \
   $(HANDOFF)/naivasha_htf_flat.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/naivasha_htf_$(corner).spef $(HANDOFF)/htf_part_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/naivasha_htf_$(mode).sdc $(HANDOFF)/htf_part_$(mode).sdc) \
-  $(HANDOFF)/pin_order.rst $(HANDOFF)/mask_list.txt
+  $(HANDOFF)/pin_order.rst $(if $(ECO),$(HANDOFF)/mask_list.txt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -123,7 +130,7 @@ $(HANDOFF)/naivasha_htf_%.sdc: $(HANDOFF)/naivasha_htf_slow.spef $(HANDOFF_TOP_D
 $(HANDOFF)/htf_part_%.sdc: $(HANDOFF)/htf_part_slow.spef $(HANDOFF_PART_DB) $(PART_SDC) flow/common/corners.tcl scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl
 	$(call handoff_sdc,$(HANDOFF_PART_DB),$(HANDOFF_PART_LIBS),$<,$(PART_SDC),$*,$@)
 
-# Mask list of the top against release 1.6
+# Mask list of a metal-only change against the released top
 $(HANDOFF)/mask_list.txt: $(HANDOFF_MASK_LIST)
 	@mkdir -p $(@D)
 	cp $< $@
