@@ -74,26 +74,33 @@ include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
 
-# ECO 1 on the released top
-# The RTL and bench changes stand as patches, applied to a copy of the
-# released files under the build folder, so that the released sources and
-# their database stay as they are. The copy is made anew when a source or a
-# patch changes.
-ECO1_BUILD    := $(BUILD)/eco1
-ECO1_SRC      := $(ECO1_BUILD)/src
-ECO1_PATCHES  := eco/rtl.patch eco/bench.patch
-ECO1_SOURCES  := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/htf_model.sv
-ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(TOP_RTL))
-ECO1_BENCH    := $(ECO1_SRC)/model/htf_model.sv $(ECO1_SRC)/tb/htf_stimulus.sv $(ECO1_SRC)/tb/htf_tb.sv
-ECO1_DESIGN   := designs/naivasha_htf_eco1.json
-ECO1_TOP      := $(ECO1_BUILD)/top
-ECO1_CHECKS   := $(ECO1_BUILD)/checks
+# Metal-only changes of the released top
+# A change is named by ECO (such as ECO=eco2). Its RTL and bench changes stand
+# as patches in eco/$(ECO)/, applied to a copy of the released files under the
+# build folder, so that the released sources and their database stay as they
+# are. Its netlist edit is flow/top/$(ECO)_edit.tcl, which sources the shared
+# steps of flow/top/eco_lib.tcl, and its design and sign-off files are
+# designs/naivasha_htf_$(ECO).json and signoff/naivasha_htf_$(ECO).toml.
+# Main names none: ECO 1 went into the sources after release 1.7, and release
+# 1.7's commit rebuilds it.
+ECO           ?=
+ECO_BUILD     := $(BUILD)/$(or $(ECO),eco)
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_PATCHES    = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_SOURCES   := $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/models/*.sv)) model/htf_model.sv
+ECO_RTL       := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_BENCH     := $(ECO_SRC)/model/htf_model.sv $(ECO_SRC)/tb/htf_stimulus.sv $(ECO_SRC)/tb/htf_tb.sv
+ECO_DESIGN     = designs/naivasha_htf_$(ECO).json
+ECO_SIGNOFF    = signoff/naivasha_htf_$(ECO).toml
+ECO_EDIT       = flow/top/$(ECO)_edit.tcl
+ECO_TOP       := $(ECO_BUILD)/top
+ECO_CHECKS    := $(ECO_BUILD)/checks
 
-# Files of the ECO that a rebuild must give back
-ECO1_HASHED := $(ECO1_TOP)/synth/naivasha_htf.v $(ECO1_BUILD)/3_eco1.def $(ECO1_CHECKS)/naivasha_htf_final.v \
-  $(foreach corner,slow typ fast,$(ECO1_CHECKS)/naivasha_htf_final_$(corner).spef)
-ECO1_HASHED_GDS := $(ECO1_BUILD)/eco1.gds
-ECO1_RELEASE_HASHES := runs/release-1.7-eco1.sha256
+# Files of the change that a rebuild must give back
+ECO_HASHED := $(ECO_TOP)/synth/naivasha_htf.v $(ECO_BUILD)/3_eco.def $(ECO_CHECKS)/naivasha_htf_final.v \
+  $(foreach corner,slow typ fast,$(ECO_CHECKS)/naivasha_htf_final_$(corner).spef)
+ECO_HASHED_GDS := $(ECO_BUILD)/eco.gds
+ECO_RELEASE_HASHES ?= runs/release-$(ECO).sha256
 
 
 # Floorplan and scan targets, on the global placement and the top's placement
@@ -130,7 +137,6 @@ ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED) $(CI_PASSED) && touch $(CI_FAILED) $(CI_PASSED)
 	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
 	$(call ci_step,hit-to-vote latency on the RTL,$(MAKE) --no-print-directory latency-rtl)
-	$(call ci_step,ECO 1 patches and the patched bench on the patched RTL,$(MAKE) --no-print-directory eco1-bench)
 	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
 	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
 	$(call ci_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)
@@ -182,8 +188,11 @@ PART_HASHED_GDS := $(PART_GDS)
 TOP_HASHED := $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_FINAL_V) \
   $(foreach corner,slow typ fast,$(CHECK_BUILD)/naivasha_htf_final_$(corner).spef)
 TOP_HASHED_GDS := $(TOP_BUILD)/eco.gds
-PART_RELEASE_HASHES := runs/release-1.6-partition.sha256
-TOP_RELEASE_HASHES := runs/release-1.6-top.sha256
+# The release whose hashes a rebuild is held to, written from an earlier
+# clean build of the same scripts
+RELEASE ?= 1.8
+PART_RELEASE_HASHES := runs/release-$(RELEASE)-partition.sha256
+TOP_RELEASE_HASHES := runs/release-$(RELEASE)-top.sha256
 
 define hash_files
 	@mkdir -p $(CHECK_BUILD)
@@ -194,9 +203,10 @@ define hash_files
 endef
 
 define compare_hashes
+	@if [ ! -f $(2) ]; then echo "$(1): FAIL, no hashes of release $(RELEASE) in $(2)"; exit 1; fi
 	@if grep -v '^#' $(2) | diff - $(CHECK_BUILD)/$(1).sha256; then \
-	  echo "$(1): all $$(wc -l < $(CHECK_BUILD)/$(1).sha256) files equal release $(or $(3),1.6)'s"; \
-	else echo "$(1): FAIL, files differ from release $(or $(3),1.6)'s"; exit 1; fi
+	  echo "$(1): all $$(wc -l < $(CHECK_BUILD)/$(1).sha256) files equal release $(RELEASE)'s"; \
+	else echo "$(1): FAIL, files differ from release $(RELEASE)'s"; exit 1; fi
 endef
 
 .PHONY: check-part-release check-top-release release-hashes
@@ -208,18 +218,16 @@ check-top-release: $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
 	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
 	$(call compare_hashes,top,$(TOP_RELEASE_HASHES))
 
-release-hashes: $(PART_HASHED) $(PART_HASHED_GDS) $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS) $(ECO1_HASHED) $(ECO1_HASHED_GDS)
+release-hashes: $(PART_HASHED) $(PART_HASHED_GDS) $(TOP_FINAL_INPUT) $(TOP_HASHED) $(TOP_HASHED_GDS)
 	$(call hash_files,partition,$(PART_HASHED),$(PART_HASHED_GDS))
 	$(call hash_files,top,$(TOP_HASHED),$(TOP_HASHED_GDS))
-	$(call hash_files,eco1,$(ECO1_HASHED),$(ECO1_HASHED_GDS))
-	@cat $(CHECK_BUILD)/partition.sha256 $(CHECK_BUILD)/top.sha256 $(CHECK_BUILD)/eco1.sha256
+	@cat $(CHECK_BUILD)/partition.sha256 $(CHECK_BUILD)/top.sha256
 
-# Files of ECO 1 against release 1.7's
-# The ECO comes back bit for bit from a clean build, as both levels do.
-.PHONY: check-eco1-release
-check-eco1-release: $(ECO1_HASHED) $(ECO1_HASHED_GDS)
-	$(call hash_files,eco1,$(ECO1_HASHED),$(ECO1_HASHED_GDS))
-	$(call compare_hashes,eco1,$(ECO1_RELEASE_HASHES),1.7)
+# Files of a metal-only change against its release's
+.PHONY: check-eco-release
+check-eco-release: eco-named $(ECO_HASHED) $(ECO_HASHED_GDS)
+	$(call hash_files,$(ECO),$(ECO_HASHED),$(ECO_HASHED_GDS))
+	$(call compare_hashes,$(ECO),$(ECO_RELEASE_HASHES))
 
 # Layout pictures of both levels
 # The top shows the partitions with their own macros and pins, read from the
@@ -232,90 +240,99 @@ pictures: $(TOP_BUILD)/7_eco.def $(PART_BUILD)/final.def $(PART_VIEWS)
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(PART_BUILD)/final.def --lef $(CELL_LEF) $(LANE_LEF) \
 	  --png doc/partition.png
 
-# ECO 1 rules
-$(ECO1_BUILD)/src.inputs: FORCE
-	$(call stamp,$(ECO1_SOURCES) $(ECO1_PATCHES))
+# Metal-only change rules
+# Every target of a change stops at once while ECO names none.
+.PHONY: eco-named
+eco-named:
+	@if [ -z "$(ECO)" ]; then echo "eco: FAIL, no metal-only change named (ECO is empty)"; exit 1; fi
+	@if [ ! -f $(ECO_EDIT) ]; then echo "eco: FAIL, $(ECO) has no netlist edit $(ECO_EDIT)"; exit 1; fi
 
-$(ECO1_SRC)/applied: $(ECO1_BUILD)/src.inputs
-	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@tar cf - $(ECO1_SOURCES) | tar xf - -C $(ECO1_SRC)
-	@for patch in $(ECO1_PATCHES); do \
-	  patch --quiet -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+$(ECO_BUILD)/src.inputs: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_SOURCES) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet -p1 -d $(ECO_SRC) < $$patch || { echo "$(ECO): $$patch does not apply"; exit 1; }; \
 	done
-	@echo "eco1: $(ECO1_PATCHES) applied to a copy in $(ECO1_SRC)"
+	@echo "$(ECO): $(ECO_PATCHES) applied to a copy in $(ECO_SRC)"
 	@touch $@
 
-.PHONY: eco1-source eco1-synth eco1-equiv eco1-bench
-eco1-source: $(ECO1_SRC)/applied
+.PHONY: eco-source eco-synth eco-equiv eco-bench
+eco-source: eco-named $(ECO_SRC)/applied
 
 # Synthesis and equivalence of the patched RTL
 # The top's own rules run on the copy, in a folder of their own.
-ECO1_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO1_TOP) TOP_RTL="$(ECO1_RTL)"
-eco1-synth: $(ECO1_SRC)/applied
-	$(ECO1_MAKE) synth-top
+ECO_MAKE = $(MAKE) --no-print-directory TOP_BUILD=$(ECO_TOP) TOP_RTL="$(ECO_RTL)"
+eco-synth: eco-named $(ECO_SRC)/applied
+	$(ECO_MAKE) synth-top
 
-ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO1_TOP)))
-$(ECO1_TOP)/synth/naivasha_htf.v: $(ECO1_SRC)/applied FORCE
-	$(ECO1_MAKE) synth-top
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO_TOP)))
+$(ECO_TOP)/synth/naivasha_htf.v: $(ECO_SRC)/applied FORCE
+	$(ECO_MAKE) synth-top
 endif
 
-eco1-equiv: $(ECO1_SRC)/applied
-	$(ECO1_MAKE) equiv-top
+eco-equiv: eco-named $(ECO_SRC)/applied
+	$(ECO_MAKE) equiv-top
 
-# The patched bench on the patched RTL, every run of the ECO's design file
-eco1-bench: $(ECO1_SRC)/applied
-	signoff run signoff/naivasha_htf_eco1.toml --only bench --out $(BUILD)/signoff/eco1_bench
+# The patched bench on the patched RTL, every run of the change's design file
+eco-bench: eco-named $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF) --only bench --out $(BUILD)/signoff/$(ECO)_bench
 
-# The project's own checks on the ECO's layout
-# The checks of the released top run again with the ECO's database, DEF,
+# The project's own checks on the change's layout
+# The checks of the released top run again with the change's database, DEF,
 # GDS, scan segments and netlist in place of the released ones, in a check
 # folder of their own, with the patched RTL and bench where they simulate.
-ECO1_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO1_CHECKS) \
-  TOP_FINAL_DB=$(ECO1_BUILD)/3_eco1.odb TOP_FINAL_DEF=$(ECO1_BUILD)/3_eco1.def \
-  TOP_SEGMENTS=$(ECO1_BUILD)/scan_segments.txt TM2_GDS=$(ECO1_BUILD)/eco1.gds \
-  CHECK_USED_SPARES=$(abspath $(ECO1_BUILD)/used_cells.txt) SPARE_USED=$(abspath $(ECO1_BUILD)/used_cells.txt) \
-  LATENCY_BENCH="$(ECO1_BENCH)" LATENCY_RUNS=$(ECO1_DESIGN) \
-  XCHECK_RTL="$(ECO1_RTL)" XCHECK_NETLIST="$(PART_NETLIST) $(ECO1_CHECKS)/naivasha_htf_final.v"
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory CHECK_BUILD=$(ECO_CHECKS) \
+  TOP_FINAL_DB=$(ECO_BUILD)/3_eco.odb TOP_FINAL_DEF=$(ECO_BUILD)/3_eco.def \
+  TOP_SEGMENTS=$(ECO_BUILD)/scan_segments.txt TM2_GDS=$(ECO_BUILD)/eco.gds \
+  CHECK_USED_SPARES=$(abspath $(ECO_BUILD)/used_cells.txt) SPARE_USED=$(abspath $(ECO_BUILD)/used_cells.txt) \
+  LATENCY_BENCH="$(ECO_BENCH)" LATENCY_RUNS=$(ECO_DESIGN) \
+  XCHECK_RTL="$(ECO_RTL)" XCHECK_NETLIST="$(PART_NETLIST) $(ECO_CHECKS)/naivasha_htf_final.v"
 
-.PHONY: eco1-checks
-eco1-checks: $(ECO1_SRC)/applied $(ECO1_BUILD)/eco1.gds
-	$(ECO1_CHECK_MAKE) scan-sim-top xcheck latency-netlist timing-top flat-timing scan-enable-top \
+.PHONY: eco-checks
+eco-checks: eco-named $(ECO_SRC)/applied $(ECO_BUILD)/eco.gds
+	$(ECO_CHECK_MAKE) scan-sim-top xcheck latency-netlist timing-top flat-timing scan-enable-top \
 	  check-floorplan-top-routed spares-top check-tm2-top
 
-# Worst paths through each net that the ECO changed, every mode and corner
-# The six sessions run side by side on the ECO's extracted layout.
-.PHONY: eco1-paths
-eco1-paths: $(ECO1_CHECKS)/naivasha_htf_final_slow.spef scripts/report_through.tcl
-	@mkdir -p $(ECO1_CHECKS)/logs $(ECO1_CHECKS)/timing
+# Worst paths through each net that the change rewired, every mode and corner
+# The six sessions run side by side on the change's extracted layout.
+.PHONY: eco-paths
+eco-paths: eco-named $(ECO_CHECKS)/naivasha_htf_final_slow.spef scripts/report_through.tcl
+	@mkdir -p $(ECO_CHECKS)/logs $(ECO_CHECKS)/timing
 	@for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	  case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac; \
 	  REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$(TOP_LEFS)" \
-	    REPORT_DEF=$(ECO1_BUILD)/3_eco1.def REPORT_SPEF=$(ECO1_CHECKS)/naivasha_htf_final_$$corner.spef \
-	    REPORT_SDC=$(TOP_SDC) REPORT_THROUGH=$(ECO1_BUILD)/changed_nets.txt \
-	    REPORT_OUT=$(ECO1_CHECKS)/timing/eco1_paths_$${mode}_$$corner.rpt \
-	    $(OPENROAD) scripts/report_through.tcl > $(ECO1_CHECKS)/logs/eco1_paths_$${mode}_$$corner.log 2>&1 & \
+	    REPORT_DEF=$(ECO_BUILD)/3_eco.def REPORT_SPEF=$(ECO_CHECKS)/naivasha_htf_final_$$corner.spef \
+	    REPORT_SDC=$(TOP_SDC) REPORT_THROUGH=$(ECO_BUILD)/changed_nets.txt \
+	    REPORT_OUT=$(ECO_CHECKS)/timing/eco_paths_$${mode}_$$corner.rpt \
+	    $(OPENROAD) scripts/report_through.tcl > $(ECO_CHECKS)/logs/eco_paths_$${mode}_$$corner.log 2>&1 & \
 	done; done; wait; \
 	failed=""; \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
-	  log=$(ECO1_CHECKS)/logs/eco1_paths_$${mode}_$$corner.log; \
+	  log=$(ECO_CHECKS)/logs/eco_paths_$${mode}_$$corner.log; \
 	  grep -h "^timing: " $$log || tail -20 $$log; \
 	  grep -q "^timing: .* worst paths through" $$log && ! grep -q "FAIL" $$log || failed="$$failed $$mode/$$corner"; \
 	done; done; \
-	if [ -n "$$failed" ]; then echo "eco1 paths: FAIL in$$failed"; exit 1; fi; \
-	echo "eco1 paths: PASS, no negative slack through a changed net in any mode and corner"
+	if [ -n "$$failed" ]; then echo "eco paths: FAIL in$$failed"; exit 1; fi; \
+	echo "eco paths: PASS, no negative slack through a changed net in any mode and corner"
 
-# Bench figures of the ECO's sign-off run against the released top's
-.PHONY: figures-eco1
-figures-eco1:
-	python3 scripts/compare_figures.py $(BUILD)/signoff/naivasha_htf/bench $(BUILD)/signoff/naivasha_htf_eco1/bench
+# Bench figures of the change's sign-off run against the released top's
+.PHONY: figures-eco
+figures-eco: eco-named
+	python3 scripts/compare_figures.py $(BUILD)/signoff/naivasha_htf/bench $(BUILD)/signoff/naivasha_htf_$(ECO)/bench
 
-# Mask list of the ECO against the released top
+# Mask list of the change against the released top
 .PHONY: mask-list
-mask-list: $(ECO1_BUILD)/mask_list.txt
-$(ECO1_BUILD)/mask_list.txt: $(TOP_BUILD)/eco.gds $(ECO1_BUILD)/eco1.gds scripts/mask_list.py
-	$(PYTHON_EXE) scripts/mask_list.py $(TOP_BUILD)/eco.gds $(ECO1_BUILD)/eco1.gds --out $@
+mask-list: eco-named $(ECO_BUILD)/mask_list.txt
+$(ECO_BUILD)/mask_list.txt: $(TOP_BUILD)/eco.gds $(ECO_BUILD)/eco.gds scripts/mask_list.py
+	$(PYTHON_EXE) scripts/mask_list.py $(TOP_BUILD)/eco.gds $(ECO_BUILD)/eco.gds --out $@
 
-include tools/eco1.mk
+include tools/eco.mk
+
+# Proof that the lane's surviving clamp mutant is unobservable
+include tools/clamp_proof.mk
 
 # Hand-off views
 include tools/handoff.mk

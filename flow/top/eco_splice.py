@@ -1,4 +1,4 @@
-"""ECO 1 splice of the routed nets into the edited layout."""
+"""Metal-only change: splice of the routed nets into the edited layout."""
 
 import argparse
 import re
@@ -43,21 +43,21 @@ def main():
     changed = [name for name in open(args.changed).read().split("\n") if name]
     edit_nets = net_entries(edit)
     routed_nets = net_entries(routed)
-    print(f"eco1 splice: {len(edit_nets)} nets in the edit, {len(routed_nets)} in the route, {len(changed)} changed")
+    print(f"eco splice: {len(edit_nets)} nets in the edit, {len(routed_nets)} in the route, {len(changed)} changed")
 
     # Take each changed net's entry from the route
     replacement = {}
     faults = 0
     for name in changed:
         if name not in edit_nets or name not in routed_nets:
-            print(f"eco1 splice: FAIL, net {name} missing from the {'edit' if name not in edit_nets else 'route'}")
+            print(f"eco splice: FAIL, net {name} missing from the {'edit' if name not in edit_nets else 'route'}")
             faults += 1
             continue
         first, last = routed_nets[name]
         entry = routed[first:last + 1]
         pins = len(re.findall(r"\( \S+ \S+ \)", " ".join(entry)))
         if pins > 1 and not any("+ ROUTED" in line for line in entry):
-            print(f"eco1 splice: FAIL, net {name} of {pins} pins has no wires")
+            print(f"eco splice: FAIL, net {name} of {pins} pins has no wires")
             faults += 1
         replacement[edit_nets[name][0]] = (edit_nets[name][1], entry)
     if faults:
@@ -76,7 +76,7 @@ def main():
         number += 1
     with open(args.output, "w") as handle:
         handle.write("\n".join(output))
-    print(f"eco1 splice: {len(replacement)} nets spliced into {args.output}")
+    print(f"eco splice: {len(replacement)} nets spliced into {args.output}")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# ECO 1 routing of the changed nets
+# Metal-only change: routing of the changed nets
 
 # Read the edited layout
 # The scratch session reads the edit as DEF, since a session from the
@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set_thread_count $::env(THREADS)
 
 proc say {message} {
-  puts "eco1 route: $message"
+  puts "eco route: $message"
 }
 
 # Read the changed nets
@@ -75,7 +75,7 @@ foreach net [$block getNets] {
   }
 }
 if {$open != [dict size $changed]} {
-  puts "eco1 route: FAIL, $open nets left to route, [dict size $changed] changed"
+  puts "eco route: FAIL, $open nets left to route, [dict size $changed] changed"
   exit 1
 }
 
@@ -98,7 +98,7 @@ set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 say "$violations routing violations left"
 if {$violations > 0 || $antennas > 0} {
-  puts "eco1 route: FAIL, $violations routing and $antennas antenna violations"
+  puts "eco route: FAIL, $violations routing and $antennas antenna violations"
   exit 1
 }
 

@@ -1,103 +1,0 @@
-{
- "top": "naivasha_htf",
- "files": [
-  "build/eco1/src/rtl/htf_apb_bridge.sv",
-  "build/eco1/src/rtl/htf_bist_ctrl.sv",
-  "build/eco1/src/rtl/htf_clock_gate.sv",
-  "build/eco1/src/rtl/htf_clock_mux.sv",
-  "build/eco1/src/rtl/htf_coarse_index.sv",
-  "build/eco1/src/rtl/htf_dp_ram.sv",
-  "build/eco1/src/rtl/htf_hit_buffer.sv",
-  "build/eco1/src/rtl/htf_lane.sv",
-  "build/eco1/src/rtl/htf_march.sv",
-  "build/eco1/src/rtl/htf_merge.sv",
-  "build/eco1/src/rtl/htf_multiply.sv",
-  "build/eco1/src/rtl/htf_out_queue.sv",
-  "build/eco1/src/rtl/htf_part.sv",
-  "build/eco1/src/rtl/htf_record.sv",
-  "build/eco1/src/rtl/htf_regs.sv",
-  "build/eco1/src/rtl/htf_reset_ctrl.sv",
-  "build/eco1/src/rtl/htf_reset_sync.sv",
-  "build/eco1/src/rtl/htf_sample_index.sv",
-  "build/eco1/src/rtl/htf_seed_path.sv",
-  "build/eco1/src/rtl/htf_sequencer.sv",
-  "build/eco1/src/rtl/htf_sp_ram.sv",
-  "build/eco1/src/rtl/htf_stereo.sv",
-  "build/eco1/src/rtl/htf_stream.sv",
-  "build/eco1/src/rtl/htf_sync.sv",
-  "build/eco1/src/rtl/htf_vote_hist.sv",
-  "build/eco1/src/rtl/naivasha_htf.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk",
-   "period_ns": 8.695,
-   "target_ns": 8.695
-  },
-  {
-   "port": "pclk",
-   "period_ns": 20.0,
-   "target_ns": 20.0
-  }
- ],
- "reset": {
-  "port": "rst_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "presetn",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "htf_tb",
-  "files": [
-   "build/eco1/src/model/htf_model.sv",
-   "build/eco1/src/tb/htf_stimulus.sv",
-   "build/eco1/src/tb/htf_tb.sv"
-  ],
-  "inc": [],
-  "data": [],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload",
-   "+test=bist",
-   "+test=bist_fault +fault_macro=u_part2.,g_lane[1]. +fault_addr=77 +fault_bit=5 +fault_m=11 +fault_coupling",
-   "+test=bist_fault +fault_macro=u_stereo.,g_hist[1]. +fault_port=B +fault_addr=200 +fault_bit=12 +fault_m=3",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
-   "+test=registers +seed=4 +fault_macro=u_hit_buffer.,u_x_bank. +fault_bist_only +fault_addr=300 +fault_bit=17 +fault_m=0 +overflow",
-   "+test=resets +seed=3",
-   "+test=review +seed=5",
-   "+test=cases +seed=6",
-   "+test=backpressure +seed=7",
-   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1"
-  ]
- },
- "spec": "doc/specification.rst",
- "model": "build/eco1/src/model/htf_model.sv",
- "macros": [
-  "RM_IHPSG13_1P_512x32_c2_bm_bist",
-  "RM_IHPSG13_2P_256x16_c2_bm_bist",
-  "htf_part"
- ],
- "platform": "ihp-sg13g2",
- "flow": {
-  "config": "Makefile",
-  "sdc": [
-   "constraints/naivasha_htf.sdc"
-  ]
- },
- "goal": {
-  "figure": null,
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
