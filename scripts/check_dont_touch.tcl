@@ -22,9 +22,8 @@ set block [ord::get_db_block]
 puts "dont_touch: reading $path, block [$block getName]"
 
 # Sort the spare cells by kind
-# Flops are left unmarked by the flow, so they are only counted. The flow
-# marks the net of a tie and not the tie itself, so a tie is judged by the
-# net that it drives.
+# Flops are left unmarked by the flow, so they are only counted. A tie is
+# judged by its own mark and by that of the net that it drives.
 set kinds [dict create]
 foreach {kind master count} $spare_mix {
   dict set kinds $kind {}
@@ -76,20 +75,20 @@ if {!$cells} {
 # Count the marks of each kind
 set marked_cells 0
 set unmarked {}
-set notes {flop "not checked, left unmarked by the flow" tie "judged by their nets"}
+set notes {flop "not checked, left unmarked by the flow"}
 puts [format "  %-9s %6s %7s %9s" kind cells marked unmarked]
 dict for {kind members} $kinds {
   set marked 0
   foreach inst $members {
     if {[$inst isDoNotTouch]} {
       incr marked
-    } elseif {$kind ni {flop tie}} {
+    } elseif {$kind ne "flop"} {
       lappend unmarked [$inst getName]
     }
   }
   set note [expr {[dict exists $notes $kind] ? "  [dict get $notes $kind]" : ""}]
   puts [format "  %-9s %6d %7d %9d%s" $kind [llength $members] $marked [expr {[llength $members] - $marked}] $note]
-  if {$kind ni {flop tie}} {
+  if {$kind ne "flop"} {
     incr marked_cells $marked
   }
 }

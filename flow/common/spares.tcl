@@ -379,7 +379,10 @@ proc spare_build_site {block index x y} {
   set used 0
   foreach entry $instances {
     lassign $entry inst kind
-    if {$kind eq "tie"} continue
+    if {$kind eq "tie"} {
+      $inst setDoNotTouch 1
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
