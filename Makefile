@@ -53,7 +53,7 @@ $(PART_BUILD)/place.inputs: $(PART_BUILD)/3_1_gplace.odb FORCE
 	$(call stamp,$(PART_BUILD)/3_1_gplace.odb $(PART_SDC) flow/common/corners.tcl flow/part/place.tcl flow/part/spares.tcl flow/common/spares.tcl tools/tools.mk)
 
 $(PART_BUILD)/cts.inputs: $(PART_BUILD)/3_place.odb FORCE
-	$(call stamp,$(PART_BUILD)/3_place.odb $(PART_SDC) flow/common/corners.tcl flow/part/cts.tcl flow/part/stages.tcl tools/tools.mk)
+	$(call stamp,$(PART_BUILD)/3_place.odb $(PART_SDC) flow/common/corners.tcl flow/part/cts.tcl flow/part/macro_clock.tcl flow/part/stages.tcl tools/tools.mk)
 
 $(PART_BUILD)/route.inputs: $(PART_BUILD)/4_cts.odb FORCE
 	$(call stamp,$(PART_BUILD)/4_cts.odb $(PART_SDC) flow/common/corners.tcl flow/part/route.tcl flow/part/stages.tcl tools/tools.mk)

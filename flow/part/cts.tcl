@@ -25,6 +25,9 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.2
 set_propagated_clock [all_clocks]
 
+# Clock the macros early
+source $flow/macro_clock.tcl
+
 # Read the constraints behind the tree
 # The port budgets now count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

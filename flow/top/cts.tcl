@@ -258,16 +258,22 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
     $part [clock_arrival $pin] $added $inside $mean]
 }
 
-# Balance the SRAM clocks against the registers
+# Balance the SRAM clocks ahead of the registers
 # Only the SRAM gates have branches of their own. A register gate clocks no
-# macro pin to balance.
+# macro pin to balance. Every read-data path starts at an SRAM's clock pin,
+# and its address, data and enable pins have negative setup times and come
+# from registers beside it, so each SRAM is clocked the planned skew ahead
+# of the registers' mean. The top's registers spread by about 0.6 ns, and the
+# stereo histograms' report registers came 0.3 ns before the mean, so the
+# lead is 0.55 ns and not the partition's 0.35.
+set sram_clock_skew 0.55
 foreach branch $gate_branches {
   lassign $branch name gate
   set pins [gated_macro_pins $gate]
-  set early [expr {$mean - [pins_mean $pins]}]
+  set early [expr {$mean - $sram_clock_skew - [pins_mean $pins]}]
   set added [delay_clock_pin $name/A $early ${name}_balance]
-  puts [format "cts: %d SRAM clock pins behind %s at %.3f ns with %.3f ns added" \
-    [llength $pins] [$gate getName] [pins_mean $pins] $added]
+  puts [format "cts: %d SRAM clock pins behind %s at %.3f ns with %.3f ns added, %.3f ns ahead of the registers" \
+    [llength $pins] [$gate getName] [pins_mean $pins] $added [expr {$mean - [pins_mean $pins]}]]
 }
 
 # Balance the APB clock against clk in scan_mode

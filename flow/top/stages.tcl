@@ -1,6 +1,6 @@
 # Top stage repairs, balance and reports
 
-# Share the partition's hold repair
+# Share the partition's repairs and clock procedures
 source $flow/../part/stages.tcl
 
 # Read a partition's clock insertion delay from its view
@@ -26,93 +26,6 @@ proc partition_insertion {lib slew} {
       return [expr {$a + ($b - $a) * $share}]
     }
   }
-}
-
-# Give the late rising clock arrival at a pin, in ns
-proc clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Find the mean late arrival over the top's registers of a clock
-proc register_mean {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] ne "1"} continue
-    set names [lmap object [get_property $pin clocks] {get_property $object name}]
-    if {[lsearch -exact $names $clock] < 0} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# List the SRAM clock pins behind a clock gate
-proc gated_macro_pins {gate} {
-  set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-# Give the mean late arrival over a list of pins
-proc pins_mean {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Delay a clock pin by about a given time
-# Delay cells go in front of the pin one at a time, the longest that still
-# fits, and each is timed before the next is chosen. The sizes are their
-# delays at the slow corner on a short clock net.
-proc delay_clock_pin {pin delay name} {
-  set steps {
-    {sg13g2_dlygate4sd3_1 0.69}
-    {sg13g2_dlygate4sd2_1 0.40}
-    {sg13g2_dlygate4sd1_1 0.23}
-    {sg13g2_buf_2 0.12}
-  }
-  set start [clock_arrival $pin]
-  set added 0
-  while {1} {
-    set left [expr {$delay - ([clock_arrival $pin] - $start)}]
-    set cell ""
-    foreach step $steps {
-      lassign $step master size
-      if {$size <= $left + 0.01} {
-        set cell $master
-        break
-      }
-    }
-    if {$cell eq ""} break
-    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
-      -buffer_name ${name}_$added -net_name ${name}_$added]
-    set_dont_touch $inst
-    incr added
-    estimate_parasitics -placement
-  }
-  return [expr {[clock_arrival $pin] - $start}]
 }
 
 # Report a stage's timing, clock and size
