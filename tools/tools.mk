@@ -108,10 +108,13 @@ $(PART_VIEWS): $(PART_BUILD)/views.inputs
 # The checker refuses a path through a link and inputs in its own folder, so
 # it runs in the real build folder with its inputs one folder below. Values
 # that the RTL leaves open (x) may take any value, as the synthesis chose.
+# PART_EQ_REF_RTL names other RTL for the reference, such as an earlier
+# commit's, to prove that an RTL change kept every register's function.
 PART_EQ = $(shell readlink -f $(PART_BUILD))/eq
+PART_EQ_REF_RTL ?= $(PART_RTL)
 $(PART_BUILD)/eq/equivalent: $(PART_NETLIST) tools/equiv_part.yaml
 	@rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
-	$(call run_logged,$(SYNTH) ref --top htf_part --lib $(CELL_SLOW) --lib $(LANE_SLOW) -o $(PART_EQ)/in/ref.v --findings $(PART_EQ)/in/findings.txt $(PART_RTL),$(PART_BUILD)/logs/5_reference.log,equivalence reference)
+	$(call run_logged,$(SYNTH) ref --top htf_part --lib $(CELL_SLOW) --lib $(LANE_SLOW) -o $(PART_EQ)/in/ref.v --findings $(PART_EQ)/in/findings.txt $(PART_EQ_REF_RTL),$(PART_BUILD)/logs/5_reference.log,equivalence reference)
 	@cp $(PART_NETLIST) $(PART_EQ)/in/net.v
 	@sed -e 's|@SLOW_CELL_LIB@|$(CELL_SLOW)|; s|@SLOW_MACRO_LIB@|$(LANE_SLOW)|; s|@STAGES@|$(shell readlink -f $(PART_BUILD))/synth/stages|; s|@THREADS@|$(THREADS)|' tools/equiv_part.yaml > $(PART_EQ)/job.yaml
 	$(call run_logged,cd $(PART_EQ) && $(EQUIV) --config job.yaml,$(CURDIR)/$(PART_BUILD)/logs/5_equivalence.log,equivalence)
