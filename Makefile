@@ -74,6 +74,20 @@ include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
 
+# RTL changes that keep every register's function
+# The synthesis of the current RTL is proved against a reference written from
+# REF_COMMIT's RTL. The stamp goes afterwards, so that a later equiv-part
+# proves against the current RTL again.
+REF_COMMIT ?=
+.PHONY: equiv-part-before
+equiv-part-before:
+	@if [ -z "$(REF_COMMIT)" ]; then echo "equiv before: FAIL, REF_COMMIT is empty"; exit 1; fi
+	@rm -rf $(BUILD)/rtl_$(REF_COMMIT) && mkdir -p $(BUILD)/rtl_$(REF_COMMIT)/rtl
+	@for file in $(PART_RTL); do git show $(REF_COMMIT):$$file > $(BUILD)/rtl_$(REF_COMMIT)/$$file || exit 1; done
+	@rm -f $(PART_BUILD)/eq/equivalent
+	$(MAKE) --no-print-directory equiv-part PART_EQ_REF_RTL="$(addprefix $(BUILD)/rtl_$(REF_COMMIT)/,$(PART_RTL))"
+	@rm -f $(PART_BUILD)/eq/equivalent
+
 # Metal-only changes of the released top
 # A change is named by ECO (such as ECO=eco2). Its RTL and bench changes stand
 # as patches in eco/$(ECO)/, applied to a copy of the released files under the

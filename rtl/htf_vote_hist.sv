@@ -511,21 +511,27 @@ module htf_vote_hist (
 
   assign check_slot = (check_step == 2'd0) ? first_owner : check_slot_q;
 
-  logic [3:0] low_votes;
-  logic [3:0] high_votes;
   logic [3:0] check_votes;
+  logic       low_current;
+  logic       high_current;
+  logic       beats_low;
+  logic       beats_high;
   logic       is_peak;
 
+  // A neighbour of another seed's tag counts as 0 votes. Both count compares run beside the
+  // tag compares, which select between them last, next to the read-data pins.
   always_comb begin
-    low_votes   = (check_low && a_dout[15:10] == peak_tag) ? a_dout[3:0] : 4'd0;
-    high_votes  = (check_high && b_dout[15:10] == peak_tag) ? b_dout[3:0] : 4'd0;
     check_votes = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (check_slot[i]) begin
         check_votes = check_votes | peak_votes[i];
       end
     end
-    is_peak = (|check_slot) && (check_votes > low_votes) && (check_votes > high_votes);
+    low_current  = check_low && a_dout[15:10] == peak_tag;
+    high_current = check_high && b_dout[15:10] == peak_tag;
+    beats_low    = low_current ? (check_votes > a_dout[3:0]) : (check_votes != 4'd0);
+    beats_high   = high_current ? (check_votes > b_dout[3:0]) : (check_votes != 4'd0);
+    is_peak      = (|check_slot) && beats_low && beats_high;
   end
 
   // ranking among the copied slots
