@@ -81,16 +81,33 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.inputs
 # after global placement. TOP_EQ_NETLIST can name another netlist to check.
 TOP_EQ         = $(shell readlink -f $(TOP_BUILD))/eq
 TOP_EQ_NETLIST ?= $(TOP_NETLIST)
+TOP_EQ_REF_RTL ?= $(TOP_RTL)
 comma          := ,
 TOP_EQ_LIBS     = $(subst ' ','$(comma) ',$(patsubst %,'%',$(shell readlink -f $(TOP_SLOW_LIBS))))
 $(TOP_BUILD)/eq/equivalent: $(TOP_EQ_NETLIST) tools/equiv_top.yaml
 	@rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
-	$(call run_logged,$(SYNTH) ref --top naivasha_htf --lib $(CELL_SLOW) $(foreach macro,$(TOP_MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) --blackbox htf_part --remove-port scan_out -o $(TOP_EQ)/in/ref.v --findings $(TOP_EQ)/in/findings.txt $(TOP_RTL),$(TOP_BUILD)/logs/1_reference.log,top equivalence reference)
+	$(call run_logged,$(SYNTH) ref --top naivasha_htf --lib $(CELL_SLOW) $(foreach macro,$(TOP_MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) --blackbox htf_part --remove-port scan_out -o $(TOP_EQ)/in/ref.v --findings $(TOP_EQ)/in/findings.txt $(TOP_EQ_REF_RTL),$(TOP_BUILD)/logs/1_reference.log,top equivalence reference)
 	@perl -0777 -pe 's/,\s*scan_out\s*,/,/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(TOP_EQ_NETLIST) > $(TOP_EQ)/in/net.v
 	@sed -e "s|@LIBS@|$(TOP_EQ_LIBS)|; s|@STAGES@|$(shell readlink -f $(TOP_BUILD))/synth/stages|; s|@THREADS@|$(THREADS)|" tools/equiv_top.yaml > $(TOP_EQ)/job.yaml
 	$(call run_logged,cd $(TOP_EQ) && $(EQUIV) --config job.yaml,$(CURDIR)/$(TOP_BUILD)/logs/1_equivalence.log,top equivalence)
 	@tail -1 $(TOP_BUILD)/logs/1_equivalence.log
 	@touch $@
+
+# Top synthesis against another synthesis netlist of the same function
+# TOP_EQ_OTHER names it, such as release 1.7's synthesis of the RTL with ECO 1
+# patched in, which the folded sources must equal. Both netlists drop
+# scan_out, as the reference does above.
+TOP_EQ_OTHER ?=
+TOP_EQ_N      = $(shell readlink -f $(TOP_BUILD))/eq_netlist
+.PHONY: equiv-top-netlist
+equiv-top-netlist: $(TOP_NETLIST) tools/equiv_top.yaml
+	@if [ ! -f "$(TOP_EQ_OTHER)" ]; then echo "top netlist equivalence: FAIL, TOP_EQ_OTHER '$(TOP_EQ_OTHER)' is no file"; exit 1; fi
+	@rm -rf $(TOP_EQ_N) && mkdir -p $(TOP_EQ_N)/in
+	@perl -0777 -pe 's/,\s*scan_out\s*,/,/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(TOP_EQ_OTHER) > $(TOP_EQ_N)/in/ref.v
+	@perl -0777 -pe 's/,\s*scan_out\s*,/,/; s/\boutput\s+\[15:0\]\s+scan_out;/wire [15:0] scan_out;/' $(TOP_NETLIST) > $(TOP_EQ_N)/in/net.v
+	@sed -e "s|@LIBS@|$(TOP_EQ_LIBS)|; s|@STAGES@|$(shell readlink -f $(TOP_BUILD))/synth/stages|; s|@THREADS@|$(THREADS)|" tools/equiv_top.yaml > $(TOP_EQ_N)/job.yaml
+	$(call run_logged,cd $(TOP_EQ_N) && $(EQUIV) --config job.yaml,$(CURDIR)/$(TOP_BUILD)/logs/1_equivalence_netlist.log,top netlist equivalence)
+	@tail -1 $(TOP_BUILD)/logs/1_equivalence_netlist.log
 
 # Top floorplan, power grid and placement
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
