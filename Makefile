@@ -74,6 +74,101 @@ include tools/tools.mk
 include tools/top.mk
 include tools/checks.mk
 
+# Clock plan of both levels at each corner
+# Each macro's lead on the registers' mean and the port registers' spread,
+# on the extracted layout, in a session for each level and corner. The
+# partition's macros must lead by at least CLOCK_PLAN_LEAD at the slow
+# corner, where the read-data paths bind; at the fast corner every delay,
+# the lead with them, is about half as long.
+CLOCK_PLAN_LEAD ?= 0.2
+.PHONY: clock-plan
+clock-plan: $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF) scripts/report_clock_plan.tcl
+	@mkdir -p $(CHECK_BUILD)/logs $(CHECK_BUILD)/timing
+	@failed=""; \
+	for level in part top; do for corner in $(TIMING_CORNERS); do \
+	  case $$level in \
+	    part) name=htf_part; lefs="$(PART_LEFS)"; def=$(PART_BUILD)/final.def; sdc=$(PART_SDC); \
+	          case $$corner in slow) libs="$(PART_LIBS_slow)";; fast) libs="$(PART_LIBS_fast)";; esac;; \
+	    top)  name=naivasha_htf; lefs="$(TOP_LEFS)"; def=$(TOP_FINAL_DEF); sdc=$(TOP_SDC); \
+	          case $$corner in slow) libs="$(TOP_LIBS_slow)";; fast) libs="$(TOP_LIBS_fast)";; esac;; \
+	  esac; \
+	  log=$(CHECK_BUILD)/logs/clock_plan_$${name}_$$corner.log; \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$$lefs" REPORT_DEF=$$def \
+	    REPORT_SPEF=$(CHECK_BUILD)/$${name}_final_$$corner.spef REPORT_SDC=$$sdc \
+	    REPORT_OUT=$(CHECK_BUILD)/timing/clock_plan_$${name}_$$corner.rpt \
+	    $(OPENROAD) scripts/report_clock_plan.tcl > $$log 2>&1 || failed="$$failed $$name/$$corner"; \
+	  grep -h "^clock plan: " $$log | sed "s/^clock plan: /clock plan $$name: /" || tail -20 $$log; \
+	  if [ $$level = part ] && [ $$corner = slow ]; then \
+	    low=$$(grep -h "ahead of the registers" $$log | sed 's/.*ns, \([-0-9.]*\) to [-0-9.]* ns ahead.*/\1/' | sort -g | head -1); \
+	    if [ -z "$$low" ] || ! awk -v low=$$low -v lead=$(CLOCK_PLAN_LEAD) 'BEGIN { exit !(low >= lead) }'; then \
+	      echo "clock plan $$name: $$corner lead $${low:-none} ns, less than $(CLOCK_PLAN_LEAD) ns"; failed="$$failed $$name/$$corner-lead"; fi; \
+	  fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "clock plan: FAIL in$$failed"; exit 1; fi; \
+	echo "clock plan: PASS, every partition macro at least $(CLOCK_PLAN_LEAD) ns ahead at the slow corner"
+
+# Failing endpoints by class
+# Every level and the flat design run in each mode and corner in a session
+# of their own, as timing-part, timing-top and flat-timing do, and each
+# session lists every endpoint with negative slack. path_classes.py then
+# counts the listings by class. The target fails only when a session or
+# the tabulation fails, since a listing is no verdict. The inputs default
+# to this build's final layouts and can be pointed at another build, such
+# as release 1.7's with the core clock at 8.000 ns:
+#   make path-classes PATHS_BUILD=/var/cache/naivasha-htf/rel7build \
+#     PATHS_TOP_DEF=/var/cache/naivasha-htf/rel7build/eco1/3_eco1.def \
+#     PATHS_TOP_CHECKS=/var/cache/naivasha-htf/rel7build/eco1/checks \
+#     PATHS_PART_SDC=... PATHS_TOP_SDC=...
+PATHS_BUILD      ?= $(BUILD)
+PATHS_OUT        ?= $(CHECK_BUILD)/paths
+PATHS_PART_DEF   ?= $(PATHS_BUILD)/part/final.def
+PATHS_PART_CHECKS ?= $(PATHS_BUILD)/checks
+PATHS_PART_V     ?= $(PATHS_PART_CHECKS)/htf_part_final.v
+PATHS_PART_SPEF  ?= $(PATHS_PART_CHECKS)/htf_part_final
+PATHS_PART_VIEWS ?= $(PATHS_BUILD)/part/views
+PATHS_TOP_DEF    ?= $(PATHS_BUILD)/top/7_eco.def
+PATHS_TOP_CHECKS ?= $(PATHS_BUILD)/checks
+PATHS_TOP_V      ?= $(PATHS_TOP_CHECKS)/naivasha_htf_final.v
+PATHS_TOP_SPEF   ?= $(PATHS_TOP_CHECKS)/naivasha_htf_final
+PATHS_PART_SDC   ?= $(PART_SDC)
+PATHS_TOP_SDC    ?= $(TOP_SDC)
+PATHS_CLASSES    ?= scripts/path_classes.tsv
+
+# The top reads the partition's views of the same build
+PATHS_TOP_LIBS_slow := $(filter-out $(TOP_PART_LIB),$(TOP_LIBS_slow)) $(PATHS_PART_VIEWS)/htf_part_slow.lib
+PATHS_TOP_LIBS_fast := $(filter-out $(PART_BUILD)/views/htf_part_fast.lib,$(TOP_LIBS_fast)) $(PATHS_PART_VIEWS)/htf_part_fast.lib
+PATHS_TOP_LEFS      := $(filter-out $(TOP_PART_LEF),$(TOP_LEFS)) $(PATHS_PART_VIEWS)/htf_part.lef
+
+# List one level or the flat design in every mode and corner
+# $(1) names the listing, $(2) the library variables, $(3) the tool, and $(4)
+# the inputs other than the libraries.
+define endpoint_sessions
+	@mkdir -p $(PATHS_OUT)
+	@failed=""; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  case $$corner in slow) libs="$($(2)_slow)";; fast) libs="$($(2)_fast)";; esac; \
+	  log=$(PATHS_OUT)/$(1)_$${mode}_$$corner.log; \
+	  SLACK_MODE=$$mode SLACK_CORNER=$$corner SLACK_LIBS="$$libs" $(4) \
+	    SLACK_OUT=$(PATHS_OUT)/$(1)_$${mode}_$$corner.tsv \
+	    $(3) scripts/endpoint_slack.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  grep -h "^endpoints: .*, listing in " $$log || tail -20 $$log; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "endpoints $(1): FAIL in$$failed"; exit 1; fi
+endef
+
+.PHONY: path-classes
+path-classes: scripts/endpoint_slack.tcl scripts/path_classes.py $(PATHS_CLASSES)
+	@rm -f $(PATHS_OUT)/*.tsv
+	$(call endpoint_sessions,part,PART_LIBS,$(OPENROAD),SLACK_LEFS="$(PART_LEFS)" SLACK_DEF=$(PATHS_PART_DEF) \
+	  SLACK_SPEF=$(PATHS_PART_SPEF)_$$corner.spef SLACK_SDC=$(PATHS_PART_SDC))
+	$(call endpoint_sessions,top,PATHS_TOP_LIBS,$(OPENROAD),SLACK_LEFS="$(PATHS_TOP_LEFS)" SLACK_DEF=$(PATHS_TOP_DEF) \
+	  SLACK_SPEF=$(PATHS_TOP_SPEF)_$$corner.spef SLACK_SDC=$(PATHS_TOP_SDC))
+	$(call endpoint_sessions,flat,FLAT_LIBS,$(PNR),SLACK_TOP_NETLIST=$(PATHS_TOP_V) SLACK_TOP_SPEF=$(PATHS_TOP_SPEF)_$$corner.spef \
+	  SLACK_PART_NETLIST=$(PATHS_PART_V) SLACK_PART_SPEF=$(PATHS_PART_SPEF)_$$corner.spef SLACK_SDC=$(PATHS_TOP_SDC))
+	$(PYTHON_EXE) scripts/path_classes.py --classes $(PATHS_CLASSES) $(PATHS_OUT)/*.tsv > $(PATHS_OUT)/classes.txt
+	@grep -h "failing endpoints" $(PATHS_OUT)/classes.txt
+	@echo "path classes: tables in $(PATHS_OUT)/classes.txt"
+
 # RTL changes that keep every register's function
 # The synthesis of the current RTL is proved against a reference written from
 # REF_COMMIT's RTL. The stamp goes afterwards, so that a later equiv-part
