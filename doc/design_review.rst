@@ -346,3 +346,44 @@ R17   moderate a chain already at the top of the two-flop   each flop joins one 
                spread would grow to three                   (570 flops) within reach, and the two flops  check on the ECO's layout
                                                             go to two chains
 ===== ======== ============================================ ============================================ ==========================
+
+Speed grade review
+------------------
+
+The plan of the 125 MHz grade (the core clock at 8.000 ns with release 1.7's
+function, cycles and floorplan) was reviewed in the same way before its
+scripts were settled.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+R18   serious  release 1.7's partition sits at 52.88% of    the partition is sized by a trial at 8.000   the floorplan check of
+               the 51% to 53% band, about 1,000 um2 of      ns before the scripts are settled; the       the routed partition, the
+               cells short of 53%, and a last select per    early macro clock takes hold pads off the    clock buffer trial
+               lane, hold pads and the repair at the new    macro inputs, so the outline, the spare      (runs/speed-grade.rst)
+               period take more                             sites and the row stay
+R19   serious  every path from a macro's read data loses    release 1.7's databases are timed at 8.000   runs/speed-grade.rst
+               the same 0.695 ns, the neighbour check, the  ns and every failing endpoint is listed by   (before and after), the
+               march compare and the stereo histograms      class; each macro is clocked ahead of the    clock plan report and
+               among them, and a register on the neighbour  registers (partition 0.35 ns, top 0.55 ns    the timing of every mode
+               check makes the slowest seeds 121 cycles     planned lead); the neighbour check keeps     and corner
+                                                            its 7 cycles and is restructured; the march
+                                                            compare keeps its cycle
+R20   serious  moving the seed-tag compare ahead of the     the read leg keeps its tag compare after     the bench's cases of a
+               read lets seed 2 add to seed 1's word in     the read; the lane's RTL is unchanged, and   bin left by one seed and
+               bin 40 (6 votes and 5 layers instead of 1    the neighbour check's tag compares select    voted by the next, on the
+               and 1) and reach the x threshold             between count compares made beside them      RTL and final netlists
+R21   serious  a delayed clock on forward_word[7] of lane   no register's clock is delayed: the macro    the clock plan report
+               2, which ends scan segment 3 and drives      lead comes from the registers' tree          (port registers' spread),
+               scan_out[3], makes a port register far from  starting later than the macro gates, so      sign-off's clock check and
+               the mean and fails sign-off's clock check    port registers and segment ends keep one     flat timing at the
+                                                            tree                                         partition's pins
+Y9    minor    bist_cycles counts the APB write and two     bist_cycles is held to 12,000 and its        the BIST run's FIGURE
+               synchronizer stages and can move by a cycle  change explained, not to equality; the BIST  lines
+               at 8.000 ns with no design change            runs keep 8.695 ns
+Y10   minor    a read select decoded from the access        the register file keeps its read-versus-     the registers run (overflow
+               address would sample STATUS one edge after   write order                                  test)
+               a write takes effect
+Y11   minor    at 8.000 ns against 20 ns five clk cycles    the APB, reset and BIST runs keep 8.695 ns,  the design files' runs
+               are two pclk cycles, so few phases meet      the workload and seed runs run at 8.000 ns
+===== ======== ============================================ ============================================ ==========================

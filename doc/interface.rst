@@ -187,7 +187,7 @@ Address     Name          Type Reset      Fields
 =========== ============= ==== ========== =========================================================================================================
 0x000       ID            RO   0x48544631 constant
 0x004       CTRL          RW   0          [0] RUN: accept hits and seeds
-0x008       STATUS        RW1C 0          flags, in the table below; [6:5] added by ECO 1
+0x008       STATUS        RW1C 0          flags, in the table below; [6:5] since ECO 1
 0x00C       THRESH        RWC  0x34       [2:0] x layer threshold, [6:4] uv layer threshold
 0x010       BIST_CTRL     WO   0          [0] START, a request
 0x014       BIST_STATUS   RO   0          [0] DONE, [1] FAIL, [2] PENDING, [3] RUNNING
@@ -228,7 +228,8 @@ Bit    Name         Type      Set by, or meaning
 ====== ============ ========= ==============================================================
 
 A record held at the port with ``cand_ready`` low sets nothing until it is
-taken. Release 1.6, without ECO 1, reads 0 in [6:5].
+taken. Release 1.6, without ECO 1, reads 0 in [6:5]; release 1.7 has them as
+a metal-only change, and from release 1.8 they are in the sources.
 
 RWC registers are configuration: writable only while CTRL.RUN is 0. ``m`` is
 the macro number below, ``k`` runs from 0 to ``N - 1`` and ``L`` from 0 to 11.

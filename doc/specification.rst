@@ -788,9 +788,15 @@ ECO 1 adds two sticky bits to STATUS, [5] X_OVERFLOW and [6] UV_OVERFLOW,
 as the Naivasha-HTF interface describes them. Each is set in the cycle in
 which a record with its flag (record bit 3 or 4) is delivered, with
 ``cand_valid`` and ``cand_ready`` high, and is cleared by a write of 1 to it
-in the same way as the other sticky bits. In the RTL (the patch in ``eco/``)
-the register file holds them as ``status_overflow[1:0]``. The change is made
-on release 1.6's final top database by ``make eco1``, whose edit step finds
+in the same way as the other sticky bits. The register file holds them as
+``status_overflow[1:0]``.
+
+Since release 1.8 the change is in the sources: the RTL, the model and the
+bench carry it, the synthesis builds the two bits from ordinary cells, and
+every spare site of both levels is free again. What follows describes
+release 1.7, where ECO 1 was made in the metal layers of release 1.6's top
+and which rebuilds from its own commit. There the change was made on
+release 1.6's final top database by ``make eco1``, whose edit step finds
 every object by query and prints what it found. Each bit is built as
 follows, with ``q`` the bit's flop and ``W`` the write select that the three
 old sticky bits share.

@@ -260,3 +260,50 @@ the flow marks the tie nets and the combinational spares (specification,
 Spare cells and metal-only changes), so the mark check judges each tie by
 the net that it drives. The bad copies were written by scratch sessions
 that are not part of the project.
+
+Speed grade
+-----------
+
+The checks that the 125 MHz grade brought, run on the build of commit
+39c536e (the partition and top routed at 8.000 ns) unless the input says
+otherwise:
+
+============================================ ===================================== ==========================================================
+Check                                        Input                                 Result
+============================================ ===================================== ==========================================================
+spare marks, tie cells judged by their own   the rebuilt partition (ties marked    PASS, 270 spare cells and 70 tie nets marked
+mark (scripts/check_dont_touch.tcl)          by the flow since 3fddd30)
+\                                            the partition routed before that      FAIL, 70 spare cells unmarked (every tie)
+                                             change
+\                                            the rebuilt partition with the mark   FAIL, spare cell spare_8_tie_3 is not marked
+                                             of ``spare_8_tie_3`` cleared
+clock plan (make clock-plan)                 the build of 39c536e                  PASS, every partition macro 0.33 ns or more ahead at the
+                                                                                   slow corner
+\                                            release 1.6's partition and top       FAIL, slow lead -0.007 ns, less than 0.2 ns
+                                             (no planned lead; release 1.7 kept
+                                             its partition)
+failing endpoints                            release 1.7's partition at 8.695 ns   0 failing, worst setup +0.363 ns, equal to the release log
+(scripts/endpoint_slack.tcl, make
+path-classes)
+\                                            release 1.7's partition at 7.000 ns   853 failing endpoints listed (59 at 8.000 ns)
+\                                            a missing DEF, Liberty file or SPEF   FAIL, each missing input named
+\                                            every session of the before run       listing equal to the timer's own violation count and TNS
+equivalence against an earlier commit's      the neighbour check of 39c536e        PASS (exit 0, 8 s)
+RTL (make equiv-part-before)                 against a934356's RTL
+top synthesis against another synthesis      release 1.7's patched synthesis       PASS (exit 0, 1 min 44 s on four threads)
+(make equiv-top-netlist)                     (commit c53a831) against the folded
+                                             sources' synthesis
+\                                            release 1.6's synthesis, without      FAIL, no answer (exit 2) after 639 s, no relation found
+                                             ECO 1
+lane clamp mutant proof (make clamp-proof)   the drawn mutant and the observable   PASS; the observable copy differs (exit 1) and the target
+                                             bound 2^16 - 1 (runs/clamp-proof.rst) fails when its line moves or a proof is undecided
+============================================ ===================================== ==========================================================
+
+The release 1.7 partition that the before listing timed was overwritten
+at 11:16 on 2026-12-27 in the build cache, after the listing, by a make
+call that pointed the partition's build folder at it and so rebuilt it
+with the speed grade's scripts; the clock plan's bad input therefore takes
+release 1.6's partition, which release 1.7 kept (equal by hash). Two fault
+patches of the table at the top (``small_core`` and
+``xcheck_pslverr_unreset``) no longer apply to the current files and were
+not run again.
