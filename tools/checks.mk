@@ -246,10 +246,21 @@ flat-timing: $(PART_FINAL_V) $(PART_FINAL_SPEF) $(TOP_FINAL_V) $(TOP_FINAL_SPEF)
 # even when an earlier one failed, so that one run shows every failure.
 SIGNOFF_FAILED = $(CHECK_BUILD)/signoff_failed
 
+# Each step's memory is sampled every 5 s from /proc/meminfo while it runs
+# (in use = total less available, on the whole machine, so nothing heavy
+# may run beside make signoff), and its peak goes into signoff_steps.tsv.
+SIGNOFF_STEPS = $(CHECK_BUILD)/signoff_steps.tsv
+
 define signoff_step
-	@start=$$(date +%s); echo "signoff: $(1)"; \
-	if $(2); then echo "signoff: $(1) passed in $$(( $$(date +%s) - start )) s"; \
-	else echo "signoff: $(1) FAILED in $$(( $$(date +%s) - start )) s"; echo "$(1)" >> $(SIGNOFF_FAILED); fi
+	@start=$$(date +%s); echo "signoff: $(1)"; mkdir -p $(CHECK_BUILD)/logs; \
+	memory=$(CHECK_BUILD)/logs/memory_$$start.txt; \
+	awk '/^MemTotal:/ { total = $$2 } /^MemAvailable:/ { free = $$2 } END { print int((total - free) / 1024) }' /proc/meminfo > $$memory; \
+	( while :; do awk '/^MemTotal:/ { total = $$2 } /^MemAvailable:/ { free = $$2 } END { print int((total - free) / 1024) }' /proc/meminfo; sleep 5; done ) >> $$memory 2>/dev/null & sampler=$$!; \
+	if $(2); then result=passed; else result=FAILED; echo "$(1)" >> $(SIGNOFF_FAILED); fi; \
+	kill $$sampler 2>/dev/null; wait $$sampler 2>/dev/null; \
+	peak=$$(sort -n $$memory | tail -1); seconds=$$(( $$(date +%s) - start )); \
+	echo "signoff: $(1) $$result in $$seconds s, peak memory in use $${peak:-unknown} MB"; \
+	printf '%s\t%s\t%s\t%s\n' "$(1)" $$result $$seconds $${peak:-unknown} >> $(SIGNOFF_STEPS)
 endef
 
 # A level passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0.
@@ -261,7 +272,7 @@ define signoff_level
 endef
 
 signoff:
-	@mkdir -p $(CHECK_BUILD) && rm -f $(SIGNOFF_FAILED)
+	@mkdir -p $(CHECK_BUILD) && rm -f $(SIGNOFF_FAILED) $(SIGNOFF_STEPS)
 	$(call signoff_step,partition to GDS and views,$(MAKE) --no-print-directory gds-part views-part)
 	$(call signoff_step,top to GDS,$(MAKE) --no-print-directory cts-top route-top gds-top)
 	$(call signoff_step,partition sign-off,$(call signoff_level,signoff/htf_part.toml,$(BUILD)/signoff/htf_part))
@@ -285,6 +296,9 @@ signoff:
 	$(call signoff_step,partition equal to release $(RELEASE),$(MAKE) --no-print-directory check-part-release)
 	$(call signoff_step,top equal to release $(RELEASE),$(MAKE) --no-print-directory check-top-release)
 	$(call signoff_step,spare marks on both levels' final databases,$(MAKE) --no-print-directory dont-touch)
+	$(call signoff_step,clock plan of both levels,$(MAKE) --no-print-directory clock-plan)
+	$(call signoff_step,failing endpoints by class,$(MAKE) --no-print-directory path-classes)
+	$(call signoff_step,lane clamp mutant proof,$(MAKE) --no-print-directory clamp-proof)
 	$(if $(ECO),@$(MAKE) --no-print-directory signoff-eco-steps)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
