@@ -35,9 +35,9 @@ naivasha_htf_{func,mbist,shift} plain constraints of the top, one mode each
 htf_part_{func,mbist,shift}.sdc plain constraints of the partition
 pin_order.rst                   every port of both levels with its edge,
                                 layer and position
-mask_list.txt                   the layers of the top's GDS that ECO 1
-                                changed against release 1.6, with their
-                                shape counts
+mask_list.txt                   only with a metal-only change: the layers
+                                of the top's GDS that it changed against
+                                the released top, with their shape counts
 =============================== ==============================================
 
 Each timing view is written in a session with its corner alone, from
@@ -75,8 +75,10 @@ where they run side by side.
 Clocks and resets
 -----------------
 
-``clk`` is the core clock, 115 MHz (8.695 ns), and ``pclk`` the APB clock,
-50 MHz, asynchronous to ``clk``. Both enter on the west edge. The block
+``clk`` is the core clock, constrained at 125 MHz (8.000 ns), the speed
+grade that main builds since release 1.8; it meets the required 115 MHz
+(8.695 ns) as well. ``pclk`` is the APB clock, 50 MHz, asynchronous to
+``clk``. Both enter on the west edge. The block
 balances its own tree, so drive each pin from your tree's leaf level.
 
 ``rst_n`` resets the whole ``clk`` domain and ``presetn`` only the APB side
@@ -172,6 +174,38 @@ If you hold release 1.6's database, this is what changes:
   the port budgets are unchanged.
 * The partition is unchanged: its GDS, abstract and timing views are
   release 1.6's, equal by hash.
+
+Release 1.8, the 125 MHz grade
+------------------------------
+
+Release 1.8 closes the block with ``clk`` at 8.000 ns in func and mbist,
+with release 1.7's function and cycle counts and release 1.7's floorplan.
+If you hold release 1.7, this is what changes:
+
+* The clock period. ``naivasha_htf_func.sdc`` and ``naivasha_htf_mbist.sdc``
+  create ``clk`` at 8.000 ns; ``pclk`` (20 ns), the shift period (40 ns),
+  the uncertainties (0.26 ns setup, 0.05 ns hold), the 5% derates and the
+  8.0 ns bounds of the resets and crossings are unchanged.
+* The budgets. The block's port budgets in ns are unchanged (3.5 ns outside
+  on the data buses, 10 ns on APB and the BIST status pins, 20 ns on scan in
+  shift); at 8.000 ns they leave 4.24 ns inside the partition for a data
+  port and 2.24 ns for a BIST port (specification, Port budgets).
+* STATUS [6:5]. X_OVERFLOW and UV_OVERFLOW are now in the RTL and the
+  netlist, built from ordinary cells, and no longer a metal-only change:
+  every spare site of both levels is free again. Their behaviour is release
+  1.7's (interface, APB registers).
+* The layouts. Both levels are placed and routed anew on release 1.7's
+  outlines, rows, channels, pins, pin order and macro places. Each macro is
+  clocked ahead of the registers that read it (0.35 ns planned in the
+  partition, 0.55 ns at the top), so the partition's clock insertion delay
+  is about 1.18 ns at the slow corner where release 1.7's was 0.85 ns; the
+  top's tree allows for it, and the timing views carry it.
+* The views. GDS, abstracts, timing views, parasitics, the flat netlist and
+  the plain constraints of every mode are written from release 1.8's
+  layouts; the mask list, which only a metal-only change has, is no longer
+  among them.
+* Release 1.7's 115 MHz database rebuilds from commit c53a831 with ``make
+  signoff``, equal to its hashes in runs/ (README, Release 1.7).
 
 What is open
 ------------

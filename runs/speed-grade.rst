@@ -356,8 +356,8 @@ minute and the top in about ten.
 ============ ======= ======================================= ==================== ==========================================
 Round        Commit  Change                                  Result               Cause found
 ============ ======= ======================================= ==================== ==========================================
-constraints  b44a9ad the core clock at 8.000 ns, nothing      partition after the  the repair recovers much of the 0.695 ns,
-                     else                                    tree +0.185 ns        but the read-data paths still bind
+constraints  b44a9ad the core clock at 8.000 ns, nothing     partition after the  the repair recovers much of the 0.695 ns,
+                     else                                    tree +0.185 ns       but the read-data paths still bind
                                                              (estimate), 16,886
                                                              cells
 macro-1      (trial) both macro gates fed by a size-8        macro pins at 0.94   the gate (0.32 ns) and the 620 um spine to
