@@ -49,4 +49,11 @@ release-1.6a   600c4fb both      PASS both, util. miss   +0.228  0       +0.102 
 release-1.6    6a9ff68 both      PASS htf_part, PASS top +0.273  0       +0.098  0        0     1,294,148 um2, 78%
 eco1-trial     ef25e64 eco1      sign-off, design fail   +0.260  0       +0.098  0        0     17 spares, 49 nets
 release-1.7    c53a831 all three PASS part, top, eco1    +0.260  0       +0.098  0        0     1,294,148 um2, 78%
+grade-before   c53a831 all       1.7 timed at 8.000 ns   -0.436  -51.59  +0.064  --       --    460 endpoints, flat
+grade-part-1   b44a9ad htf_part  tree, 8.000 ns only     +0.185  0       +0.150  --       --    16,886 cells
+grade-part-2   00b7b23 htf_part  routed, macro lead      +0.414  0       +0.143  0        0     16,652 cells, 52.68%
+grade-top-1    00b7b23 top       routed, ECO, lead 0.35  -0.075  -0.19   +0.128  0        0     5 endpoints fail
+grade-top-2    00b7b23 top       routed, ECO, lead 0.55  +0.066  0       +0.122  0        0     flat +0.064/+0.070
+grade-3        39c536e both      routed, own checks      +0.113  0       +0.051  0        0     16,930 cells, 52.78%
+grade-dev      4cbc7fc both      sign-off, no GDS, rec.  +0.113  0       +0.090  0        0     drc, lvs, levels open
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
