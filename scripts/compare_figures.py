@@ -4,6 +4,7 @@
 import argparse
 import glob
 import os
+import re
 import sys
 
 
@@ -13,10 +14,20 @@ def figures(path):
         return sorted(line.strip() for line in handle if line.startswith("FIGURE "))
 
 
+def run_name(path, ignored):
+    """Return a run's name from its log's, without the plusargs ignored."""
+    name = os.path.basename(path)
+    for arg in ignored:
+        name = re.sub(r",%s(=[^,]*?)?(?=,|\.log$)" % re.escape(arg), "", name)
+    return name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="bench folder of the released configuration's run")
     parser.add_argument("other", help="bench folder of the changed configuration's run")
+    parser.add_argument("--ignore-arg", action="append", default=[],
+                        help="a plusarg that pairs runs regardless of its value, such as period_ns")
     args = parser.parse_args()
 
     # Pair the runs by their log's name
@@ -24,12 +35,20 @@ def main():
     if not base_logs:
         print(f"figures: FAIL, no bench run in {args.base}")
         sys.exit(1)
+    others = {}
+    for other_log in glob.glob(os.path.join(args.other, "run.*.log")):
+        others.setdefault(run_name(other_log, args.ignore_arg), []).append(other_log)
     faults = 0
     lines = 0
     for base_log in base_logs:
-        name = os.path.basename(base_log)
-        other_log = os.path.join(args.other, name)
-        if not os.path.exists(other_log):
+        name = run_name(base_log, args.ignore_arg)
+        matches = others.pop(name, [])
+        if len(matches) > 1:
+            print(f"figures: FAIL, {name} pairs with {len(matches)} runs in {args.other}")
+            faults += 1
+            continue
+        other_log = matches[0] if matches else None
+        if other_log is None:
             print(f"figures: FAIL, {name} has no run in {args.other}")
             faults += 1
             continue
@@ -47,6 +66,9 @@ def main():
             print(f"  only in {args.base}: {line}")
         for line in sorted(set(other) - set(base)):
             print(f"  only in {args.other}: {line}")
+    for name in sorted(others):
+        print(f"figures: FAIL, {name} in {args.other} has no run in {args.base}")
+        faults += 1
     if faults:
         print(f"figures: FAIL, {faults} of {len(base_logs)} runs")
         sys.exit(1)
