@@ -55,7 +55,7 @@ HANDOFF_VIEWS := \
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	@$(PYTHON_EXE) scripts/handoff/manifest.py $(HANDOFF)
+	@$(PYTHON_EXE) scripts/handoff/manifest.py $(HANDOFF) $(if $(ECO),--mask-list)
 	@echo "handoff: views in $(HANDOFF)"
 
 # GDS of both levels
