@@ -11,7 +11,7 @@ CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "mbist", "shift"]
 
 
-def expected(top, part):
+def expected(top, part, mask_list):
     views = {}
     for cell, level in ((top, "top"), (part, "partition")):
         views[f"{cell}.gds"] = ("GDS", level, "-")
@@ -23,7 +23,8 @@ def expected(top, part):
             views[f"{cell}_{mode}.sdc"] = ("SDC", level, mode)
     views[f"{top}_flat.v"] = ("Verilog netlist", "top and partition", "-")
     views["pin_order.rst"] = ("pin order", "top and partition", "-")
-    views["mask_list.txt"] = ("mask list against release 1.6", "top", "-")
+    if mask_list:
+        views["mask_list.txt"] = ("mask list against the released top", "top", "-")
     return views
 
 
@@ -55,10 +56,12 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--top", default="naivasha_htf")
     parser.add_argument("--part", default="htf_part")
+    parser.add_argument("--mask-list", action="store_true",
+                        help="a metal-only change's hand-off, which carries its mask list")
     args = parser.parse_args()
 
     # Compare the folder with the expected views
-    views = expected(args.top, args.part)
+    views = expected(args.top, args.part, args.mask_list)
     present = {name for name in os.listdir(args.folder) if name != "MANIFEST.tsv"}
     missing = sorted(set(views) - present)
     unknown = sorted(present - set(views))
