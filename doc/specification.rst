@@ -915,6 +915,14 @@ of them over its control logic, 18,202.1 um2 or 1.41%, with every cell
 within 280.4 um. The top's strip then holds 55.2% of its rows' area in
 cells (54.5% without the spares) and the bands 28.7%.
 
+In release 1.8 (runs/release-1.8.rst), at 8.000 ns on the same outlines, the
+partition holds 9 sites, 3,723.1 um2 or 1.37% of its standard-cell area,
+with every cell within 328.4 um of a site, and routes at 52.78%; the top
+holds 48 sites, 19,856.8 um2 or 1.52%, with every cell within 303.9 um. The
+partition kept its rows: the early macro clock took the hold pads off the
+macro inputs, which left room for the repair at the shorter period
+(runs/speed-grade.rst).
+
 .. image:: partition.png
    :width: 300
 

@@ -56,4 +56,6 @@ grade-top-1    00b7b23 top       routed, ECO, lead 0.35  -0.075  -0.19   +0.128 
 grade-top-2    00b7b23 top       routed, ECO, lead 0.55  +0.066  0       +0.122  0        0     flat +0.064/+0.070
 grade-3        39c536e both      routed, own checks      +0.113  0       +0.051  0        0     16,930 cells, 52.78%
 grade-dev      4cbc7fc both      sign-off, no GDS, rec.  +0.113  0       +0.090  0        0     drc, lvs, levels open
+hashes-1.8     4cbc7fc both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
+release-1.8    753cc98 both      PASS htf_part, PASS top +0.113  0       +0.090  0        0     1,306,604 um2, 78.5%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
