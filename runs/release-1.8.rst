@@ -103,12 +103,16 @@ folder of its own::
     SIGNOFF PASS naivasha_htf: 30 passed; not applicable: frozen, rebuilt, faults, record
     signoff: PASS at every level
     SIGNOFF PASS htf_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    (the top's run under the release bars follows; its verdict is added here)
+    SIGNOFF PASS naivasha_htf: 31 passed; not applicable: frozen, rebuilt, faults
 
 The record check is not applicable in the run itself, which writes the
 figures (``--record``: 20 of the partition, 22 of the top into
 runs/signoff.csv, in place of release 1.7's rows); under the release bars it
-compares them.
+compared them (20 of 20 and 22 of 22). The partition's run under the release
+bars took 9 min 18 s and the top's 22 min 39 s (its DRC 1,093 s, LVS 808 s,
+the levels check passing on the partition's own run). ``make ci`` passed in
+clean clones with an empty HOME on commit 753cc98 (10 steps, 16 min 3 s)
+and on the records commit b5ac9ae (10 steps, 14 min 26 s).
 
 Targets
 -------
