@@ -64,7 +64,8 @@ Bits     End of event (bit 31 = 1)
 
 Hits of an event come in ascending layer order and ascending x within a
 layer. A hit that breaks the order, or has a layer above 11, is dropped and
-sets STATUS.ORDER.
+sets STATUS.ORDER. The order is checked against the last hit that kept it,
+whether stored or dropped for a full bank.
 
 Seed word
 ---------
@@ -114,7 +115,9 @@ Bits     Field        Meaning
 [63:58]  0
 ======== ============ ==================================================
 
-Fields of a candidate that was not found are 0.
+Fields of a candidate that was not found are 0. x_overflow is set when any
+lane of the seed overflowed, and uv_overflow when the stereo pass did, with
+or without a peak.
 
 Events, resets and resynchronization
 ------------------------------------
@@ -124,12 +127,15 @@ carrying the number of the event before it. After a core reset, and after a
 BIST run, each bus drops words up to and including its next end-of-event
 word. When the two numbers differ, the bus whose number is behind (modulo
 256, by less than 128) keeps dropping until its end-of-event number equals
-the other's, while the other holds its ready low. Both buses then resume at
-the next event. An event whose two end-of-event numbers differ in normal
+the other's, while the other holds its ready low. The numbers are compared
+at each end-of-event word, so when the dropping bus passes the other's
+number, the other drops in turn until they are equal. Both buses then resume
+at the next event. An event whose two end-of-event numbers differ in normal
 operation sets STATUS.MISMATCH.
 
 Admission, the output queue and the 24-read stereo limit are described in
-the Naivasha-HTF specification. The output queue holds four records.
+the Naivasha-HTF specification. The output queue holds four records, the
+one held at the port among them.
 
 When requests meet
 ------------------
@@ -147,6 +153,11 @@ APB write of a configuration      refused with PSLVERR and no effect while
 register while CTRL.RUN is 1      CTRL.RUN is 1
 APB write of CTRL.RUN = 0         no hit or seed is accepted after the access
                                   completes; seeds in flight finish
+configuration write while seeds   a seed in flight may use the new value;
+are in flight (CTRL.RUN 0)        write configuration only when no seed is in
+                                  flight, for example once CNT_RECORDS equals
+                                  CNT_SEEDS counted from a clear with none in
+                                  flight
 BIST start during traffic         acceptance stops at once; BIST runs when
                                   every accepted seed has its record queued;
                                   the interrupted event is dropped on both
@@ -177,16 +188,22 @@ STATUS write during a core reset  the access waits and completes after the
 APB registers
 -------------
 
-The registers are in the ``clk`` domain. An access takes about six pclk
-cycles. An address that is not listed, a write to a read-only register and a
-refused write return PSLVERR with no effect. Reads of a listed register
-return 0 in unused bits.
+The registers are in the ``clk`` domain. Outside a core reset, an access
+takes at most 11 pclk cycles at 50 MHz and 115 MHz, from the first edge of
+its setup phase to the edge that completes it. That is up to four cycles
+while the handshake of the access before it closes, then the request and
+acknowledge synchronizers with one cycle of uncertainty each, the register
+file's answer and the four extra core cycles of a LANE_HITS read. An access
+with no handshake closing before it takes at most 8. An address that is not
+listed, a write to a read-only register and a refused write return PSLVERR
+with no effect. Reads of a listed register return 0 in unused bits, and a
+read of a write-only register returns 0.
 
 =========== ============= ==== ========== =========================================================================================================
 Address     Name          Type Reset      Fields
 =========== ============= ==== ========== =========================================================================================================
 0x000       ID            RO   0x48544631 constant
-0x004       CTRL          RW   0          [0] RUN: accept hits and seeds
+0x004       CTRL          RW   0          [0] RUN: accept hits and seeds; with RUN 0 no word moves on either bus, the drops of a resynchronization included
 0x008       STATUS        RW1C 0          flags, in the table below; [6:5] since ECO 1
 0x00C       THRESH        RWC  0x34       [2:0] x layer threshold, [6:4] uv layer threshold
 0x010       BIST_CTRL     WO   0          [0] START, a request
@@ -196,7 +213,7 @@ Address     Name          Type Reset      Fields
 0x060       CNT_CTRL      WO   0          [0] CLEAR all counters
 0x064       CNT_SEEDS     RO   0          seeds accepted
 0x068       CNT_RECORDS   RO   0          records delivered
-0x06C       CNT_STREAM    RO   0          sum over seeds of the cycles in which the X bank is read for the seed's stream
+0x06C       CNT_STREAM    RO   0          sum over seeds of the cycles from the stream's first X-bank read to its last; the bank is read in each of them, so CNT_READS equals it
 0x070       CNT_READS     RO   0          X-bank reads of streams, of both readers; equal to CNT_STREAM
 0x074       CNT_WINDOW    RO   0          window hits broadcast to the lanes
 0x080+4k    LANE_HITS_k   RO   0          hits taken by the lane of hypothesis k; equal to CNT_WINDOW
@@ -205,8 +222,12 @@ Address     Name          Type Reset      Fields
 0x108+0x20L GEOM_STEP_L   RWC  0          [15:0] STEP, signed
 0x10C+0x20L GEOM_SCALE_L  RWC  0x400      [11:0] SCALE, unsigned, 0x400 = 1.0
 0x110+0x20L GEOM_WIN_L    RWC  0          [15:0] WIN, unsigned
-0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed; reads 0 on x layers, which ignore writes
+0x114+0x20L GEOM_DZB_L    RWC  0          [15:0] DZB, signed; reads 0 on x layers, which ignore writes made with RUN 0 and refuse them with RUN 1 like every RWC register
 =========== ============= ==== ========== =========================================================================================================
+
+The counters are 32 bits wide and wrap. A BIST start clears DONE, FAIL and
+every BIST_RESULT_m; BIST_CYCLES keeps the last run's count until the run
+ends.
 
 STATUS holds five sticky flags and two levels. A sticky flag is set in the
 ``clk`` cycle of its event and stays set until an APB write of 1 to it; a
@@ -220,7 +241,9 @@ Bit    Name         Type      Set by, or meaning
 [0]    ORDER        sticky    a hit dropped for its order or layer
 [1]    BANK_FULL    sticky    a hit dropped for a full bank
 [2]    MISMATCH     sticky    an event whose two end-of-event numbers differ
-[3]    RUNNING      read-only an event is being loaded or its seeds finished
+[3]    RUNNING      read-only the buses are in step: 0 from a core reset or a BIST
+                              start until both end-of-event words of the
+                              resynchronization are taken, else 1, between events too
 [4]    BIST_BUSY    read-only a BIST run is pending or running
 [5]    X_OVERFLOW   sticky    a record with x_overflow (bit 3) delivered, that is with
                               ``cand_valid`` and ``cand_ready`` high; added by ECO 1
@@ -257,6 +280,10 @@ m  Instance                                          Kind                       
 15 ``u_part3.g_lane[2].u_lane.u_hist.u_ram.u_macro`` two-port 256x16, lane of hypothesis 11 A, B
 == ================================================= ====================================== =====
 
+m = 4 + k for the lane of hypothesis k, so the map ends at m = 3 + N. The
+instances shown are those of LANES = 3, and BIST_RESULT_m above 3 + N is not
+listed.
+
 A two-port macro is tested through port A and then port B. BIST_RESULT_m
 gives the port in PORT and the first failing address, so a failing read
 points to one macro, one port and one word. The instance names are those of
@@ -268,4 +295,5 @@ BIST status pins
 ``bist_done`` and ``bist_fail`` are in the ``pclk`` domain. Both update from
 one synchronized copy of the core's done flag, so they change in the same
 pclk cycle. ``bist_fail`` is sticky from the first miscompare of a run until
-the next start. Both fall when a run starts and after either reset.
+the next start. Both fall when a run starts and after either reset. After an
+APB reset alone they follow the core's done and fail flags again.

@@ -353,8 +353,8 @@ x fields and no track.
 Admission of seeds
 ------------------
 
-Seeds-in accepts a seed (or the end-of-event word) only when all of these
-hold:
+Seeds-in accepts the end-of-event word once the first rule holds, and a seed
+only when all of these hold:
 
 * the event's hits are loaded and every histogram that it uses is scrubbed;
 * no X stream runs, or the current one is in the last layer that it reads,
@@ -389,6 +389,9 @@ Records leave in seed order.
 
 Pipeline
 --------
+
+Latency counts clk edges from the one that takes the seed to the one that
+takes its record, with cand_ready high.
 
 The X stream of a seed with 48 window hits in 24 bank words, whose layers
 change without an idle broadcast cycle, and 24 stereo reads takes, from
