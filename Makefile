@@ -107,6 +107,25 @@ clock-plan: $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF) scripts/report_clock_plan.tcl
 	if [ -n "$$failed" ]; then echo "clock plan: FAIL in$$failed"; exit 1; fi; \
 	echo "clock plan: PASS, every partition macro at least $(CLOCK_PLAN_LEAD) ns ahead at the slow corner"
 
+# Reset structure of the APB bridge
+# The APB side's handshake registers take the core reset only through the
+# bridge's own synchronizer, and the request registers have no reset. The
+# check reads the routed top with its slow parasitics, or any netlist given
+# as BRIDGE_DESIGN with BRIDGE_SPEF empty.
+BRIDGE_DESIGN ?= $(TOP_FINAL_DEF)
+BRIDGE_SPEF   ?= $(CHECK_BUILD)/naivasha_htf_final_slow.spef
+BRIDGE_OUT    ?= $(CHECK_BUILD)/timing/bridge_resets.rpt
+
+.PHONY: bridge-resets
+bridge-resets: scripts/report_bridge_resets.tcl
+	@mkdir -p $(CHECK_BUILD)/logs $(dir $(BRIDGE_OUT))
+	@REPORT_LIBS="$(TOP_LIBS_slow)" REPORT_LEFS="$(TOP_LEFS)" REPORT_DESIGN=$(BRIDGE_DESIGN) \
+	  REPORT_SPEF="$(BRIDGE_SPEF)" REPORT_SDC=$(TOP_SDC) REPORT_OUT=$(BRIDGE_OUT) \
+	  $(OPENROAD) scripts/report_bridge_resets.tcl > $(CHECK_BUILD)/logs/bridge_resets.log 2>&1; \
+	status=$$?; grep -h "^bridge resets: " $(CHECK_BUILD)/logs/bridge_resets.log || tail -20 $(CHECK_BUILD)/logs/bridge_resets.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^bridge resets: PASS" $(CHECK_BUILD)/logs/bridge_resets.log; then \
+	  echo "bridge resets: FAIL, log in $(CHECK_BUILD)/logs/bridge_resets.log"; exit 1; fi
+
 # Failing endpoints by class
 # Every level and the flat design run in each mode and corner in a session
 # of their own, as timing-part, timing-top and flat-timing do, and each

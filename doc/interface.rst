@@ -166,10 +166,15 @@ BIST start during traffic         acceptance stops at once; BIST runs when
 BIST start while a run is pending ignored
 or running
 counter clear during a stream     the counters restart from 0 in that cycle
-core reset during an APB access   the access waits, and completes after the
-                                  reset with the register values after reset
+core reset during an APB access   the access waits with apb_pready low, and
+                                  completes after the reset with the register
+                                  values after reset: a read is made then, and
+                                  a write open when the reset began has no
+                                  effect; an access that starts during the
+                                  reset is made after it
 APB reset during an access        the access is abandoned; a write that had
-                                  reached the core has taken effect
+                                  reached the core has taken effect whole at
+                                  its own address
 core reset during a transfer on   the word is not taken; the bus drops words
 hits-in or seeds-in               up to its next end-of-event word
 core reset with a record in the   the record is lost, and cand_valid falls at

@@ -533,11 +533,17 @@ counters and BIST results. Histograms and banks keep their contents and are
 scrubbed or overwritten before use. ``presetn`` clears only the APB side of
 the bridge and the synchronizers of the BIST status pins. Each reset is
 asserted asynchronously and released through a two-stage synchronizer in its
-own domain.
+own domain. The APB side of the bridge also takes the core reset through a
+synchronizer of its own, which clears its handshake, answer and
+``apb_pready`` together at once and releases them at a ``pclk`` edge. The
+bridge's request address and data have no reset, so that a request that the
+core is taking when ``presetn`` falls reaches it whole.
 
 While ``rst_n`` is low or being released, ``hit_ready``, ``seed_ready`` and
 ``cand_valid`` are low, and an APB access waits with ``apb_pready`` low. It
-completes once the core leaves reset. After a core reset each input bus drops
+completes once the core leaves reset. A read then returns the values after
+reset, and a write that was open when the core reset began completes without
+effect. After a core reset each input bus drops
 words until its next end-of-event word, and the two buses resume at the same
 event (see the Naivasha-HTF interface).
 

@@ -14,6 +14,7 @@ module htf_apb_bridge (
   output logic        bist_done,
   output logic        bist_fail,
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        core_rst_n,
   output logic        acc_valid,
@@ -49,35 +50,72 @@ module htf_apb_bridge (
 
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        acknowledge_sync_rst_n;
 
   logic        bist_done_sync;
 
   // APB side
 
-  // The acknowledge synchronizer is also cleared by the core reset. A core
-  // reset clears the held read data at once, and a stage already holding the
-  // old acknowledge would otherwise let that zero be taken as the answer. The
-  // release is safe because the acknowledge stays low for several clk cycles
-  // after a core reset, so both stages see 0 at their inputs.
-  assign acknowledge_sync_rst_n = apb_rst_n & core_rst_n;
+  // Take the core reset through a synchronizer of the APB side's own. Its
+  // assertion clears the handshake, the answer and apb_pready together, so an
+  // answer registered as the core reset falls is never presented, and its
+  // release reaches them at an apb_clk edge. The access is then made again.
+  logic handshake_rst_n;
+
+  htf_reset_sync u_handshake_reset_sync (
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n & core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (handshake_rst_n));
 
   htf_sync #(.RESET_VALUE(1'b0)) u_acknowledge_sync (
     .clk   (apb_clk),
-    .rst_n (acknowledge_sync_rst_n),
+    .rst_n (handshake_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync));
 
-  // run the request side of the handshake
-  logic request_load;
-  logic answer_load;
+  // mark an access that a core reset overlapped
+  // A write open when the core reset starts completes after the reset
+  // without reaching the core, so the registers keep their values after
+  // reset. A read open then is made again after the reset, and an access
+  // started later waits and is made after the reset.
+  logic core_down;
+  logic core_down_q;
+  logic overlapped;
 
-  assign request_load = apb_state == APB_IDLE && apb_psel && !acknowledge_sync;
-  assign answer_load  = apb_state == APB_WAIT_ACK && acknowledge_sync && apb_psel && apb_penable;
+  htf_sync #(.RESET_VALUE(1'b1)) u_core_down_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (!handshake_rst_n),
+    .q     (core_down));
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_state   <= APB_IDLE;
+      core_down_q <= 1'b1;
+      overlapped  <= 1'b0;
+    end else begin
+      core_down_q <= core_down;
+      if (!apb_psel || apb_pready) begin
+        overlapped <= 1'b0;
+      end else if (core_down && !core_down_q) begin
+        overlapped <= 1'b1;
+      end
+    end
+  end
+
+  // run the request side of the handshake
+  // The reset state is APB_RELEASE, so no request is loaded while either
+  // reset holds the APB side.
+  logic request_load;
+  logic drop_load;
+  logic answer_load;
+
+  assign drop_load    = apb_state == APB_IDLE && apb_psel && overlapped && apb_pwrite;
+  assign request_load = apb_state == APB_IDLE && apb_psel && !acknowledge_sync && !(overlapped && apb_pwrite);
+  assign answer_load  = apb_state == APB_WAIT_ACK && acknowledge_sync && apb_psel && apb_penable;
+
+  always_ff @(posedge apb_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      apb_state   <= APB_RELEASE;
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -89,6 +127,9 @@ module htf_apb_bridge (
           if (request_load) begin
             request   <= 1'b1;
             apb_state <= APB_WAIT_ACK;
+          end else if (drop_load) begin
+            apb_pready <= 1'b1;
+            apb_state  <= APB_RELEASE;
           end
         end
         APB_WAIT_ACK: begin
@@ -109,25 +150,21 @@ module htf_apb_bridge (
   end
 
   // hold the request
+  // These registers have no reset: the core side may be loading them when
+  // presetn falls, and they change only in APB_IDLE, while the request is low.
   logic request_clk;
 
   htf_clock_gate u_request_clock_gate (
     .clk         (apb_clk),
-    .enable      (!apb_rst_n || request_load),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge request_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_wdata <= '0;
-    end else begin
-      request_write <= apb_pwrite;
-      request_addr  <= apb_paddr;
-      request_wdata <= apb_pwdata;
-    end
+  always_ff @(posedge request_clk) begin
+    request_write <= apb_pwrite;
+    request_addr  <= apb_paddr;
+    request_wdata <= apb_pwdata;
   end
 
   // hold the read data for the APB
@@ -135,13 +172,13 @@ module htf_apb_bridge (
 
   htf_clock_gate u_answer_clock_gate (
     .clk         (apb_clk),
-    .enable      (!apb_rst_n || answer_load),
+    .enable      (!handshake_rst_n || answer_load),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge answer_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) apb_prdata <= '0;
+  always_ff @(posedge answer_clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) apb_prdata <= '0;
     else            apb_prdata <= acc_rdata;
   end
 

@@ -76,6 +76,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .clk            (clk),
+    .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .core_rst_n     (core_rst_n),
     .acc_valid      (acc_valid),
@@ -574,7 +575,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   assign lane_count = pk_cnt[32*count_part_3 +: 32];
 
   // Place the partitions
-  htf_part u_part0 (
+  htf_part #(.LANES(LANES)) u_part0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd0),
@@ -607,7 +608,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[0 +: 4])
   );
 
-  htf_part u_part1 (
+  htf_part #(.LANES(LANES)) u_part1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd1),
@@ -640,7 +641,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[4 +: 4])
   );
 
-  htf_part u_part2 (
+  htf_part #(.LANES(LANES)) u_part2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd2),
@@ -673,7 +674,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[8 +: 4])
   );
 
-  htf_part u_part3 (
+  htf_part #(.LANES(LANES)) u_part3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd3),

@@ -127,7 +127,8 @@ reason = "outside pin, asserted asynchronously and released through its own sync
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_ctrl.u_core_reset_sync.stage2_q"]
-reason = "the core reset also clears the APB side's acknowledge synchronizer, which is low when the reset releases"
+to = ["u_apb_bridge.u_handshake_reset_sync.stage1_q", "u_apb_bridge.u_handshake_reset_sync.stage2_q"]
+reason = "the core reset reaches the APB side only through the bridge's own reset synchronizer, asserted at once and released at an apb_clk edge; it clears the whole handshake, the answer and apb_pready together"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,10 +140,10 @@ reason = "fail is held while done is high, and the pin samples it when the synch
 scheme = "qualified"
 from = ["u_regs.acc_error", "u_regs.acc_rdata"]
 to = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
-reason = "the answer is held until the request falls, and the APB side takes it when the synchronized acknowledge rises"
+reason = "the answer is held from the acknowledge until the request falls, and the APB side takes it when the synchronized acknowledge rises; a core reset that clears the answer clears the APB side's copy and apb_pready at once too, so a partly cleared answer is never presented"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_addr"]
 to = ["u_apb_bridge.acc_write", "u_apb_bridge.acc_wdata", "u_apb_bridge.acc_addr"]
-reason = "address and data are held across the handshake, and the core side takes them when the synchronized request rises"
+reason = "address and data have no reset and load only in the APB side's idle state, while the request is low, so they hold while the request is high under either reset; the core side takes them when the synchronized request rises"
