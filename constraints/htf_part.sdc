@@ -36,17 +36,13 @@ set_timing_derate -late 1.05 -net_delay
 set_max_fanout 8 [current_design]
 
 # Mode settings
-# Functional and BIST modes hold the test pins low, and the BIST mode holds
-# the march engine running. In shift only scan_mode is held, so that both
-# the shift paths and the capture paths are timed at the shift period.
-if {$mode eq "func"} {
+# Functional and BIST modes hold the test pins low. bist_run is left free in
+# both, because it only feeds the run request register at the partition's
+# edge, and that path must be timed. In shift only scan_mode is held, so that
+# both the shift paths and the capture paths are timed at the shift period.
+if {$mode eq "func" || $mode eq "mbist"} {
   set_case_analysis 0 [get_ports scan_mode] ;# test mode off
   set_case_analysis 0 [get_ports scan_en]   ;# no shift
-  set_case_analysis 0 [get_ports bist_run]  ;# march engine idle
-} elseif {$mode eq "mbist"} {
-  set_case_analysis 0 [get_ports scan_mode] ;# test mode off
-  set_case_analysis 0 [get_ports scan_en]   ;# no shift
-  set_case_analysis 1 [get_ports bist_run]  ;# march engine owns the macros
 } else {
   set_case_analysis 1 [get_ports scan_mode] ;# test mode on, macro clocks held off
 }

@@ -58,9 +58,10 @@ if {$mode ne "shift"} {
 }
 
 # Memory BIST
-# Hold the enables of the march engines and the partitions' run request, which
-# are off in func and on in mbist.
-set bist_enables [get_pins {u_bist_ctrl.u_*_march.enable_*/Q u_bist_ctrl.part_run$*/Q}]
+# Hold the enables of the march engines, which select the macros' BIST ports,
+# off in func and on in mbist. The partitions' run request is left free: it
+# feeds only registers, and the top's engines start one cycle after it.
+set bist_enables [get_pins {u_bist_ctrl.u_*_march.enable_*/Q}]
 if {$mode eq "func"} {
   set_case_analysis 0 $bist_enables
 } elseif {$mode eq "mbist"} {

@@ -989,14 +989,22 @@ Clocks and modes
 ======= ========= ====================== ================================
 Mode    clk       pclk                   Held by case analysis
 ======= ========= ====================== ================================
-func    8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST off
-mbist   8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, BIST on
+func    8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, the top's
+                                         march engines' enables 0
+mbist   8.000 ns  20 ns, asynchronous    scan_mode 0, scan_en 0, the top's
+                                         march engines' enables 1
 shift   40 ns     from clk               scan_mode 1, scan_en free
 ======= ========= ====================== ================================
 
 The core clock is closed at 8.000 ns, the 125 MHz speed grade, since a layout
 that meets it meets the required 115 MHz (8.695 ns) as well. Release 1.7,
 the last layout closed at 8.695 ns, rebuilds from its own commit.
+
+The enables select the top's macros' BIST ports. The partition holds no
+BIST pin. The run request from the top's BIST controller to each
+partition's ``bist_run`` feeds only registers and is timed in every mode,
+within the partition's 5.5 ns budget for ``bist_*``, because the top's
+engines start one cycle after it to run in step with the partitions'.
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode, with
 5% derates. Every crossing and asynchronous input is bounded by

@@ -21,10 +21,10 @@ source $flow/spares.tcl
 set_opt_config -spend_slack 1
 
 # Buffer the ports
-# The test and BIST inputs are held by case analysis in this mode, so the
-# port buffering passes them over and they get their buffer one by one.
+# The test inputs are held by case analysis in this mode, so the port
+# buffering passes them over and they get their buffer one by one.
 buffer_ports
-foreach name {scan_mode scan_en bist_run} {
+foreach name {scan_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
     -buffer_name ${name}_port_buffer -net_name ${name}_buffered
