@@ -217,6 +217,29 @@ latency-netlist: $(PART_FINAL_V) $(TOP_FINAL_V)
 	@echo "latency_netlist: netlists $(PART_FINAL_V) $(TOP_FINAL_V)"
 	$(call latency_sim,latency_netlist,$(PART_FINAL_V) $(TOP_FINAL_V))
 
+# Bench runs of a top with two lanes a partition
+# The top and the bench are built with LANES = 2, and a run passes only with
+# the simulator's exit status 0 and the bench's BENCH PASS.
+BENCH_LANES2       := $(CHECK_BUILD)/bench_lanes2
+BENCH_LANES2_FILES := model/htf_model.sv tb/htf_stimulus.sv tb/htf_tb.sv
+BENCH_LANES2_RUNS  := "+test=lanes +seed=13 +period_ns=8.000" "+test=bist" "+test=random +seed=1 +period_ns=8.000"
+
+.PHONY: bench-lanes2
+bench-lanes2:
+	@mkdir -p $(BENCH_LANES2) $(CHECK_BUILD)/logs
+	@set -f; failed=""; count=0; \
+	for args in $(BENCH_LANES2_RUNS); do \
+	  count=$$((count + 1)); log=$(abspath $(CHECK_BUILD))/logs/bench_lanes2_$$count.log; start=$$(date +%s); \
+	  echo "bench_lanes2: run $$count, $$args, log in $$log"; \
+	  (cd $(BENCH_LANES2) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb -G LANES=2 $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(TOP_RTL) $(BENCH_LANES2_FILES)) $$args) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h "^FIGURE\|ERROR" $$log | head -6 | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "  BENCH PASS ($$(( $$(date +%s) - start )) s)"; \
+	  else echo "  BENCH FAIL, exit status $$status ($$(( $$(date +%s) - start )) s)"; failed="$$failed $$count"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench_lanes2: FAIL in runs$$failed of $$count"; exit 1; fi; \
+	echo "bench_lanes2: PASS in all $$count runs"
+
 # Flat timing of both levels in every mode and corner
 # Each mode and corner runs in a session of its own, and the target fails
 # afterwards if any of them did.
@@ -299,6 +322,8 @@ signoff:
 	$(call signoff_step,clock plan of both levels,$(MAKE) --no-print-directory clock-plan)
 	$(call signoff_step,failing endpoints by class,$(MAKE) --no-print-directory path-classes)
 	$(call signoff_step,lane clamp mutant proof,$(MAKE) --no-print-directory clamp-proof)
+	$(call signoff_step,bench runs at LANES = 2,$(MAKE) --no-print-directory bench-lanes2)
+	$(call signoff_step,APB bridge reset structure,$(MAKE) --no-print-directory bridge-resets)
 	$(if $(ECO),@$(MAKE) --no-print-directory signoff-eco-steps)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
