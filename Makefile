@@ -113,11 +113,11 @@ clock-plan: $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF) scripts/report_clock_plan.tcl
 # check reads the routed top with its slow parasitics, or any netlist given
 # as BRIDGE_DESIGN with BRIDGE_SPEF empty.
 BRIDGE_DESIGN ?= $(TOP_FINAL_DEF)
-BRIDGE_SPEF   ?= $(CHECK_BUILD)/naivasha_htf_final_slow.spef
+BRIDGE_SPEF   ?= $(TOP_FINAL_SPEF)
 BRIDGE_OUT    ?= $(CHECK_BUILD)/timing/bridge_resets.rpt
 
 .PHONY: bridge-resets
-bridge-resets: scripts/report_bridge_resets.tcl
+bridge-resets: scripts/report_bridge_resets.tcl $(BRIDGE_DESIGN) $(BRIDGE_SPEF)
 	@mkdir -p $(CHECK_BUILD)/logs $(dir $(BRIDGE_OUT))
 	@REPORT_LIBS="$(TOP_LIBS_slow)" REPORT_LEFS="$(TOP_LEFS)" REPORT_DESIGN=$(BRIDGE_DESIGN) \
 	  REPORT_SPEF="$(BRIDGE_SPEF)" REPORT_SDC=$(TOP_SDC) REPORT_OUT=$(BRIDGE_OUT) \
@@ -265,6 +265,7 @@ ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(CI_FAILED) $(CI_PASSED) && touch $(CI_FAILED) $(CI_PASSED)
 	$(call ci_step,function checks ($(CI_FUNCTION_CHECKS)),signoff run signoff/naivasha_htf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_top)
 	$(call ci_step,hit-to-vote latency on the RTL,$(MAKE) --no-print-directory latency-rtl)
+	$(call ci_step,bench runs at LANES = 2,$(MAKE) --no-print-directory bench-lanes2)
 	$(call ci_step,partition through global placement,$(MAKE) --no-print-directory gplace-part)
 	$(call ci_step,partition equivalence after global placement,$(MAKE) --no-print-directory equiv-gplace-part)
 	$(call ci_step,partition floorplan and scan check,$(MAKE) --no-print-directory check-floorplan-part)

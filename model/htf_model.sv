@@ -4,11 +4,20 @@
 
 package htf_model_pkg;
 
-  localparam int LANES = 3;
-  localparam int NHYP = 4 * LANES;
   localparam int BANK_WORDS = 512;
   localparam int STEREO_READS = 24;
-  localparam int MACROS = 4 + NHYP;
+
+  // Lanes a partition, hypotheses and BIST macros of the build under test. The testbench sets
+  // them from its LANES parameter before anything else runs.
+  int lane_count = 3;
+  int hypotheses = 12;
+  int macros = 16;
+
+  function automatic void set_lanes(int count);
+    lane_count = count;
+    hypotheses = 4 * count;
+    macros = 4 + hypotheses;
+  endfunction
 
   // register addresses
   localparam int A_ID = 'h000;
@@ -356,7 +365,7 @@ package htf_model_pkg;
     longint cnt_stream;
     longint cnt_reads;
     longint cnt_window;
-    longint lane_hits[NHYP];
+    longint lane_hits[];
 
     // loading and loaded events
     htf_event loading;
@@ -400,6 +409,7 @@ package htf_model_pkg;
       cnt_stream = 0;
       cnt_reads = 0;
       cnt_window = 0;
+      lane_hits = new[hypotheses];
       foreach (lane_hits[k]) lane_hits[k] = 0;
     endfunction
 
@@ -479,17 +489,17 @@ package htf_model_pkg;
     function bit listed(int addr);
       if ((addr & 3) != 0) return 0;
       if (addr <= A_BIST_CYCLES) return 1;
-      if (addr >= A_BIST_RESULT && addr < A_BIST_RESULT + 4 * MACROS) return 1;
+      if (addr >= A_BIST_RESULT && addr < A_BIST_RESULT + 4 * macros) return 1;
       if (addr >= A_CNT_CTRL && addr <= A_CNT_WINDOW) return 1;
-      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * NHYP) return 1;
+      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * hypotheses) return 1;
       return geom_address(addr);
     endfunction
 
     function bit read_only(int addr);
       if (addr == A_ID || addr == A_BIST_STATUS || addr == A_BIST_CYCLES) return 1;
-      if (addr >= A_BIST_RESULT && addr < A_BIST_RESULT + 4 * MACROS) return 1;
+      if (addr >= A_BIST_RESULT && addr < A_BIST_RESULT + 4 * macros) return 1;
       if (addr >= A_CNT_SEEDS && addr <= A_CNT_WINDOW) return 1;
-      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * NHYP) return 1;
+      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * hypotheses) return 1;
       return 0;
     endfunction
 
@@ -510,7 +520,7 @@ package htf_model_pkg;
         return 0;
       end
       if (addr == A_CNT_WINDOW) return int'(cnt_window);
-      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * NHYP) return int'(lane_hits[(addr - A_LANE_HITS) >> 2]);
+      if (addr >= A_LANE_HITS && addr < A_LANE_HITS + 4 * hypotheses) return int'(lane_hits[(addr - A_LANE_HITS) >> 2]);
       if (geom_address(addr)) begin
         int layer;
         int field;
@@ -686,7 +696,7 @@ package htf_model_pkg;
       longint base;
       longint spread;
       base = base_of(c, layer, seed);
-      spread = longint'(NHYP - 1) * c.step[layer];
+      spread = longint'(hypotheses - 1) * c.step[layer];
       lo = base + (spread < 0 ? spread : 0) - c.win[layer];
       hi = base + (spread > 0 ? spread : 0) + c.win[layer];
     endfunction
@@ -709,7 +719,7 @@ package htf_model_pkg;
     // the record of one seed
     static function seed_result_t compute_seed(htf_config c, htf_event ev, bit [63:0] seed);
       seed_result_t result;
-      htf_histogram lanes[NHYP];
+      htf_histogram lanes[];
       htf_histogram stereo;
       int unsigned reads[$];
       longint lo;
@@ -735,6 +745,7 @@ package htf_model_pkg;
       result = '{default: 0};
       result.seed_id = seed[55:48];
       result.event_number = ev.number;
+      lanes = new[hypotheses];
       foreach (lanes[k]) lanes[k] = new();
 
       // X stream order: the longest read range first, the lower x layer
@@ -768,7 +779,7 @@ package htf_model_pkg;
           if (window_hit) layer_window++;
           if (window_hit) result.x_window++;
           if (!window_hit) continue;
-          for (int k = 0; k < NHYP; k++) begin
+          for (int k = 0; k < hypotheses; k++) begin
             pred = lane_pred(c, layer, k, seed);
             bin = slope_bin(reads[i], pred, c.scale[layer]);
             if (bin >= 0 && bin <= 255) lanes[k].vote(bin, j, c.xthr);
@@ -780,7 +791,7 @@ package htf_model_pkg;
       // lane peaks and the merge
       best_hyp = -1;
       x_overflow = 0;
-      for (int k = 0; k < NHYP; k++) begin
+      for (int k = 0; k < hypotheses; k++) begin
         x_overflow |= lanes[k].overflow;
         peak = lanes[k].best_peak();
         if (peak < 0) continue;

@@ -201,8 +201,8 @@ package htf_tb_pkg;
         x_ref = region * 4096 + 1000 + $urandom_range(800);
         pair[0] = make_seed(x_ref, $urandom_range(128) - 64, $urandom_range(128) - 64, first_id);
         pair[1] = make_seed(x_ref + $urandom_range(100), $urandom_range(128) - 64, $urandom_range(128) - 64, first_id + 1);
-        track_hyp[0] = $urandom_range(NHYP - 1);
-        track_hyp[1] = $urandom_range(NHYP - 1);
+        track_hyp[0] = $urandom_range(hypotheses - 1);
+        track_hyp[1] = $urandom_range(hypotheses - 1);
         for (int j = 0; j < 6 && ok; j++) begin
           int l;
           int placed[$];
@@ -317,7 +317,7 @@ package htf_tb_pkg;
         seeds.push_back(seed);
         if ($urandom_range(3) != 0) begin
           int hyp;
-          hyp = $urandom_range(NHYP - 1);
+          hyp = $urandom_range(hypotheses - 1);
           for (int j = 0; j < 6; j++) begin
             if ($urandom_range(7) == 0) continue;
             for (int n = 0; n < 1 + $urandom_range(2); n++)
@@ -768,7 +768,7 @@ package htf_tb_pkg;
       int x_bins[4] = '{30, 90, 170, 230};
       int stereo_bins[5] = '{100, 112, 124, 136, 148};
       seed = slot_seed(position, id);
-      hyp = id % NHYP;
+      hyp = id % hypotheses;
       slot_track(position, hyp, 128, 0, 5);
       if (x_overflow) foreach (x_bins[k]) slot_vote(position, hyp, 0, x_bins[k]);
 

@@ -2,9 +2,13 @@
 
 `timescale 1ns/1ps
 
-module htf_tb;
+module htf_tb #(parameter int LANES = 3);
   import htf_model_pkg::*;
   import htf_tb_pkg::*;
+
+  // hypotheses and BIST macros of the build
+  localparam int NHYP = 4 * LANES;
+  localparam int MACROS = 4 + NHYP;
 
   // clocks and resets
   real  period_ns;
@@ -43,7 +47,7 @@ module htf_tb;
   logic        seed_valid;
   logic        seed_ready;
 
-  naivasha_htf dut (
+  naivasha_htf #(.LANES(LANES)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -151,6 +155,7 @@ module htf_tb;
   int  log_seed[$];
   longint log_accept[$];
   longint log_delivered[$];
+  bit [63:0] log_record[$];
   longint last_record_cycle;
 
   function automatic string fields(bit [63:0] r);
@@ -208,6 +213,7 @@ module htf_tb;
           log_seed.push_back(expect_rec.seed_id);
           log_accept.push_back(expect_rec.accepted);
           log_delivered.push_back(cycle);
+          log_record.push_back(cand_data);
         end
       end
 
@@ -3098,6 +3104,560 @@ module htf_tb;
              $time, status_reads, timed_reads, timed_writes, access_edge);
   endtask
 
+  // ---------------------------------------------------------------- LANES = 2
+
+  // the event that the model loads from these hit words, duplicates included
+  function automatic htf_event words_event(bit [31:0] words[$], int number);
+    htf_event ev;
+    ev = new();
+    ev.number = number;
+    foreach (words[i])
+      if (is_x_layer(words[i][19:16])) ev.xbank.push_back(words[i][19:0]);
+      else ev.uvbank.push_back(words[i][19:0]);
+    return ev;
+  endfunction
+
+  // Hits of hypothesis 1 in four x layers and of hypothesis 8 in all six. A build whose
+  // partitions keep three lanes votes for hypothesis 8, which a LANES = 2 build does not have.
+  task automatic test_lanes();
+    bit [31:0] words[$];
+    bit [63:0] seeds[$];
+    seed_result_t result;
+    int first;
+    check(LANES == 2, $sformatf("test lanes needs a build with LANES = 2, this one has %0d", LANES));
+
+    // the geometry and the event
+    step("hypothesis 1 in four x layers and hypothesis 8 in six, with LANES = 2");
+    stim.target = new();
+    for (int l = 0; l < 12; l++) begin
+      stim.target.win[l] = 200;
+      stim.target.step[l] = is_x_layer(l) ? 6 * (l + 1) : 0;
+    end
+    stim.target.xthr = 3;
+    stim.target.uvthr = 1;
+    start_run();
+    stim.ev_clear();
+    for (int j = 0; j < 6; j++) begin
+      stim.ev_add(x_layer(j), 30000 + 8 * stim.target.step[x_layer(j)] + 5);
+      if (j < 4) stim.ev_add(x_layer(j), 30000 + stim.target.step[x_layer(j)] - 7);
+    end
+    seeds.push_back(stim.make_seed(30000, 0, 0, 8));
+    result = htf_model::compute_seed(stim.target, stim.ev_model(1), seeds[0]);
+    check(result.x_found && result.hyp == 1 && result.x_bin == 121,
+          $sformatf("lanes case built wrong: %s", fields(result.rec)));
+    stim.ev_words(words);
+    first = log_record.size();
+    push_event(1, words, seeds);
+    wait_idle(5000, "lanes");
+
+    // the record's fields
+    check(log_record.size() == first + 1, $sformatf("lanes: %0d records of one seed", log_record.size() - first));
+    for (int i = first; i < log_record.size(); i++) begin
+      $display("[%0t] lanes: record %h (%s)", $time, log_record[i], fields(log_record[i]));
+      check(log_record[i][1] && log_record[i][27:24] == 1 && log_record[i][35:28] == 121 &&
+            log_record[i][38:36] == 4 && log_record[i][42:39] == 4,
+            $sformatf("lanes: record with hyp %0d x_bin %0d x_layers %0d x_votes %0d, expected 1, 121, 4 and 4",
+                      log_record[i][27:24], log_record[i][35:28], log_record[i][38:36], log_record[i][42:39]));
+    end
+    foreach (log_record[i])
+      check(!log_record[i][1] || log_record[i][27:24] < NHYP,
+            $sformatf("lanes: record with hyp %0d, above the %0d hypotheses of the build", log_record[i][27:24], NHYP));
+  endtask
+
+  // ---------------------------------------------------------------- APB access across a core reset
+
+  // Count the rising pclk edges with apb_pready high, from its value just before each edge, and
+  // check that none comes while the core is in reset or being released. The half period of pclk
+  // is 10 ns.
+  bit pready_watch;
+  int pready_edges;
+
+  always @(negedge pclk) begin
+    #9.9;
+    if (pready_watch && apb_pready) begin
+      pready_edges++;
+      check(rst_n && release_edges >= 2,
+            $sformatf("apb_pready high at a pclk edge with the core in reset (rst_n %b, %0d clk edges after its release)",
+                      rst_n, release_edges));
+    end
+  end
+
+  // Give a delay of at least wanted_ns after which an asynchronous edge lands 0.3 ns or more from
+  // every clk and pclk edge.
+  function automatic real clear_delay(real wanted_ns);
+    real delay;
+    real half;
+    real clk_offset;
+    real pclk_offset;
+    delay = wanted_ns;
+    half = clk_period_ns / 2.0;
+    for (int tries = 0; tries < 200; tries++) begin
+      clk_offset = $realtime + delay - clk_rise_ns;
+      clk_offset = clk_offset - half * $floor(clk_offset / half);
+      pclk_offset = $realtime + delay - pclk_phase_ns;
+      pclk_offset = pclk_offset - 10.0 * $floor(pclk_offset / 10.0);
+      if (clk_offset > 0.3 && clk_offset < half - 0.3 && pclk_offset > 0.3 && pclk_offset < 9.7) break;
+      delay += 0.1;
+    end
+    return delay;
+  endfunction
+
+  // assert the core reset in this instant, and release it length_ns or a little more later
+  task automatic core_reset_now(real length_ns);
+    rst_n = 0;
+    release_edges = 0;
+    run_low = 1;
+    model.core_reset();
+    apb_hold_after_core_reset();
+    #(clear_delay(length_ns));
+    rst_n = 1;
+  endtask
+
+  // An access that takes apb_pready, apb_prdata and apb_pslverr as a rising pclk edge samples them,
+  // so that an output that falls between edges is seen as the host sees it. done_ns is the time
+  // of the edge that completes it.
+  task automatic apb_edge_access(input bit write, input int addr, input int data, output int rdata,
+                                 output bit err, output bit done, output real done_ns);
+    int waited;
+    done = 0;
+    rdata = 0;
+    err = 0;
+    done_ns = 0.0;
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr[11:0];
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1;
+    waited = 0;
+    while (!done && waited < 3000) begin
+      @(negedge pclk);
+      #9.9;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        done = 1;
+      end
+      waited++;
+    end
+    check(done, $sformatf("APB access to %h never completed", addr));
+    @(posedge pclk);
+    done_ns = $realtime;
+    apb_psel <= 0;
+    apb_penable <= 0;
+  endtask
+
+  int reset_event;
+  int reset_accesses;
+  int accesses_ahead;
+
+  // clear the counters and run an event of one seed, so that CNT_SEEDS reads 1
+  task automatic counted_seed();
+    bit [31:0] words[$];
+    bit [63:0] seeds[$];
+    int value;
+    if (!model.run) reg_write(A_CTRL, 1);
+    reg_write(A_CNT_CTRL, 1);
+    push_sync(reset_event);
+    seeds.push_back(stim.make_seed(1000 + 100 * (reset_event % 600), 0, 0, reset_event % 256));
+    push_event(reset_event + 1, words, seeds);
+    reset_event += 2;
+    wait_idle(5000, "seed ahead of the core reset");
+    reg_read(A_CNT_SEEDS, value);
+    check(value == 1, $sformatf("CNT_SEEDS %0d after an event of one seed", value));
+  endtask
+
+  // One access with the core reset falling fall_delay after the rising pclk edge at_edge edges
+  // after its setup phase, or after the edge that raises apb_pready when at_edge is negative.
+  // A read is of CNT_SEEDS, which reads 1 before the reset and 0 after it.
+  task automatic access_across_reset(bit write, int addr, int data, int at_edge, real fall_delay, string what);
+    int rdata;
+    int value;
+    bit err;
+    bit done;
+    bit ahead;
+    real done_ns;
+    real fall_ns;
+    string text;
+    counted_seed();
+    stop_run();
+    if (addr == A_THRESH) reg_write(A_THRESH, 'h12);
+
+    // the access and the reset
+    pready_edges = 0;
+    pready_watch = 1;
+    fall_ns = 0.0;
+    fork
+      apb_edge_access(write, addr, data, rdata, err, done, done_ns);
+      begin
+        if (at_edge < 0) begin
+          @(posedge apb_pready);
+        end else begin
+          @(posedge pclk iff (apb_psel && !apb_penable));
+          repeat (at_edge) @(posedge pclk);
+        end
+        #(clear_delay(fall_delay));
+        fall_ns = $realtime;
+        core_reset_now(100.0);
+      end
+    join
+    while (release_edges < 2) @(posedge clk);
+    repeat (4) @(posedge pclk);
+    pready_watch = 0;
+
+    // one completion, ahead of the reset with the old value or after it with the value after reset
+    ahead = done && done_ns < fall_ns;
+    reset_accesses++;
+    if (ahead) accesses_ahead++;
+    // Build the text in statements of their own, because Verilator types a ternary of two string
+    // literals as a 32-bit vector.
+    if (write) text = $sformatf("wrote %h", data);
+    else text = $sformatf("read %0d", rdata);
+    if (ahead) text = {text, $sformatf(", completed %0.1f ns ahead of the fall of rst_n", fall_ns - done_ns)};
+    else text = {text, $sformatf(", completed %0.1f ns after the fall of rst_n", done_ns - fall_ns)};
+    $display("[%0t] %s: %s: %s, pslverr %b, %0d edges with apb_pready high", $time, test_name, what, text, err, pready_edges);
+    check(done && pready_edges == 1, $sformatf("%s: completed %0d, apb_pready high at %0d pclk edges, expected 1", what, done, pready_edges));
+    check(!err, $sformatf("%s: pslverr", what));
+    if (!write) check(rdata == (ahead ? 1 : 0), $sformatf("%s: read %0d, expected %0d", what, rdata, ahead ? 1 : 0));
+
+    // the registers after the reset, and later accesses
+    if (addr == A_THRESH) begin
+      reg_read(A_THRESH, value);
+      check(value == 'h34 || (write && !ahead && value == data),
+            $sformatf("%s: THRESH %h after the reset", what, value));
+      if (value == data) void'(model.reg_write(A_THRESH, value));
+    end else if (write && !ahead) begin
+      void'(model.reg_write(addr, data));
+    end
+    reg_check(A_ID);
+    reg_check(A_CNT_SEEDS);
+    reg_check(A_STATUS);
+    reg_check(A_THRESH);
+    resume_after_core_reset(reset_event);
+  endtask
+
+  task automatic test_apb_core_reset();
+    real phases[4] = '{1.0, 6.0, 11.0, 16.0};
+    reset_event = 1;
+    reset_accesses = 0;
+    accesses_ahead = 0;
+    stim.target = new();
+    start_run();
+
+    // the answer raised, then the reset
+    step("a read of CNT_SEEDS with the core reset falling 1 ns after the edge that raises apb_pready");
+    access_across_reset(0, A_CNT_SEEDS, 0, -1, 1.0, "CNT_SEEDS read with the reset after its answer");
+    step("a write of STATUS with the core reset falling 1 ns after the edge that raises apb_pready");
+    access_across_reset(1, A_STATUS, 'h67, -1, 1.0, "STATUS write with the reset after its answer");
+
+    // every pclk cycle of the access
+    step("core resets falling in each pclk cycle of a read of CNT_SEEDS and a write of THRESH, at four phases");
+    for (int write = 0; write < 2; write++)
+      for (int at = 0; at < 8; at++)
+        foreach (phases[p])
+          if (write) access_across_reset(1, A_THRESH, 'h25, at, phases[p], $sformatf("THRESH write, reset %0.1f ns after edge %0d", phases[p], at));
+          else access_across_reset(0, A_CNT_SEEDS, 0, at, phases[p], $sformatf("CNT_SEEDS read, reset %0.1f ns after edge %0d", phases[p], at));
+    $display("[%0t] apb_core_reset: %0d accesses across a core reset, %0d of them completed ahead of it",
+             $time, reset_accesses, accesses_ahead);
+  endtask
+
+  // ---------------------------------------------------------------- admission margin
+
+  // Take the hit beats and start beats at the first partition's ports, and check that every
+  // start beat comes five cycles or more after the last hit beat.
+  bit margin_watch;
+  longint beat_cycle = 0;
+  longint last_hit_beat = -1000;
+  longint least_margin;
+
+  always @(posedge clk) begin
+    beat_cycle++;
+    if (!rst_n) begin
+      last_hit_beat = -1000;
+    end else begin
+      if (margin_watch && dut.u_part0.bc_start) begin
+        if (beat_cycle - last_hit_beat < least_margin) least_margin = beat_cycle - last_hit_beat;
+        check(beat_cycle - last_hit_beat >= 5,
+              $sformatf("start beat %0d cycles after the last hit beat, expected 5 or more", beat_cycle - last_hit_beat));
+      end
+      if (dut.u_part0.bc_valid && dut.u_part0.bc_vote) last_hit_beat = beat_cycle;
+    end
+  end
+
+  // hit words of count hits at x in one layer
+  function automatic void add_words(ref bit [31:0] words[$], input int layer, input int x, input int count);
+    for (int n = 0; n < count; n++) words.push_back({12'd0, 4'(layer), 16'(x)});
+  endfunction
+
+  // Seed A reads layer 3 alone from an odd first address, and seed B follows at once. Variants
+  // add a longer layer ahead of the four hits, layer-0 hits outside and inside A's windows, and
+  // change the count or the first address.
+  task automatic test_admission();
+    string names[7] = '{"four hits from address 1", "a longer layer ahead of the four hits",
+                        "two layer-0 hits outside the windows", "two layer-0 hits in A's windows",
+                        "three hits", "five hits", "four hits from an even address"};
+    int layer0[7] = '{0, 0, 2, 2, 0, 0, 1};
+    int layer4[7] = '{0, 12, 0, 0, 0, 0, 0};
+    int hits[7] = '{4, 4, 4, 4, 3, 5, 4};
+    stim.target = new();
+    for (int l = 0; l < 12; l++) stim.target.win[l] = 20;
+    stim.target.xthr = 1;
+    stim.target.uvthr = 1;
+    start_run();
+    margin_watch = 1;
+    for (int variant = 0; variant < 7; variant++) begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      step(names[variant]);
+
+      // the event
+      for (int n = 0; n < layer0[variant]; n++) add_words(words, 0, variant == 3 ? 19990 + 20 * n : 1000 + 100 * n, 1);
+      add_words(words, 3, 7000, 1);
+      add_words(words, 3, 20000, hits[variant]);
+      add_words(words, 3, 40000, 1);
+      for (int n = 0; n < layer4[variant]; n++) add_words(words, 4, 19990 + n, 1);
+      add_words(words, 4, 40000, 1);
+      add_words(words, 7, 40000, 1);
+      add_words(words, 8, 40000, 1);
+      add_words(words, 11, 40000, 1);
+      seeds.push_back(stim.make_seed(20000, 0, 0, 2 * variant));
+      seeds.push_back(stim.make_seed(40000, 0, 0, 2 * variant + 1));
+      least_margin = 1000;
+      push_event(variant + 1, words, seeds);
+      wait_idle(5000, names[variant]);
+      $display("[%0t] admission: %s, A's hits of layer 3 from address %0d, B's start beat %0d cycles after A's last hit",
+               $time, names[variant], layer0[variant] + 1, least_margin);
+    end
+    margin_watch = 0;
+  endtask
+
+  // ---------------------------------------------------------------- stereo reads in later layers
+
+  // stereo hits a stereo layer of each case, the last two under the seed of 27 words
+  localparam int STEREO_CASES = 8;
+  localparam int STEREO_SPREAD[STEREO_CASES][6] = '{
+    '{4, 4, 4, 4, 4, 4}, '{24, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 24}, '{0, 0, 24, 0, 0, 0},
+    '{0, 0, 0, 0, 12, 12}, '{1, 1, 1, 1, 1, 19}, '{0, 1, 18, 1, 4, 0}, '{0, 0, 0, 0, 0, 24}
+  };
+
+  // print and check the cycles of the seeds logged from first on
+  function automatic void stereo_cycles(int first, int seeds, string what);
+    string text;
+    text = "";
+    check(log_latency.size() - first == seeds, $sformatf("%s: %0d records of %0d seeds", what, log_latency.size() - first, seeds));
+    for (int i = first; i < log_latency.size(); i++) begin
+      text = {text, $sformatf(" %0d", log_latency[i])};
+      check(!log_held[i] && log_latency[i] <= SEED_CYCLE_LIMIT,
+            $sformatf("%s: seed %0d out after %0d cycles, above %0d", what, log_seed[i], log_latency[i], SEED_CYCLE_LIMIT));
+    end
+    $display("[%0t] stereo_layers: %s, out after%s cycles", $time, what, text);
+  endfunction
+
+  task automatic test_stereo_layers();
+    longint x_ref;
+    x_ref = 4096 * 5 + 2048;
+    stim.target = new();
+    for (int j = 0; j < 6; j++) begin
+      stim.target.win[x_layer(j)] = 1100;
+      stim.target.scale[x_layer(j)] = 111;
+      stim.target.win[uv_layer(j)] = 600;
+      stim.target.scale[uv_layer(j)] = 'h40;
+    end
+    stim.target.xthr = 1;
+    stim.target.uvthr = 1;
+    start_run();
+
+    // one seed of 48 window hits a case
+    step("seeds of 48 window hits with 24 stereo hits spread over the stereo layers");
+    for (int c = 0; c < STEREO_CASES; c++) begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      htf_event ev;
+      seed_result_t result;
+      int counts[6];
+      int bank_words;
+      int first;
+      string what;
+      if (c < 6) counts = '{8, 8, 8, 8, 8, 8};
+      else counts = '{8, 7, 8, 9, 8, 8};
+      for (int l = 0; l < 12; l++) begin
+        if (is_x_layer(l)) begin
+          for (int j = 0; j < 6; j++) if (x_layer(j) == l) begin
+            if (c >= 6 && j == 5) add_words(words, l, int'(x_ref) - 8192, 1);
+            add_words(words, l, int'(x_ref), counts[j]);
+          end
+        end else begin
+          for (int s = 0; s < 6; s++) if (uv_layer(s) == l) add_words(words, l, int'(x_ref), STEREO_SPREAD[c][s]);
+        end
+      end
+      seeds.push_back(stim.make_seed(x_ref, 0, 0, c));
+
+      // window hits, their bank words and the stereo reads
+      ev = words_event(words, c + 1);
+      result = htf_model::compute_seed(stim.target, ev, seeds[0]);
+      bank_words = 0;
+      for (int j = 0; j < 6; j++) begin
+        int low;
+        int high;
+        low = -1;
+        high = -1;
+        foreach (ev.xbank[a])
+          if (((ev.xbank[a] >> 16) & 'hF) == x_layer(j) && (ev.xbank[a] & 'hFFFF) == x_ref) begin
+            if (low < 0) low = a;
+            high = a;
+          end
+        bank_words += high / 2 - low / 2 + 1;
+      end
+      check(result.x_window == 48 && result.uv_reads == 24 && bank_words == (c < 6 ? 24 : 27),
+            $sformatf("stereo case %0d built wrong: %0d window hits in %0d words, %0d stereo reads",
+                      c, result.x_window, bank_words, result.uv_reads));
+      what = $sformatf("48 window hits %0d %0d %0d %0d %0d %0d in %0d words, stereo reads %0d %0d %0d %0d %0d %0d",
+                       counts[0], counts[1], counts[2], counts[3], counts[4], counts[5], bank_words,
+                       STEREO_SPREAD[c][0], STEREO_SPREAD[c][1], STEREO_SPREAD[c][2], STEREO_SPREAD[c][3],
+                       STEREO_SPREAD[c][4], STEREO_SPREAD[c][5]);
+      first = log_latency.size();
+      push_event(c + 1, words, seeds);
+      wait_idle(5000, what);
+      stereo_cycles(first, 1, what);
+    end
+
+    // short seeds queued for the stereo pass
+    step("seeds of one or two window hits back to back, each with 24 stereo hits in stereo layer 4 or 5 alone");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      int first;
+      stim.ev_clear();
+      for (int i = 0; i < 8; i++) begin
+        longint x;
+        x = 8192 * i + 6144;
+        seeds.push_back(stim.make_seed(x, 0, 0, 20 + i));
+        stim.ev_add(x_layer(0), x);
+        if (i % 2 == 1) stim.ev_add(x_layer(1), x);
+      end
+      stim.ev_words(words);
+      for (int i = 0; i < 8; i++) begin
+        bit [31:0] stereo[$];
+        add_words(stereo, uv_layer(4 + (i / 2) % 2), 8192 * i + 6144, 24);
+        foreach (stereo[n]) words.push_back(stereo[n]);
+      end
+      words.sort();
+      first = log_latency.size();
+      push_event(STEREO_CASES + 1, words, seeds);
+      wait_idle(10000, "short seeds");
+      stereo_cycles(first, 8, "8 seeds of 1, 2, 1, 2 window hits, stereo layers 4, 4, 5, 5, 4, 4, 5, 5");
+    end
+  endtask
+
+  // ---------------------------------------------------------------- counter clear in a stream
+
+  // The last counter clear word and seed parameter word at the first partition's ports
+  longint clear_word_cycle = -1;
+  longint seed_word_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_part0.prm_valid) begin
+      if (dut.u_part0.prm_addr == 5'd24) clear_word_cycle = beat_cycle;
+      else if (dut.u_part0.prm_addr <= 5'd6) seed_word_cycle = beat_cycle;
+    end
+  end
+
+  // cycles from the first clk edge of a case to the clear's APB write
+  localparam int CLEAR_WAIT = 140;
+
+  // Load the event's hits, then from one clk edge push both seeds after push_at cycles and start
+  // the write of CNT_CTRL.CLEAR after CLEAR_WAIT, and compare every LANE_HITS_k with CNT_WINDOW.
+  task automatic clear_case(int number, int push_at, output int window, output bit behind_seed);
+    bit [31:0] words[$];
+    int rdata;
+    int value;
+    int low;
+    int high;
+    bit err;
+    bit done;
+    real phase;
+    string text;
+    stim.ev_clear();
+    for (int l = 0; l < 12; l++)
+      for (int n = 0; n < 10; n++) stim.ev_add(l, 29730 + 60 * n);
+    stim.ev_words(words);
+    foreach (words[i]) hit_q.push(words[i]);
+    hit_q.push(stim.hit_eoe(number));
+    while (hit_q.size() != 0 || hit_valid) @(posedge clk);
+    wait_cycles(10);
+
+    // start on a pclk edge in the first half of a clk cycle, so that each case meets the same phases
+    for (int tries = 0; tries < 8; tries++) begin
+      @(posedge pclk);
+      phase = $realtime - clk_rise_ns;
+      phase = phase - clk_period_ns * $floor(phase / clk_period_ns);
+      if (phase < clk_period_ns / 2.0) break;
+    end
+    @(posedge clk);
+    clear_word_cycle = -1;
+    seed_word_cycle = -1;
+    fork
+      begin
+        repeat (push_at) @(posedge clk);
+        seed_q.push(stim.make_seed(30000, 0, 0, (2 * number) % 256));
+        seed_q.push(stim.make_seed(30000, 0, 0, (2 * number + 1) % 256));
+        seed_q.push(stim.seed_eoe(number));
+      end
+      begin
+        repeat (CLEAR_WAIT) @(posedge clk);
+        apb_access(1, A_CNT_CTRL, 1, rdata, err, done);
+        check(done && !err, "write of CNT_CTRL.CLEAR refused");
+      end
+    join
+    wait_idle(5000, "counter clear");
+    behind_seed = clear_word_cycle >= 0 && seed_word_cycle >= 0 && seed_word_cycle < clear_word_cycle &&
+                  clear_word_cycle - seed_word_cycle <= 8;
+
+    // the counters
+    reg_read(A_CNT_WINDOW, window);
+    low = window;
+    high = window;
+    for (int k = 0; k < NHYP; k++) begin
+      reg_read(A_LANE_HITS + 4 * k, value);
+      if (value < low) low = value;
+      if (value > high) high = value;
+    end
+    check(low == window && high == window && window <= 120,
+          $sformatf("seeds pushed %0d cycles after the start, the clear %0d after it: CNT_WINDOW %0d, LANE_HITS_k from %0d to %0d",
+                    push_at, CLEAR_WAIT, window, low, high));
+    text = $sformatf("seeds pushed at cycle %0d, clear written from cycle %0d: CNT_WINDOW %0d, LANE_HITS_k %0d to %0d",
+                     push_at, CLEAR_WAIT, window, low, high);
+    if (behind_seed) text = {text, ", clear word behind seed parameters"};
+    $display("[%0t] counter_clear: %s", $time, text);
+  endtask
+
+  task automatic test_counter_clear();
+    int window;
+    int classes[3];
+    int behind;
+    bit behind_seed;
+    stim.target = new();
+    for (int l = 0; l < 12; l++) stim.target.win[l] = 400;
+    stim.target.xthr = 1;
+    stim.target.uvthr = 1;
+    start_run();
+
+    // the clear from after both streams to ahead of the first
+    step("CNT_CTRL.CLEAR written in each cycle from after both seeds' streams to ahead of the first");
+    classes = '{0, 0, 0};
+    behind = 0;
+    for (int push_at = 0; push_at <= 190; push_at++) begin
+      clear_case(push_at + 1, push_at, window, behind_seed);
+      classes[window == 0 ? 0 : window == 120 ? 2 : 1]++;
+      behind += behind_seed;
+    end
+    $display("[%0t] counter_clear: %0d cases with the clear after both streams, %0d in them, %0d ahead of them, %0d with the clear word behind seed parameters",
+             $time, classes[0], classes[1], classes[2], behind);
+    check(classes[0] > 0 && classes[1] > 0 && classes[2] > 0, "counter_clear: the sweep misses the streams");
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -3119,6 +3679,7 @@ module htf_tb;
     fault_m = -1;
     fault_addr = 0;
     fault_port = 0;
+    htf_model_pkg::set_lanes(LANES);
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3184,6 +3745,11 @@ module htf_tb;
       "backpressure": test_backpressure();
       "slots": test_slots();
       "overflow": test_overflow();
+      "lanes": test_lanes();
+      "apb_core_reset": test_apb_core_reset();
+      "admission": test_admission();
+      "stereo_layers": test_stereo_layers();
+      "counter_clear": test_counter_clear();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
 
