@@ -289,12 +289,14 @@ Y1    serious  a window inside one 2,048-unit region keeps  the scout's reads go
                first word, so peeks took every free cycle   top of each window took up to 127 cycles
                and the scout found nothing: 2,2,2,2,2,38    before and 113 to 118 after
                took 127 in the model
-Y2    serious  with the model's accept in the flag's own    not a fault of the RTL: the accept follows   cases (assertion in the
-               cycle, an idle launch cycle after a layer    the flag by a cycle (seeds-in's ready is a   stream), probe of 96,000
-               change without its own read left the next    register), which absorbs the idle cycle;     back-to-back pairs
-               start beat four cycles after the old last    the least margin in 96,000 back-to-back
-               hit                                          pairs, 3,008 of them entered that way, was
-                                                            five, with no cycle to spare
+Y2    serious  with the model's accept in the flag's own    the accept follows the flag by a cycle       cases and admission
+               cycle, an idle launch cycle after a layer    (seeds-in's ready is a register), which      (assertion in the stream
+               change without its own read left the next    absorbs that idle cycle; the read again      and the bench's margin
+               start beat four cycles after the old last    after an odd first word of the last layer,   check), probe of 96,000
+               hit                                          which the RTL missed, is counted by          back-to-back pairs
+                                                            allowing three halves while that word is
+                                                            unread; the least margin is five by
+                                                            construction, reached in the admission run
 Y3    moderate "last layer" under Admission of seeds was    stated: the order's last layer that the      specification, cases
                not tied to the layer order, and skipped     stream reads; a layer that the scout found
                empty layers and the stream's copy were      empty is skipped; the copy holds the order

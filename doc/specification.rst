@@ -358,10 +358,11 @@ only when all of these hold:
 
 * the event's hits are loaded and every histogram that it uses is scrubbed;
 * no X stream runs, or the current one is in the last layer that it reads,
-  in its layer order, with at most four window hits left to launch after this cycle (held, in flight or
-  unread before the layer's end, which is the range end or the first hit
-  seen above the window), so that the next seed's first votes come after
-  the lanes' neighbour reads;
+  in its layer order, with at most four window hits left to launch after
+  this cycle (held, in flight or unread before the layer's end, which is the
+  range end or the first hit seen above the window), or three while that
+  layer's first word starts at an odd address and is still unread, so that
+  the next seed's first votes come after the lanes' neighbour reads;
 * the output queue has room for a record of every seed in flight and of
   this one;
 * the stereo pass is certain to take this seed's candidate within 80 cycles
@@ -378,12 +379,15 @@ The second rule needs a margin of five cycles. A lane's neighbour reads end
 four edges after its last vote write, and a hit's vote reads port B six
 cycles after its broadcast beat, so a seed's start beat, which comes a cycle
 before its first hit, must follow the last hit of the seed before by five
-cycles or more. With four window hits left, the old stream's end-of-stream
-beat usually leaves within five cycles of the accept. It can leave a cycle
-later when the last layer began with the layer change that has no read of
-its own, but its last hit then still leaves within five cycles, and the next
-seed's start beat comes ten cycles after the accept. An assertion in the
-stream checks the five-cycle margin at every start beat.
+cycles or more. The halves left are counted so that the old stream's last
+hit leaves within four cycles of the accept, and the next seed's start beat
+comes nine cycles after it. A layer whose first word starts at an odd
+address holds a single half in it. When that half is the layer's first
+window hit, the word read behind it is dropped and read again, which leaves
+a launch cycle idle, so only three halves are allowed while that word is
+unread. A layer change that has no read of its own is absorbed by the
+accept, which follows the flag by a cycle. An assertion in the stream checks
+the five-cycle margin at every start beat.
 
 Records leave in seed order.
 
@@ -1065,7 +1069,9 @@ prm_addr Register           Value
 7        x threshold        [2:0]
 8 to 13  STEP of x layer j  [15:0], signed
 16 to 21 SCALE of x layer j [11:0], unsigned
-24       counter clear      clears every lane's hit count
+24       counter clear      [2:0] restarts every lane's hit count from this
+                            value, the hit beats broadcast after the
+                            clear's write while this word waited for the bus
 25       scrub              scrubs every lane histogram to tag 0
 ======== ================== ============================================
 

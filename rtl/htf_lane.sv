@@ -22,6 +22,7 @@ module htf_lane #(
   input  logic [15:0]        step_value,
   input  logic signed [19:0] step_base,
   input  logic               count_clear,
+  input  logic [2:0]         count_start,
   input  logic               scrub,
   output logic [31:0]        hit_count,
   output logic               report_valid,
@@ -147,11 +148,13 @@ module htf_lane #(
   end
 
   // hits taken, voted or out of range
+  // A clear loads the hit beats broadcast from the cycle after its write up
+  // to the beat whose hit arrives with it, so that hit is not added again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_count <= '0;
     end else if (count_clear) begin
-      hit_count <= '0;
+      hit_count <= 32'(count_start);
     end else if (product_hit) begin
       hit_count <= hit_count + 32'd1;
     end

@@ -87,6 +87,7 @@ module htf_part #(
   logic [2:0]      threshold;
   logic [6*12-1:0] scale;
   logic            count_clear;
+  logic [2:0]      count_start;
   logic            scrub;
   logic            step_write;
 
@@ -99,10 +100,14 @@ module htf_part #(
       threshold   <= 3'd4;
       scale       <= {6{12'h400}};
       count_clear <= 1'b0;
+      count_start <= '0;
       scrub       <= 1'b0;
     end else begin
       count_clear <= prm_write && (prm_address == 5'd24);
       scrub       <= prm_write && (prm_address == 5'd25);
+      if (prm_write && prm_address == 5'd24) begin
+        count_start <= prm_value[2:0];
+      end
       if (prm_write) begin
         for (int j = 0; j < 6; j++) begin
           if (prm_address == 5'(j)) begin
@@ -287,6 +292,7 @@ module htf_part #(
       .step_value      (prm_value[15:0]),
       .step_base       (step_base),
       .count_clear     (count_clear),
+      .count_start     (count_start),
       .scrub           (scrub),
       .hit_count       (hit_count[h]),
       .report_valid    (report_valid[h]),

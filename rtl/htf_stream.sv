@@ -1168,17 +1168,24 @@ module htf_stream (
   end
 
   // Allow the next seed near the end of the stream
-  // The next seed is accepted only when this stream's end-of-stream beat is
-  // sure to leave within five cycles of the accept, so that the next seed's
-  // first votes come after the lanes' neighbour reads. That holds in the last
-  // layer once at most four halves are left after this cycle's launch, in
-  // flight, held or unread before the layer's end. That end is the range end,
-  // or the first hit above the window once one has been seen. Four unread
-  // halves put the end-of-stream beat six cycles after this flag, and the
-  // accept comes a cycle after the flag.
+  // The next seed is accepted only when this stream's last hit is sure to
+  // leave within four cycles of the accept, so that the next seed's first
+  // votes come after the lanes' neighbour reads. That holds in the last layer
+  // once at most four halves are left after this cycle's launch, in flight,
+  // held or unread before the layer's end. That end is the range end, or the
+  // first hit above the window once one has been seen. Four halves put the
+  // last hit five cycles after this flag, and the accept comes a cycle after
+  // the flag.
+  //
+  // A layer read from an odd address starts with a word of one half. When
+  // that half is the layer's first window hit, the lead word read behind it
+  // is dropped and read again, which leaves a launch cycle idle. Only three
+  // halves are allowed while such a word is still unread. Once it is in
+  // flight, its own launch fills the cycle that the count keeps for it.
   always_comb begin
     logic [10:0] left;
     logic        last;
+    logic        lead_left;
     left = 11'(hold_q);
     if (b_kind == READ_STREAM) begin
       left = left + 11'(b_even_in) + 11'(b_odd_in);
@@ -1192,8 +1199,9 @@ module htf_stream (
     if (reading_q && stream_address < stream_end) begin
       left = left + 11'(stream_end - stream_address);
     end
-    last    = !reading_q || stream_layer == last_layer_q || !later_found;
-    closing = last && left <= 11'd4;
+    last      = !reading_q || stream_layer == last_layer_q || !later_found;
+    lead_left = reading_q && stream_lead && stream_address[0];
+    closing   = last && (lead_left ? left <= 11'd3 : left <= 11'd4);
   end
 
   // Hold busy until the lanes have finished with the seed
@@ -1214,6 +1222,8 @@ module htf_stream (
 
   // Queue parameter bus commands
   logic       clear_pending;
+  logic [2:0] clear_hits;
+  logic [2:0] clear_start;
   logic       scrub_pending;
   logic       config_pending;
   logic       config_sending;
@@ -1222,10 +1232,33 @@ module htf_stream (
   logic       send_scrub;
   logic       send_config;
 
-  assign send_clear  = !prm_request && clear_pending;
-  assign send_scrub  = !prm_request && !clear_pending && scrub_pending;
-  assign send_config = !prm_request && !clear_pending && !scrub_pending && config_sending;
+  assign send_clear  = !prm_request && (counter_clear || clear_pending);
+  assign send_scrub  = !prm_request && !counter_clear && !clear_pending && scrub_pending;
+  assign send_config = !prm_request && !counter_clear && !clear_pending && !scrub_pending && config_sending;
   assign config_busy = config_pending || config_sending;
+
+  // Restart the lane counts in step with CNT_WINDOW
+  // A clear sent in the cycle after the write reaches the lanes' counters
+  // together with the hit beat of the write's cycle, so it drops that hit as
+  // CNT_WINDOW does. A clear that waits for the seed parameter words carries
+  // the number of hit beats broadcast after the write's cycle and before its
+  // own, and the lanes restart from that number.
+  assign clear_start = counter_clear ? 3'd0 : clear_hits;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_hits <= '0;
+    end else if (counter_clear) begin
+      clear_hits <= 3'(bc_valid);
+    end else if (clear_pending) begin
+      clear_hits <= clear_hits + 3'(bc_valid);
+    end
+  end
+
+  // The seed path sends its words in seven cycles at most, and seeds are
+  // accepted at least eight cycles apart, so a clear waits seven cycles at
+  // most and its count fits.
+  assert property (@(posedge clk) disable iff (!rst_n) clear_pending && bc_valid |-> clear_hits != 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1238,7 +1271,7 @@ module htf_stream (
     end else begin
       scrub_sent <= send_scrub;
       if (counter_clear) begin
-        clear_pending <= 1'b1;
+        clear_pending <= prm_request;
       end else if (send_clear) begin
         clear_pending <= 1'b0;
       end
@@ -1296,7 +1329,7 @@ module htf_stream (
 
   htf_clock_gate u_prm_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n || prm_request || clear_pending || scrub_pending || config_sending),
+    .enable      (!rst_n || prm_request || counter_clear || clear_pending || scrub_pending || config_sending),
     .test_enable (scan_en),
     .gated_clk   (prm_clk)
   );
@@ -1310,7 +1343,7 @@ module htf_stream (
       prm_data <= prm_request_data;
     end else if (send_clear) begin
       prm_addr <= 5'd24;
-      prm_data <= '0;
+      prm_data <= {17'd0, clear_start};
     end else if (send_scrub) begin
       prm_addr <= 5'd25;
       prm_data <= '0;
