@@ -46,10 +46,10 @@ module htf_hit_buffer (
   output logic              uv_grant,
   output logic [31:0]       uv_data,
   output logic              uv_data_valid,
-  input  logic [2:0]        uv_index_layer,
-  input  logic [3:0]        uv_index_region,
-  output logic [9:0]        uv_index_first,
-  output logic [9:0]        uv_index_end,
+  input  logic [6*4-1:0]    uv_region_low,
+  input  logic [6*4-1:0]    uv_region_high,
+  output logic [6*10-1:0]   uv_range_first,
+  output logic [6*10-1:0]   uv_range_end,
 
   // memory BIST
   input  logic              bist_clock_enable,
@@ -427,30 +427,35 @@ module htf_hit_buffer (
     end
   end
 
-  // Look up the stereo index
+  // Look up the stereo read ranges
+  // Every layer has its own pair of region selects, so that the stereo pass
+  // knows all six ranges at once. The end is found as on the X side.
   always_comb begin
-    logic [6:0] first_key;
-    logic [6:0] end_key;
-    logic [6:0] first_entry;
-    logic [6:0] end_entry;
-    first_key   = {uv_index_layer, uv_index_region};
-    end_key     = {uv_index_layer + 3'd1, 4'd0};
-    first_entry = '0;
-    end_entry   = '0;
     for (int s = 0; s < 6; s++) begin
-      if (uv_index_layer == 3'(s)) begin
-        first_entry = uv_first[7*(16*s + 32'(uv_index_region)) +: 7];
-        if (s < 5) begin
-          end_entry = uv_first[7*(16*s + 16) +: 7];
+      logic [3:0] low;
+      logic [3:0] high;
+      logic [6:0] low_key;
+      logic [6:0] end_key;
+      logic [6:0] low_entry;
+      logic [6:0] end_entry;
+      low       = uv_region_low[4*s +: 4];
+      high      = uv_region_high[4*s +: 4];
+      low_key   = 7'(16 * s) + 7'(low);
+      end_key   = 7'(16 * s) + 7'(high) + 7'd1;
+      low_entry = '0;
+      end_entry = '0;
+      for (int r = 0; r < 17; r++) begin
+        if (16 * s + r < 96) begin
+          if (r < 16 && low == 4'(r)) begin
+            low_entry = uv_first[7*(16*s + r) +: 7];
+          end
+          if (r > 0 && high == 4'(r - 1)) begin
+            end_entry = uv_first[7*(16*s + r) +: 7];
+          end
         end
       end
-    end
-    if (uv_index_layer > 3'd5) begin
-      uv_index_first = '0;
-      uv_index_end   = '0;
-    end else begin
-      uv_index_first = uv_address_of(first_key, first_entry);
-      uv_index_end   = uv_address_of(end_key, end_entry);
+      uv_range_first[10*s +: 10] = uv_address_of(low_key, low_entry);
+      uv_range_end[10*s +: 10]   = uv_address_of(end_key, end_entry);
     end
   end
 

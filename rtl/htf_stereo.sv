@@ -25,10 +25,10 @@ module htf_stereo (
   input  logic [6*16-1:0] win,
   input  logic [6*16-1:0] dzb,
   input  logic [6*12-1:0] scale,
-  output logic [2:0]     index_layer,
-  output logic [3:0]     index_region,
-  input  logic [9:0]     index_first,
-  input  logic [9:0]     index_end,
+  output logic [6*4-1:0] region_low,
+  output logic [6*4-1:0] region_high,
+  input  logic [6*10-1:0] range_first,
+  input  logic [6*10-1:0] range_end,
   output logic           uv_read,
   output logic [8:0]     uv_address,
   input  logic           uv_grant,
@@ -61,13 +61,13 @@ module htf_stereo (
 
   localparam int DEPTH      = 4;
   localparam int READ_LIMIT = 24;
-  localparam int RANGES     = 2;
   localparam int FLIGHT     = 4;
 
-  // Longest time from a take to the next possible take (two prediction
-  // stages, twelve lookups, 24 reads and the data of the last one), and from
-  // the end of a stream to its histogram report. free_in is built from these
-  // bounds, which hold for read data up to 4 cycles after the grant.
+  // Bounds on the time from a take to the next possible take, and from the
+  // end of a stream to its histogram report. free_in is built from them, and
+  // they hold for read data up to 4 cycles after the grant. A pass needs at
+  // most 32 cycles (two prediction stages, 24 reads and the data of the last
+  // one), but SEED_CYCLES keeps 44, so that seeds are admitted as before.
   localparam int SEED_CYCLES = 44;
   localparam int TAIL_CYCLES = 20;
 
@@ -119,62 +119,33 @@ module htf_stereo (
   logic             stream_trunc;
 
   // Prediction
-  logic [2:0]        pred_layer;
+  logic              pred_upper;
   logic              p1_go;
-  logic [2:0]        p1_layer;
+  logic              p1_upper;
   logic [3:0]        p1_hyp;
   logic [7:0]        p1_bin;
-  logic signed [20:0] p1_step_product;
-  logic signed [7:0]  p1_offset;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [23:0] p1_dzb_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [7:0] p1_offset;
   logic              p1_valid;
-  logic [2:0]        p1_layer_q;
-  logic signed [20:0] p1_step_q;
-  logic signed [15:0] p1_dzb_q;
-  logic signed [22:0] p2_sum;
-  logic signed [22:0] p2_low;
-  logic signed [22:0] p2_high;
-  logic [16:0]       p2_win;
-  logic signed [22:0] p2_base;
-  logic              p2_empty;
-  logic [3:0]        p2_low_region;
-  logic [3:0]        p2_high_region;
-  logic signed [19:0] p2_px;
+  logic              p1_upper_q;
+  logic signed [19:0] p2_px          [3];
+  logic [3:0]        p2_low_region  [3];
+  logic [3:0]        p2_high_region [3];
+  logic [2:0]        p2_empty;
   logic signed [19:0] px          [6];
   logic [3:0]        low_region  [6];
   logic [3:0]        high_region [6];
   logic [5:0]        layer_empty;
-  logic [5:0]        layer_ready;
+  logic              ranges_known;
 
-  // Lookup
-  logic [2:0]       lookup_layer;
-  logic             lookup_phase;
-  logic [9:0]       lookup_start;
-  logic             lookup_done;
-  logic             lookup_go;
-  logic             push;
-  logic [9:0]       push_start;
-  logic [9:0]       push_end;
-
-  // Ranges waiting for the reader
-  logic [2:0]       range_layer [RANGES];
-  logic [9:0]       range_start [RANGES];
-  logic [9:0]       range_end   [RANGES];
-  logic             range_wr;
-  logic             range_rd;
-  logic [1:0]       range_count;
-  logic             range_empty;
-  logic             range_full;
+  // Reader
+  logic [5:0]       layer_reads;
+  logic [5:0]       layer_left;
+  logic [5:0]       candidates;
   logic             source_valid;
   logic [2:0]       source_layer;
   logic [9:0]       source_start;
   logic [9:0]       source_end;
   logic             pop;
-  logic             push_stored;
-
-  // Reader
   logic             cur_valid;
   logic [2:0]       cur_layer;
   logic [9:0]       cur_addr;
@@ -517,28 +488,28 @@ module htf_stereo (
     end
   end
 
-  // Predict stereo positions one layer a cycle. While the engine is idle,
-  // stage 1 works on layer 0 of the waiting candidate, so that the take
+  // Predict stereo positions three layers a cycle, layers 0 to 2 and then 3
+  // to 5, with one datapath for layers s and s + 3. While the engine is idle,
+  // stage 1 works on layers 0 to 2 of the waiting candidate, so that the take
   // decision only reaches control flops.
-  assign p1_go    = eng_active && pred_layer != 3'd0 && pred_layer < 3'd6;
-  assign p1_layer = eng_active ? pred_layer : 3'd0;
-  assign p1_hyp   = eng_active ? eng_hyp : take_hyp;
-  assign p1_bin   = eng_active ? eng_bin : take_bin;
-
-  assign p1_step_product = $signed({1'b0, p1_hyp}) * $signed(step[16*p1_layer +: 16]);
-  assign p1_offset       = $signed({!p1_bin[7], p1_bin[6:0]});
-  assign p1_dzb_product  = p1_offset * $signed(dzb[16*p1_layer +: 16]);
+  assign p1_go     = eng_active && pred_upper;
+  assign p1_upper  = eng_active;
+  assign p1_hyp    = eng_active ? eng_hyp : take_hyp;
+  assign p1_bin    = eng_active ? eng_bin : take_bin;
+  assign p1_offset = $signed({!p1_bin[7], p1_bin[6:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pred_layer <= '0;
-      p1_valid   <= 1'b0;
+      pred_upper   <= 1'b0;
+      p1_valid     <= 1'b0;
+      ranges_known <= 1'b0;
     end else begin
-      p1_valid <= take || p1_go;
+      pred_upper <= take;
+      p1_valid   <= take || p1_go;
       if (take) begin
-        pred_layer <= 3'd1;
-      end else if (p1_go) begin
-        pred_layer <= pred_layer + 3'd1;
+        ranges_known <= 1'b0;
+      end else if (p1_valid && p1_upper_q) begin
+        ranges_known <= 1'b1;
       end
     end
   end
@@ -554,58 +525,82 @@ module htf_stereo (
   );
 
   always_ff @(posedge predict_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_layer_q <= '0;
-      p1_step_q  <= '0;
-      p1_dzb_q   <= '0;
-    end else begin
-      p1_layer_q <= p1_layer;
-      p1_step_q  <= p1_step_product;
-      p1_dzb_q   <= p1_dzb_product[23:8];
-    end
+    if (!rst_n) p1_upper_q <= 1'b0;
+    else        p1_upper_q <= p1_upper;
   end
 
-  // Add the base and form the window regions
-  assign p2_base = 23'($signed(q_base[eng_entry][20*p1_layer_q +: 20]));
-  assign p2_win  = {1'b0, win[16*p1_layer_q +: 16]};
-  assign p2_sum  = p2_base + 23'(p1_step_q) + 23'(p1_dzb_q);
-  assign p2_low  = p2_sum - $signed({6'b0, p2_win});
-  assign p2_high = p2_sum + $signed({6'b0, p2_win});
+  for (genvar d = 0; d < 3; d++) begin : g_predict
+    logic signed [20:0] step_product;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [23:0] dzb_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [20:0] step_q;
+    logic signed [15:0] dzb_q;
+    logic signed [22:0] layer_base;
+    logic [16:0]        window;
+    logic signed [22:0] sum;
+    logic signed [22:0] low;
+    logic signed [22:0] high;
+    logic signed [19:0] position;
+    logic               empty;
+    logic [3:0]         low_region_of;
+    logic [3:0]         high_region_of;
 
-  // A clamped prediction always gives an empty window, so the window can be
-  // taken from the unclamped sum.
-  always_comb begin
-    if (p2_sum > 23'sd524287) begin
-      p2_px = 20'sh7ffff;
-    end else if (p2_sum < -23'sd524288) begin
-      p2_px = -20'sh80000;
-    end else begin
-      p2_px = p2_sum[19:0];
-    end
-    p2_empty       = p2_high < 23'sd0 || p2_low > 23'sd65535;
-    p2_low_region  = (p2_low < 23'sd0) ? 4'd0 : p2_low[15:12];
-    p2_high_region = (p2_high > 23'sd65535) ? 4'd15 : p2_high[15:12];
-  end
+    // Multiply for layer d, or d + 3 in the cycle after the take
+    assign step_product = $signed({1'b0, p1_hyp})
+                          * $signed(p1_upper ? step[16*(d+3) +: 16] : step[16*d +: 16]);
+    assign dzb_product  = p1_offset * $signed(p1_upper ? dzb[16*(d+3) +: 16] : dzb[16*d +: 16]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      layer_ready <= '0;
-    end else begin
-      if (take) begin
-        layer_ready <= '0;
-      end else if (p1_valid) begin
-        layer_ready[p1_layer_q] <= 1'b1;
+    always_ff @(posedge predict_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_q <= '0;
+        dzb_q  <= '0;
+      end else begin
+        step_q <= step_product;
+        dzb_q  <= dzb_product[23:8];
       end
     end
+
+    // Add the base and form the window regions
+    assign layer_base = 23'($signed(p1_upper_q ? q_base[eng_entry][20*(d+3) +: 20]
+                                               : q_base[eng_entry][20*d +: 20]));
+    assign window     = {1'b0, p1_upper_q ? win[16*(d+3) +: 16] : win[16*d +: 16]};
+    assign sum        = layer_base + 23'(step_q) + 23'(dzb_q);
+    assign low        = sum - $signed({6'b0, window});
+    assign high       = sum + $signed({6'b0, window});
+
+    // A clamped prediction always gives an empty window, so the window can be
+    // taken from the unclamped sum.
+    always_comb begin
+      if (sum > 23'sd524287) begin
+        position = 20'sh7ffff;
+      end else if (sum < -23'sd524288) begin
+        position = -20'sh80000;
+      end else begin
+        position = sum[19:0];
+      end
+      empty          = high < 23'sd0 || low > 23'sd65535;
+      low_region_of  = (low < 23'sd0) ? 4'd0 : low[15:12];
+      high_region_of = (high > 23'sd65535) ? 4'd15 : high[15:12];
+    end
+
+    assign p2_px[d]          = position;
+    assign p2_empty[d]       = empty;
+    assign p2_low_region[d]  = low_region_of;
+    assign p2_high_region[d] = high_region_of;
   end
 
-  // Clock each layer's prediction
+  // Clock each layer's prediction and find its read range
+  // The coarse index gives every layer's range at once, and a layer has
+  // reads when its window is inside the bank and its range is not empty. The
+  // ranges are not stored, because the next event's load waits for bank_busy,
+  // so the index holds still while the engine runs.
   for (genvar s = 0; s < 6; s++) begin : g_layer
     logic layer_clk;
 
     htf_clock_gate u_layer_clock_gate (
       .clk         (clk),
-      .enable      (!rst_n || (p1_valid && !take && p1_layer_q == 3'(s))),
+      .enable      (!rst_n || (p1_valid && !take && p1_upper_q == 1'(s / 3))),
       .test_enable (scan_en),
       .gated_clk   (layer_clk)
     );
@@ -617,134 +612,55 @@ module htf_stereo (
         high_region[s] <= '0;
         layer_empty[s] <= 1'b0;
       end else begin
-        px[s]          <= p2_px;
-        low_region[s]  <= p2_low_region;
-        high_region[s] <= p2_high_region;
-        layer_empty[s] <= p2_empty;
+        px[s]          <= p2_px[s % 3];
+        low_region[s]  <= p2_low_region[s % 3];
+        high_region[s] <= p2_high_region[s % 3];
+        layer_empty[s] <= p2_empty[s % 3];
       end
     end
+
+    assign region_low[4*s +: 4]  = low_region[s];
+    assign region_high[4*s +: 4] = high_region[s];
+    assign layer_reads[s]        = !layer_empty[s] && range_first[10*s +: 10] < range_end[10*s +: 10];
   end
 
-  // Look up read ranges in the coarse index, start then end of each layer
-  assign lookup_done  = lookup_layer == 3'd6;
-  assign lookup_go    = eng_active && !lookup_done && layer_ready[lookup_layer] && !range_full;
-  assign index_layer  = lookup_layer;
-  assign index_region = lookup_phase ? high_region[lookup_layer] + 4'd1 : low_region[lookup_layer];
+  // Take the lowest layer with reads that the reader has not yet taken
+  // candidates & -candidates marks that layer alone, so the range is picked
+  // with an AND-OR rather than a priority chain.
+  logic [5:0] source_mark;
+
+  assign candidates   = ranges_known ? (layer_reads & layer_left) : 6'd0;
+  assign source_mark  = candidates & (~candidates + 6'd1);
+  assign source_valid = candidates != 6'd0;
 
   always_comb begin
-    push       = 1'b0;
-    push_start = lookup_start;
-    push_end   = index_first;
-    if (lookup_go && !layer_empty[lookup_layer]) begin
-      if (!lookup_phase && high_region[lookup_layer] == 4'd15) begin
-        push_start = index_first;
-        push_end   = index_end;
-        push       = index_first < index_end;
-      end else if (lookup_phase) begin
-        push = lookup_start < index_first;
+    source_layer = '0;
+    source_start = '0;
+    source_end   = '0;
+    for (int s = 0; s < 6; s++) begin
+      if (source_mark[s]) begin
+        source_layer = source_layer | 3'(s);
+        source_start = source_start | range_first[10*s +: 10];
+        source_end   = source_end | range_end[10*s +: 10];
       end
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_layer <= 3'd6;
-      lookup_phase <= 1'b0;
-    end else begin
-      if (take) begin
-        lookup_layer <= 3'd0;
-        lookup_phase <= 1'b0;
-      end else if (lookup_go) begin
-        if (layer_empty[lookup_layer] || lookup_phase || high_region[lookup_layer] == 4'd15) begin
-          lookup_layer <= lookup_layer + 3'd1;
-          lookup_phase <= 1'b0;
-        end else begin
-          lookup_phase <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Keep the start of a split range
-  // lookup_go needs an active engine and take an idle one, so the gate can
-  // leave take out.
-  logic lookup_clk;
-
-  htf_clock_gate u_lookup_clock_gate (
-    .clk         (clk),
-    .enable      (!rst_n || (lookup_go && !layer_empty[lookup_layer] && !lookup_phase
-                             && high_region[lookup_layer] != 4'd15)),
-    .test_enable (scan_en),
-    .gated_clk   (lookup_clk)
-  );
-
-  always_ff @(posedge lookup_clk or negedge rst_n) begin
-    if (!rst_n) lookup_start <= '0;
-    else        lookup_start <= index_first;
-  end
-
-  // Hold ranges until the reader gets to them
-  assign range_empty  = range_count == 2'd0;
-  assign range_full   = range_count == 2'(RANGES);
-  assign source_valid = !range_empty || push;
-  assign source_layer = range_empty ? lookup_layer : range_layer[range_rd];
-  assign source_start = range_empty ? push_start : range_start[range_rd];
-  assign source_end   = range_empty ? push_end : range_end[range_rd];
 
   // Issue reads, at most one a cycle and 24 a seed
-  assign slot_free = !uv_read || uv_grant;
-  assign cur_last  = cur_addr + 10'd1 == cur_end;
-  assign issue     = eng_active && slot_free && read_count != 5'(READ_LIMIT) && (cur_valid || source_valid);
-  assign pop       = issue && (!cur_valid || cur_last) && source_valid;
-  assign push_stored = push && !(pop && range_empty);
-  assign read_layer  = cur_valid ? cur_layer : source_layer;
+  assign slot_free  = !uv_read || uv_grant;
+  assign cur_last   = cur_addr + 10'd1 == cur_end;
+  assign issue      = eng_active && slot_free && read_count != 5'(READ_LIMIT) && (cur_valid || source_valid);
+  assign pop        = issue && (!cur_valid || cur_last) && source_valid;
+  assign read_layer = cur_valid ? cur_layer : source_layer;
 
+  // Leave the layers above the one taken
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_wr    <= 1'b0;
-      range_rd    <= 1'b0;
-      range_count <= '0;
-    end else begin
-      if (take) begin
-        range_wr    <= 1'b0;
-        range_rd    <= 1'b0;
-        range_count <= '0;
-      end else begin
-        if (push_stored) begin
-          range_wr <= !range_wr;
-        end
-        if (pop && !range_empty) begin
-          range_rd <= !range_rd;
-        end
-        range_count <= range_count + {1'b0, push_stored} - {1'b0, pop && !range_empty};
-      end
-    end
-  end
-
-  // Gate each stored range on the lookup alone
-  // push_stored depends on the index compare and the read issue, too deep
-  // for a gate enable, so it stays inside as the load condition. The gate
-  // still stops the clock outside the lookups.
-  for (genvar i = 0; i < RANGES; i++) begin : g_range
-    logic range_clk;
-
-    htf_clock_gate u_range_clock_gate (
-      .clk         (clk),
-      .enable      (!rst_n || (lookup_go && range_wr == 1'(i))),
-      .test_enable (scan_en),
-      .gated_clk   (range_clk)
-    );
-
-    always_ff @(posedge range_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        range_layer[i] <= '0;
-        range_start[i] <= '0;
-        range_end[i]   <= '0;
-      end else if (push_stored) begin
-        range_layer[i] <= lookup_layer;
-        range_start[i] <= push_start;
-        range_end[i]   <= push_end;
-      end
+      layer_left <= '0;
+    end else if (take) begin
+      layer_left <= '1;
+    end else if (pop) begin
+      layer_left <= ~(candidates ^ (candidates - 6'd1));
     end
   end
 
@@ -812,12 +728,11 @@ module htf_stereo (
     end
   end
 
-  // Close the stream once every read is granted and nothing is left to look
-  // up, or at the read limit once it is known whether reads were left
-  assign stream_end   = eng_active && !push && slot_free
-                        && ((read_count == 5'(READ_LIMIT) && (lookup_done || cur_valid || !range_empty))
-                            || (lookup_done && !cur_valid && range_empty));
-  assign stream_trunc = read_count == 5'(READ_LIMIT) && (cur_valid || !range_empty);
+  // Close the stream once every read is granted and no layer has reads left,
+  // or at the read limit, where the ranges show whether reads were left
+  assign stream_end   = eng_active && ranges_known && slot_free
+                        && (read_count == 5'(READ_LIMIT) || (!cur_valid && !source_valid));
+  assign stream_trunc = read_count == 5'(READ_LIMIT) && (cur_valid || source_valid);
 
   // Match granted reads to their data in order
   assign granted     = uv_read && uv_grant;

@@ -285,10 +285,10 @@ module naivasha_htf #(parameter int LANES = 3) (
   logic              uv_grant;
   logic [31:0]       uv_data;
   logic              uv_data_valid;
-  logic [2:0]        uv_index_layer;
-  logic [3:0]        uv_index_region;
-  logic [9:0]        uv_index_first;
-  logic [9:0]        uv_index_end;
+  logic [6*4-1:0]    uv_region_low;
+  logic [6*4-1:0]    uv_region_high;
+  logic [6*10-1:0]   uv_range_first;
+  logic [6*10-1:0]   uv_range_end;
 
   htf_hit_buffer u_hit_buffer (
     .clk               (clk),
@@ -326,10 +326,10 @@ module naivasha_htf #(parameter int LANES = 3) (
     .uv_grant          (uv_grant),
     .uv_data           (uv_data),
     .uv_data_valid     (uv_data_valid),
-    .uv_index_layer    (uv_index_layer),
-    .uv_index_region   (uv_index_region),
-    .uv_index_first    (uv_index_first),
-    .uv_index_end      (uv_index_end),
+    .uv_region_low     (uv_region_low),
+    .uv_region_high    (uv_region_high),
+    .uv_range_first    (uv_range_first),
+    .uv_range_end      (uv_range_end),
     .bist_clock_enable (bank_clock_enable),
     .bist_en           (bank_bist_en),
     .bist_men          (bank_men),
@@ -795,10 +795,10 @@ module naivasha_htf #(parameter int LANES = 3) (
     .win              (uv_win),
     .dzb              (uv_dzb),
     .scale            (uv_scale),
-    .index_layer      (uv_index_layer),
-    .index_region     (uv_index_region),
-    .index_first      (uv_index_first),
-    .index_end        (uv_index_end),
+    .region_low       (uv_region_low),
+    .region_high      (uv_region_high),
+    .range_first      (uv_range_first),
+    .range_end        (uv_range_end),
     .uv_read          (uv_read),
     .uv_address       (uv_address),
     .uv_grant         (uv_grant),
