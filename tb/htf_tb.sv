@@ -3442,6 +3442,9 @@ module htf_tb #(parameter int LANES = 3);
     '{0, 0, 0, 0, 12, 12}, '{1, 1, 1, 1, 1, 19}, '{0, 1, 18, 1, 4, 0}, '{0, 0, 0, 0, 0, 24}
   };
 
+  // the review run's slowest layouts, 2 10 6 6 18 6 and 2 6 18 6 6 10
+  localparam int STEREO_SLOW_SKEWS[2] = '{7, 8};
+
   // print and check the cycles of the seeds logged from first on
   function automatic void stereo_cycles(int first, int seeds, string what);
     string text;
@@ -3548,6 +3551,60 @@ module htf_tb #(parameter int LANES = 3);
       push_event(STEREO_CASES + 1, words, seeds);
       wait_idle(10000, "short seeds");
       stereo_cycles(first, 8, "8 seeds of 1, 2, 1, 2 window hits, stereo layers 4, 4, 5, 5, 4, 4, 5, 5");
+    end
+
+    // Stereo layers 0 to 4 each hold a hit above the window, outside the read range, so that no
+    // layer's range is empty at its first region.
+    step("a seed of 48 window hits with its 24 stereo reads in stereo layer 5 and a hit above every other stereo window");
+    begin
+      bit [31:0] words[$];
+      bit [63:0] seeds[$];
+      int first;
+      for (int l = 0; l < 12; l++) begin
+        if (is_x_layer(l)) add_words(words, l, int'(x_ref), 8);
+        else if (l == uv_layer(5)) add_words(words, l, int'(x_ref), 24);
+        else add_words(words, l, int'(x_ref) + 8192, 1);
+      end
+      seeds.push_back(stim.make_seed(x_ref, 0, 0, 40));
+      first = log_latency.size();
+      push_event(STEREO_CASES + 2, words, seeds);
+      wait_idle(5000, "hits above");
+      stereo_cycles(first, 1, "48 window hits 8 8 8 8 8 8, stereo reads 0 0 0 0 0 24, a hit above each other stereo window");
+    end
+
+    // The slowest X layouts of the review run, which take 120 cycles with their stereo reads spread
+    // from layer 0, with all 24 stereo reads in stereo layer 5.
+    step("the slowest W2 layouts with all 24 stereo reads in stereo layer 5");
+    stop_run();
+    stim.wide_geometry();
+    stim.target.xthr = 4;
+    start_run();
+    foreach (STEREO_SLOW_SKEWS[k]) begin
+      int first;
+      first = log_latency.size();
+      for (int e = 0; e < 4; e++) begin
+        bit [31:0] words[$];
+        bit [63:0] seeds[$];
+        int shapes[$];
+        htf_event ev;
+        int number;
+        number = STEREO_CASES + 3 + 4 * k + e;
+        stim.ev_clear();
+        stim.bound_event(STEREO_SLOW_SKEWS[k], e, BOUND_TOP[STEREO_SLOW_SKEWS[k]], seeds, shapes);
+        ev = stim.ev_model(number);
+        foreach (seeds[i]) begin
+          seed_result_t result;
+          longint px;
+          result = htf_model::compute_seed(stim.target, ev, seeds[i]);
+          check(result.x_found, $sformatf("slow layout event %0d seed %0d has no x candidate", e, i));
+          px = htf_model::stereo_pred(stim.target, uv_layer(5), result.hyp, result.x_bin, seeds[i]);
+          for (int n = 0; n < 24; n++) stim.ev_add(uv_layer(5), px + 3 * n);
+        end
+        stim.ev_words(words);
+        push_event(number, words, seeds);
+      end
+      wait_idle(40000, "slow layouts");
+      stereo_cycles(first, log_latency.size() - first, $sformatf("%s, stereo reads 0 0 0 0 0 24", skew_name(STEREO_SLOW_SKEWS[k])));
     end
   endtask
 
