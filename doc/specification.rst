@@ -338,9 +338,12 @@ A seed with an x candidate runs the stereo pass. For each stereo layer
 
 Window hits follow the x rules. The read range of stereo layer ``L`` is
 every address of the UV-bank regions from ``max(lo_L, 0) >> 12`` to
-``min(hi_L, 65535) >> 12``. The stereo
-stream reads the ranges of stereo layers 0 to 5 in that order and stops after
-24 reads, which sets the record's truncation flag when reads were left. Each
+``min(hi_L, 65535) >> 12``. The stereo pass predicts three stereo layers a
+cycle and looks up the read ranges of all six at once, so the first read
+issues two cycles after the take whatever layers hold the reads. The stereo
+stream reads the ranges of stereo layers 0 to 5 in that order, back to back
+across layers, and stops after 24 reads, which sets the record's truncation
+flag when reads were left. Each
 window hit read with ``0 <= sbin <= 255`` votes into the seed's stereo
 histogram, with mask bit ``s``. The two stereo histograms are used by
 alternate stereo passes. Slots, neighbour reads and peaks follow the lane
@@ -370,7 +373,8 @@ only when all of these hold:
 
 The last rule keeps the wait for the stereo pass from adding to a seed's
 latency: a candidate can be ready 30 cycles after its accept (a seed with no
-window reads), and the stereo pass of one seed takes at most 40 cycles, so a
+window reads), and the stereo pass of one seed takes at most 40 cycles, two
+for the prediction, 24 reads and 14 after the last read, so a
 candidate that waits in the stereo queue has its record out within 120
 cycles of its accept. How long a seed's own X stream takes is given under
 Pipeline.
@@ -413,7 +417,8 @@ Last stereo read to record out                      14
 Total                                               113
 =================================================== ======
 
-The last step is 3 cycles for the UV read and its data register, 3 for the
+The stereo steps take the same cycles whatever stereo layers hold the 24
+reads. The last step is 3 cycles for the UV read and its data register, 3 for the
 window test, multiply and bin, 1 to the histogram's finish, 6 for the slot
 stage, neighbour reads and report, and 1 for the record register.
 
@@ -610,19 +615,19 @@ Sampled index    samples (one gate a sample), layer starts    2,102  134
 Seed path        seed words, tag, words of each step          684    7
 Stream           launch, reader, scout, scout notes, early    369    13
                  read and answer, broadcast, parameter bus
-Stereo pass      seed queue (seed, base pairs, candidate,     1,045  38
+Stereo pass      seed queue (seed, base pairs, candidate,     1,061  35
                  report of each entry), engine, predictions,
-                 layer words, lookup, ranges, read
+                 layer words, read
 Output queue     head record                                  57     1
 Registers        geometry words, answer, thresholds           1,046  68
 APB bridge       request, read data (APB clock), access       90     3
                  (core clock)
 BIST controller  cycle counters                               64     2
 Sequencer        hit, seed and event numbers                  24     3
-All                                                           7,071  478
+All                                                           7,087  475
 ================ ============================================ ====== =====
 
-Of the top's 9,129 flops, 7,071 sit behind these gates. Every gate of a
+Of the top's 9,147 flops, 7,087 sit behind these gates. Every gate of a
 register group has its test enable on ``scan_en``, so that its flops shift
 and capture in the shift mode as plain flops do. Each gate is also open
 while its unit's reset is low, because a reset held low from power-up has no
