@@ -40,7 +40,10 @@ Parameters
 
 ``LANES`` is the number of hypothesis lanes in each partition, 3 as built
 and 2 to 4 accepted. ``N = 4 * LANES`` is the number of hypotheses. Lane
-``h`` of partition ``p`` serves hypothesis ``k = LANES * p + h``.
+``h`` of partition ``p`` serves hypothesis ``k = LANES * p + h``. A build
+sets LANES with the macro ``HTF_LANES`` (3 when it is not defined), which
+the top and the partition both read, so the partitions always have the
+top's lane count.
 
 Event flow
 ----------

@@ -1,7 +1,11 @@
 // Hypothesis partition
 
+`ifndef HTF_LANES
+`define HTF_LANES 3
+`endif
+
 module htf_part #(
-  parameter int LANES = 3
+  parameter int LANES = `HTF_LANES
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,6 +1,12 @@
 // Naivasha-HTF core
 
-module naivasha_htf #(parameter int LANES = 3) (
+// Set the lanes a partition for the whole build. The partitions read the same
+// macro, so they always have the top's lane count.
+`ifndef HTF_LANES
+`define HTF_LANES 3
+`endif
+
+module naivasha_htf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
@@ -29,6 +35,8 @@ module naivasha_htf #(parameter int LANES = 3) (
   input  logic        seed_valid,
   output logic        seed_ready
 );
+
+  localparam int LANES = `HTF_LANES;
 
   localparam int UV_LAYER [6] = '{1, 2, 5, 6, 9, 10};
 
@@ -575,7 +583,7 @@ module naivasha_htf #(parameter int LANES = 3) (
   assign lane_count = pk_cnt[32*count_part_3 +: 32];
 
   // Place the partitions
-  htf_part #(.LANES(LANES)) u_part0 (
+  htf_part u_part0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd0),
@@ -608,7 +616,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[0 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part1 (
+  htf_part u_part1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd1),
@@ -641,7 +649,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[4 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part2 (
+  htf_part u_part2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd2),
@@ -674,7 +682,7 @@ module naivasha_htf #(parameter int LANES = 3) (
     .scan_out    (part_scan_out[8 +: 4])
   );
 
-  htf_part #(.LANES(LANES)) u_part3 (
+  htf_part u_part3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .part_id     (2'd3),
