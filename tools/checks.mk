@@ -218,8 +218,9 @@ latency-netlist: $(PART_FINAL_V) $(TOP_FINAL_V)
 	$(call latency_sim,latency_netlist,$(PART_FINAL_V) $(TOP_FINAL_V))
 
 # Bench runs of a top with two lanes a partition
-# The top and the bench are built with LANES = 2, and a run passes only with
-# the simulator's exit status 0 and the bench's BENCH PASS.
+# The top, its partitions and the bench are built with HTF_LANES = 2, and a
+# run passes only with the simulator's exit status 0 and the bench's BENCH
+# PASS.
 BENCH_LANES2       := $(CHECK_BUILD)/bench_lanes2
 BENCH_LANES2_FILES := model/htf_model.sv tb/htf_stimulus.sv tb/htf_tb.sv
 BENCH_LANES2_RUNS  := "+test=lanes +seed=13 +period_ns=8.000" "+test=bist" "+test=random +seed=1 +period_ns=8.000"
@@ -231,7 +232,7 @@ bench-lanes2:
 	for args in $(BENCH_LANES2_RUNS); do \
 	  count=$$((count + 1)); log=$(abspath $(CHECK_BUILD))/logs/bench_lanes2_$$count.log; start=$$(date +%s); \
 	  echo "bench_lanes2: run $$count, $$args, log in $$log"; \
-	  (cd $(BENCH_LANES2) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb -G LANES=2 $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(TOP_RTL) $(BENCH_LANES2_FILES)) $$args) > $$log 2>&1; \
+	  (cd $(BENCH_LANES2) && $(SIM) -nospecify --threads $(SIM_THREADS) --top htf_tb -D HTF_LANES=2 $(abspath $(CELL_MODELS) $(MACRO_MODELS) $(TOP_RTL) $(BENCH_LANES2_FILES)) $$args) > $$log 2>&1; \
 	  status=$$?; \
 	  grep -h "^FIGURE\|ERROR" $$log | head -6 | sed 's/^/  /'; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "  BENCH PASS ($$(( $$(date +%s) - start )) s)"; \
