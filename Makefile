@@ -126,6 +126,46 @@ bridge-resets: scripts/report_bridge_resets.tcl $(BRIDGE_DESIGN) $(BRIDGE_SPEF)
 	if [ $$status -ne 0 ] || ! grep -q "^bridge resets: PASS" $(CHECK_BUILD)/logs/bridge_resets.log; then \
 	  echo "bridge resets: FAIL, log in $(CHECK_BUILD)/logs/bridge_resets.log"; exit 1; fi
 
+# Worst paths of the BIST run request in func and mbist
+# The request leaves u_bist_ctrl.part_run at the top and enters each
+# partition at bist_run, where it is registered. Both ends are reported in
+# every mode and corner on the extracted layouts.
+BIST_RUN_NETS_part := bist_run
+BIST_RUN_NETS_top  := u_bist_ctrl.part_run
+
+.PHONY: bist-run-paths
+bist-run-paths: $(PART_FINAL_SPEF) $(TOP_FINAL_SPEF) scripts/report_through.tcl
+	@mkdir -p $(CHECK_BUILD)/logs $(CHECK_BUILD)/timing
+	@for level in part top; do \
+	  case $$level in \
+	    part) name=htf_part; lefs="$(PART_LEFS)"; def=$(PART_BUILD)/final.def; sdc=$(PART_SDC); nets="$(BIST_RUN_NETS_part)";; \
+	    top)  name=naivasha_htf; lefs="$(TOP_LEFS)"; def=$(TOP_FINAL_DEF); sdc=$(TOP_SDC); nets="$(BIST_RUN_NETS_top)";; \
+	  esac; \
+	  echo "$$nets" | tr ' ' '\n' > $(CHECK_BUILD)/timing/bist_run_nets_$$name.txt; \
+	  for mode in func mbist; do for corner in $(TIMING_CORNERS); do \
+	    case $$level.$$corner in \
+	      part.slow) libs="$(PART_LIBS_slow)";; part.fast) libs="$(PART_LIBS_fast)";; \
+	      top.slow) libs="$(TOP_LIBS_slow)";; top.fast) libs="$(TOP_LIBS_fast)";; \
+	    esac; \
+	    REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_LEFS="$$lefs" REPORT_DEF=$$def \
+	      REPORT_SPEF=$(CHECK_BUILD)/$${name}_final_$$corner.spef REPORT_SDC=$$sdc \
+	      REPORT_THROUGH=$(CHECK_BUILD)/timing/bist_run_nets_$$name.txt \
+	      REPORT_OUT=$(CHECK_BUILD)/timing/bist_run_$${name}_$${mode}_$$corner.rpt \
+	      $(OPENROAD) scripts/report_through.tcl > $(CHECK_BUILD)/logs/bist_run_$${name}_$${mode}_$$corner.log 2>&1 & \
+	  done; done; \
+	done; wait; \
+	failed=""; \
+	for name in htf_part naivasha_htf; do for mode in func mbist; do for corner in $(TIMING_CORNERS); do \
+	  log=$(CHECK_BUILD)/logs/bist_run_$${name}_$${mode}_$$corner.log; \
+	  rpt=$(CHECK_BUILD)/timing/bist_run_$${name}_$${mode}_$$corner.rpt; \
+	  grep -h "^timing: " $$log | sed "s/^timing: /bist run $$name: /" || tail -20 $$log; \
+	  if [ -f $$rpt ]; then sed "s/^/  /" $$rpt; fi; \
+	  if ! grep -q "^timing: .* worst paths through" $$log || grep -q "FAIL" $$log || ! [ -f $$rpt ] || grep -q "untimed" $$rpt; then \
+	    failed="$$failed $$name/$$mode/$$corner"; fi; \
+	done; done; done; \
+	if [ -n "$$failed" ]; then echo "bist run paths: FAIL in$$failed"; exit 1; fi; \
+	echo "bist run paths: PASS, the request is timed with no negative slack in func and mbist at both levels"
+
 # Failing endpoints by class
 # Every level and the flat design run in each mode and corner in a session
 # of their own, as timing-part, timing-top and flat-timing do, and each
