@@ -325,6 +325,7 @@ signoff:
 	$(call signoff_step,lane clamp mutant proof,$(MAKE) --no-print-directory clamp-proof)
 	$(call signoff_step,bench runs at LANES = 2,$(MAKE) --no-print-directory bench-lanes2)
 	$(call signoff_step,APB bridge reset structure,$(MAKE) --no-print-directory bridge-resets)
+	$(call signoff_step,BIST run request timed at both levels,$(MAKE) --no-print-directory bist-run-paths)
 	$(if $(ECO),@$(MAKE) --no-print-directory signoff-eco-steps)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: PASS at every level"
