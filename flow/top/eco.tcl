@@ -1,4 +1,4 @@
-# Top hold ECO in shift
+# Top ECO: port register clocks, and hold in shift
 
 read_db $::env(TOP_BUILD)/final.odb
 source [file join [file dirname [file normalize [info script]]] libraries.tcl]
@@ -45,6 +45,94 @@ proc report_shift {stage} {
 }
 report_shift before
 
+# Open the layout for the cells that this stage adds
+remove_fillers
+global_route -start_incremental
+
+# Bring the early port registers of clk near the mean
+# Sign-off holds the registers that an input port reaches, or that reach an
+# output port, within 0.5 ns of the registers' mean clock arrival, taken
+# halfway between the early and the late arrival, and the tree can leave a
+# register of a short branch about that far ahead. Each one more than 0.35
+# ns ahead gets one delay cell in front of its clock pin, sized to bring it
+# to about 0.2 ns ahead, before the hold repair below sees it.
+set_mode func
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk pclk rst_n presetn scan_mode scan_en}} {
+    lappend port_inputs $port
+  }
+}
+set port_clock_pins {}
+proc note_port_register {pin} {
+  if {$pin eq "NULL" || $pin eq ""} return
+  set clock_pin [get_pins -quiet [get_full_name [$pin instance]]/CLK]
+  if {![llength $clock_pin] || [get_property $clock_pin is_register_clock] ne "1"} return
+  set names [lmap object [get_property $clock_pin clocks] {get_property $object name}]
+  if {[lsearch -exact $names clk] < 0} return
+  set name [get_full_name $clock_pin]
+  if {[lsearch -exact $::port_clock_pins $name] < 0} {
+    lappend ::port_clock_pins $name
+  }
+}
+foreach path [find_timing_paths -from $port_inputs -path_delay max -scenes func_slow \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  note_port_register [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -scenes func_slow \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  note_port_register [get_property $path startpoint]
+}
+# The late arrival is taken at the slow corner, and the early one there is
+# the late one under the 0.95 and 1.05 derates, so the middle lies at 0.952
+# of the late arrival.
+proc clock_middle {pin} {
+  return [expr {[get_property $pin arrival_max_rise] * (1.0 + 0.95 / 1.05) / 2.0}]
+}
+set register_total 0.0
+set register_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] ne "1"} continue
+  set names [lmap object [get_property $pin clocks] {get_property $object name}]
+  if {[lsearch -exact $names clk] < 0} continue
+  set register_total [expr {$register_total + [clock_middle $pin]}]
+  incr register_count
+}
+set register_mean [expr {$register_total / $register_count}]
+puts [format "eco: %d port registers of clk, %d registers of clk at %.3f ns on average" \
+  [llength $port_clock_pins] $register_count $register_mean]
+set micron [$block getDbUnitsPerMicron]
+set added {}
+set touched {}
+foreach name $port_clock_pins {
+  set ahead [expr {$register_mean - [clock_middle [get_pins $name]]}]
+  if {$ahead <= 0.35} continue
+  set cell ""
+  foreach step {{sg13g2_dlygate4sd2_1 0.40} {sg13g2_dlygate4sd1_1 0.23} {sg13g2_buf_2 0.12}} {
+    lassign $step master size
+    if {$size <= $ahead - 0.2 + 0.01} {
+      set cell $master
+      break
+    }
+  }
+  if {$cell eq ""} continue
+  set load [get_pins $name]
+  set net [[sta::sta_to_db_pin $load] getNet]
+  set inst [[sta::sta_to_db_pin $load] getInst]
+  lassign [$inst getLocation] x y
+  set prefix eco_port_clock_[llength $added]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name $prefix -net_name $prefix]
+  set_dont_touch $buffer
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  lappend added $buffer_name
+  lappend touched [$net getName]
+  puts [format "eco: %s (%s) before %s, %.3f ns ahead of the registers' mean" $buffer_name $cell $name $ahead]
+}
+
 # List the ends under the hold margin at either corner
 # The margin covers the corners' capacitance scaling, which this nominal
 # extraction leaves out, and the spread to sign-off's extraction.
@@ -88,13 +176,8 @@ proc other_setup {pin} {
 # its miss, because the cell would move the miss into another mode; the
 # margin covers those modes' read-order budgets.
 set_mode shift
-remove_fillers
-global_route -start_incremental
-set micron [$block getDbUnitsPerMicron]
 set delay_cell sg13g2_dlygate4sd1_1
 set setup_guard [expr {0.23 + 0.5}]
-set added {}
-set touched {}
 set refused {}
 for {set round 0} {$round < 4} {incr round} {
   set misses [lmap pin [hold_misses $hold_margin] {
