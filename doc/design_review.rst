@@ -389,3 +389,38 @@ Y10   minor    a read select decoded from the access        the register file ke
 Y11   minor    at 8.000 ns against 20 ns five clk cycles    the APB, reset and BIST runs keep 8.695 ns,  the design files' runs
                are two pclk cycles, so few phases meet      the workload and seed runs run at 8.000 ns
 ===== ======== ============================================ ============================================ ==========================
+
+Faults found in release 1.8
+---------------------------
+
+These faults of release 1.8 were each shown on a concrete case, in
+simulation or by analysis of the netlist's structure, and mended at their
+cause in release 1.9.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+R22   serious  a LANES = 2 top voted with twelve            the top passes LANES to its partitions       lanes (make bench-lanes2,
+               hypotheses and gave a record of hypothesis                                                also its bist and random
+               8, since the partitions kept three lanes                                                  runs at LANES = 2)
+R23   serious  a core reset just after apb_pready rose let  the APB side takes the core reset through a  apb_core_reset, resets;
+               the access complete during the reset with    synchronizer of its own, which clears the    make bridge-resets and
+               the old value; by analysis, a reset in the   handshake, answer and apb_pready together;   the crossing entries
+               setup window of answer_load could hang the   a read open at the reset is made again, a
+               APB side until presetn                       write open then has no effect
+R24   serious  by analysis, presetn clearing the request    the request registers have no reset and      make bridge-resets (29
+               registers while the core loads them could    load only in APB_IDLE, while the request is  request registers with
+               turn a write of GEOM_CQ_0 into one of CTRL   low                                          no reset)
+R25   serious  a next seed's start beat came four cycles    three halves are allowed while an odd first  admission (stream
+               after the last hit when the last layer       word of the last layer is unread             assertion and bench
+               started at an odd address                                                                 check), design review Y2
+R26   serious  stereo reads in later stereo layers made     three predictions a cycle and all six        stereo_layers, with the
+               seeds of 48 window hits take up to 130       ranges looked up at once; the first read     slowest X layouts
+               cycles                                       issues two cycles after the take
+R27   moderate a counter clear during a stream left         the clear is sent in the cycle after its     counter_clear, every
+               LANE_HITS_k up to three below CNT_WINDOW     write, or carries the hit beats broadcast    offset around two streams
+                                                            while it waited for the bus
+R28   moderate case analysis on the BIST run request took   the request is timed in every mode, within   the timing of both levels
+               the path of up to 4 mm to the partitions     the partition's 5.5 ns budget for bist_*     and flat in func and
+               out of timing in func and mbist                                                           mbist
+===== ======== ============================================ ============================================ ==========================

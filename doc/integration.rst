@@ -207,6 +207,33 @@ If you hold release 1.7, this is what changes:
 * Release 1.7's 115 MHz database rebuilds from commit c53a831 with ``make
   signoff``, equal to its hashes in runs/ (README, Release 1.7).
 
+Release 1.9, repairs
+--------------------
+
+Release 1.9 is release 1.8 with the faults of design review R22 to R28
+mended, at the same clock, outlines, pins and pin order. If you hold release
+1.8, this is what changes:
+
+* APB under a core reset. ``apb_pready`` stays low at every ``pclk`` edge
+  while ``rst_n`` is low or being released. A read that a core reset
+  overlaps is answered after the reset with the values after reset, and a
+  write open when the reset begins completes after it without effect, so
+  software that writes configuration around a core reset must write it again
+  afterwards (interface, When requests meet).
+* The BIST run request from the top to each partition's ``bist_run`` is now
+  timed in func and mbist. In the hand-off's constraints it is a path like
+  any other, within the partition's 5.5 ns budget for ``bist_*``.
+* The stereo pass and the lanes' hit counts. Seeds keep release 1.8's cycle
+  counts where their stereo reads start in stereo layer 0 and no longer take
+  longer when they start later. LANE_HITS_k now equals CNT_WINDOW after a
+  counter clear during a stream.
+* The layouts. Both levels are placed and routed anew on release 1.8's
+  outlines, rows, channels, pins, pin order and macro places; the top holds
+  about 3,300 more cells for the stereo pass's predictions and range
+  lookups.
+* Release 1.8 rebuilds from commit 753cc98 with ``make signoff``, equal to
+  its hashes in runs/.
+
 What is open
 ------------
 
