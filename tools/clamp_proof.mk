@@ -3,14 +3,14 @@
 .PHONY: clamp-proof
 
 CLAMP_BUILD      ?= $(BUILD)/clamp_proof
-CLAMP_LINE       := 87
 CLAMP_COMPARE    := pred_sum > 21'sh7ffff
+CLAMP_LINE       := $(shell grep -n "$(CLAMP_COMPARE)" rtl/htf_lane.sv | head -1 | cut -d: -f1)
 CLAMP_DRAWN      := pred_sum > 21'sh3ffff
 CLAMP_OBSERVABLE := pred_sum > 21'sh0ffff
 CLAMP_SOURCES    := rtl/htf_vote_hist.sv rtl/htf_dp_ram.sv
 
-# Lane parameters as the partition instantiates them
-CLAMP_LANE_COUNT = $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/htf_part.sv)
+# Lanes a partition, from the default of the build macro that the partition reads
+CLAMP_LANE_COUNT = $(shell sed -n 's/^`define HTF_LANES *\([0-9][0-9]*\).*/\1/p' rtl/htf_part.sv)
 CLAMP_LANES      = $(shell seq 0 $$(( $(or $(CLAMP_LANE_COUNT),0) - 1 )))
 
 # Lane synthesis
