@@ -58,4 +58,9 @@ grade-3        39c536e both      routed, own checks      +0.113  0       +0.051 
 grade-dev      4cbc7fc both      sign-off, no GDS, rec.  +0.113  0       +0.090  0        0     drc, lvs, levels open
 hashes-1.8     4cbc7fc both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
 release-1.8    753cc98 both      PASS htf_part, PASS top +0.113  0       +0.090  0        0     1,306,604 um2, 78.5%
+repairs-1      84a7fc8 top       routed, ECO, own timing +0.136  0       +0.098  0        --    port skew 13 ps over
+repairs-2      9245d8b both      sign-off, record aside  +0.136  0       +0.093  0        0     1,308,890 um2, 78.6%
+skew0-trial    1923427 htf_part  route, -max_skew 0 only +0.149  0       +0.143  0        --    368 clock buffers, 52.60%
+hashes-1.9     9245d8b both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
+release-1.9    5e311cd both      PASS both, 3 own misses +0.136  0       +0.093  0        0     1,308,890 um2, 53.20%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================
