@@ -238,6 +238,10 @@ Hand-off and pictures
 the release 1.9 hashes afterwards. ``make pictures`` drew doc/layout.png and
 doc/partition.png from the same build.
 
+``make ci`` passed in a clean clone with an empty HOME on the records
+commit 21464d4 (11 steps, 19 min 21 s), with the two-lane bench runs as a
+step of their own.
+
 Not run or open
 ---------------
 
