@@ -739,9 +739,8 @@ either level must lie within it of a complete site.
 Places
 ~~~~~~
 
-The sites are inserted after global placement and legalized with the rest
-of the cells, by the flow's spare step at each level, which finds its
-places by query:
+The sites are inserted after global placement, by the flow's spare step
+at each level, which finds their places by query:
 
 #. Each group of control registers gets a site at the middle of its cells.
    At the top, where the count allows, more sites stand on a lattice of
@@ -753,16 +752,26 @@ places by query:
    partition.
 #. The rest of the level is covered greedily. Of the candidate places on
    the rows (every tenth row, every 40 um), the one that reaches the most
-   20 um bins of cells not yet covered is taken, until every bin lies
-   within 85% of the reach of a site. The margin leaves room for the cells
-   that the repairs and the clock tree add or move. A candidate within a
-   quarter of the reach of a site is passed over while another still
-   reaches a cell not yet covered.
+   20 um bins not yet covered is taken, until every bin is covered. The
+   bins are those of the cells and those of all free row area, since the
+   clock tree, the port buffers and the repairs add cells after the sites
+   are chosen, also where global placement left none. A bin that holds
+   cells counts within 85% of the reach, which leaves room for the cells
+   that the repairs move; a bin of empty rows counts within 95%, which
+   leaves room for the site's own cells about its place. A candidate
+   within a quarter of the reach of a site is passed over while another
+   still reaches a bin not yet covered.
 
-Once detailed placement has legalized them, the spare cells are held in
-place, because the later repairs move cells off sagging rails and along late
-paths, and a site whose cells drift apart no longer gives its reach. The
-report holds every cell of a site within 50 um of the site's centre.
+Each site's cells are laid side by side on three adjacent row pieces about
+its place, on the rows' sites and in their orientation, clear of
+blockages, fixed cells and the sites built before it, and are held there
+from the start. Detailed placement then moves the level's cells around
+the site and cannot scatter the site's cells among dense logic. A site
+that finds no such rows within 40 um of its place is left to detailed
+placement and says so in the placement log. The spare cells stay held for
+the later repairs, which move cells off sagging rails and along late
+paths. The report holds every cell of a site within 50 um of the site's
+centre.
 
 The partition and the top then hold the sites given in Floorplan, between 1%
 and 2% of each level's standard-cell area. ``make spares-part`` and ``make

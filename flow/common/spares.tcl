@@ -66,7 +66,7 @@ proc spare_free_boxes {block margin} {
       }
     }
     foreach piece $pieces {
-      lappend boxes [list {*}$piece [$box yMin] [$box yMax]]
+      lappend boxes [list {*}$piece [$box yMin] [$box yMax] $row]
     }
   }
   return $boxes
@@ -189,13 +189,24 @@ proc spare_choose_sites {block groups group_lattice} {
   }
   set control [llength $sites]
 
-  # Bin the cells
+  # Bin the cells and the rows
+  # The tree, the port buffers and the repairs add cells after the sites are
+  # chosen, also where global placement left none, so every 20 um bin of free
+  # row area is covered and not only the bins that hold cells now.
   set bin [expr {round(20.0 * $micron)}]
   set bins [dict create]
   foreach cell $cells {
     set key [list [expr {[lindex $cell 0] / $bin}] [expr {[lindex $cell 1] / $bin}]]
     dict incr bins $key
   }
+  foreach box [spare_free_boxes $block 0.0] {
+    lassign $box left right bottom top
+    set j [expr {(($bottom + $top) / 2) / $bin}]
+    for {set i [expr {$left / $bin}]} {$i <= ($right - 1) / $bin} {incr i} {
+      dict incr bins [list $i $j] 0
+    }
+  }
+  set all_bins [dict keys $bins]
 
   # List the candidate places
   # Every tenth row, every 40 um along its free pieces.
@@ -211,10 +222,13 @@ proc spare_choose_sites {block groups group_lattice} {
   }
 
   # Find the bins that each candidate reaches
-  # A bin counts as reached when its farthest corner is within 85% of the
-  # reach, which leaves room for the cells that the repairs move or add.
-  set radius [expr {round(0.85 * $reach)}]
-  set span [expr {$radius / $bin + 1}]
+  # A bin of cells counts as reached when its farthest corner is within 85%
+  # of the reach, which leaves room for the cells that the repairs move. A
+  # bin of empty rows counts within 95%, since a cell added there later
+  # stands in it; the margin leaves room for the site's cells about its place.
+  set radius_cells [expr {round(0.85 * $reach)}]
+  set radius_rows [expr {round(0.95 * $reach)}]
+  set span [expr {$radius_rows / $bin + 1}]
   set reached [dict create]
   set gain {}
   set index 0
@@ -226,6 +240,7 @@ proc spare_choose_sites {block groups group_lattice} {
     for {set i [expr {$column - $span}]} {$i <= $column + $span} {incr i} {
       for {set j [expr {$row - $span}]} {$j <= $row + $span} {incr j} {
         if {![dict exists $bins [list $i $j]]} continue
+        set radius [expr {[dict get $bins [list $i $j]] ? $radius_cells : $radius_rows}]
         set dx [expr {abs(($i * $bin + $bin / 2) - $x) + $bin / 2}]
         set dy [expr {abs(($j * $bin + $bin / 2) - $y) + $bin / 2}]
         if {$dx + $dy > $radius} continue
@@ -254,6 +269,7 @@ proc spare_choose_sites {block groups group_lattice} {
     lassign $site x y
     foreach key [dict keys $bins] {
       lassign $key i j
+      set radius [expr {[dict get $bins $key] ? $radius_cells : $radius_rows}]
       set dx [expr {abs(($i * $bin + $bin / 2) - $x) + $bin / 2}]
       set dy [expr {abs(($j * $bin + $bin / 2) - $y) + $bin / 2}]
       if {$dx + $dy <= $radius} {
@@ -310,12 +326,35 @@ proc spare_choose_sites {block groups group_lattice} {
   }
   puts [format "spares: %d sites where control logic sits, %d to cover the rest, farthest cell on the rows %.1f um, %d cells off the rows" \
     $control $cover [expr {double($worst) / $micron}] $off_rows]
+
+  # Report the reach over the rows
+  # The farthest corner of any bin of row area, which a later cell may take.
+  set worst 0
+  set unreached 0
+  foreach key $all_bins {
+    lassign $key i j
+    set nearest ""
+    foreach site $sites {
+      lassign $site x y
+      set distance [expr {abs(($i * $bin + $bin / 2) - $x) + abs(($j * $bin + $bin / 2) - $y) + $bin}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest > $reach} {
+      incr unreached
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+      set worst $nearest
+    }
+  }
+  puts [format "spares: %d bins of cells or rows, farthest bin corner %.1f um from a site, %d beyond the reach" \
+    [llength $all_bins] [expr {double($worst) / $micron}] $unreached]
   return $sites
 }
 
 # Build a site
-# The cells stand side by side in three rows about the site's place, for
-# detailed placement to legalize. Each input is tied low through one of the
+# The cells stand side by side in three rows about the site's place. Each input is tied low through one of the
 # site's own tie cells, eight inputs to a tie, so that no tie serves two
 # sites. The combinational cells and the ties are kept from the repairs.
 # The flops are not, because the tree builder stops on a kept flop, but
@@ -346,27 +385,101 @@ proc spare_build_site {block index x y} {
     lappend cells [list spare_${index}_tie_$tie $tie_master tie]
   }
 
-  # Place the cells in three rows
+  # Share the cells out over three rows
   set width 0
   foreach cell $cells {
     incr width [[lindex $cell 1] getWidth]
   }
   set row_width [expr {$width / 3}]
-  set left [expr {$x - $row_width / 2}]
-  set cursor $left
-  set row -1
-  set instances {}
+  set row_cells [list {} {} {}]
+  set spans [list 0 0 0]
+  set row 0
   foreach cell $cells {
-    lassign $cell name master kind
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $cursor [expr {$y - $row_height / 2 + $row * $row_height}]
-    $inst setPlacementStatus PLACED
-    incr cursor [$master getWidth]
-    if {$cursor - $left >= $row_width} {
-      set cursor $left
+    lset row_cells $row [concat [lindex $row_cells $row] [list $cell]]
+    lset spans $row [expr {[lindex $spans $row] + [[lindex $cell 1] getWidth]}]
+    if {[lindex $spans $row] >= $row_width && $row < 2} {
       incr row
     }
-    lappend instances [list $inst $kind]
+  }
+  set span [tcl::mathfunc::max {*}$spans]
+
+  # Find three free rows for them
+  # The site stands on three adjacent row pieces about its place, on their
+  # sites and in their orientation, clear of blockages and of the sites
+  # built before it. Its cells are then held there, so that detailed
+  # placement moves the level's cells around the site and does not scatter
+  # its cells among dense logic. Where no such place lies within 40 um, the
+  # cells are left for detailed placement to legalize.
+  set base [expr {$y - $row_height / 2}]
+  set found {}
+  foreach shift {0 -20 20 -40 40} {
+    foreach offsets {{-1 0 1} {0 1 2} {-2 -1 0}} {
+      set rows {}
+      foreach offset $offsets span_k $spans {
+        set bottom [expr {$base + $offset * $row_height}]
+        set piece {}
+        foreach box $::spare_rows {
+          lassign $box box_left box_right box_bottom box_top box_row
+          if {$box_bottom != $bottom} continue
+          set origin [lindex [$box_row getOrigin] 0]
+          set site_width [[$box_row getSite] getWidth]
+          set left [expr {$x + round($shift * [$block getDbUnitsPerMicron]) - $span / 2}]
+          set left [expr {$origin + (($left - $origin + $site_width - 1) / $site_width) * $site_width}]
+          if {$left < $box_left || $left + $span_k > $box_right} continue
+          set clear 1
+          foreach taken $::spare_taken {
+            lassign $taken taken_left taken_right taken_bottom taken_top
+            if {$left < $taken_right && $left + $span_k > $taken_left && $bottom < $taken_top && $bottom + $row_height > $taken_bottom} {
+              set clear 0
+              break
+            }
+          }
+          if {$clear} {
+            set piece [list $left $bottom [$box_row getOrient] $span_k]
+            break
+          }
+        }
+        if {$piece eq ""} break
+        lappend rows $piece
+      }
+      if {[llength $rows] == 3} {
+        set found $rows
+        break
+      }
+    }
+    if {$found ne ""} break
+  }
+
+  # Place the cells
+  set instances {}
+  if {$found ne ""} {
+    foreach placed_row $found members $row_cells {
+      lassign $placed_row cursor bottom orient span_k
+      lappend ::spare_taken [list $cursor [expr {$cursor + $span_k}] $bottom [expr {$bottom + $row_height}]]
+      foreach cell $members {
+        lassign $cell name master kind
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $cursor $bottom
+        $inst setPlacementStatus FIRM
+        incr cursor [$master getWidth]
+        lappend instances [list $inst $kind]
+      }
+    }
+  } else {
+    puts "spares: site $index has no free rows about its place and is left to detailed placement"
+    set left [expr {$x - $row_width / 2}]
+    foreach members $row_cells row {-1 0 1} {
+      set cursor $left
+      foreach cell $members {
+        lassign $cell name master kind
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation $cursor [expr {$base + $row * $row_height}]
+        $inst setPlacementStatus PLACED
+        incr cursor [$master getWidth]
+        lappend instances [list $inst $kind]
+      }
+    }
   }
 
   # Tie the inputs
@@ -403,6 +516,15 @@ proc spare_build_site {block index x y} {
 proc spare_insert {groups group_lattice} {
   set block [ord::get_db_block]
   set sites [spare_choose_sites $block $groups $group_lattice]
+
+  # The row pieces, and the fixed cells that the sites must keep clear of
+  set ::spare_rows [spare_free_boxes $block 0.0]
+  set ::spare_taken {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    lappend ::spare_taken [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
   set index 0
   set cells 0
   foreach site $sites {

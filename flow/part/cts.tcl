@@ -20,9 +20,11 @@ detailed_placement
 # gates and get their branches from there. Cells of the tree stand at most
 # 400 um apart, since at closer distances the builder chained buffers up the
 # core and nearly doubled the latency.
-# A skew bound keeps it from spending skew on setup, which the port budgets
-# cannot follow.
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0.2
+# The tree is balanced with no skew on purpose, which the port budgets
+# cannot follow, and the repairs keep it. A bound of 0.2 ns left the builder
+# that skew to spend on every timed path, the BIST run request's included,
+# and it built 710 buffers where a balanced tree takes about 370.
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 400 -max_skew 0
 set_propagated_clock [all_clocks]
 
 # Clock the macros early
