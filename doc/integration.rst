@@ -234,6 +234,30 @@ mended, at the same clock, outlines, pins and pin order. If you hold release
 * Release 1.8 rebuilds from commit 753cc98 with ``make signoff``, equal to
   its hashes in runs/.
 
+Release 1.10, layouts
+---------------------
+
+Release 1.10 is release 1.9's RTL and constraints with both levels laid
+out anew, at the same clock, outlines, rows, channels, pins, pin order and
+macro places. If you hold release 1.9, this is what changes:
+
+* The partition's clock tree is balanced with no skew on purpose, in 339
+  buffers where release 1.9's had 710. Its insertion delay at the slow
+  corner is 1.14 ns by sign-off's figure, and its ports' registers stand
+  within 0.04 ns of its registers' mean; the timing views carry both.
+  Each partition draws 15.83 mW on the workload where release 1.9's drew
+  17.96 mW.
+* The spare sites of both levels stand in new places and in new numbers,
+  12 in the partition and 50 at the top, each complete, with every cell
+  within the reach. A metal-only change planned on release 1.9's sites
+  must be planned again on these (specification, Spare cells and
+  metal-only changes).
+* The top's own cells grew by about 3,000 buffers of the setup repair
+  after global routing, and its setup slack at the slow corner rose from
+  +0.136 to +0.185 ns.
+* Release 1.9 rebuilds from commit 5e311cd with ``make signoff``, equal to
+  its hashes in runs/.
+
 What is open
 ------------
 

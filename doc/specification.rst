@@ -945,13 +945,14 @@ of them over its control logic, 18,202.1 um2 or 1.41%, with every cell
 within 280.4 um. The top's strip then holds 55.2% of its rows' area in
 cells (54.5% without the spares) and the bands 28.7%.
 
-In release 1.8 (runs/release-1.8.rst), at 8.000 ns on the same outlines, the
-partition holds 9 sites, 3,723.1 um2 or 1.37% of its standard-cell area,
-with every cell within 328.4 um of a site, and routes at 52.78%; the top
-holds 48 sites, 19,856.8 um2 or 1.52%, with every cell within 303.9 um. The
-partition kept its rows: the early macro clock took the hold pads off the
-macro inputs, which left room for the repair at the shorter period
-(runs/speed-grade.rst).
+In release 1.10 (runs/release-1.10.rst), at 8.000 ns on the same outlines,
+the sites cover all free row area. The partition holds 12 sites, five over
+its control logic and seven to cover the rest, 4,964.2 um2 or 1.83% of its
+standard-cell area, with every cell within 278.4 um of a complete site, and
+routes at 52.67%; its tree, built with no skew on purpose, has 339 buffers.
+The top holds 50 sites, 14 over its control logic, 20,684.2 um2 or 1.55%,
+with every cell within 283.5 um, and every site's cells within 22.7 um of
+its centre at both levels.
 
 .. image:: partition.png
    :width: 300

@@ -63,4 +63,7 @@ repairs-2      9245d8b both      sign-off, record aside  +0.136  0       +0.093 
 skew0-trial    1923427 htf_part  route, -max_skew 0 only +0.149  0       +0.143  0        --    368 clock buffers, 52.60%
 hashes-1.9     9245d8b both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
 release-1.9    5e311cd both      PASS both, 3 own misses +0.136  0       +0.093  0        0     1,308,890 um2, 53.20%
+layout-1.10    dc5c2c2 both      sign-off, record aside  +0.185  0       +0.087  0        0     1,341,856 um2, 52.67%
+hashes-1.10    dc5c2c2 both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
+release-1.10   f2aa39d both      PASS both, own checks   +0.185  0       +0.087  0        0     1,341,856 um2, 52.67%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -5,38 +5,38 @@ htf_part,bench_seed_interval_cycles,54
 htf_part,bench_vote_rate_pct,100
 htf_part,bench_wide_region_seed_cycles,118
 htf_part,bench_workload_hit_rate_pct,46
-htf_part,cell_area_um2,276400
+htf_part,cell_area_um2,271937
 htf_part,core_area_um2,843914
 htf_part,die_area_um2,860298
 htf_part,excepted_endpoints,0
 htf_part,exceptions,3
-htf_part,hold_slack_ns,0.142213
+htf_part,hold_slack_ns,0.146424
 htf_part,period_ns,8
-htf_part,power_mw,17.9611
-htf_part,setup_slack_ns,0.410108
+htf_part,power_mw,15.8252
+htf_part,setup_slack_ns,0.403166
 htf_part,synth_cells,13831
 htf_part,timed_endpoints,21699
-htf_part,wire_length_um,792877
+htf_part,wire_length_um,785861
 naivasha_htf,bench_bist_cycles,5254
 naivasha_htf,bench_seed_cycles,113
 naivasha_htf,bench_seed_interval_cycles,54
 naivasha_htf,bench_vote_rate_pct,100
 naivasha_htf,bench_wide_region_seed_cycles,118
 naivasha_htf,bench_workload_hit_rate_pct,46
-naivasha_htf,cell_area_um2,1.30889e+06
+naivasha_htf,cell_area_um2,1.34186e+06
 naivasha_htf,core_area_um2,6.39491e+06
 naivasha_htf,die_area_um2,6.6248e+06
-naivasha_htf,excepted_endpoints,508
+naivasha_htf,excepted_endpoints,492
 naivasha_htf,exceptions,13
-naivasha_htf,hold_slack_ns,0.093031
+naivasha_htf,hold_slack_ns,0.086706
 naivasha_htf,max_delays_ns,8
 naivasha_htf,multicycles,3
 naivasha_htf,period_ns,8
-naivasha_htf,power_mw,102.944
-naivasha_htf,setup_slack_ns,0.136378
-naivasha_htf,synth_cells,63407
+naivasha_htf,power_mw,95.1875
+naivasha_htf,setup_slack_ns,0.184569
+naivasha_htf,synth_cells,62988
 naivasha_htf,timed_endpoints,94850
-naivasha_htf,wire_length_um,5.83279e+06
+naivasha_htf,wire_length_um,6.01476e+06
 naivasha_htf_eco1,bench_bist_cycles,5254
 naivasha_htf_eco1,bench_seed_cycles,113
 naivasha_htf_eco1,bench_seed_interval_cycles,54
