@@ -243,6 +243,9 @@ since the manifest refuses a changed checkout; both levels still equalled
 the release 1.10 hashes afterwards. ``make pictures`` drew doc/layout.png
 and doc/partition.png from the same build.
 
+``make ci`` passed in a clean clone with an empty HOME on the records
+commit 83a5e25 (11 steps, 22 min 11 s).
+
 Not run or open
 ---------------
 
