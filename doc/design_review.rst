@@ -400,8 +400,8 @@ cause in release 1.9.
 ===== ======== ============================================ ============================================ ==========================
 Id    Severity Failing case                                 Fix                                          Covered by
 ===== ======== ============================================ ============================================ ==========================
-R22   serious  a LANES = 2 top voted with twelve            the top passes LANES to its partitions       lanes (make bench-lanes2,
-               hypotheses and gave a record of hypothesis                                                also its bist and random
+R22   serious  a LANES = 2 top voted with twelve            the top and the partition read the lane      lanes (make bench-lanes2,
+               hypotheses and gave a record of hypothesis   count from one build macro, HTF_LANES        also its bist and random
                8, since the partitions kept three lanes                                                  runs at LANES = 2)
 R23   serious  a core reset just after apb_pready rose let  the APB side takes the core reset through a  apb_core_reset, resets;
                the access complete during the reset with    synchronizer of its own, which clears the    make bridge-resets and

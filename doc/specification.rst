@@ -1022,8 +1022,8 @@ The core clock is closed at 8.000 ns, the 125 MHz speed grade, since a layout
 that meets it meets the required 115 MHz (8.695 ns) as well. Release 1.7,
 the last layout closed at 8.695 ns, rebuilds from its own commit.
 
-The enables select the top's macros' BIST ports. The partition holds no
-BIST pin. The run request from the top's BIST controller to each
+The enables select the top's macros' BIST ports. No BIST pin of the
+partition is held by case analysis. The run request from the top's BIST controller to each
 partition's ``bist_run`` feeds only registers and is timed in every mode,
 within the partition's 5.5 ns budget for ``bist_*``, because the top's
 engines start one cycle after it to run in step with the partitions'.

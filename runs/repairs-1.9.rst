@@ -13,7 +13,8 @@ Causes and fixes
 LANES = 2. The top instantiated its four partitions without passing LANES,
 so each kept three lanes numbered 3p + h behind the top's window of
 N = 4 * LANES, and its BIST ports were wider than the top's slices. The top
-now passes the parameter. At LANES = 3 the netlist is unchanged.
+and the partition now read the lane count from the build macro HTF_LANES, so
+they cannot differ. At LANES = 3 the netlist is unchanged.
 
 APB side and core reset. The core reset reached the APB side only through
 the asynchronous clear of the acknowledge synchronizer, which could not take
