@@ -88,6 +88,24 @@ module htf_apb_bridge (
     .d     (!handshake_rst_n),
     .q     (core_down));
 
+  // keep whether an access was open at each of the last edges
+  // The reset is seen two edges after the first edge that follows its fall,
+  // one more in u_core_down_sync and one in core_down_q. The older entry is
+  // the first edge's sample, which shows an access whose setup phase the host
+  // began before the reset did. The access cannot complete in between,
+  // because the reset holds apb_pready low.
+  localparam int SEEN_EDGES = 2;
+
+  logic [SEEN_EDGES-1:0] open_edges;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      open_edges <= '0;
+    end else begin
+      open_edges <= {open_edges[SEEN_EDGES-2:0], apb_psel && !(apb_penable && apb_pready)};
+    end
+  end
+
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       core_down_q <= 1'b1;
@@ -96,7 +114,7 @@ module htf_apb_bridge (
       core_down_q <= core_down;
       if (!apb_psel || apb_pready) begin
         overlapped <= 1'b0;
-      end else if (core_down && !core_down_q) begin
+      end else if (core_down && !core_down_q && open_edges[SEEN_EDGES-1]) begin
         overlapped <= 1'b1;
       end
     end

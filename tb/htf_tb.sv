@@ -110,11 +110,16 @@ module htf_tb;
     end
   end
 
+  // The pclk period is 20 ns unless a run sets +pclk_ns.
+  real pclk_ns;
+
   initial begin
+    pclk_ns = 20.0;
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
     pclk = 0;
     #(pclk_phase_ns);
     forever begin
-      #10.0;
+      #(pclk_ns / 2.0);
       if (!pclk_stop || pclk) pclk = ~pclk;
     end
   end
@@ -3173,7 +3178,7 @@ module htf_tb;
 
   // Count the rising pclk edges with apb_pready high, from its value just before each edge, and
   // check that none comes while the core is in reset or being released. The half period of pclk
-  // is 10 ns.
+  // is 10 ns or a little more.
   bit pready_watch;
   int pready_edges;
 
@@ -3200,8 +3205,8 @@ module htf_tb;
       clk_offset = $realtime + delay - clk_rise_ns;
       clk_offset = clk_offset - half * $floor(clk_offset / half);
       pclk_offset = $realtime + delay - pclk_phase_ns;
-      pclk_offset = pclk_offset - 10.0 * $floor(pclk_offset / 10.0);
-      if (clk_offset > 0.3 && clk_offset < half - 0.3 && pclk_offset > 0.3 && pclk_offset < 9.7) break;
+      pclk_offset = pclk_offset - pclk_ns / 2.0 * $floor(pclk_offset / (pclk_ns / 2.0));
+      if (clk_offset > 0.3 && clk_offset < half - 0.3 && pclk_offset > 0.3 && pclk_offset < pclk_ns / 2.0 - 0.3) break;
       delay += 0.1;
     end
     return delay;
@@ -3366,6 +3371,107 @@ module htf_tb;
           else access_across_reset(0, A_CNT_SEEDS, 0, at, phases[p], $sformatf("CNT_SEEDS read, reset %0.1f ns after edge %0d", phases[p], at));
     $display("[%0t] apb_core_reset: %0d accesses across a core reset, %0d of them completed ahead of it",
              $time, reset_accesses, accesses_ahead);
+  endtask
+
+  // ---------------------------------------------------------------- APB writes around the fall of a core reset
+
+  int thresh_count;
+  int fall_writes;
+  int fall_writes_after;
+  int fall_writes_wrong;
+
+  // a THRESH value not used before in the run, and never the value after reset or the one written ahead of a case
+  function automatic int next_thresh();
+    int value;
+    do begin
+      thresh_count++;
+      value = (((thresh_count >> 3) & 7) << 4) | (thresh_count & 7);
+    end while (value == 'h12 || value == 'h34);
+    return value;
+  endfunction
+
+  // One write of THRESH set up at pclk edge at_edge, counted from the last edge before the fall of
+  // rst_n, which comes fall_delay or a little more after that edge. A write open at the fall must
+  // leave THRESH at its value after reset, and a later one must be made after the reset.
+  task automatic write_around_fall(int at_edge, real fall_delay);
+    int data;
+    int rdata;
+    int value;
+    int expect_value;
+    int setup_edge;
+    bit err;
+    bit done;
+    real done_ns;
+    real edge_ns;
+    real fall_ns;
+    real setup_ns;
+    reg_write(A_THRESH, 'h12);
+    data = next_thresh();
+
+    // the write and the reset, counted from one pclk edge
+    pready_edges = 0;
+    pready_watch = 1;
+    @(posedge pclk);
+    fork
+      begin
+        repeat (at_edge + 2) @(posedge pclk);
+        apb_edge_access(1, A_THRESH, data, rdata, err, done, done_ns);
+      end
+      begin
+        @(posedge apb_psel);
+        setup_ns = $realtime;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        edge_ns = $realtime;
+        #(clear_delay(fall_delay));
+        fall_ns = $realtime;
+        core_reset_now(100.0);
+      end
+    join
+    while (release_edges < 2) @(posedge clk);
+    repeat (4) @(posedge pclk);
+    pready_watch = 0;
+
+    // one completion, then THRESH as the write left it
+    reg_read(A_THRESH, value);
+    setup_edge = int'((setup_ns - edge_ns) / pclk_ns);
+    expect_value = setup_ns < fall_ns ? 'h34 : data;
+    fall_writes++;
+    if (setup_ns > fall_ns) fall_writes_after++;
+    if (value != expect_value) fall_writes_wrong++;
+    $display("[%0t] %s: THRESH write %h set up at edge %0d, rst_n falling %0.1f ns after edge 0: completed %0d ns after the fall, pslverr %b, %0d edges with apb_pready high, THRESH %h, expected %h",
+             $time, test_name, data, setup_edge, fall_ns - edge_ns, int'(done_ns - fall_ns), err, pready_edges, value, expect_value);
+    check(setup_edge == at_edge, $sformatf("THRESH write set up at edge %0d, meant for edge %0d", setup_edge, at_edge));
+    check(done && pready_edges == 1,
+          $sformatf("THRESH write %h set up at edge %0d: completed %0d, apb_pready high at %0d pclk edges, expected 1",
+                    data, setup_edge, done, pready_edges));
+    check(!err, $sformatf("THRESH write %h set up at edge %0d: pslverr", data, setup_edge));
+    check(value == expect_value,
+          $sformatf("THRESH write %h set up at edge %0d, rst_n falling %0.1f ns after edge 0: THRESH %h after the reset, expected %h",
+                    data, setup_edge, fall_ns - edge_ns, value, expect_value));
+
+    // the model as the write left the registers, and later accesses
+    if (value == data) void'(model.reg_write(A_THRESH, value));
+    reg_check(A_ID);
+    reg_check(A_CTRL);
+    reg_check(A_STATUS);
+    reg_check(A_THRESH);
+  endtask
+
+  task automatic test_apb_reset_writes();
+    real phases[4] = '{1.0, 6.0, 11.0, 16.0};
+    thresh_count = 0;
+    fall_writes = 0;
+    fall_writes_after = 0;
+    fall_writes_wrong = 0;
+    stop_run();
+
+    step($sformatf("THRESH writes set up at pclk edges -2 to 7 around the fall of rst_n, at four phases, pclk %0.1f ns", pclk_ns));
+    for (int at = -2; at <= 7; at++)
+      foreach (phases[p]) write_around_fall(at, phases[p]);
+    $display("[%0t] apb_reset_writes: %0d THRESH writes around a core reset at pclk %0.1f ns, %0d set up after the fall, %0d read back wrong",
+             $time, fall_writes, pclk_ns, fall_writes_after, fall_writes_wrong);
   endtask
 
   // ---------------------------------------------------------------- admission margin
@@ -3782,6 +3888,7 @@ module htf_tb;
       "overflow": test_overflow();
       "lanes": test_lanes();
       "apb_core_reset": test_apb_core_reset();
+      "apb_reset_writes": test_apb_reset_writes();
       "admission": test_admission();
       "stereo_layers": test_stereo_layers();
       "counter_clear": test_counter_clear();
