@@ -42,7 +42,7 @@ proc input_count {net} {
   return $count
 }
 
-proc split_loads {loads} {
+proc split_loads {loads {reach 150.0}} {
   if {[llength $loads] <= 1} {
     return [list $loads]
   }
@@ -50,7 +50,7 @@ proc split_loads {loads} {
   set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 8 && [ord::dbu_to_microns [expr {$span_x + $span_y}]] <= 150.0} {
+  if {[llength $loads] <= 8 && [ord::dbu_to_microns [expr {$span_x + $span_y}]] <= $reach} {
     return [list $loads]
   }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
@@ -59,8 +59,8 @@ proc split_loads {loads} {
   }} $axis] $loads]
   set groups [expr {([llength $sorted] + 7) / 8}]
   set half [expr {$groups > 1 ? (($groups + 1) / 2) * 8 : ([llength $sorted] + 1) / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
-    [split_loads [lrange $sorted $half end]]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+    [split_loads [lrange $sorted $half end] $reach]]
 }
 
 # Hang a net's loads behind buffers in clusters of at most eight
@@ -75,7 +75,14 @@ proc branch_net {net prefix} {
   while {1} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] <= 8 && $added > 0} break
-    foreach group [split_loads $loads] {
+
+    # Group by count alone once the buffers stand too far apart to share one,
+    # since the pass would else repeat without end.
+    set groups [split_loads $loads]
+    if {$added > 0 && [llength $groups] >= [llength $loads]} {
+      set groups [split_loads $loads 1e9]
+    }
+    foreach group $groups {
       set sum_x 0
       set sum_y 0
       set xs {}
