@@ -75,9 +75,7 @@
    "+test=review +seed=5 +period_ns=8.000",
    "+test=cases +seed=6 +period_ns=8.000",
    "+test=backpressure +seed=7 +period_ns=8.000",
-   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1 +period_ns=8.000",
-   "+test=apb_reset_writes +seed=9",
-   "+test=apb_reset_writes +seed=10 +pclk_ns=21 +period_ns=8.000"
+   "+test=slots +seed=8 +fault_macro=u_part0. +fault_addr=173 +fault_bit=9 +fault_bist_runs=1 +period_ns=8.000"
   ]
  },
  "spec": "doc/specification.rst",

@@ -3226,20 +3226,26 @@ module htf_tb;
   // An access that takes apb_pready, apb_prdata and apb_pslverr as a rising pclk edge samples them,
   // so that an output that falls between edges is seen as the host sees it. done_ns is the time
   // of the edge that completes it.
+  // A drive delay after the edge stands for the host's clock-to-output time. Without it the
+  // bridge, whose clock passes the clock multiplexer, can take the new apb_psel at the same edge
+  // in some simulators.
   task automatic apb_edge_access(input bit write, input int addr, input int data, output int rdata,
-                                 output bit err, output bit done, output real done_ns);
+                                 output bit err, output bit done, output real done_ns,
+                                 input real drive_delay = 0.0);
     int waited;
     done = 0;
     rdata = 0;
     err = 0;
     done_ns = 0.0;
     @(posedge pclk);
+    if (drive_delay > 0.0) #(drive_delay);
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
     apb_paddr <= addr[11:0];
     apb_pwdata <= data;
     @(posedge pclk);
+    if (drive_delay > 0.0) #(drive_delay);
     apb_penable <= 1;
     waited = 0;
     while (!done && waited < 3000) begin
@@ -3415,7 +3421,7 @@ module htf_tb;
     fork
       begin
         repeat (at_edge + 2) @(posedge pclk);
-        apb_edge_access(1, A_THRESH, data, rdata, err, done, done_ns);
+        apb_edge_access(1, A_THRESH, data, rdata, err, done, done_ns, 0.5);
       end
       begin
         @(posedge apb_psel);
@@ -3868,6 +3874,8 @@ module htf_tb;
         // APB accesses across a core reset
         stop_run();
         test_apb_core_reset();
+        // APB writes set up around the fall of a core reset
+        test_apb_reset_writes();
       end
       "review": begin
         test_review();
