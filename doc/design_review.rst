@@ -424,3 +424,18 @@ R28   moderate case analysis on the BIST run request took   the request is timed
                the path of up to 4 mm to the partitions     the partition's 5.5 ns budget for bist_*     and flat in func and
                out of timing in func and mbist                                                           mbist
 ===== ======== ============================================ ============================================ ==========================
+
+Faults found in release 1.10
+----------------------------
+
+This fault of release 1.10 was shown in simulation and mended at its cause
+in the RTL after release 1.10. No release carries the mend yet.
+
+===== ======== ============================================ ============================================ ==========================
+Id    Severity Failing case                                 Fix                                          Covered by
+===== ======== ============================================ ============================================ ==========================
+R29   moderate a THRESH write whose setup phase started at  the bridge keeps the open state of the last  resets (apb_reset_writes)
+               the first or second pclk edge after rst_n    two pclk edges and marks only an access
+               fell completed after the reset without       open at the first edge after the fall
+               effect, as if it had been open at the fall
+===== ======== ============================================ ============================================ ==========================

@@ -258,6 +258,17 @@ macro places. If you hold release 1.9, this is what changes:
 * Release 1.9 rebuilds from commit 5e311cd with ``make signoff``, equal to
   its hashes in runs/.
 
+Main after release 1.10
+-----------------------
+
+Main, not yet released, changes one rule of the APB bridge against release
+1.10. A write whose setup phase starts after ``rst_n`` falls is made after
+the reset, where release 1.10 dropped such a write when it started at the
+first or second ``pclk`` edge after the fall (design review R29). A write
+open when the reset begins still completes without effect. Until a release
+carries this change, software should still write its configuration again
+after a core reset.
+
 What is open
 ------------
 

@@ -555,9 +555,13 @@ While ``rst_n`` is low or being released, ``hit_ready``, ``seed_ready`` and
 ``cand_valid`` are low, and an APB access waits with ``apb_pready`` low. It
 completes once the core leaves reset. A read then returns the values after
 reset, and a write that was open when the core reset began completes without
-effect. After a core reset each input bus drops
-words until its next end-of-event word, and the two buses resume at the same
-event (see the Naivasha-HTF interface).
+effect. The bridge takes a write as open when ``apb_psel`` was high at the
+first ``pclk`` edge after ``rst_n`` fell, which means its setup phase began
+before the fall, and makes every later write after the reset. When
+``rst_n`` falls within a flop's resolution time of a ``pclk`` edge, a write
+whose setup phase starts at that edge can count either way. After a core
+reset each input bus drops words until its next end-of-event word, and the
+two buses resume at the same event (see the Naivasha-HTF interface).
 
 Both resets must be held low for at least 100 ns with both clocks running.
 That covers two cycles of the slower clock for the synchronizers of the
