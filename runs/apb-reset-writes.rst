@@ -62,6 +62,20 @@ pass in every mode and corner. The worst path at placement is the hit
 buffer's sample lookup, whose select bit the placement repair drove through
 a chain of 16 buffers (2.6 ns) ahead of eight levels of AOI gates.
 
+Checks run on main
+------------------
+
+Sign-off's function checks of the top (lock, design, bench, coverage and
+mutants, commit 7f4b4d2) pass: all twelve bench runs, coverage 99.4% of
+lines and 98.7% of branches, mutants 28 of 30 and 20 of 20 controls. The
+bench runs took 70 s in all, over the 40 s that sign-off notes as slowing
+its gate-level and mutation runs. The survivors are release 1.10's two: the
+output merge's cand_valid left without reset, and an inverted term of the
+stereo pass's stream_seen. On the development layout the own checks of the
+top's scan shift (16 chains, 1,094 flops at most), the bridge's reset
+structure, the routed floorplan, the spare sites (farthest cell 292.8 um),
+the clock plan and the hit-to-vote latency on the RTL pass.
+
 What was not run
 ----------------
 
