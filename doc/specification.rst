@@ -634,7 +634,7 @@ Sequencer        hit, seed and event numbers                  24     3
 All                                                           7,087  475
 ================ ============================================ ====== =====
 
-Of the top's 9,147 flops, 7,087 sit behind these gates. Every gate of a
+Of the top's 9,449 flops, 7,087 sit behind these gates. Every gate of a
 register group has its test enable on ``scan_en``, so that its flops shift
 and capture in the shift mode as plain flops do. Each gate is also open
 while its unit's reset is low, because a reset held low from power-up has no
@@ -662,6 +662,13 @@ counters' incrementers came out of synthesis as ripple chains that missed
 the clock, and the lookup registers, which launch the top's longest paths,
 lost the time of a gate and a branch. The engines sit in ``htf_vote_hist``,
 which the partition shares.
+
+Each port of the sampled index keeps four copies of its window and sample
+bounds, one for each group of 32 samples, and a copy feeds only its group's
+compares. With one copy, each window bit drove about 250 compare inputs
+spread over the whole sample array, and the placement repair could string
+such a net into a chain of 16 buffers. The copies load together and always
+hold equal values.
 
 Spare cells and metal-only changes
 ----------------------------------

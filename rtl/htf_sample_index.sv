@@ -90,6 +90,9 @@ module htf_sample_index (
   // reset held low from time zero needs in simulation.
   logic [15:0] sample [SAMPLES];
 
+  localparam int COPIES = 4;
+  localparam int GROUP  = SAMPLES / COPIES;
+
   for (genvar j = 0; j < SAMPLES; j++) begin : g_sample
     logic sample_clk;
 
@@ -116,37 +119,49 @@ module htf_sample_index (
   // enable: they launch the longest paths of the top, into the compares'
   // priority chains, and behind a gate they came a branch later than the
   // answer registers, which cost those paths 0.3 ns.
+  //
+  // Each port keeps a copy of its window and sample bounds for every group
+  // of 32 samples, and a copy feeds only its group's compares. With one copy,
+  // each window bit drove about 250 compare inputs across the sample array,
+  // and the placement repair strung such a net into a chain of 16 buffers
+  // (2.6 ns). Synthesis keeps every register, so the copies stay apart.
   for (genvar p = 0; p < 2; p++) begin : g_lookup
-    logic [15:0]       low;
-    logic [15:0]       high;
+    logic [15:0]       low          [COPIES];
+    logic [15:0]       high         [COPIES];
+    logic [10-SHIFT:0] first_sample [COPIES];
+    logic [10-SHIFT:0] end_sample   [COPIES];
     logic [9:0]        first_address;
     logic [9:0]        end_address;
-    logic [10-SHIFT:0] first_sample;
-    logic [10-SHIFT:0] end_sample;
     logic [SAMPLES-1:0] below;
     logic [SAMPLES-1:0] above;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        low           <= '0;
-        high          <= '0;
         first_address <= '0;
         end_address   <= '0;
-        first_sample  <= '0;
-        end_sample    <= '0;
+        for (int c = 0; c < COPIES; c++) begin
+          low[c]          <= '0;
+          high[c]         <= '0;
+          first_sample[c] <= '0;
+          end_sample[c]   <= '0;
+        end
       end else if (lookup_load) begin
-        low           <= lookup_low[16*p +: 16];
-        high          <= lookup_high[16*p +: 16];
         first_address <= layer_start[0];
         end_address   <= layer_start[1];
-        first_sample  <= sample_start[0];
-        end_sample    <= sample_start[1];
+        for (int c = 0; c < COPIES; c++) begin
+          low[c]          <= lookup_low[16*p +: 16];
+          high[c]         <= lookup_high[16*p +: 16];
+          first_sample[c] <= sample_start[0];
+          end_sample[c]   <= sample_start[1];
+        end
         for (int l = 1; l < 6; l++) begin
           if (lookup_layer[3*p +: 3] == 3'(l)) begin
             first_address <= layer_start[l];
             end_address   <= layer_start[l + 1];
-            first_sample  <= sample_start[l];
-            end_sample    <= sample_start[l + 1];
+            for (int c = 0; c < COPIES; c++) begin
+              first_sample[c] <= sample_start[l];
+              end_sample[c]   <= sample_start[l + 1];
+            end
           end
         end
       end
@@ -155,9 +170,9 @@ module htf_sample_index (
     always_comb begin
       for (int j = 0; j < SAMPLES; j++) begin
         logic in_layer;
-        in_layer = (11-SHIFT)'(j) >= first_sample && (11-SHIFT)'(j) < end_sample;
-        below[j] = in_layer && sample[j] < low;
-        above[j] = in_layer && sample[j] > high;
+        in_layer = (11-SHIFT)'(j) >= first_sample[j / GROUP] && (11-SHIFT)'(j) < end_sample[j / GROUP];
+        below[j] = in_layer && sample[j] < low[j / GROUP];
+        above[j] = in_layer && sample[j] > high[j / GROUP];
       end
     end
 
