@@ -359,7 +359,7 @@ TOP_HASHED := $(TOP_NETLIST) $(TOP_FINAL_DEF) $(TOP_FINAL_V) \
 TOP_HASHED_GDS := $(TOP_BUILD)/eco.gds
 # The release whose hashes a rebuild is held to, written from an earlier
 # clean build of the same scripts
-RELEASE ?= 1.10
+RELEASE ?= 1.11
 PART_RELEASE_HASHES := runs/release-$(RELEASE)-partition.sha256
 TOP_RELEASE_HASHES := runs/release-$(RELEASE)-top.sha256
 
