@@ -429,7 +429,7 @@ Faults found in release 1.10
 ----------------------------
 
 This fault of release 1.10 was shown in simulation and mended at its cause
-in the RTL after release 1.10. No release carries the mend yet.
+in the RTL. Release 1.11 carries the mend.
 
 ===== ======== ============================================ ============================================ ==========================
 Id    Severity Failing case                                 Fix                                          Covered by

@@ -258,16 +258,28 @@ macro places. If you hold release 1.9, this is what changes:
 * Release 1.9 rebuilds from commit 5e311cd with ``make signoff``, equal to
   its hashes in runs/.
 
-Main after release 1.10
------------------------
+Release 1.11, APB writes at a reset
+-----------------------------------
 
-Main, not yet released, changes one rule of the APB bridge against release
-1.10. A write whose setup phase starts after ``rst_n`` falls is made after
-the reset, where release 1.10 dropped such a write when it started at the
-first or second ``pclk`` edge after the fall (design review R29). A write
-open when the reset begins still completes without effect. Until a release
-carries this change, software should still write its configuration again
-after a core reset.
+Release 1.11 changes the top's RTL against release 1.10 and keeps its
+partition, whose files are equal by hash, with the same clock, outlines,
+rows, channels, pins, pin order and macro places. If you hold release 1.10,
+this is what changes:
+
+* A write whose setup phase starts after ``rst_n`` falls is made after the
+  reset, where release 1.10 dropped such a write when it started at the
+  first or second ``pclk`` edge after the fall (design review R29). A write
+  open when the reset begins still completes without effect, so software
+  must still write that register again after the reset.
+* Each lookup port of the sampled index keeps four copies of its window.
+  The top has 300 more flops (9,449), so its 16 scan chains hold 1,111 to
+  1,113 flops each, and its setup slack at the slow corner rises from
+  +0.185 to +0.240 ns.
+* The top was laid out anew, so its spare sites stand in new places: 47
+  sites, each complete, with every cell within the reach. A metal-only
+  change planned on release 1.10's top sites must be planned again.
+* Release 1.10 rebuilds from commit f2aa39d with ``make signoff``, equal to
+  its hashes in runs/.
 
 What is open
 ------------

@@ -965,6 +965,11 @@ The top holds 50 sites, 14 over its control logic, 20,684.2 um2 or 1.55%,
 with every cell within 283.5 um, and every site's cells within 22.7 um of
 its centre at both levels.
 
+In release 1.11 (runs/release-1.11.rst) the partition is release 1.10's.
+The top, laid out anew, holds 47 sites, 14 over its control logic and 33 to
+cover the rest, 19,443.1 um2 or 1.43% of its standard-cell area, with every
+cell within 285.9 um of a complete site.
+
 .. image:: partition.png
    :width: 300
 

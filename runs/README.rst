@@ -69,4 +69,5 @@ release-1.10   f2aa39d both      PASS both, own checks   +0.185  0       +0.087 
 apb-top-1      f1d5f4f top       routed, ECO, own timing +0.006  0       +0.106  0        --    83,921 cells, flat +0.005
 copies-top-1   0d1794e top       routed, ECO, own checks +0.240  0       +0.083  0        --    83,321 cells, flat +0.240
 hashes-1.11    0d1794e both      clean build, GDS, hash  --      --      --      0        --    18 files hashed
+release-1.11   c41c934 both      PASS both, own checks   +0.240  0       +0.083  0        0     1,366,679 um2, 52.67%
 ============== ======= ========= ======================= ======= ======= ======= ======== ===== ===================

@@ -83,3 +83,7 @@ Sign-off at either level, the other own checks, a clean build, hashes and
 the hand-off views were not run on this layout, so release 1.11 is not built
 and issue 37 stays open. The setup slack of +0.006 ns leaves no margin for a
 difference between the own timing check and sign-off's.
+
+Release 1.11 (runs/release-1.11.rst) carries the mend, with the sampled
+index's window copies that restore the top's setup margin
+(runs/lookup-copies.rst).

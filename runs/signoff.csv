@@ -23,20 +23,20 @@ naivasha_htf,bench_seed_interval_cycles,54
 naivasha_htf,bench_vote_rate_pct,100
 naivasha_htf,bench_wide_region_seed_cycles,118
 naivasha_htf,bench_workload_hit_rate_pct,46
-naivasha_htf,cell_area_um2,1.34186e+06
+naivasha_htf,cell_area_um2,1.36668e+06
 naivasha_htf,core_area_um2,6.39491e+06
 naivasha_htf,die_area_um2,6.6248e+06
-naivasha_htf,excepted_endpoints,492
+naivasha_htf,excepted_endpoints,504
 naivasha_htf,exceptions,13
-naivasha_htf,hold_slack_ns,0.086706
+naivasha_htf,hold_slack_ns,0.083339
 naivasha_htf,max_delays_ns,8
 naivasha_htf,multicycles,3
 naivasha_htf,period_ns,8
-naivasha_htf,power_mw,95.1875
-naivasha_htf,setup_slack_ns,0.184569
-naivasha_htf,synth_cells,62988
-naivasha_htf,timed_endpoints,94850
-naivasha_htf,wire_length_um,6.01476e+06
+naivasha_htf,power_mw,96.9163
+naivasha_htf,setup_slack_ns,0.24005
+naivasha_htf,synth_cells,64103
+naivasha_htf,timed_endpoints,97870
+naivasha_htf,wire_length_um,5.80073e+06
 naivasha_htf_eco1,bench_bist_cycles,5254
 naivasha_htf_eco1,bench_seed_cycles,113
 naivasha_htf_eco1,bench_seed_interval_cycles,54
