@@ -206,7 +206,8 @@ the release 1.11 hashes afterwards. ``make pictures`` drew doc/layout.png
 and doc/partition.png from the same build; the partition's picture is
 unchanged.
 
-``make ci`` had not yet run on the records commit when this record was written.
+``make ci`` passed in a clean clone with an empty HOME on the records
+commit a8c8427 (11 steps, 20 min 31 s).
 
 Not run or open
 ---------------
