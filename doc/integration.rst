@@ -269,8 +269,9 @@ this is what changes:
 * A write whose setup phase starts after ``rst_n`` falls is made after the
   reset, where release 1.10 dropped such a write when it started at the
   first or second ``pclk`` edge after the fall (design review R29). A write
-  open when the reset begins still completes without effect, so software
-  must still write that register again after the reset.
+  open when the reset begins still completes without effect, except in the
+  cases in which the specification's Resets section lets it count either
+  way, so software must still write that register again after the reset.
 * Each lookup port of the sampled index keeps four copies of its window.
   The top has 300 more flops (9,449), so its 16 scan chains hold 1,111 to
   1,113 flops each, and its setup slack at the slow corner rises from

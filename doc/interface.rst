@@ -170,8 +170,10 @@ core reset during an APB access   the access waits with apb_pready low, and
                                   completes after the reset with the register
                                   values after reset: a read is made then, and
                                   a write open when the reset began has no
-                                  effect; an access that starts during the
-                                  reset is made after it
+                                  effect, except in the cases in which the
+                                  Naivasha-HTF specification's Resets section
+                                  lets it count either way; an access that
+                                  starts during the reset is made after it
 APB reset during an access        the access is abandoned; a write that had
                                   reached the core has taken effect whole at
                                   its own address

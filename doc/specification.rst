@@ -559,9 +559,11 @@ effect. The bridge takes a write as open when ``apb_psel`` was high at the
 first ``pclk`` edge after ``rst_n`` fell, which means its setup phase began
 before the fall, and makes every later write after the reset. When
 ``rst_n`` falls within a flop's resolution time of a ``pclk`` edge, a write
-whose setup phase starts at that edge can count either way. After a core
-reset each input bus drops words until its next end-of-event word, and the
-two buses resume at the same event (see the Naivasha-HTF interface).
+whose setup phase starts at that edge can count either way. So can a write
+open at a core reset that falls less than two ``clk`` cycles and six
+``pclk`` cycles after ``rst_n`` or ``presetn`` rose. After a core reset each
+input bus drops words until its next end-of-event word, and the two buses
+resume at the same event (see the Naivasha-HTF interface).
 
 Both resets must be held low for at least 100 ns with both clocks running.
 That covers two cycles of the slower clock for the synchronizers of the

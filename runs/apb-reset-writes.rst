@@ -87,3 +87,26 @@ difference between the own timing check and sign-off's.
 Release 1.11 (runs/release-1.11.rst) carries the mend, with the sampled
 index's window copies that restore the top's setup margin
 (runs/lookup-copies.rst).
+
+Writes at a core reset soon after an earlier reset
+--------------------------------------------------
+
+Read from rtl/htf_apb_bridge.sv at release 1.11, not run here. The bridge
+marks a write as open at the ``pclk`` edge at which ``core_down``, its
+two-stage copy of the handshake reset, rises. Either reset holds
+``core_down`` high until two ``pclk`` edges after the handshake reset is
+released, so a core reset that falls before then gives it no rising edge,
+and a waiting write is made after that reset. This holds for a core reset
+that falls before the fifth ``pclk`` edge after ``presetn`` rises, or before
+the third ``pclk`` edge after the core's reset synchronizer releases, which
+is two ``clk`` edges after ``rst_n`` rises; a synchronizer that resolves
+late adds one edge. Issue 42 reports both cases at ``pclk`` 20.5 ns and
+``clk`` 8.05 ns: a write of THRESH set up just after ``presetn`` rose, or
+during an earlier core reset, reads back as written after the later core
+reset.
+
+The write that lands is the host's own, so the RTL is kept, and the
+specification's Resets section now lets such a write count either way when
+the core reset falls less than two ``clk`` cycles and six ``pclk`` cycles
+after ``rst_n`` or ``presetn`` rose, a bound that holds with the late edge.
+The bench runs no write at a core reset soon after an earlier reset.
